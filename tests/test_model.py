@@ -1,0 +1,254 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import ptk_model as pm  # noqa: E402
+
+FLAT = 100
+
+
+def frame_beats(image, stop=None):
+    beats = []
+    for index, value in enumerate(image):
+        if stop is not None and index == stop:
+            break
+        column = index % pm.COLS
+        beats.append(pm.Beat(value, int(index == 0), int(column == pm.COLS - 1)))
+    return beats
+
+
+def flat_image(level=FLAT):
+    return [level] * pm.PIXELS
+
+
+def with_pixels(pixels, level=FLAT + 60, base=None):
+    image = list(base) if base is not None else flat_image()
+    for row, column in pixels:
+        image[row * pm.COLS + column] = level
+    return image
+
+
+def shape(text, top, left):
+    pixels = []
+    for row, line in enumerate(text.strip("\n").splitlines()):
+        for column, char in enumerate(line):
+            if char == "X":
+                pixels.append((top + row, left + column))
+    return pixels
+
+
+def square(top, left, size=3):
+    return [(top + row, left + column) for row in range(size) for column in range(size)]
+
+
+def settings(**fields):
+    values = dict(learn_frames=1, max_misses=2, threshold=24, min_area=2, gate=32,
+                  row_lo=8, row_hi=120, ref_row=64, ref_col=64, limit=0)
+    values.update(fields)
+    return pm.Settings(**values)
+
+
+def track_records(model, frame):
+    out = []
+    for value in model.frames[frame].records:
+        fields = pm.decode_record(value)
+        if fields["kind"] == "track":
+            out.append(fields)
+    return out
+
+
+def summary(model, frame):
+    return pm.decode_record(model.frames[frame].records[-1])
+
+
+BLOB_27 = """
+..X.....X...
+..X..X..X...
+..X.XXXXXX..
+.XXXX...X.X.
+....XXXXXXX.
+..XX........
+"""
+
+
+def test_chained_unions_give_area_27():
+    pixels = shape(BLOB_27, 40, 50)
+    assert len(pixels) == 27
+    beats = frame_beats(flat_image()) + frame_beats(with_pixels(pixels))
+    model = pm.run_model(settings(), 32, beats)
+    frame = model.frames[1]
+    roots = [entry for entry in frame.entries[1:] if not entry.absorbed]
+    assert len(roots) == 1
+    assert roots[0].area == 27
+    assert (roots[0].rmin, roots[0].rmax, roots[0].cmin, roots[0].cmax) == (40, 45, 51, 60)
+    assert frame.labels == 4
+    records = track_records(model, 1)
+    assert len(records) == 1 and records[0]["area"] == 27 and records[0]["state"] == "new"
+
+
+def test_three_bars_joined_by_one_run():
+    bars = """
+X...X...X
+X...X...X
+XXXXXXXXX
+X...X...X
+X...X...X
+"""
+    beats = frame_beats(flat_image()) + frame_beats(with_pixels(shape(bars, 10, 10)))
+    model = pm.run_model(settings(), 32, beats)
+    roots = [entry for entry in model.frames[1].entries[1:] if not entry.absorbed]
+    assert [entry.area for entry in roots] == [21]
+    assert model.frames[1].labels == 3
+
+
+def test_label_overflow_drops_whole_runs():
+    dots = [(row, column) for row in range(0, 64, 2) for column in range(0, 128, 4)]
+    late = square(100, 60)
+    beats = frame_beats(flat_image()) + frame_beats(with_pixels(dots + late))
+    model = pm.run_model(settings(min_area=1), 32, beats)
+    frame = model.frames[1]
+    assert frame.labels == 255
+    assert frame.overflow
+    assert sum(1 for entry in frame.entries[1:] if not entry.absorbed) == 255
+    assert summary(model, 1)["overflow"] == 1
+
+
+def test_missed_frame_keeps_velocity():
+    images = [flat_image()]
+    for step in range(6):
+        if step == 3:
+            images.append(flat_image())
+            continue
+        images.append(with_pixels(square(50, 20 + 4 * step)))
+    beats = [beat for image in images for beat in frame_beats(image)]
+    model = pm.run_model(settings(), 32, beats)
+    states = [track_records(model, frame)[0] for frame in range(1, 7)]
+    assert [record["state"] for record in states] == ["new", "matched", "matched", "coasting",
+                                                       "matched", "matched"]
+    assert [record["vx"] for record in states] == [0, 8, 8, 8, 8, 8]
+    assert states[3]["x"] == 2 * (20 + 12) + 2 and states[3]["area"] == 0
+
+
+def test_track_closes_after_max_misses():
+    images = [flat_image(), with_pixels(square(50, 50)), with_pixels(square(50, 50))]
+    images += [flat_image()] * 3
+    beats = [beat for image in images for beat in frame_beats(image)]
+    model = pm.run_model(settings(max_misses=2), 32, beats)
+    states = [track_records(model, frame)[0]["state"] for frame in range(1, 6)]
+    assert states == ["new", "matched", "coasting", "coasting", "closed"]
+    assert summary(model, 5)["tracks"] == 0
+
+
+def test_crossing_tracks_keep_identity():
+    images = [flat_image()]
+    for step in range(5):
+        top = 33 + 8 * step
+        images.append(with_pixels(square(top, 59) + square(61, 66)))
+    beats = [beat for image in images for beat in frame_beats(image)]
+    model = pm.run_model(settings(), 32, beats)
+    for frame in range(2, 6):
+        records = {record["track"]: record for record in track_records(model, frame)}
+        assert records[0]["state"] == "matched" and records[0]["x"] == 120
+        assert records[1]["state"] == "matched" and records[1]["y"] == 124
+    assert summary(model, 5)["tracks"] == 2
+
+
+def scene(meniscus, left, right):
+    image = []
+    for row in range(pm.ROWS):
+        for column in range(pm.COLS):
+            if column < left or column >= right:
+                value = 30
+            elif column < left + 2 or column >= right - 2:
+                value = 200
+            else:
+                value = 150 if row < meniscus else 100
+            image.append(value)
+    return image
+
+
+def test_registration_applies_offset_to_next_frame():
+    chosen = settings(learn_frames=1, row_lo=16, row_hi=48, ref_row=30, ref_col=64, limit=4)
+    images = [scene(30, 20, 108), scene(32, 21, 109), scene(32, 21, 109)]
+    beats = [beat for image in images for beat in frame_beats(image)]
+    model = pm.run_model(chosen, 32, beats)
+    assert [frame.offset for frame in model.frames] == [(0, 0), (0, 0), (2, 1)]
+    assert model.frames[1].next_offset == (2, 1)
+    assert model.frames[1].labels > 0
+    assert model.frames[2].labels == 0
+
+
+def test_aborted_frame_keeps_offset_and_tracks():
+    chosen = settings(learn_frames=1, row_lo=16, row_hi=48, ref_row=30, ref_col=64, limit=4)
+    shifted = scene(32, 21, 109)
+    images = [shifted, shifted, with_pixels(square(60, 60), base=shifted)]
+    beats = [beat for image in images for beat in frame_beats(image)]
+    beats += frame_beats(shifted, stop=20 * pm.COLS + 57)
+    beats += frame_beats(with_pixels(square(60, 60), base=shifted))
+    model = pm.run_model(pm.Settings(**{**vars(chosen), "learn_frames": 2}), 32, beats)
+    assert [frame.aborted for frame in model.frames] == [False, False, False, True, False]
+    assert model.frames[4].offset == model.frames[3].offset == (2, 1)
+    assert model.frames[3].walls[0] != 32
+    aborted = summary(model, 3)
+    assert aborted["aborted"] == 1 and aborted["labels"] == 0 and aborted["tracks"] == 1
+    assert aborted["line_error"] == 0 and aborted["frame"] == 3
+    assert len(model.frames[3].records) == 1
+    assert model.frames[4].labels == 1
+    assert track_records(model, 4)[0]["state"] == "matched"
+    assert track_records(model, 4)[0]["age"] == 1
+
+
+def test_stray_and_line_flags():
+    beats = [pm.Beat(5), pm.Beat(6)] + frame_beats(flat_image())
+    second = frame_beats(flat_image())
+    second[5 * pm.COLS + 40].last = 1
+    beats += second
+    model = pm.run_model(settings(), 32, beats)
+    assert summary(model, 0)["stray"] == 1 and summary(model, 0)["line_error"] == 0
+    assert summary(model, 1)["stray"] == 0 and summary(model, 1)["line_error"] == 1
+
+
+def test_background_update_rounds_away_from_zero():
+    background = [0] * pm.PIXELS
+    pixels = [None] * pm.PIXELS
+    pixels[0] = 100
+    pm.update_background(background, pixels, (0, 0), False, 24)
+    assert background[0] == 100
+    for value, expected, flagged in ((117, 102, False), (60, 99, True), (99, 99, False), (0, 92, True)):
+        pixels[0] = value
+        foreground = pm.update_background(background, pixels, (0, 0), False, 24)
+        assert background[0] == expected and foreground[0] == flagged
+    background[0] = 1
+    pixels[0] = 0
+    pm.update_background(background, pixels, (0, 0), False, 24)
+    assert background[0] == 1
+
+
+def test_labeler_matches_flood_fill():
+    import random
+    generator = random.Random(7)
+    mask = [index // pm.COLS < 24 and generator.random() < 0.45 for index in range(pm.PIXELS)]
+    labels, overflow, entries, _ = pm.label_frame(mask, (0, 0))
+    assert not overflow
+    seen = [False] * pm.PIXELS
+    areas = []
+    for start in range(pm.PIXELS):
+        if not mask[start] or seen[start]:
+            continue
+        stack = [start]
+        seen[start] = True
+        area = 0
+        while stack:
+            index = stack.pop()
+            area += 1
+            row, column = divmod(index, pm.COLS)
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    y, x = row + dy, column + dx
+                    if 0 <= y < pm.ROWS and 0 <= x < pm.COLS and mask[y * pm.COLS + x] and not seen[y * pm.COLS + x]:
+                        seen[y * pm.COLS + x] = True
+                        stack.append(y * pm.COLS + x)
+        areas.append(area)
+    roots = [entry.area for entry in entries[1:] if not entry.absorbed]
+    assert roots == areas
