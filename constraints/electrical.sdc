@@ -1,0 +1,13 @@
+# drivers and loads
+# the pixel source, the decision block and the bus fabric each drive through a four-strength buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+# design rules
+set_max_fanout 8 [current_design]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
