@@ -319,17 +319,21 @@ module ptk_tracker #(
   assign centre_y       = {1'b0, entry_rmin} + {1'b0, entry_rmax};
 
   for (genvar i = 0; i < NUM_SLOTS; i++) begin : g_distance
-    logic [10:0] offset_x;
-    logic [10:0] offset_y;
-    logic [10:0] span_x;
-    logic [10:0] span_y;
-    logic [10:0] span;
+    logic signed [10:0] centre_x_wide;
+    logic signed [10:0] centre_y_wide;
+    logic signed [10:0] predict_x_wide;
+    logic signed [10:0] predict_y_wide;
+    logic [10:0]        span_x;
+    logic [10:0]        span_y;
+    logic [10:0]        span;
 
-    assign offset_x = {3'b000, centre_x} - {slot_qx[i][9], slot_qx[i]};
-    assign offset_y = {3'b000, centre_y} - {slot_qy[i][9], slot_qy[i]};
-    assign span_x   = offset_x[10] ? -offset_x : offset_x;
-    assign span_y   = offset_y[10] ? -offset_y : offset_y;
-    assign span     = span_x + span_y;
+    assign centre_x_wide  = {3'b000, centre_x};
+    assign centre_y_wide  = {3'b000, centre_y};
+    assign predict_x_wide = {slot_qx[i][9], slot_qx[i]};
+    assign predict_y_wide = {slot_qy[i][9], slot_qy[i]};
+    assign span_x = (centre_x_wide >= predict_x_wide) ? centre_x_wide - predict_x_wide : predict_x_wide - centre_x_wide;
+    assign span_y = (centre_y_wide >= predict_y_wide) ? centre_y_wide - predict_y_wide : predict_y_wide - centre_y_wide;
+    assign span   = span_x + span_y;
 
     assign in_gate[i]       = (span <= {2'b00, cfg_gate});
     assign distance_next[i] = span[8:0];
