@@ -1,7 +1,9 @@
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+HERE = os.path.dirname(os.path.abspath(__file__))
+MODEL_DIR = os.environ.get("PTK_MODEL_DIR", os.path.join(HERE, "..", "model"))
+sys.path.insert(0, MODEL_DIR)
 
 import ptk_model as pm  # noqa: E402
 
@@ -252,3 +254,43 @@ def test_labeler_matches_flood_fill():
         areas.append(area)
     roots = [entry.area for entry in entries[1:] if not entry.absorbed]
     assert roots == areas
+
+
+def test_committed_cases_are_current(tmp_path):
+    import filecmp
+    import subprocess
+    cases = os.path.join(HERE, "cases")
+    names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
+    assert names, "no case folders"
+    with open(os.path.join(cases, names[0], "meta.hex")) as meta:
+        num_slots = int(meta.read().split()[3], 16)
+    subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--num-slots", str(num_slots),
+                    "--out", str(tmp_path)], check=True, capture_output=True,
+                   env={**os.environ, "PTK_MODEL_DIR": MODEL_DIR})
+    for name in names:
+        for part in ("meta.hex", "config.hex", "stream.hex", "records.hex"):
+            assert filecmp.cmp(os.path.join(cases, name, part), os.path.join(tmp_path, name, part),
+                               shallow=False), f"{name}/{part} differs from the generator's output"
+
+
+def test_equal_distances_go_to_the_lower_slot():
+    tracker = pm.Tracker(4, settings(gate=32))
+    for index, qx in ((1, 90), (2, 110)):
+        slot = tracker.slots[index]
+        slot.valid = True
+        slot.track = index
+        slot.px = slot.qx = qx
+        slot.py = slot.qy = 100
+    entries = [pm.Entry(), pm.Entry(cmin=50, cmax=50, rmin=50, rmax=50, area=4)]
+    assert tracker.associate(1, entries) == (1, 0, False)
+    assert tracker.slots[1].claimed and not tracker.slots[2].claimed
+
+
+def test_aborted_frame_is_not_a_learning_frame():
+    particle = with_pixels(square(60, 60))
+    beats = frame_beats(flat_image()) + frame_beats(particle, stop=5000)
+    beats += frame_beats(particle) + frame_beats(with_pixels(square(60, 80)))
+    model = pm.run_model(settings(learn_frames=2), 32, beats)
+    assert [frame.learning for frame in model.frames] == [True, True, True, False]
+    assert model.frames[2].labels == 0
+    assert model.frames[3].labels == 2
