@@ -32,43 +32,46 @@ module ptk_registration (
   logic       in_eof;
   logic       in_abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_data  <= '0;
-      in_row   <= '0;
-      in_col   <= '0;
-      in_sof   <= 1'b0;
-      in_eof   <= 1'b0;
-      in_abort <= 1'b0;
-    end else if (restart) begin
-      in_valid <= 1'b0;
-      in_sof   <= 1'b0;
-      in_eof   <= 1'b0;
-    end else begin
-      in_valid <= pix_valid;
-      if (pix_valid) begin
-        in_data  <= pix_fill ? 8'd0 : pix_data;
-        in_row   <= pix_row;
-        in_col   <= pix_col;
-        in_sof   <= pix_sof;
-        in_eof   <= pix_eof;
-        in_abort <= pix_abort;
-      end else begin
-        in_sof   <= 1'b0;
-        in_eof   <= 1'b0;
-      end
-    end
-  end
-
   // column sums, one clock gate per column; row 0 loads instead of adding,
   // which clears the profile of the previous frame
   logic [14:0] column_sum [128];
   logic [14:0] column_read;
   logic [14:0] column_next;
 
-  assign column_read = column_sum[in_col];
-  assign column_next = ((in_row == 7'd0) ? 15'd0 : column_read) + {7'd0, in_data};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid    <= 1'b0;
+      in_data     <= '0;
+      in_row      <= '0;
+      in_col      <= '0;
+      in_sof      <= 1'b0;
+      in_eof      <= 1'b0;
+      in_abort    <= 1'b0;
+      column_read <= '0;
+    end else if (restart) begin
+      in_valid    <= 1'b0;
+      in_sof      <= 1'b0;
+      in_eof      <= 1'b0;
+    end else begin
+      in_valid    <= pix_valid;
+      if (pix_valid) begin
+        in_data     <= pix_fill ? 8'd0 : pix_data;
+        in_row      <= pix_row;
+        in_col      <= pix_col;
+        in_sof      <= pix_sof;
+        in_eof      <= pix_eof;
+        in_abort    <= pix_abort;
+        column_read <= (pix_row == 7'd0) ? 15'd0 : column_sum[pix_col];
+      end else begin
+        in_sof      <= 1'b0;
+        in_eof      <= 1'b0;
+      end
+    end
+  end
+
+  // a column is read one beat ahead of its update; the same column comes
+  // back only 128 beats later
+  assign column_next = column_read + {7'd0, in_data};
 
   for (genvar column = 0; column < 128; column++) begin : g_column
     logic        column_enable;
