@@ -443,7 +443,7 @@ def describe(name, model, beats):
     idle = sum(beat.idle for beat in beats)
     print(f"{name}: frames {len(frames)}, beats {len(beats)}, idle cycles {idle}, records {len(records)}, "
           f"tracks opened {opened}, most labels {most_labels}")
-    print(f"  states " + ", ".join(f"{state} {count}" for state, count in states.items()))
+    print("  states " + ", ".join(f"{state} {count}" for state, count in states.items()))
     print(f"  flags {' '.join(sorted(flags, key=lambda text: int(text.split('@')[1]))) or 'none'}")
     print(f"  offsets used {offsets}")
 
