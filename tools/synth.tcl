@@ -28,8 +28,21 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
 
+# for the count by unit, the units stay apart and cells take their instance's name
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+if {$by_unit} {
+  set_keep_hierarchy ptk_pixel_in ptk_registration ptk_background ptk_labeler ptk_tracker ptk_track_out ptk_history ptk_regs ptk_ahb_bridge ptk_reset_sync
+}
+
 read_rtl -top ptk {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+
+if {$by_unit} {
+  synthesize -effort medium
+  report_cell_usage > $out_dir/synth_cells.rpt
+  write_netlist -flat -paths $out_dir/synth_by_unit.v
+  exit
+}
 
 synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/synth_results.rpt
