@@ -1,0 +1,68 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc memories_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc memory_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# places a memory with its lower left corner on the site grid
+proc place_memory {name x y orientation} {
+  global core_left core_bottom macro_halo
+  set x [expr {$core_left + round(($x - $core_left) / 0.48) * 0.48}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / 3.78) * 3.78}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set_macro_halo -macro_name $name -halo [list $macro_halo $macro_halo]
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set banks [memories_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set lists [memories_of RM_IHPSG13_1P_256x48_c2_bm_bist]
+set equivalence [memories_of RM_IHPSG13_2P_256x16_c2_bm_bist]
+set history [memories_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+if {[llength $banks] != 4 || [llength $lists] != 2 || [llength $equivalence] != 1 || [llength $history] != 1} {
+  error "expected 4 banks, 2 blob lists, 1 equivalence table and 1 history, found $banks $lists $equivalence $history"
+}
+lassign [memory_size [lindex $banks 0]] bank_width bank_height
+lassign [memory_size [lindex $lists 0]] list_width list_height
+lassign [memory_size $history] history_width history_height
+
+# south row, pins facing north: banks 0 and 1 from the west corner, equivalence table east of them
+set x $core_left
+foreach name [list [lindex $banks 0] [lindex $banks 1] $equivalence] {
+  place_memory $name $x $core_bottom MX
+  set x [expr {$x + [lindex [memory_size $name] 0] + $macro_spacing}]
+}
+
+# north row, pins facing south: banks 2 and 3 from the west corner, history at the east end
+set x $core_left
+foreach name [list [lindex $banks 2] [lindex $banks 3]] {
+  place_memory $name $x [expr {$core_top - $bank_height}] R0
+  set x [expr {$x + $bank_width + $macro_spacing}]
+}
+place_memory $history [expr {$core_right - $history_width}] [expr {$core_top - $history_height}] R0
+
+# blob lists at the centre, one above the other, pins facing the shared channel
+set x [expr {($core_left + $core_right - $list_width) / 2}]
+set middle [expr {($core_bottom + $core_top) / 2}]
+place_memory [lindex $lists 0] $x [expr {$middle - $list_channel / 2 - $list_height}] MX
+place_memory [lindex $lists 1] $x [expr {$middle + $list_channel / 2}] R0
+
+# no rows under the memories and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

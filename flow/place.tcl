@@ -1,0 +1,31 @@
+source flow/load.tcl
+read_db $build_dir/floorplan.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# a first placement gives the chain order
+global_placement -density $placement_density
+source flow/scan_stitch.tcl
+
+# timing-driven placement with the chains in, then trees for scan enable, resets and wide nets
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_drv.rpt
+check_setup -verbose > $build_dir/place_check_setup.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
