@@ -1,0 +1,186 @@
+Clocking, resets and test
+=========================
+
+Timaru-PTK has two clocks. ``clk_core`` (8.5 ns, 117.6 MHz) drives every
+datapath register, the control and status registers, the core side of the
+bridge and all eight memories. ``clk_fabric`` (16.666 ns, 60 MHz) drives only
+the AHB side of the bridge, about 90 flops. The two clocks are asynchronous,
+and the bridge is the only place where signals pass between them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - ``clk_core``
+     - 8.5 ns
+     - all units, the register unit, the core side of the bridge, the memories
+   * - ``clk_fabric``
+     - 16.666 ns
+     - the bridge's transfer state, holding registers, response registers,
+       acknowledge synchroniser and core-in-reset flag
+
+Clock gates are ``ptk_clock_gate`` instances with ``scan_en`` as the test
+enable, and each has at least eight flops behind it. Those of the control
+units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - flops
+     - enable
+   * - ``u_regs.u_ctrl_gate``
+     - ``clk_core``
+     - 9
+     - write of CTRL
+   * - ``u_regs.u_detect_gate``
+     - ``clk_core``
+     - 25
+     - write of DETECT
+   * - ``u_regs.u_window_gate``
+     - ``clk_core``
+     - 28
+     - write of WINDOW
+   * - ``u_history.u_record_gate``
+     - ``clk_core``
+     - 64
+     - record push
+   * - ``u_history.u_kept_gate``
+     - ``clk_core``
+     - 32
+     - high word of a low-word read
+   * - ``u_history.u_answer_gate``
+     - ``clk_core``
+     - 32
+     - answer of a history read
+   * - ``u_bridge.u_core_word_gate``
+     - ``clk_core``
+     - 32
+     - register read executed, or history read answered
+   * - ``u_bridge.u_address_gate``
+     - ``clk_fabric``
+     - 11
+     - address phase taken, fabric reset released
+   * - ``u_bridge.u_write_data_gate``
+     - ``clk_fabric``
+     - 32
+     - first cycle of a write data phase
+   * - ``u_bridge.u_read_word_gate``
+     - ``clk_fabric``
+     - 32
+     - read acknowledged
+
+The CTRL gate will also take the four wall margin flops of the ECO revision.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low. Each is asserted
+asynchronously and released through a two-stage ``ptk_reset_sync`` of its own
+clock (``u_reset_core``, ``u_reset_fabric``), whose output resets every
+register of that domain. A synchronised reset is released at the second
+rising edge of its clock after the pin rises. Each reset must be held low for
+at least three ``clk_fabric`` cycles.
+
+``rst_core_n`` also resets a third ``ptk_reset_sync``, in ``clk_fabric``
+(``u_bridge.u_core_reset_seen``), whose output is the core-in-reset flag
+before it is resynchronised. The raw reset pins reach only these
+synchronisers.
+
+Registers without reset are the bridge's holding registers and read word,
+the history's record buffer, read capture, kept word and answer register. Each
+is written before anything reads it. ``restart`` is not a reset. It is a
+one-cycle pulse from the register unit that the datapath units treat as a
+return to their state after reset.
+
+Crossings
+---------
+
+Every crossing is in ``u_bridge``. The request and the acknowledge are the
+only signals that are synchronised. Everything else that crosses is held
+stable from before the synchronised signal that qualifies it changes until
+after the receiving side has used it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+     - bound
+   * - request
+     - ``fabric_request`` (``clk_fabric``)
+     - ``u_request_sync`` (``clk_core``)
+     - synchroniser, two stages, reset to 1
+     - 8.5 ns
+   * - held address and direction
+     - ``held_address``, ``held_write`` (``clk_fabric``)
+     - register unit, history address and kept-word match, core side of the
+       bridge (``clk_core``)
+     - qualified by ``u_request_sync``
+     - 8.5 ns
+   * - held write data
+     - ``held_write_data`` (``clk_fabric``)
+     - control registers (``clk_core``)
+     - qualified by ``u_request_sync``
+     - 8.5 ns
+   * - acknowledge
+     - ``core_ack`` (``clk_core``)
+     - ``u_ack_sync`` (``clk_fabric``)
+     - synchroniser, two stages, reset to 1
+     - 8.5 ns
+   * - read word
+     - ``core_read_word`` (``clk_core``)
+     - ``ahb_hrdata`` flops (``clk_fabric``)
+     - qualified by ``u_ack_sync``
+     - 8.5 ns
+   * - core reset into the fabric
+     - ``rst_core_n`` pin
+     - ``u_core_reset_seen`` (``clk_fabric``)
+     - reset synchroniser, two stages
+     - 8.0 ns from the reset pins
+   * - core-in-reset flag
+     - ``u_core_reset_seen`` output, which falls asynchronously
+     - ``u_core_alive_sync`` (``clk_fabric``)
+     - synchroniser, two stages, reset to "core running"
+     - none (same clock)
+
+The held address, direction and write data are loaded at or before the
+``clk_fabric`` edge that raises the request. The core uses them in the cycle
+after the second synchroniser stage rises, which is at least two ``clk_core``
+periods (17 ns) after that edge. The bound of 8.5 ns, one core period, leaves
+them settled a full period early, even through the register read multiplexer
+that lies on the path to the read word register. The read word is loaded at
+the same ``clk_core`` edge as the acknowledge rises and is sampled by the
+fabric two ``clk_fabric`` edges after the acknowledge synchroniser first
+samples it, at least 33 ns later. The same 8.5 ns bound is used for the
+synchronised signals themselves, so that neither handshake signal outruns
+the data it qualifies by more than a stage. The hold check is not meaningful
+on these paths.
+
+The core-in-reset flag's first pair of flops falls asynchronously with the pin,
+so their output is a crossing even though both ends are clocked by
+``clk_fabric``. The timing check sees a normal ``clk_fabric`` path there, and
+the crossing is handled by the two further flops, which no other logic reads
+around.
+
+No false path or multicycle path inside one clock is used.
+
+Test mode
+---------
+
+In test mode (``scan_mode`` high, ``scan_en`` high to shift) the three reset
+synchronisers are bypassed, so every reset, and the core-in-reset flag before
+its resynchronisation, comes straight from its pin. The memory wrappers hold
+their enables off, so capture leaves the memory contents alone. ``scan_en``
+opens every clock gate. Scan is inserted in the layout: eight chains on
+``clk_core`` and chain 8 on ``clk_fabric``, which holds the fabric flops of the
+bridge. In the RTL ``scan_out`` is tied low and ``scan_in`` is not read. No
+chain may end on the first stage of a synchroniser.
