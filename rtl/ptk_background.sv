@@ -149,7 +149,7 @@ module ptk_background (
   assign map_beat.ref_col    = ref_col_value[6:0];
   assign map_beat.sof        = mapped.valid & mapped.sof;
   assign map_beat.eof        = mapped.valid & mapped.eof;
-  assign map_beat.aborted      = mapped.aborted;
+  assign map_beat.aborted    = mapped.aborted;
   assign map_beat.line_error = mapped.line_error;
   assign map_beat.stray      = mapped.stray;
 
