@@ -491,19 +491,18 @@ module ptk_labeler (
     convert_end = 1'b0;
     pop_cost = 3'd0;
     issue_kind = OP_MERGE;
-    issue_label_addr = head_target;
-    if (head_valid & init_done) begin
+    issue_label_addr = (head_op == OP_ABSORB) ? head_source : head_target;
+    if (head_valid) begin
       if (head_op == OP_END) begin
-        if (!s1_valid && !s2_valid && (handoff_count != 2'd2)) begin
+        if (init_done && !s1_valid && !s2_valid && (handoff_count != 2'd2)) begin
           end_issue = 1'b1;
           pop = 1'b1;
           pop_cost = 3'd1;
         end
-      end else if (!s2_valid) begin
+      end else if (!s2_valid && (issue_label_addr <= init_count)) begin
         read_issue = 1'b1;
         issue_kind = head_op;
         if (head_op == OP_ABSORB) begin
-          issue_label_addr = head_source;
           convert_carry = 1'b1;
           pop_cost = 3'd2;
         end else if (head_end) begin
