@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # every endpoint constrained, every clock and port delay in place
-set text [with_output_to_variable check_setup -verbose]
+with_output_to_variable text {check_setup -verbose}
 if {[string trim $text] ne ""} {
   puts $text
   lappend failures "check_setup reports unconstrained or unclocked objects"

@@ -22,11 +22,22 @@ proc memory_size {name} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-# places a memory with its lower left corner on the site grid
+proc memory_origin {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+}
+
+# places a memory with its lower left corner on the site grid, rounded up unless that leaves the core
 proc place_memory {name x y orientation} {
-  global core_left core_bottom macro_halo
-  set x [expr {$core_left + round(($x - $core_left) / 0.48) * 0.48}]
-  set y [expr {$core_bottom + round(($y - $core_bottom) / 3.78) * 3.78}]
+  global core_left core_bottom core_right core_top macro_halo
+  lassign [memory_size $name] width height
+  set column [expr {ceil(($x - $core_left) / 0.48 - 1e-6)}]
+  if {$core_left + $column * 0.48 + $width > $core_right + 1e-6} { set column [expr {$column - 1}] }
+  set row [expr {ceil(($y - $core_bottom) / 3.78 - 1e-6)}]
+  if {$core_bottom + $row * 3.78 + $height > $core_top + 1e-6} { set row [expr {$row - 1}] }
+  set x [expr {$core_left + $column * 0.48}]
+  set y [expr {$core_bottom + $row * 3.78}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set_macro_halo -macro_name $name -halo [list $macro_halo $macro_halo]
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
@@ -47,14 +58,14 @@ lassign [memory_size $history] history_width history_height
 set x $core_left
 foreach name [list [lindex $banks 0] [lindex $banks 1] $equivalence] {
   place_memory $name $x $core_bottom MX
-  set x [expr {$x + [lindex [memory_size $name] 0] + $macro_spacing}]
+  set x [expr {[lindex [memory_origin $name] 0] + [lindex [memory_size $name] 0] + $macro_spacing}]
 }
 
 # north row, pins facing south: banks 2 and 3 from the west corner, history at the east end
 set x $core_left
 foreach name [list [lindex $banks 2] [lindex $banks 3]] {
   place_memory $name $x [expr {$core_top - $bank_height}] R0
-  set x [expr {$x + $bank_width + $macro_spacing}]
+  set x [expr {[lindex [memory_origin $name] 0] + $bank_width + $macro_spacing}]
 }
 place_memory $history [expr {$core_right - $history_width}] [expr {$core_top - $history_height}] R0
 
