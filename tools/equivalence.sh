@@ -9,8 +9,10 @@ shift 3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 memory_libs=""
+job_libs="'$library'"
 for memory in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist; do
   memory_libs="$memory_libs --lib $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib"
+  job_libs="$job_libs, '$kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib'"
 done
 
 mkdir -p "$work/in"
@@ -22,10 +24,12 @@ rm -rf "$work/in/stages"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'ptk'
 verilog_design2_top: 'ptk'
-liberty_files: ['$library']
+liberty_files: [$job_libs]
 mode: replace
 golden_x: free
 coarse_cells: true
