@@ -472,12 +472,18 @@ synchronisers are bypassed.
        ``clk_fabric`` cycles), then OKAY with registers at reset values
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low; a pending transfer is
        dropped, and a write completes in full or not at all
-     - the first transfer, even in the first cycle, is taken and completes
+     - transfers are taken from the third rising edge of ``clk_fabric`` after
+       ``rst_fabric_n`` rises, and complete
    * - history
      - contents kept, count and next slot 0
      -
      - unchanged
      -
 
-A transfer in the first ``clk_fabric`` cycle after ``rst_fabric_n`` is released
-waits until the acknowledge of any dropped transfer has fallen, then completes.
+The bridge leaves reset through its own two-stage synchroniser, so it takes
+transfers from the third rising edge of ``clk_fabric`` after ``rst_fabric_n``
+rises. A master that is released from the same reset pin through a two-stage
+synchroniser of its own cannot start a transfer earlier, and the integration
+notes require this. The first transfer that the bridge takes after the reset
+waits until the acknowledge of any dropped transfer has fallen, then
+completes.

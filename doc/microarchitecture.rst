@@ -182,10 +182,10 @@ Other signals between units
      - pixel_in
      - one-cycle pulse: the tracker has read the last entry of a list, or
        skipped an aborted frame
-   * - ``record_valid``, ``record_data``, ``record_last``
+   * - ``record_push``, ``record_data``, ``record_last``
      - tracker
      - track_out, history
-     - record offered; 64 bits; frame summary
+     - the record moves in this cycle; 64 bits; frame summary
    * - ``record_ready``
      - track_out
      - tracker
@@ -193,8 +193,8 @@ Other signals between units
    * - ``history_ready``
      - history
      - tracker
-     - the history takes a record in this cycle; a record moves when
-       ``record_valid``, ``record_ready`` and ``history_ready`` are all high
+     - the history takes a record in this cycle; the tracker raises
+       ``record_push`` only when ``record_ready`` and ``history_ready`` are high
    * - ``track_count``
      - tracker
      - regs

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each
+finding below was checked against the plan and the plan was changed as the fix
+column says. A second review of the plan added the cases S1 to S5. Every row
+names the testbench run (``+test=NAME`` in ``design.json``) or the flow run
+that covers it. The status of each run is in :doc:`verification` and in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Frames arrive back to back, and the right wall and the offset of frame k
+       are final only a few cycles after its last pixel, while the first word
+       of frame k+1 must be prefetched before that. Either the port stalls for
+       about five cycles a frame or frame k+1 is mapped with frame k-1's offset.
+     - high
+     - An eight-stage pixel delay between capture and the background's
+       addressing. The offset register switches on the delayed start of frame,
+       and the cycle budget grows by eight cycles.
+     - ``registration`` (walls and meniscus move between back-to-back frames,
+       records against the model); ``workload`` (frame_cycles = 16,384)
+   * - R2
+     - Labels joined in a chain within one row leave a run that reads an
+       absorbed label, so its pixels land in a folded entry and a 27-pixel blob
+       reports 25 pixels. One run that joins three bars fails the same way.
+     - high
+     - On every union the absorbed label is replaced by the survivor in the line
+       buffer, the run registers and the run queue in the same cycle, so every
+       label read back is a current root.
+     - ``labels`` (the 27-pixel blob and the three bars, boxes and areas against
+       the model)
+   * - R3
+     - With position = measurement and distances measured from it, velocity
+       never entered the gate or the choice. Two crossing particles swap tracks
+       and open a false track.
+     - high
+     - Each slot keeps a predicted position, and A2 measures from it.
+     - ``crossing`` (crossing particles against the model); ``workload``
+   * - R4
+     - A low-word read, then a sweep that overwrites the record, then the
+       high-word read returns a torn record.
+     - medium
+     - A low-word read keeps the record's high word, which the high-word read
+       returns.
+     - ``history``
+   * - R5
+     - A history read waits behind a sweep, the fabric resets and writes in its
+       first cycle, and the old acknowledge completes the new write, which is
+       lost but answered OKAY.
+     - high
+     - The core drops an unacknowledged request when the synchronised request
+       falls. The fabric raises a new request only after it has seen the
+       acknowledge low since its own reset. Each reset is held for at least
+       three cycles of the slower clock.
+     - ``fabric_reset``
+   * - R6
+     - A core reset shorter than a fabric period during a pending transfer is
+       never seen by the fabric, and ``ahb_hreadyout`` stays low for good.
+     - high
+     - The fabric's core-in-reset flag is set asynchronously and released
+       through ``clk_fabric`` stages. A pending or new transfer then ends with
+       ERROR.
+     - ``core_reset``
+   * - R7
+     - Eight chains of at most 900 flops cannot hold the core flops once slots
+       are added and the ECO's flops join.
+     - medium
+     - Eight balanced core chains of at most 1,000 flops, their length set once
+       ``NUM_SLOTS`` is fixed.
+     - the floorplan and scan check of the placed design (``make check-floorplan``)
+   * - R8
+     - The rule for registers next to the pins named the track port and missed
+       the pixel port, which has about 3 ns inside the block.
+     - low
+     - The pixel port's inputs and ready come straight from registers beside
+       the west pins. ``m_axis_tready`` drives only the output buffer's enables.
+     - placed timing of the port paths (``runs/``)
+   * - R9
+     - The ECO adds five flops, and a frozen tree whose leaves already drive 8
+       sinks cannot take them under the fanout limit of 8.
+     - low
+     - Before clock tree synthesis the leaves under the control register's gate
+       and one leaf among the A2 registers are capped at six sinks.
+     - the ECO revision's sign-off run (not run yet)
+   * - S1
+     - A track that misses one frame keeps its old position while the
+       prediction advances. When the particle is found where predicted, the
+       velocity doubles and the track is lost again.
+     - high
+     - On a miss the position moves to the old prediction before the prediction
+       advances, so the velocity is kept.
+     - ``crossing`` (constant-speed particles missed for one and for two frames)
+   * - S2
+     - Rows that the learning frames did not reach keep the previous vial's
+       levels, and later show as a false blob for many frames.
+     - high
+     - The banks are cleared at enable and level 0 means not learned. Such a
+       pixel loads max(p, 1) and flags nothing. Learned levels never fall below 1.
+     - ``registration`` (dr = +3 while learning, then 0)
+   * - S3
+     - The core-in-reset flag is set asynchronously and reaches the bridge's
+       registers near their sampling edge, so some see it and some don't.
+     - high
+     - Two further ``clk_fabric`` flops without the asynchronous set follow the
+       flag's release stages, and the bridge reads only the last one.
+     - ``core_reset``; crossing check of the sign-off run
+   * - S4
+     - The history's two reads of one record are split by a sweep that rewrites
+       the record in between, so the low and high words come from different
+       records.
+     - medium
+     - The history port is arbitrated per record. The two reads, or the two
+       sweep writes, are one indivisible access.
+     - ``history`` (a sweep starting in each cycle of a read)
+   * - S5
+     - An aborted frame loads an offset from partial profiles, and the next
+       frame is mapped wrongly.
+     - high
+     - Only a complete frame loads a new offset. After an abort the previous
+       offset is kept and the profiles are cleared at the next start of frame.
+     - ``malformed`` (abort before the meniscus row, then a normal frame)

@@ -1,0 +1,43 @@
+Integration notes
+=================
+
+Timaru-PTK is one flat hardened block with top module ``ptk``. The chip places
+it twice, one copy for each camera head. Both copies are identical, including
+``NUM_SLOTS``.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 117.6 MHz and ``clk_fabric`` at 60 MHz. The two are
+asynchronous, and the block holds every crossing between them. Both resets are
+asserted asynchronously and released inside the block through two-stage
+synchronisers. Each reset must be held low for at least three cycles of
+``clk_fabric`` (50 ns). The AHB master must be released from ``rst_fabric_n`` no earlier than the
+block, which takes transfers from the third rising edge of ``clk_fabric`` after
+the pin rises. Either reset may be asserted alone, and the behaviour
+of every port during and after each reset is given in :doc:`interface`.
+
+Software start
+--------------
+
+After the core reset the block holds ``s_axis_tready`` low. Software programs
+DETECT, WINDOW, RANGE and the other fields of CTRL, then writes CTRL with
+enable set. The block clears its background in 512 cycles and then accepts
+frames. The first ``learn_frames`` complete frames build the background and
+report no blobs.
+
+Test
+----
+
+``scan_mode`` and ``scan_en`` must be tied low in function. In test mode both
+reset synchronisers are bypassed, so the resets come straight from their pins,
+and the memories are held disabled. There are nine chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by
+``clk_fabric``. Shift runs at up to 25 MHz on both clocks.
+
+Power
+-----
+
+The block's supply pins are on TopMetal1 for the chip's TopMetal2 grid. The
+static drop limit of 3% for each rail is shared between the block and the chip
+grid, since their drops add. The block's own share is reported in ``runs/``.
