@@ -1,0 +1,329 @@
+Verification
+============
+
+The design is verified at the top level by one self-checking testbench,
+``tb/ptk_tb.sv`` (module ``ptk_tb``), which instantiates ``ptk`` once as ``dut``
+with its default ``NUM_SLOTS``. The testbench is written from
+:doc:`specification` and :doc:`interface` and uses only the ports. Expected
+records come from the reference model (:doc:`reference_model`), whose case
+generator writes one folder per case under ``tests/cases/``. The testbench
+reads nothing inside the design, writes no file and calls no foreign code.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - function
+   * - clocks
+     - ``clk_core`` from ``+period_ns`` (8.5 ns when absent), ``clk_fabric`` at
+       16.666 ns, started 3.1 ns late so that the edges of the two clocks
+       drift against each other
+   * - resets
+     - both resets low from time 0 for five ``clk_fabric`` cycles at the start
+       of every run, and the run's own resets as listed below
+   * - AHB-Lite master
+     - one transfer at a time, address phase, then data phase until
+       ``ahb_hreadyout``; ``ahb_hready`` is tied to ``ahb_hreadyout``
+       (single slave); OKAY and ERROR are told apart and an ERROR must take
+       two cycles
+   * - pixel source
+     - plays ``stream.hex``: idle cycles before each beat as the case gives
+       them, every beat held until it is taken
+   * - record sink
+     - drives ``m_axis_tready`` (always high, short random bursts low, or held
+       low) and compares every transfer, data and ``m_axis_tlast``, with the
+       next line of ``records.hex``
+   * - stream checks
+     - on ``m_axis``: ``m_axis_tvalid`` never falls and ``m_axis_tdata`` and
+       ``m_axis_tlast`` never change while a record waits for
+       ``m_axis_tready``; no record while none is expected, and none beyond
+       the last; both ``s_axis_tready`` and ``m_axis_tvalid`` low while
+       ``rst_core_n`` is low; no pixel taken before ``CTRL.enable`` is written
+   * - bus checks
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low between transfers and
+       during the fabric reset; an ERROR first cycle is always followed by the
+       second; no transfer waits more than 4,000 ``clk_fabric`` cycles
+   * - watchdog
+     - every run ends with a failure after a cycle budget set from the case
+       size
+
+All signals that the testbench drives change on the falling edge of their
+clock, and the testbench samples the design's outputs on the falling edge,
+so the design's registers and the testbench never race. A transfer is counted
+at the rising edge that follows the falling edge on which valid and ready were
+both seen.
+
+Every run starts the same way. ``STATUS.slots`` is read and must equal the
+``NUM_SLOTS`` that the case was generated for. The register writes of
+``config.hex`` are applied in order, each control register is read back
+through its field mask, and the last write enables the datapath. The stream is
+then offered at once, so the source waits while the banks are cleared. After
+the last beat the testbench waits for the records for up to the number of idle
+cycles given in ``meta.hex``, then checks the end state:
+
+- every record of ``records.hex`` arrived, in order, and no other;
+- the number of start-of-frame beats taken and ``FRAME.count`` equal the
+  frames started in ``meta.hex``;
+- ``STATUS`` shows enabled, not clearing, ``NUM_SLOTS`` slots and the valid
+  tracks of the last summary;
+- ``ERRORS`` equals the OR of the flags of every summary in the case
+  (overflow, slots full, aborted, line, stray), and reads 0 after writing 1 to
+  every flag;
+- ``HISTORY`` gives the number of records since the core reset (at most 256)
+  and the next slot, and the last slot written holds the last summary.
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch prints a
+line starting ``BENCH FAIL`` with the case, the frame (counted in summaries
+received), the record index and the expected and received words, and raises
+``$error``.
+
+Running
+-------
+
+The runs are selected by ``+test=NAME``. The sign-off adds
+``+period_ns=8.5``. The testbench reads the case files relative to the
+project's root, so it is started from there. A run by hand, with the
+simulator, the kit's SRAM models and the clock gate model:
+
+.. code-block:: sh
+
+   verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal \
+     --top-module ptk_tb -Mdir build/bench/obj -o Vptk_tb \
+     $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     tb/models/sg13g2_slgcp_1.sv rtl/*.sv tb/ptk_tb.sv
+   build/bench/obj/Vptk_tb +test=workload +period_ns=8.5
+
+with ``SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog``. The
+simulator stops at the first ``$error``; ``+verilator+error+limit+100`` lets a
+run go on and list further mismatches. ``+cases=DIR`` reads the case folders
+from another directory.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - run
+     - case
+     - what it checks beyond the common checks
+     - answers
+   * - ``workload``
+     - workload
+     - Back-to-back frames with ``s_axis_tvalid`` high throughout (idle cycles
+       in the case are ignored) and ``m_axis_tready`` always high. Prints
+       ``FIGURE frame_cycles`` (largest number of cycles between the first
+       pixels of consecutive frames) and ``FIGURE record_latency`` (largest
+       number of cycles from a frame's pixel (127, 127) to the transfer of its
+       summary). Fails above 16,384 or 600, or if any frame's latency was not
+       measured. This run's activity gives the power figure.
+     - R1, R3, throughput and latency
+   * - ``registration``
+     - registration
+     - Walls and meniscus move between back-to-back frames, so frame k+1's
+       blobs are right only with frame k's offset. Learning frames with the
+       scene offset dr = +3, then dr = 0: rows never learned must not become
+       foreground.
+     - R1, S2
+   * - ``labels``
+     - labels
+     - The 27-pixel blob of chained unions within one row, three bars joined
+       by one run and continued below, U shapes, diagonals and blobs touching
+       the window edges: boxes and areas through the records.
+     - R2
+   * - ``crossing``
+     - crossing
+     - Two crossing tracks (one moving 16 half pixels a frame, one still), and
+       constant-speed particles missed for one and for two frames, whose
+       velocity must be unchanged when they reappear.
+     - R3, S1
+   * - ``malformed``
+     - malformed
+     - An early start of frame before the meniscus row (abort, filler beats,
+       the next frame keeps the previous offset), ``s_axis_tlast`` on the
+       wrong column and missing, stray beats before a start of frame, idle
+       gaps on the source. The summary flags through ``ERRORS``.
+     - S5
+   * - ``overflow``
+     - overflow
+     - More than 255 labels in a frame, more particles than ``NUM_SLOTS``, and
+       tracks closing after ``CTRL.max_misses``. The overflow and slots-full
+       flags through ``ERRORS``.
+     -
+   * - ``stall``
+     - stall
+     - An image whose runs need more than one labeler memory access a cycle.
+       ``s_axis_tready`` must fall inside a frame (the cycles with a pixel
+       offered and not taken are counted and printed per frame), and the
+       records must still match.
+     -
+   * - ``backpressure``
+     - short
+     - ``m_axis_tready`` low in random bursts of up to seven cycles, and from
+       the start of frame 1 held low for more than a frame until the pixel
+       port has stopped on a start of frame for 256 cycles or more (no blob
+       list free). Fails if that stop is not seen within six frames. Records
+       must match exactly.
+     -
+   * - ``core_reset``
+     - short
+     - ``rst_core_n`` alone for about 17 ``clk_fabric`` cycles while pixels
+       are taken, a record waits on ``m_axis`` and a history read is pending.
+       The pending read must end with a two-cycle ERROR within six
+       ``clk_fabric`` cycles, a new read during the reset with ERROR, and both
+       stream handshakes must stay low. In the first cycle after the release a
+       pixel (start of frame) is offered, ``m_axis_tready`` is high and a read
+       of CTRL starts: the read may end with ERROR until the fabric sees the
+       core out of reset, then must return the reset value, and the pixel must
+       not be taken before enable. All registers are then read for their reset
+       values, including ``HISTORY`` (0) and two unused addresses. A core
+       reset of the minimum width (three ``clk_fabric`` cycles) falls 1.7 ns
+       into a pending read, which must end with ERROR within six cycles, and
+       back-to-back reads after the release must reach OKAY within eight
+       transfers. Finally the case is configured and played in full.
+     - R6, S3
+   * - ``fabric_reset``
+     - short
+     - During the sweep of the frame with the most records, a read of a
+       history slot being written is pending when ``rst_fabric_n`` falls for
+       four ``clk_fabric`` cycles. Pixels must be taken during the reset. A
+       write to DETECT (the gate field changed) is presented in the first
+       ``clk_fabric`` cycle after the release and must end with OKAY. Reads of
+       DETECT, CTRL, WINDOW and of the first history records follow, each of
+       which must return its own word and DETECT the new value. DETECT is then
+       restored; the gate is used only in association, which for that frame
+       has already ended. The records must match throughout.
+     - R5
+   * - ``history``
+     - short
+     - Every slot the case will write is read before the stream starts. From
+       each frame's last pixel until its summary leaves, records being written
+       are read back to back, low word then high word, and each pair must be
+       the old record or the new one, whole. In the frame with the most
+       records, the high word and then the low word of the sweep's first slot
+       are read before the sweep, the high word again after the sweep has
+       rewritten the slot (it must be the latched old word, and differ from the
+       new one), then the slot afresh (the new record). At the end every
+       record is read from the history and compared.
+     - R4, S4
+
+Rules the testbench adds
+------------------------
+
+The interface says that ``s_axis_tready`` stays low at a start of frame for
+which no blob list is free. The ready register is computed a cycle ahead and
+the skid buffer holds two beats, so the design can take the start-of-frame
+beat and the beat after it before the port stops. The ``backpressure`` run
+therefore accepts a stop with at most these two beats of the new frame taken,
+provided that no further beat is taken for at least 256 cycles while
+``m_axis_tready`` is held low. Nothing taken may be lost, which the record
+comparison shows.
+
+Results
+-------
+
+The runs were made with the simulator's default options listed above, on one
+thread, with ``+period_ns=8.5``. Times are the wall time of each run on the
+build machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time (s)
+     - figures and notes
+   * - ``workload``
+     - pass
+     - 4.3
+     - frame_cycles 16,384, record_latency 68; 142 records in 16 frames
+   * - ``registration``
+     - pass
+     - 2.7
+     - 33 records in 8 frames
+   * - ``labels``
+     - pass
+     - 1.7
+     - 60 records in 6 frames
+   * - ``crossing``
+     - pass
+     - 3.4
+     - 52 records in 10 frames
+   * - ``malformed``
+     - pass
+     - 2.9
+     - 22 records in 8 frames
+   * - ``overflow``
+     - pass
+     - 2.8
+     - 170 records in 8 frames
+   * - ``stall``
+     - pass
+     - 1.9
+     - ``s_axis_tready`` low for 690 cycles in frame 3 and 513 in frame 5
+   * - ``backpressure``
+     - pass
+     - 1.7
+     - the port stops for 256 cycles or more at frame 5, after 65,794 cycles of
+       hold, with two beats of that frame taken
+   * - ``core_reset``
+     - pass
+     - 1.7
+     - two ERROR responses after the long reset, one after the minimum-width
+       reset, then OKAY
+   * - ``fabric_reset``
+     - fail
+     - 1.3
+     - the write presented in the first ``clk_fabric`` cycle after
+       ``rst_fabric_n`` rises ends with OKAY but is lost (DETECT reads
+       ``00200318``, expected ``00210318``)
+   * - ``history``
+     - pass
+     - 1.7
+     - 20 record reads during sweeps; the latched high word is returned after
+       the slot was rewritten
+   * - all
+     -
+     - 26
+     - limit 40
+
+The ``fabric_reset`` failure does not depend on the pending history read. A
+write presented in the first or second ``clk_fabric`` cycle after the release
+is answered OKAY and lost, with or without a read pending at the reset. From
+the third cycle on it takes effect. The interface requires the first transfer,
+even in the first cycle, to complete.
+
+The record comparison was seen to fail on a copy of the workload case with one
+bit of record 40 inverted (frame 7, ``24384225a05f810d`` expected,
+``24384225a04f810d`` received).
+
+Not covered
+-----------
+
+- WALLS and OFFSET are checked only for their reset values, because the case
+  files carry no expected meniscus, wall or offset. Registration is judged
+  through the blobs and tracks that follow from the offset.
+- ``STATUS.clearing`` and ``STATUS.learning`` are not timed, and clearing
+  ``CTRL.enable`` in mid-frame followed by a restart is not played.
+- The outcome of a write in flight when the fabric domain resets (complete
+  in full or not at all) is not checked; the reset in ``fabric_reset``
+  drops a read.
+- IDLE and BUSY transfers with ``ahb_hsel`` high, writes to the history window
+  and the unused addresses, and a write-1-to-clear of ERRORS in the cycle in
+  which a summary raises the same flag are not exercised.
+- ERRORS is compared with the flags of the whole case at the end of each run,
+  not after each summary.
+- The history run covers 20 records, so the history does not wrap. The
+  latched high word is shown against a slot that the sweep writes for the
+  first time since the core reset. The timing of the sweep's writes against
+  the reads' cycles in the core is not visible at the ports, so the
+  ``history`` run places reads back to back across every sweep but cannot show
+  that a sweep started in every cycle of a read.
+- Scan mode is held off. The scan shift simulation is a separate script.
