@@ -13,6 +13,7 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

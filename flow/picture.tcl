@@ -1,0 +1,10 @@
+source flow/settings.tcl
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach memory $memories {
+  read_lef $kit/sg13g2_sram/lef/$memory.lef
+}
+read_def $build_dir/place.def
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -resolution 5 runs/placed.png
