@@ -1,0 +1,85 @@
+First synthesis of the full RTL
+===============================
+
+The full RTL (``rtl/*.sv``, top ``ptk``, ``NUM_SLOTS`` = 32) was synthesized
+with ``make synth`` at 8.5 ns on the slow corner, register names kept, and
+counted by unit with ``make cells``, which builds the units apart so that every
+cell carries its unit's name. The count run and the flat run differ by 0.6% in
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - area with scan flops (um2)
+   * - ``u_tracker``
+     - 24,412
+     - 3,754
+     - 394,857
+     - 449,347
+   * - ``u_labeler``
+     - 17,745
+     - 3,533
+     - 307,418
+     - 358,954
+   * - ``u_registration``
+     - 5,656
+     - 2,201
+     - 143,232
+     - 175,180
+   * - ``u_background``
+     - 3,368
+     - 1,183
+     - 77,585
+     - 94,756
+   * - ``u_track_out``
+     - 522
+     - 132
+     - 9,738
+     - 11,654
+   * - ``u_history``
+     - 516
+     - 208
+     - 13,013
+     - 16,033
+   * - ``u_pixel_in``
+     - 414
+     - 101
+     - 7,714
+     - 9,180
+   * - ``u_regs``
+     - 292
+     - 72
+     - 5,573
+     - 6,626
+   * - ``u_bridge``
+     - 253
+     - 123
+     - 7,238
+     - 9,024
+   * - top and reset synchronisers
+     - 49
+     - 4
+     - 562
+     - 620
+   * - total
+     - 53,227
+     - 11,311
+     - 966,932
+     - 1,131,375
+
+The flat netlist holds 52,925 cells and 11,311 flops (area 1.842 mm2 with the
+memories). Synthesis estimated 0.11 ns of spare at 8.5 ns, the latest path
+running from ``u_labeler.read_select_2`` to the tracker's ``pre`` registers.
+
+The count is 1.7 times the planned 31,000 cells, and the flops are 1.5 times
+the planned 7,350. The tracker and the labeler hold 80% of the cells. With
+eight ``clk_core`` chains the flops give chains of 1,403, over the limit of
+1,000, so the chain check fails until the flop count falls to 8,000 or below
+(about 3,300 fewer flops). This figure was taken on the working tree of the RTL
+before all units were committed, so it moves as the RTL does.
+
+Not run: a synthesis at other values of ``NUM_SLOTS``.
