@@ -230,8 +230,8 @@ comparison shows.
 Results
 -------
 
-The runs were made with the simulator's default options listed above, on one
-thread, with ``+period_ns=8.5``. Times are the wall time of each run on the
+The runs were made on the RTL of commit 0d3f9e7 with the simulator options
+listed above, on one thread, with ``+period_ns=8.5``. Times are the wall time of each run on the
 build machine.
 
 .. list-table::
@@ -268,7 +268,7 @@ build machine.
    * - ``stall``
      - pass
      - 1.8
-     - ``s_axis_tready`` low for 690 cycles in frame 3 and 513 in frame 5
+     - ``s_axis_tready`` low for 465 cycles in frame 3 and 213 in frame 5
    * - ``backpressure``
      - pass
      - 1.8
@@ -290,7 +290,7 @@ build machine.
        the slot was rewritten
    * - all
      -
-     - 23
+     - 24
      - limit 40
 
 A write presented so that it is sampled at the first or second rising edge of
