@@ -1,0 +1,126 @@
+Floorplan
+=========
+
+The block is one rectangle, 1.6 times as wide as it is high, with the data
+flowing from the pixel pins on the west edge to the record pins on the east
+edge. The memories stand in two rows along the south and north edges and in a
+pair at the centre, each facing the logic that uses it.
+
+Outline
+-------
+
+``scripts/outline.py`` sizes the core from the synthesized netlist. Standard
+cells are counted as their scan twins, and the memories are added, so the
+figure is the area that the floorplan and the sign-off tools count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells as synthesized
+     - 963,105 um2 (52,917 cells, 11,311 flops)
+   * - standard cells with scan flops
+     - 1,127,345 um2
+   * - memories
+     - 879,350 um2
+   * - core at 52% utilization
+     - 2,484.00 x 1,553.58 um (3.859 mm2)
+   * - die
+     - 2,504.16 x 1,576.26 um
+   * - utilization after placement and repair
+     - 53.3%
+
+The core is a whole number of sites (0.48 um) and rows (3.78 um), and its
+corner sits 10.08 um and 11.34 um inside the die so that rows and tracks start
+on their grid. The figures above are those of the RTL at its first full
+synthesis and move with it until RTL freeze.
+
+Memory rows
+-----------
+
+Every memory has its signal pins along one long edge. Each keeps a halo of
+20 um in which no rows are made, and 40 um to its neighbours, because narrower
+channels between IHP memories failed global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - memories, west to east
+     - orientation
+   * - south, at the core's edge
+     - banks 0 and 1, equivalence table
+     - MX, pins facing north
+   * - north, at the core's edge
+     - banks 2 and 3 from the west corner, history at the east end
+     - R0, pins facing south
+   * - centre
+     - blob list A below list B, 80 um apart
+     - A MX, B R0, pins facing the shared channel
+
+The channel between the blob lists leaves 40 um of rows for the list ports and
+the read capture registers. The middle band west of the lists holds the pixel
+input, registration and background datapath between the four banks, and the
+east part holds the tracker and the output buffer.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+     - layer
+   * - ``s_axis_*``
+     - west
+     - 80 um at mid height
+     - Metal3
+   * - ``scan_*``
+     - west
+     - 100 um, 20 um above the south row's halo
+     - Metal3
+   * - ``m_axis_*``
+     - east
+     - 120 um at mid height
+     - Metal3
+   * - ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
+     - north
+     - the gap between bank 3 and the history, inside the halos
+     - Metal4
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - the channel between bank 1 and the equivalence table
+     - Metal4
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps (3.0 um wide, 75.6 um pitch)
+run north to south and are the block's supply pins for the chip's TopMetal2,
+and the rails reach them through via stacks under each strap. Metal5 straps
+(1.8 um, 37.8 um pitch) run west to east between rails, joined to TopMetal1.
+Over every memory, Metal5 straps (1.8 um, 18.9 um pitch) cross its Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. Metal5 lies
+along the rails, so it cannot take vias from them directly, and its core straps
+are a grid of their own. Signals route on Metal1 to Metal5 only. IHP needs no
+tap cells. Static drop has not been analysed yet.
+
+Scan
+----
+
+After the floorplan every flop is swapped for its scan twin
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and so on), with ``scan_en`` on its
+SCE pin. After a first placement the ``clk_core`` flops are cut by height into
+eight bands of equal count. Each chain runs east along the lower half of its
+band and back west along the upper half, so that it starts and ends beside the
+scan pins. The ``clk_fabric`` flops form chain 8. A chain never ends on a
+synchroniser's first stage, and ``scan_out`` is driven by the last flop's Q.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
+builds the buffer trees of ``scan_en`` and the resets.
+
+With the current RTL the core chains hold 1,402 and 1,403 flops, over the limit
+of 1,000, and the floorplan check fails on them. Eight chains of 1,000 take
+8,000 ``clk_core`` flops at most.
