@@ -1,5 +1,5 @@
 module ptk #(
-  parameter int NUM_SLOTS = 32
+  parameter int NUM_SLOTS = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
