@@ -1,5 +1,6 @@
 include tools/tools.mk
 
+PDK_ROOT   ?= /opt/pdk
 BUILD      ?= build/ptk
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SDC_FILES  := $(wildcard constraints/*.sdc)
@@ -63,3 +64,37 @@ runs/placed.png: $(BUILD)/place.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# testbench on the RTL, with the kit's memory models and the project's clock-gate model
+SIM          ?= build/sim
+SRAM_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+BENCH_FILES  := tb/models/sg13g2_slgcp_1.sv $(RTL_FILES) tb/ptk_tb.sv
+TRACE        := tests/cases/workload/trace.txt
+
+.PHONY: bench model-test trace-check trace-update test
+$(SIM)/obj/Vptk_tb: $(BENCH_FILES)
+	mkdir -p $(SIM)
+	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(SIM)/obj -o Vptk_tb $(SRAM_MODELS) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || (tail -20 $(SIM)/build.log; exit 1)
+
+bench: $(SIM)/obj/Vptk_tb
+	python3 scripts/bench_runs.py $< $(SIM)/runs --jobs 4
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# the workload's m_axis transfers must equal the reference trace cycle for cycle
+$(SIM)/trace.log: $(SIM)/obj/Vptk_tb tests/cases/workload/stream.hex
+	$< +test=workload +trace +period_ns=8.5 > $@ 2>&1 || true
+
+trace-check: $(SIM)/trace.log
+	python3 scripts/trace.py write $< $(SIM)/trace.txt --commit current
+	python3 scripts/trace.py compare $(TRACE) $(SIM)/trace.txt
+	sed '3s/^[0-9]*/&1/' $(TRACE) > $(SIM)/trace_altered.txt
+	! python3 scripts/trace.py compare $(TRACE) $(SIM)/trace_altered.txt > $(SIM)/trace_altered.log
+	@echo "trace check seen to fail on an altered trace: $$(cat $(SIM)/trace_altered.log)"
+
+trace-update: $(SIM)/trace.log
+	python3 scripts/trace.py write $< $(TRACE) --commit $$(git rev-parse --short HEAD)
