@@ -285,7 +285,7 @@ ignore writes, with an OKAY response.
      - ro
      - [6:0] meniscus, [14:8] left, [22:16] right
      - 0
-     - last complete frame, reference coordinates
+     - last complete frame, reference coordinates; 0 after a restart
    * - 0x01C
      - OFFSET
      - ro
@@ -378,7 +378,8 @@ Frame summary (``m_axis_tlast`` high):
    * - 51:46
      - tracks opened in this frame
    * - 45:38
-     - blobs associated (roots of at least ``min_area``, at most 255)
+     - blobs of at least ``min_area`` (roots), including those dropped because
+       every slot was taken
    * - 37:30
      - labels issued
    * - 29:16
@@ -387,7 +388,8 @@ Frame summary (``m_axis_tlast`` high):
      - frame number
 
 The frame number counts frames started since enable, from 0, aborted frames
-included. The blob and label counts of an aborted frame are 0.
+included. The blob, label and opened-track counts of an aborted frame are 0,
+its slots-full flag is 0, and its track count is that of the last sweep.
 
 AHB-Lite transfers
 ------------------

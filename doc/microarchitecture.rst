@@ -148,7 +148,8 @@ Other signals between units
      - labeler
      - pixel_in
      - the run queue can take no more pixels than those in flight; the ready
-       register falls
+       register falls and the pixel input stops its stream, filler beats
+       included, from the next cycle
    * - ``handoff_valid``, ``handoff_ready``
      - labeler, tracker
      - tracker, labeler
@@ -236,4 +237,5 @@ Blob list entry
      - 0
 
 Every entry from 1 to the label count is written during the frame, as a root or
-as absorbed, so the tracker never reads a word left from an earlier frame.
+as absorbed, so the tracker never reads a word left from an earlier frame. An
+absorbed entry is exactly 0x0800_0000_0000.

@@ -62,7 +62,8 @@ follows from the number of beats since the start of frame.
 
 ``s_axis_tlast`` is expected on column 127 of every row. A beat with
 ``s_axis_tlast`` high on another column, or without it on column 127, sets the
-line error flag of that frame. The position still follows the count.
+line error flag of that frame. The position still follows the count. Filler
+beats (below) are never checked.
 
 Beats that arrive outside a frame (after enable and before the first start of
 frame, or after pixel (127, 127) and before the next start of frame) are
@@ -73,10 +74,12 @@ aborts the current frame. The early beat is not accepted: ``s_axis_tready``
 falls, and the pixel input completes the aborted frame with filler beats, one
 a cycle, up to position (127, 127). A filler beat is outside the window for
 every unit, so it is neither learned nor flagged, and it adds nothing to a
-profile. The held beat is then accepted as pixel (0, 0) of the next frame. An
-aborted frame changes no track and no offset, and emits only its frame summary
-with the abort flag set. Its real pixels are learned by the background as in
-any frame, and its frame number is used.
+profile. The held beat is then accepted as pixel (0, 0) of the next frame, and its
+``s_axis_tlast`` is checked as for that position. An aborted frame changes no
+track and no offset, and emits only its frame summary with the abort flag set.
+That summary also carries the stray and line error flags of the frame and the
+overflow flag if its real pixels used up the labels. Its real pixels are
+learned by the background as in any frame, and its frame number is used.
 
 ``s_axis_tready`` is low while ``rst_core_n`` or the core reset synchroniser
 holds the core in reset, while ``CTRL.enable`` is 0, while the background banks
@@ -85,7 +88,9 @@ the labeler's run queue is too full to take the runs of the pixels in flight,
 and at a start of frame for which no blob list is free (see `Output and
 back-pressure`_). The ready register is computed one cycle ahead, and a
 two-entry skid buffer takes the beat that can arrive in the cycle after it
-falls. No accepted beat is ever dropped.
+falls. No accepted beat is ever dropped. When no blob list is free at a start
+of frame, the start-of-frame beat and at most one more are taken into the skid
+buffer, and the port then stays not ready until a list is freed.
 
 Enable and restart
 ------------------
@@ -148,8 +153,11 @@ For each pixel p of a frame that maps to reference pixel (R, C) inside the windo
   ``DETECT.threshold``, and the new level is max(b + sign(d) * ceil(|d| / 16), 1).
 
 So every nonzero difference moves a learned level by at least one step, and a
-learned level never returns to 0. The first ``CTRL.learn_frames`` complete
-frames after enable are learning frames. Pixels outside the window and filler
+learned level never returns to 0. A frame is a learning frame when fewer than
+``CTRL.learn_frames`` complete frames have ended before its start of frame, so
+the first ``CTRL.learn_frames`` complete frames after enable are learning
+frames. An aborted frame in that period is learned the same way but is not
+counted. Pixels outside the window and filler
 beats are not foreground and change no level.
 
 Every reference word is read once per frame, two cycles before its first pixel
@@ -189,7 +197,21 @@ label is marked absorbed. At the end of the frame, entries 1 to L (L labels
 issued) are final: each is either a root with its box and area, or absorbed.
 
 The equivalence table, the line buffer replacement and the access rates are
-specified in :doc:`units/labeler`.
+specified in :doc:`units/labeler`. In short, the table holds for each label of
+the frame its survivor at absorption, whether its list entry already holds
+data of this frame, the frame's list and whether it is absorbed. Its only
+reader is the engine that merges runs into the list, which uses it so that no
+list word left from an earlier frame is ever combined, and so the lists are
+never cleared. Every label that the engine reads comes from the run queue,
+which follows every union in the cycle it happens, so the engine never reads a
+stale root.
+
+The worst memory demand over all legal images comes from rows of one-pixel
+runs that each join two labels above: a union every second beat at four list
+accesses each, two accesses a cycle against the port's one. A frame holds at
+most 254 unions, so the excess is at most 508 accesses a frame. The labeler then
+raises ``throttle``, and ``s_axis_tready`` falls until the queue has drained
+below its threshold. Merges alone never exceed one access a cycle.
 
 Tracker
 -------
@@ -243,7 +265,8 @@ record:
      - closed
      - p and v unchanged, age + 1; the slot becomes free
 
-Age saturates at 31 and misses at 15. A coasting track moves its position to
+Age saturates at 31 and misses at 15. Each record carries the slot's state
+after its update. A coasting track moves its position to
 the old prediction, so its velocity is unchanged when the particle is found
 again where it was predicted. The sweep ends with the frame summary. A frame
 with no tracks emits only its summary. An aborted frame is neither associated

@@ -175,18 +175,20 @@ Throttle and queue depth
 
 ``throttle`` is registered and is high while the work in the queue, counted as
 in the run queue table, is 12 or more. Work that rises past 11 is at most 15
-(one push of 4). After ``throttle`` rises, at most 24 more beats arrive. They add
-at most 12 absorbs and 12 merges, 72 accesses, while the port drains at least
-24, so the work never exceeds 15 + 72 - 24 = 63. Every entry but the end mark
-costs 2 or more, so the queue holds at most 32 entries and never overflows. An
-assertion checks that no push meets a full queue.
+(one push of 4). The pixel input stops its stream in the cycle after
+``throttle`` rises, and the background delays every beat by a fixed 13 cycles,
+so at most 13 more beats arrive (see :doc:`pixel_in` and :doc:`background`).
+They add at most 7 absorbs and 6 merges, 40 accesses, while the port drains at
+least 13, so the work never exceeds 15 + 40 - 13 = 42. Every entry but the end
+mark costs 2 or more, so the queue holds at most 22 entries of its 32 and never
+overflows. An assertion checks that no push meets a full queue.
 
 After the last beat of a frame the end mark is pushed one cycle later, the
-queue drains and the engine hands off the list. The bound above allows 63
-cycles of work at the last beat, which is more than the 48 cycles that the
-cycle budget gives. The images of the worst kind listed below drain in 10
+queue drains and the engine hands off the list. At the last beat the work is at
+most 42, one access a cycle, and the end mark and the engine's pipeline add 4
+cycles, so the list is final within 46 cycles of the last beat, inside the 48
+of the cycle budget. The images of the worst kind listed below drain in 10
 cycles at most, because merges and unions never both reach their highest rate.
-A proof of the 48-cycle bound is still open.
 
 Lists and handoff
 -----------------
