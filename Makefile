@@ -43,12 +43,19 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(BUILD)/place.stamp
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 
 # checks of the placed design
+# failing items pass only where signoff/pending lists their key
 check-flow: $(BUILD)/place.odb
 	$(LAYOUT) flow/checks.tcl > $(BUILD)/checks.log 2>&1 || (tail -30 $(BUILD)/checks.log; exit 1)
+	python3 scripts/check_items.py $(BUILD)/checks.log --expect 10
 	python3 scripts/check_log.py $(BUILD)/floorplan.log $(BUILD)/place.log $(BUILD)/checks.log
 
+# the check must also be seen to fail on settings that break the plan
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl
+	! python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings tests/cases/floorplan_bad_settings.tcl --outline $(BUILD)/outline.tcl > $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL setting_macro_halo" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL setting_core_chains" $(BUILD)/check_floorplan_bad.log
+	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl"
 
 equivalence: $(BUILD)/place.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(BUILD)/stages $(RTL_FILES)
@@ -98,3 +105,10 @@ trace-check: $(SIM)/trace.log
 
 trace-update: $(SIM)/trace.log
 	python3 scripts/trace.py write $< $(TRACE) --commit $$(git rev-parse --short HEAD)
+
+# sign-off of the function on the RTL, and the project's test command
+signoff-function:
+	signoff run signoff/ptk.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
+
+test:
+	python3 scripts/test_all.py

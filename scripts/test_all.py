@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+"""The project's test command: every step in order, a line each, and the closing count."""
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+STEPS = [
+    ("reference model self-tests", ["make", "model-test"]),
+    ("sign-off lock, design, bench and mutants", ["make", "signoff-function"]),
+    ("reference trace of the workload", ["make", "trace-check"]),
+    ("flow through global placement with its checks", ["make", "flow-ci"]),
+    ("early sign-off on the placed layout", ["make", "early"]),
+]
+
+
+def main():
+    log_folder = Path("build/test")
+    log_folder.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for number, (name, command) in enumerate(STEPS, 1):
+        log = log_folder / f"{number}.log"
+        start = time.time()
+        with open(log, "w") as out:
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        ok = done.returncode == 0
+        passed += ok
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {name} ({seconds:.0f} s, {log})", flush=True)
+        if not ok:
+            print("".join(log.read_text(errors="replace").splitlines(keepends=True)[-25:]), flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
