@@ -1,14 +1,23 @@
-# clk_fabric to clk_core: bridge request and held transfer
-# the request enters a two-stage synchroniser and the held address and data are read only after it, so one core period keeps the skew between them below a synchroniser stage
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# clk_fabric to clk_core: bridge request and the transfer held behind it
+# the request enters a two-stage synchroniser; one core period keeps its skew to the held transfer below a stage
+set_max_delay 8.5 -ignore_clock_latency -from [get_pins u_bridge.fabric_request*/CLK] -to [get_pins u_bridge.u_request_sync.stage1*/D]
 # asynchronous crossing, hold is not meaningful
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_pins u_bridge.fabric_request*/CLK] -to [get_pins u_bridge.u_request_sync.stage1*/D]
+# held address, direction and write data are loaded before the request rises and read two core cycles after it is synchronised,
+# so one core period leaves them settled a period early, even through the register read multiplexer
+set_max_delay 8.5 -ignore_clock_latency -from [get_pins {u_bridge.held_address*/CLK u_bridge.held_write*/CLK}] -to [get_clocks clk_core]
+# held while the core reads them, hold is not meaningful
+set_false_path -hold -from [get_pins {u_bridge.held_address*/CLK u_bridge.held_write*/CLK}] -to [get_clocks clk_core]
 
 # clk_core to clk_fabric: acknowledge and read word
-# the acknowledge is synchronised and the read word is held until it falls, so one core period bounds the skew likewise
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# the acknowledge enters a two-stage synchroniser, bounded like the request
+set_max_delay 8.5 -ignore_clock_latency -from [get_pins u_bridge.core_ack*/CLK] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
 # asynchronous crossing, hold is not meaningful
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_pins u_bridge.core_ack*/CLK] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
+# the read word is loaded with the acknowledge's rise and sampled two fabric edges after the synchroniser first sees it
+set_max_delay 8.5 -ignore_clock_latency -from [get_pins u_bridge.core_read_word*/CLK] -to [get_pins u_bridge.ahb_hrdata*/D]
+# held until the acknowledge falls, hold is not meaningful
+set_false_path -hold -from [get_pins u_bridge.core_read_word*/CLK] -to [get_pins u_bridge.ahb_hrdata*/D]
 
 # resets
 # each reset is launched against its own clock only so that the checker has a reference, and the bound below governs

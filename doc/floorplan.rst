@@ -19,22 +19,22 @@ figure is the area that the floorplan and the sign-off tools count.
    * - item
      - value
    * - standard cells as synthesized
-     - 963,105 um2 (52,917 cells, 11,311 flops)
+     - 856,658 um2 (46,021 cells, 10,423 flops)
    * - standard cells with scan flops
-     - 1,127,345 um2
+     - 1,008,160 um2
    * - memories
      - 879,350 um2
    * - core at 52% utilization
-     - 2,484.00 x 1,553.58 um (3.859 mm2)
+     - 2,406.72 x 1,508.22 um (3.630 mm2)
    * - die
-     - 2,504.16 x 1,576.26 um
+     - 2,426.88 x 1,530.90 um
    * - utilization after placement and repair
-     - 53.3%
+     - 53.6%
 
 The core is a whole number of sites (0.48 um) and rows (3.78 um), and its
 corner sits 10.08 um and 11.34 um inside the die so that rows and tracks start
 on their grid. The figures above are those of the RTL at its first full
-synthesis and move with it until RTL freeze.
+synthesis at ``NUM_SLOTS`` = 24 and move with it until RTL freeze.
 
 Memory rows
 -----------
@@ -121,6 +121,8 @@ synchroniser's first stage, and ``scan_out`` is driven by the last flop's Q.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
 builds the buffer trees of ``scan_en`` and the resets.
 
-With the current RTL the core chains hold 1,402 and 1,403 flops, over the limit
-of 1,000, and the floorplan check fails on them. Eight chains of 1,000 take
-8,000 ``clk_core`` flops at most.
+With the current RTL the core chains hold 1,291 and 1,292 flops, over the limit
+of 1,000. Eight chains of 1,000 take 8,000 ``clk_core`` flops at most, and the
+design has 10,319. The floorplan check keeps the limit and reports the chain
+length as failing. It passes only while ``signoff/pending`` lists the key
+``scan_chain_length`` with the figure.

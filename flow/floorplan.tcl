@@ -2,7 +2,6 @@ source flow/load.tcl
 
 read_verilog $build_dir/synth.v
 link_design ptk
-read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach memory $memories {
   read_lef $kit/sg13g2_sram/lef/$memory.lef
 }

@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $build_dir/floorplan.odb
 read_sdc $sdc_file
 source $platform/setRC.tcl
+source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
@@ -23,6 +24,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_loop place
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_drv.rpt
 check_setup -verbose > $build_dir/place_check_setup.rpt

@@ -2,3 +2,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 placement-no-repair,global placement,-1.32,-628.0,-0.54,,,2062458,full RTL; ideal clocks; no setup repair
 placement-repair-pins-kept,global placement,-0.52,-0.65,-0.54,,,2058601,repair_timing -skip_pin_swap
 placement-repair,global placement,0.94,0.00,-0.54,,,2056054,repair_timing; equivalence proved
+synth-24-slots,synthesis,-0.73,-35.39,,,,1736007,NUM_SLOTS = 24; 46029 cells; estimate before layout
+placement-24-slots,global placement,0.94,0.00,-0.55,,,1944279,NUM_SLOTS = 24; sign-off technology LEF; flow.sdc; loop 2.47 ns; equivalence proved

@@ -1,11 +1,93 @@
-First synthesis of the full RTL
-===============================
+Synthesis by unit
+=================
 
-The full RTL (``rtl/*.sv``, top ``ptk``, ``NUM_SLOTS`` = 32) was synthesized
-with ``make synth`` at 8.5 ns on the slow corner, register names kept, and
-counted by unit with ``make cells``, which builds the units apart so that every
-cell carries its unit's name. The count run and the flat run differ by 0.6% in
-cells.
+The RTL is synthesized at 8.5 ns on the slow corner with register names kept
+(``make synth``) and counted by unit with ``make cells``, which builds the
+units apart so that every cell carries its unit's name. The count run and the
+flat run differ by a few cells.
+
+At ``NUM_SLOTS`` = 24
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - area with scan flops (um2)
+   * - ``u_labeler``
+     - 17,814
+     - 3,533
+     - 308,644
+     - 360,166
+   * - ``u_tracker``
+     - 16,766
+     - 2,866
+     - 281,559
+     - 323,268
+   * - ``u_registration``
+     - 5,647
+     - 2,201
+     - 143,128
+     - 175,076
+   * - ``u_background``
+     - 3,378
+     - 1,183
+     - 77,713
+     - 94,885
+   * - ``u_history``
+     - 621
+     - 208
+     - 14,094
+     - 17,114
+   * - ``u_track_out``
+     - 524
+     - 132
+     - 9,795
+     - 11,711
+   * - ``u_regs``
+     - 457
+     - 72
+     - 7,744
+     - 8,789
+   * - ``u_pixel_in``
+     - 413
+     - 101
+     - 7,692
+     - 9,158
+   * - ``u_bridge``
+     - 333
+     - 123
+     - 8,290
+     - 10,170
+   * - top and reset synchronisers
+     - 63
+     - 4
+     - 726
+     - 784
+   * - total
+     - 46,016
+     - 10,423
+     - 859,386
+     - 1,011,121
+
+The flat netlist holds 46,029 cells and 10,423 flops (1.736 mm2 with the
+memories). Going from 32 to 24 slots removed 7,646 cells and 888 flops, all in
+the tracker, so a slot costs about 955 cells and 111 flops. The count is still
+1.5 times the planned 31,000 cells, and the 10,319 ``clk_core`` flops give
+chains of 1,292, so the chain length of 1,000 stays missed (about 2,300 flops
+too many for eight chains). Synthesis estimates 0.08 ns of spare at 8.5 ns. Its
+latest path still runs from ``u_labeler.read_select_2`` to the tracker's
+``pre`` registers. The association loop (``claimed`` and ``valid`` back to
+themselves) was 2.84 ns in the synthesized netlist without wires, well inside its
+bound of 4.25 ns.
+
+At ``NUM_SLOTS`` = 32
+---------------------
+
+The first synthesis of the full RTL, whose count set ``NUM_SLOTS`` to 24.
 
 .. list-table::
    :header-rows: 1
@@ -82,4 +164,4 @@ eight ``clk_core`` chains the flops give chains of 1,403, over the limit of
 (about 3,300 fewer flops). This figure was taken on the working tree of the RTL
 before all units were committed, so it moves as the RTL does.
 
-Not run: a synthesis at other values of ``NUM_SLOTS``.
+Not run: a synthesis at values of ``NUM_SLOTS`` other than 24 and 32.

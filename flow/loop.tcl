@@ -1,0 +1,13 @@
+# association loop: u_tracker's claimed and valid back to themselves, held to half the period at every stage
+proc report_loop {stage} {
+  global build_dir
+  set loop_from [get_pins {u_tracker.claimed*/CLK u_tracker.valid*/CLK}]
+  set loop_to [get_pins {u_tracker.claimed*/D u_tracker.valid*/D}]
+  report_checks -path_delay max -from $loop_from -to $loop_to -format full_clock_expanded -digits 3 > $build_dir/${stage}_loop.rpt
+  set path [lindex [find_timing_paths -path_delay max -from $loop_from -to $loop_to] 0]
+  set slack [$path slack]
+  set delay [expr {[$path arrival] - [$path source_clk_latency]}]
+  puts [format "loop: %s, worst claimed/valid path %.3f ns after the clock, slack %.3f ns against the 4.25 ns bound" \
+    $stage [sta::time_sta_ui $delay] [sta::time_sta_ui $slack]]
+  return [sta::time_sta_ui $slack]
+}
