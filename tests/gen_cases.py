@@ -18,6 +18,9 @@ RIGHT_WALL = 108
 IDLE_AFTER = 2000
 CASES = ("workload", "registration", "labels", "crossing", "malformed", "overflow", "stall", "short")
 
+# the workload's files are the reference trace's input and stay as they are
+NO_STATUS = ("workload",)
+
 
 def vial_level(y, x):
     if x < LEFT_WALL or x >= RIGHT_WALL:
@@ -252,7 +255,8 @@ def case_workload(num_slots):
 
 
 def case_registration(num_slots):
-    settings = jitter_settings(learn_frames=3)
+    # the search reaches the last row, so a stale row result at a start of frame would count
+    settings = jitter_settings(learn_frames=3, row_hi=127)
     noise = random.Random(202)
     shifts = [(3, 0), (3, 0), (3, 0), (0, 0), (0, 0), (1, 2), (-1, 1), (-1, 1)]
     particles = [
@@ -263,6 +267,11 @@ def case_registration(num_slots):
     beats = []
     for frame, shift in enumerate(shifts):
         beats += beats_of(render(frame, shift, particles, noise))
+
+    # liquid fills the view and every row is alike, so each row step is zero
+    # and the meniscus search must fall back to its first row
+    filled = [vial_level(40, column) for row in range(pm.ROWS) for column in range(pm.COLS)]
+    beats += beats_of(filled)
     return settings, beats
 
 
@@ -415,6 +424,23 @@ def stream_word(beat):
     return (beat.data & 0xFF) | beat.user << 8 | beat.last << 9 | (beat.idle & 0xFF) << 16
 
 
+def status_words(model):
+    """WALLS in bits 31:0 and OFFSET in bits 63:32, as read after each frame's summary."""
+    walls = 0
+    offset = 0
+    words = []
+    for frame in model.frames:
+        if not frame.aborted:
+            meniscus, left, right = frame.walls
+            dr, dc = frame.offset
+            walls = (pm.clamp(meniscus - dr, 0, 127) | pm.clamp(left - dc, 0, 127) << 8
+                     | pm.clamp(right - dc, 0, 127) << 16)
+            next_dr, next_dc = frame.next_offset
+            offset = (next_dr & 0x1F) | (next_dc & 0x1F) << 8
+        words.append(offset << 32 | walls)
+    return words
+
+
 def write_lines(path, words, digits):
     with open(path, "w") as out:
         for word in words:
@@ -462,6 +488,8 @@ def generate(name, num_slots, out_dir, debug_dir):
     write_lines(os.path.join(folder, "config.hex"), [word for pair in writes for word in pair], 8)
     write_lines(os.path.join(folder, "stream.hex"), [stream_word(beat) for beat in beats], 8)
     write_lines(os.path.join(folder, "records.hex"), [record.value for record in model.records], 16)
+    if name not in NO_STATUS:
+        write_lines(os.path.join(folder, "status.hex"), status_words(model), 16)
     if debug_dir:
         pm.dump_frames(model, os.path.join(debug_dir, name))
     describe(name, model, beats)
