@@ -382,6 +382,16 @@ def pair_bands(rows):
     return stamps
 
 
+def hook_bands(rows, spacings, count):
+    # a new label issued on one pixel and absorbed on the next, by a label from the row above
+    stamps = []
+    for row, spacing in zip(rows, spacings):
+        for index in range(count):
+            column = 1 + spacing * index
+            stamps += [(row, column + 2), (row + 1, column), (row + 1, column + 1), (row + 2, column)]
+    return stamps
+
+
 def case_stall(num_slots):
     settings = still_settings(min_area=4, gate=32)
     noise = random.Random(707)
@@ -391,12 +401,15 @@ def case_stall(num_slots):
         Particle(SQUARE2, 38, 90, 1, -2, first=3),
     ]
     beats = []
-    for frame in range(6):
+    for frame in range(8):
         stamps = ()
         if frame == 3:
             stamps = checker_bands((50, 70, 90))
         elif frame == 5:
             stamps = pair_bands((50, 70, 90))
+        elif frame == 7:
+            # list entries of frame 5 are still on this frame's list, since frame 6 has three labels
+            stamps = hook_bands((60, 75, 100), (5, 6, 7), 7)
         beats += beats_of(render(frame, (0, 0), particles, noise, stamps))
     return settings, beats
 
