@@ -35,3 +35,23 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["ahb_hsize", "ahb_haddr[1:0]", "ahb_htrans[0]"]
 reason = "every transfer is a whole word at a word address, and SEQ and NONSEQ are taken alike"
+
+# every port is driven through a four-strength buffer and sees 10 fF; the pin edges are in doc/interface.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan ports are held idle in function; half a core period is left outside the block
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# the tester drives every port at 25 MHz in shift, with a quarter of the period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
