@@ -5,3 +5,4 @@ EQUIVALENCE = tools/equivalence.sh
 SIMULATOR   = poppy
 PICTURE     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 BENCH_BUILD = poppy verilate --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps --build-jobs 8
+CHECK_SIM   = poppy sim --threads 4 -DFUNCTIONAL --timescale 1ns/1ps --top
