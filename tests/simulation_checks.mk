@@ -1,0 +1,41 @@
+ifndef CHECK_SIM
+include tools/tools.mk
+endif
+
+PDK_ROOT    ?= /opt/pdk
+BUILD       ?= build/ptk
+CHECKS      ?= build/checks
+NETLIST     ?= $(BUILD)/place.v
+STITCH_LOG  ?= $(BUILD)/place.log
+CHECK_SRAM  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+               RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: xcheck scan-shift
+
+# no control output unknown after both resets, in four states
+xcheck:
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(CHECK_SRAM) tb/models/sg13g2_slgcp_1.sv $(sort $(wildcard rtl/*.sv)) tb/ptk_xcheck_tb.sv > $(CHECKS)/xcheck.f
+	$(CHECK_SIM) ptk_xcheck_tb -f $(CHECKS)/xcheck.f > $(CHECKS)/xcheck.log 2>&1 || (tail -20 $(CHECKS)/xcheck.log; exit 1)
+	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
+	! $(CHECK_SIM) ptk_xcheck_tb -f $(CHECKS)/xcheck.f +skip_reset=core > $(CHECKS)/xcheck_no_core_reset.log 2>&1
+	grep -q "^XCHECK FAIL" $(CHECKS)/xcheck_no_core_reset.log
+	@echo "four-state check seen to fail with the core reset never applied: $$(grep -c '^XCHECK FAIL' $(CHECKS)/xcheck_no_core_reset.log) unknown outputs"
+
+# every chain of a stitched netlist shifts a pattern in exactly its length; NETLIST=... for the routed one
+scan-shift:
+	mkdir -p $(CHECKS)/scan
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $(CHECKS)/scan/cells.v" > $(CHECKS)/scan/cells.log 2>&1 || (cat $(CHECKS)/scan/cells.log; exit 1)
+	python3 scripts/scan_chains.py $(NETLIST) --expect $(STITCH_LOG) --output $(CHECKS)/scan/chains.args --write-cut $(CHECKS)/scan/cut.v > $(CHECKS)/scan/chains.log || (cat $(CHECKS)/scan/chains.log; exit 1)
+	printf '%s\n' $(CHECKS)/scan/cells.v tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM) $(NETLIST) tb/ptk_scan_tb.sv > $(CHECKS)/scan/files.f
+	$(CHECK_SIM) ptk_scan_tb -f $(CHECKS)/scan/files.f $$(cat $(CHECKS)/scan/chains.args) > $(CHECKS)/scan/shift.log 2>&1 || (tail -20 $(CHECKS)/scan/shift.log; exit 1)
+	grep "^SCAN" $(CHECKS)/scan/shift.log
+	! python3 scripts/scan_chains.py $(CHECKS)/scan/cut.v --expect $(STITCH_LOG) > $(CHECKS)/scan/cut_chains.log
+	grep -q "^FAIL chain 4" $(CHECKS)/scan/cut_chains.log
+	printf '%s\n' $(CHECKS)/scan/cells.v tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM) $(CHECKS)/scan/cut.v tb/ptk_scan_tb.sv > $(CHECKS)/scan/cut_files.f
+	! $(CHECK_SIM) ptk_scan_tb -f $(CHECKS)/scan/cut_files.f $$(cat $(CHECKS)/scan/chains.args) > $(CHECKS)/scan/cut_shift.log 2>&1
+	grep -q "^SCAN FAIL chain 4" $(CHECKS)/scan/cut_shift.log
+	@echo "scan shift seen to fail on a copy with one flop of chain 4 bypassed"
