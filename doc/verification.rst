@@ -41,11 +41,14 @@ Testbench
        ``m_axis_tlast`` never change while a record waits for
        ``m_axis_tready``; no record while none is expected, and none beyond
        the last; both ``s_axis_tready`` and ``m_axis_tvalid`` low while
-       ``rst_core_n`` is low; no pixel taken before ``CTRL.enable`` is written
+       ``rst_core_n`` is low; no pixel taken before ``CTRL.enable`` is written;
+       a record offered while ``m_axis_tready`` is held low
    * - bus checks
      - ``ahb_hreadyout`` high and ``ahb_hresp`` low between transfers and
        during the fabric reset; an ERROR first cycle is always followed by the
-       second; no transfer waits more than 4,000 ``clk_fabric`` cycles
+       second; no transfer waits more than 4,000 ``clk_fabric`` cycles; an
+       IDLE or BUSY address phase with ``ahb_hsel`` high answered at once
+       with OKAY and without effect
    * - watchdog
      - every run ends with a failure after a cycle budget set from the case
        size
@@ -62,16 +65,20 @@ Every run starts the same way. ``STATUS.slots`` is read and must equal the
 through its field mask, and the last write enables the datapath. The stream is
 then offered at once, so the source waits while the banks are cleared. After
 the last beat the testbench waits for the records for up to the number of idle
-cycles given in ``meta.hex``, then checks the end state:
+cycles given in ``meta.hex``. In every run that plays a case file with a
+``status.hex``, ``WALLS`` and ``OFFSET`` are read after each frame's summary
+and compared with that frame's line. The end state is then checked:
 
 - every record of ``records.hex`` arrived, in order, and no other;
 - the number of start-of-frame beats taken and ``FRAME.count`` equal the
   frames started in ``meta.hex``;
 - ``STATUS`` shows enabled, not clearing, ``NUM_SLOTS`` slots and the valid
   tracks of the last summary;
+- writes of all ones to ``STATUS``, ``FRAME``, an unused address and both
+  words of the last history slot change nothing that is read afterwards;
 - ``ERRORS`` equals the OR of the flags of every summary in the case
-  (overflow, slots full, aborted, line, stray), and reads 0 after writing 1 to
-  every flag;
+  (overflow, slots full, aborted, line, stray), keeps the other flags when
+  1 is written to the lowest one, and reads 0 after writing 1 to every flag;
 - ``HISTORY`` gives the number of records since the core reset (at most 256)
   and the next slot, and the last slot written holds the last summary.
 
@@ -130,7 +137,9 @@ Runs
      - Walls and meniscus move between back-to-back frames, so frame k+1's
        blobs are right only with frame k's offset. Learning frames with the
        scene offset dr = +3, then dr = 0: rows never learned must not become
-       foreground.
+       foreground. The meniscus search reaches row 127, and the last frame
+       has no row step at all, so its meniscus must be the window's first
+       row (``WALLS``).
      - R1, S2
    * - ``labels``
      - labels
@@ -162,15 +171,17 @@ Runs
      - An image whose runs need more than one labeler memory access a cycle.
        ``s_axis_tready`` must fall inside a frame (the cycles with a pixel
        offered and not taken are counted and printed per frame), and the
-       records must still match.
+       records must still match. After a frame with three labels, hook
+       shapes whose new label is absorbed on its next pixel, while list
+       entries of the same list two frames before still hold blobs.
      -
    * - ``backpressure``
      - short
      - ``m_axis_tready`` low in random bursts of up to seven cycles, and from
        the start of frame 1 held low for more than a frame until the pixel
        port has stopped on a start of frame for 256 cycles or more (no blob
-       list free). Fails if that stop is not seen within six frames. Records
-       must match exactly.
+       list free). Fails if that stop is not seen within six frames, or if
+       no record is offered during the hold. Records must match exactly.
      -
    * - ``core_reset``
      - short
@@ -187,7 +198,10 @@ Runs
        reset of the minimum width (three ``clk_fabric`` cycles) falls 1.7 ns
        into a pending read, which must end with ERROR within six cycles, and
        back-to-back reads after the release must reach OKAY within eight
-       transfers. Finally the case is configured and played in full.
+       transfers. IDLE and BUSY address phases to ``DETECT`` and ``RANGE``
+       follow. The case is then played until frame 2 is 6,000 beats in,
+       ``CTRL.enable`` is cleared (no pixel may be taken and no record offered
+       for 400 cycles, ``STATUS.enabled`` 0), and a restart plays it in full.
      - R6, S3
    * - ``fabric_reset``
      - short
@@ -230,9 +244,9 @@ comparison shows.
 Results
 -------
 
-The runs were made on the RTL of commit 0d3f9e7 with the simulator options
-listed above, on one thread, with ``+period_ns=8.5``. Times are the wall time of each run on the
-build machine.
+The runs were made on the RTL of commit 1e3bca9 with the simulator options
+listed above, four runs side by side, with ``+period_ns=8.5``. Times are the
+wall time of each run on the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -243,54 +257,55 @@ build machine.
      - figures and notes
    * - ``workload``
      - pass
-     - 3.8
+     - 5.6
      - frame_cycles 16,384, record_latency 68; 142 records in 16 frames
    * - ``registration``
      - pass
-     - 1.8
-     - 33 records in 8 frames
+     - 3.2
+     - 40 records in 9 frames; WALLS and OFFSET after 9 frames
    * - ``labels``
      - pass
-     - 1.6
+     - 2.4
      - 60 records in 6 frames
    * - ``crossing``
      - pass
-     - 3.0
+     - 3.5
      - 52 records in 10 frames
    * - ``malformed``
      - pass
-     - 2.0
+     - 2.8
      - 22 records in 8 frames
    * - ``overflow``
      - pass
-     - 2.1
-     - 170 records in 8 frames
+     - 2.8
+     - 130 records in 8 frames
    * - ``stall``
      - pass
-     - 1.8
-     - ``s_axis_tready`` low for 465 cycles in frame 3 and 213 in frame 5
+     - 2.8
+     - 58 records in 8 frames; ``s_axis_tready`` low for 465 cycles in
+       frame 3 and 213 in frame 5
    * - ``backpressure``
      - pass
-     - 1.8
+     - 2.1
      - the port stops for 256 cycles or more at frame 5, after 65,794 cycles of
        hold, with two beats of that frame taken
    * - ``core_reset``
      - pass
-     - 1.8
+     - 3.3
      - two ERROR responses after the long reset, one after the minimum-width
-       reset, then OKAY
+       reset, then OKAY; enable cleared in frame 2 at beat 6,009
    * - ``fabric_reset``
      - pass
-     - 1.6
+     - 2.1
      - the write at the third edge after the release takes effect
    * - ``history``
      - pass
-     - 2.0
+     - 2.1
      - 20 record reads during sweeps; the latched high word is returned after
        the slot was rewritten
    * - all
      -
-     - 24
+     - 33
      - limit 40
 
 A write presented so that it is sampled at the first or second rising edge of
@@ -306,23 +321,113 @@ bit of record 40 inverted (frame 7, ``24384225a05f810d`` expected,
 Not covered
 -----------
 
-- WALLS and OFFSET are checked only for their reset values, because the case
-  files carry no expected meniscus, wall or offset. Registration is judged
-  through the blobs and tracks that follow from the offset.
-- ``STATUS.clearing`` and ``STATUS.learning`` are not timed, and clearing
-  ``CTRL.enable`` in mid-frame followed by a restart is not played.
+- ``STATUS.clearing`` and ``STATUS.learning`` are not timed.
 - The outcome of a write in flight when the fabric domain resets (complete
   in full or not at all) is not checked; the reset in ``fabric_reset``
   drops a read.
-- IDLE and BUSY transfers with ``ahb_hsel`` high, writes to the history window
-  and the unused addresses, and a write-1-to-clear of ERRORS in the cycle in
-  which a summary raises the same flag are not exercised.
+- A write-1-to-clear of ERRORS in the cycle in which a summary raises the
+  same flag is not exercised.
 - ERRORS is compared with the flags of the whole case at the end of each run,
-  not after each summary.
+  not after each summary. ``WALLS`` and ``OFFSET`` are not checked in the
+  ``workload`` run, whose case files are the reference trace's input and keep
+  no ``status.hex``, nor in the runs on the ``short`` case.
 - The history run covers 20 records, so the history does not wrap. The
   latched high word is shown against a slot that the sweep writes for the
   first time since the core reset. The timing of the sweep's writes against
   the reads' cycles in the core is not visible at the ports, so the
   ``history`` run places reads back to back across every sweep but cannot show
   that a sweep started in every cycle of a read.
-- Scan mode is held off. The scan shift simulation is a separate script.
+- Age saturation at 31 frames, velocities beyond the record's range and an
+  offset clamped at its negative limit are not reached by any case.
+- Scan mode is held off in the testbench. Scan is covered by the scan shift
+  simulation below.
+
+Mutants
+-------
+
+The sign-off's mutant check draws its mutants from the RTL without its
+assertions, so a mutant counts as caught only when a record, a register read
+or a port check of the testbench fails. The survivors of the earlier draw are
+answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - mutant
+     - what it changes at the ports
+     - answer
+   * - ``ptk_regs``: ``write & select_errors`` stuck at 1
+     - any register write clears the ERRORS flags set in its data
+     - writes of all ones to other addresses before ERRORS is read; fails in
+       ``malformed``
+   * - ``ptk_track_out``: ``m_axis_tvalid`` stuck at 1 in ``output_open``
+     - a record waits for ``m_axis_tready`` before it is offered
+     - a record must be offered while ``m_axis_tready`` is held low; fails in
+       ``backpressure``
+   * - ``ptk_labeler``: ``issue_label_addr <= init_count`` stuck at 1
+     - an op reads its table entry in the cycle in which the entry is
+       initialised, and so sees the entry of two frames before
+     - hook shapes after a frame with few labels; fails in ``stall`` with a
+       record of area 7 instead of 4
+   * - ``ptk_registration``: ``in_col == 127`` stuck at 1 in ``row_done``
+     - with row 127 inside the search window, a frame whose row steps are all
+       zero reports row 127 as its meniscus
+     - search window to row 127 and a filled frame; fails in
+       ``registration`` on ``WALLS``
+   * - ``ptk_background``: ``read_here | held_valid`` stuck at 1 in
+       ``hold`` of bank 1
+     - none found: every write to bank 1 is also parked in the buffer and
+       written again, with the same word and mask, in the next free cycle;
+       nothing reads that word in between
+     - survives, taken as equivalent at the ports
+   * - ``ptk_ahb_bridge``: ``~history_access`` stuck at 1 in
+       ``register_read``
+     - none found: a history read also loads the register word into the
+       core's read register, which the history word overwrites before the
+       acknowledge, so the fabric never captures it
+     - survives, taken as equivalent at the ports
+
+The mutant harness used for these answers is the testbench built with the
+RTL copied and changed in one place, and with assertions off.
+
+Simulation checks
+-----------------
+
+Two short simulations outside the testbench run with the four-state
+simulator, from ``tests/simulation_checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - seen to fail on
+   * - ``xcheck``
+     - ``tb/ptk_xcheck_tb.sv`` holds every input at a known value, applies
+       both resets and releases them apart, and for 64 ``clk_core`` cycles
+       after both reset synchronisers requires ``s_axis_tready``,
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``ahb_hreadyout``, ``ahb_hresp``
+       and ``scan_out`` to be known, and the ports idle. RTL with the kit's
+       SRAM models.
+     - ``+skip_reset=core``, which never applies ``rst_core_n``:
+       ``m_axis_tvalid`` and ``m_axis_tlast`` are unknown (128 failures)
+   * - ``scan-shift``
+     - ``scripts/scan_chains.py`` traces each chain from ``scan_out[i]`` back
+       to ``scan_in[i]`` through buffers and inverters, requires every scan
+       flop on a chain and each length equal to the placement log's
+       ``scan: chain`` line. ``tb/ptk_scan_tb.sv`` then holds
+       ``scan_mode`` and ``scan_en`` high, clocks both clocks in phase at
+       40 ns and shifts 128 pseudo-random bits into every chain; each bit must
+       leave after exactly the chain's length. Cells come from the kit's
+       Liberty (read by the open synthesis tool into Verilog), the clock gate
+       from ``tb/models/sg13g2_slgcp_1.sv`` and the macros from the kit's
+       models. ``NETLIST=`` selects the routed netlist.
+     - a copy of the netlist in which one flop in the middle of chain 4 is
+       bypassed: the trace finds 1,291 flops against 1,292, and the
+       simulation sees bit 0 of chain 4 wrong
+
+On the placed netlist of the layout at ``NUM_SLOTS`` = 24 the chains hold
+1,291, 1,292 (seven chains) and 88 flops (``clk_fabric``), 10,423 flops in all,
+and every chain shifts. ``xcheck`` takes under a second and ``scan-shift``
+about 5 s.
