@@ -2,14 +2,15 @@ include tools/tools.mk
 
 PDK_ROOT   ?= /opt/pdk
 BUILD      ?= build/ptk
+PYTHON_EXE ?= python3
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/load.tcl
 
 export BUILD_DIR = $(BUILD)
 
-.PHONY: all synth floorplan place cells flow-ci check-flow check-floorplan equivalence early picture clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts groute route gds signoff-timing cells flow-ci check-flow check-floorplan equivalence early picture clean-flow FORCE
+all: gds
 
 # stamps change only when the content of a stage's inputs changes
 $(BUILD)/synth.stamp: FORCE
@@ -17,7 +18,13 @@ $(BUILD)/synth.stamp: FORCE
 $(BUILD)/floorplan.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
 $(BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/loop.tcl
+$(BUILD)/cts.stamp: FORCE
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/cts.tcl flow/loop.tcl
+$(BUILD)/groute.stamp: FORCE
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/groute.tcl flow/loop.tcl
+$(BUILD)/route.stamp: FORCE
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/route.tcl flow/loop.tcl
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -42,6 +49,30 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(BUILD)/place.stamp
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 
+# clock trees, then timing repair on the propagated clocks
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
+
+# global route and antenna diodes
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/groute.stamp
+	$(LAYOUT) flow/groute.tcl > $(BUILD)/groute.log 2>&1 || (tail -20 $(BUILD)/groute.log; exit 1)
+
+# detailed route, fill, final netlist
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.stamp
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+# layout with the kit's cell and memory views
+gds: $(BUILD)/ptk.gds
+$(BUILD)/ptk.gds: $(BUILD)/route.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/route.def $@
+
+# timing of the routed layout as sign-off judges it
+signoff-timing: $(BUILD)/ptk.gds
+	signoff run signoff/ptk.toml --only slack,electrical,clocks -j 8 --out build/signoff-timing
+
 # checks of the placed design
 # failing items pass only where signoff/pending lists their key
 check-flow: $(BUILD)/place.odb
@@ -65,9 +96,11 @@ early: $(BUILD)/place.odb
 
 flow-ci: check-flow check-floorplan equivalence
 
-picture: runs/placed.png
+picture: runs/placed.png runs/routed.png
 runs/placed.png: $(BUILD)/place.odb flow/picture.tcl
 	$(PICTURE) flow/picture.tcl
+runs/routed.png: $(BUILD)/route.odb flow/picture.tcl
+	PICTURE_STAGE=route $(PICTURE) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,11 +1,12 @@
 Flow
 ====
 
-The layout flow runs from the RTL to a placed database in three stages, each a
-laypnr session with OpenROAD commands. ``make place`` runs all of them; a stage
-is redone only when the content of its inputs changes (sha256 stamps in the
-build folder), and each stage saves its database and DEF in ``build/ptk``. The
-tools behind each step are listed in ``tools/README.rst``.
+The layout flow runs from the RTL to a routed database and its GDS in six
+stages, each a laypnr session with OpenROAD commands, and a KLayout merge.
+``make gds`` runs all of them. A stage is redone only when the content of its
+inputs changes (sha256 stamps in the build folder), and each stage saves its
+database in ``build/ptk``, so a change restarts from the stage that it touches.
+The tools behind each step are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -19,17 +20,38 @@ tools behind each step are listed in ``tools/README.rst``.
      - synthesis at 8.5 ns, slow corner
      - ``tools/synth.tcl``
      - ``synth.v``, ``stages/``
-     - 7 s
+     - 8 s
    * - ``floorplan``
      - outline, rows, tracks, memories, pins, scan flops, power grid
      - ``flow/floorplan.tcl``
      - ``floorplan.odb``, ``floorplan.def``
-     - 1 s
+     - 3 s
    * - ``place``
      - placement, scan stitching, timing-driven placement, repair
      - ``flow/place.tcl``
      - ``place.odb``, ``place.def``, ``place.v``
+     - 8 s
+   * - ``cts``
+     - capped leaves, clock trees, repair of setup and hold on propagated
+       clocks, legalization
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``cts.def``
      - 11 s
+   * - ``groute``
+     - global route, repair on its wires, antenna diodes
+     - ``flow/groute.tcl``
+     - ``groute.odb``
+     - 5 s
+   * - ``route``
+     - detailed route, fill, extraction, final netlist
+     - ``flow/route.tcl``
+     - ``route.odb``, ``route.def``, ``route.v``
+     - 14 s
+   * - ``gds``
+     - DEF to GDS with the kit's cell and memory layouts
+     - ``scripts/gds_merge.py``
+     - ``ptk.gds``
+     - 8 s
    * - ``cells``
      - cell count by unit
      - ``scripts/cells_by_unit.py``
@@ -55,6 +77,42 @@ The layout reads the technology and cell LEF of the flow platform
 reads. The kit's own technology LEF names the TopMetal1 via rule
 ``viaTop1Array`` where the platform's names it ``viagen56``, so a DEF made with
 the kit's LEF does not read at sign-off.
+
+Every stage from the floorplan on times two corners, the slow one
+(``slow_1p08V_125C``, memories at the same corner) and the fast one
+(``fast_1p32V_m40C``, memories at ``fast_1p32V_m55C``, the kit's nearest).
+Setup is repaired at the slow corner and hold at both.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` first gives the revision's flops room in the tree. The sinks
+under each clock gate of ``u_regs`` are split west to east into leaves of at
+most six under a buffer of their own, and ``u_tracker.blob_assoc`` with its five
+nearest A2 registers on the same clock net forms one more leaf of six. These
+buffers are kept (``set_dont_touch``). The tree builder then builds both trees
+with at most eight sinks a cluster, because Liberty's fanout limit of 8 binds
+clock nets on IHP, and with a skew bound of 0.15 ns so that skew is not spent
+on timing. After the tree ``clock_tree_built`` is set and the SDC is read again,
+so that the port budgets count from the mean clock arrival. Repair then fixes
+design rules, setup and hold, with a hold margin of 0.1 ns for the memories'
+inputs, and the placement is legalized.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5. Global routing keeps room on the crowded
+lower layers (capacity reduced by 0.3 on Metal1, 0.65 on Metal2, 0.5 on Metal3
+and 0.15 on Metal4 and Metal5), then timing is repaired once more on the
+global route's wires and the placement legalized and rerouted incrementally.
+``repair_antennas`` puts ``sg13g2_antennanp`` diodes where the rules need them.
+Detailed routing follows the guides, and the rows are then filled with plain
+fill cells (``sg13g2_fill_*``), because decap cells break the kit's Metal1
+spacing rule. Timing of the routed layout is reported on extracted wires.
+``scripts/gds_merge.py`` streams the routed DEF through KLayout with the
+platform's layer map, and takes the cells' and memories' layouts from the
+kit's GDS. It names the LEF files itself, because the technology file's list
+counts from the DEF's folder, and fails when a placed master has no layout.
 
 Constraints
 -----------
@@ -126,4 +184,6 @@ must fail there on ``setting_macro_halo`` and ``setting_core_chains``.
 ``check-flow``, ``check-floorplan`` and ``equivalence``, about a minute in all
 from a clean build folder.
 
-Results of the current RTL are in ``runs/``.
+``signoff-timing`` runs the sign-off command's ``slack``, ``electrical`` and
+``clocks`` checks on the routed layout. Results of the current RTL are in
+``runs/``.

@@ -6,8 +6,8 @@ proc report_loop {stage} {
   report_checks -path_delay max -from $loop_from -to $loop_to -format full_clock_expanded -digits 3 > $build_dir/${stage}_loop.rpt
   set path [lindex [find_timing_paths -path_delay max -from $loop_from -to $loop_to] 0]
   set slack [$path slack]
-  set delay [expr {[$path arrival] - [$path source_clk_latency]}]
-  puts [format "loop: %s, worst claimed/valid path %.3f ns after the clock, slack %.3f ns against the 4.25 ns bound" \
-    $stage [sta::time_sta_ui $delay] [sta::time_sta_ui $slack]]
+  # arrival and required time both count from the launching edge, clock latency included
+  puts [format "loop: %s, worst claimed/valid path arrives at %.3f ns, required %.3f ns, slack %.3f ns against the 4.25 ns bound" \
+    $stage [sta::time_sta_ui [$path arrival]] [sta::time_sta_ui [$path required]] [sta::time_sta_ui $slack]]
   return [sta::time_sta_ui $slack]
 }

@@ -12,6 +12,23 @@ source flow/scan_stitch.tcl
 
 # timing-driven placement with the chains in, then trees for scan enable, resets and wide nets
 global_placement -timing_driven -density $placement_density
+
+# a buffer at every port that switches, which repairs then keep
+buffer_ports
+# buffer_ports passes over some inputs (rst_fabric_n among them), which get theirs here
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_fabric}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+  puts "place: buffer added on input [$bterm getName]"
+}
+# the resets drive only a few pins at first, and later repairs would take their port buffers out again
+foreach port {rst_core_n rst_fabric_n} {
+  set_dont_touch [[[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst] getName]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -44,4 +44,21 @@ set tie_low_cell sg13g2_tielo
 
 # placement
 set placement_density 0.62
+set port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# clock tree: Liberty's fanout limit of 8 binds the clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_leaf_buffer sg13g2_buf_4
+# leaves left with room for the flops of the wall-margin revision
+set eco_leaf_size 6
+set eco_leaf_gates {u_regs.u_ctrl_gate u_regs.u_detect_gate u_regs.u_window_gate}
+set eco_leaf_anchor u_tracker.blob_assoc
+set eco_leaf_pattern {^u_tracker\.(pre|blob_|distance)}
+set hold_margin 0.1
+
+# routing: Metal2 crowds first, so it gives up most
+set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp

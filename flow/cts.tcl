@@ -1,0 +1,84 @@
+source flow/load.tcl
+read_db $build_dir/place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+source flow/loop.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre_x {iterm} {
+  set box [[$iterm getInst] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# splits clock sinks, west to east, into leaves of at most eco_leaf_size under buffers of their own
+proc cap_leaves {name sinks} {
+  global eco_leaf_size cts_leaf_buffer
+  set sorted [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $sinks]
+  set count [expr {int(ceil([llength $sorted] / double($eco_leaf_size)))}]
+  for {set leaf 0} {$leaf < $count} {incr leaf} {
+    set first [expr {$leaf * [llength $sorted] / $count}]
+    set last [expr {($leaf + 1) * [llength $sorted] / $count - 1}]
+    set pins [lmap iterm [lrange $sorted $first $last] { get_pins [$iterm getName] }]
+    set buffer [insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins -buffer_name ${name}_leaf$leaf -net_name ${name}_leaf$leaf]
+    set_dont_touch $buffer
+    puts "cts: leaf ${name}_leaf$leaf holds [llength $pins] sinks"
+  }
+}
+
+# leaves with room for the revision: under the control registers' gates, and one among the A2 registers
+foreach gate $eco_leaf_gates {
+  set net [[[$block findInst $gate.u_cell] findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} { set iterm } else continue }]
+  cap_leaves [string map {. _} $gate] $sinks
+}
+set anchor [lindex [lmap inst [$block getInsts] { if {[string match "$eco_leaf_anchor*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { set inst } else continue }] 0]
+set anchor_box [$anchor getBBox]
+set anchor_clock [[$anchor findITerm CLK] getNet]
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {$inst eq $anchor || ![regexp $eco_leaf_pattern [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+  if {[[$inst findITerm CLK] getNet] ne $anchor_clock} continue
+  set box [$inst getBBox]
+  lappend neighbours [list [expr {abs([$box xMin] - [$anchor_box xMin]) + abs([$box yMin] - [$anchor_box yMin])}] $inst]
+}
+set a2_leaf [list [$anchor findITerm CLK]]
+foreach entry [lrange [lsort -integer -index 0 $neighbours] 0 [expr {$eco_leaf_size - 2}]] {
+  lappend a2_leaf [[lindex $entry 1] findITerm CLK]
+}
+cap_leaves u_tracker_a2 $a2_leaf
+
+# trees for clk_core and clk_fabric, skew bounded so that it is not spent on timing
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# port budgets follow the tree
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_loop cts
+
+# setup at the slow corner, hold at both, with margin for the memories' inputs
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_loop cts_repair
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts_drv.rpt
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
