@@ -4,3 +4,6 @@ placement-repair-pins-kept,global placement,-0.52,-0.65,-0.54,,,2058601,repair_t
 placement-repair,global placement,0.94,0.00,-0.54,,,2056054,repair_timing; equivalence proved
 synth-24-slots,synthesis,-0.73,-35.39,,,,1736007,NUM_SLOTS = 24; 46029 cells; estimate before layout
 placement-24-slots,global placement,0.94,0.00,-0.55,,,1944279,NUM_SLOTS = 24; sign-off technology LEF; flow.sdc; loop 2.47 ns; equivalence proved
+route-first,detailed route,0.875,0.00,-0.015,0,0,1997907,sign-off slack/electrical/clocks: hold miss at bank inputs; 45 ports without buffer
+route-repaired,detailed route,0.971,0.00,0.041,0,0,1997907,repair on global-route wires; buffer_ports; rst_fabric_n still unbuffered
+route-final,detailed route,0.697,0.00,0.063,0,0,1997543,sign-off slack/electrical/clocks pass; reset port buffers kept; 55% utilization; 2406.72 x 1508.22 um core
