@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ptk/synth.v"
-def = "build/ptk/place.def"
+def = "build/ptk/route.def"
+gds = "build/ptk/ptk.gds"
 
 [[mode]]
 name = "func"
