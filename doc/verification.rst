@@ -391,6 +391,12 @@ answered as follows.
 The mutant harness used for these answers is the testbench built with the
 RTL copied and changed in one place, and with assertions off.
 
+With the bench of commit 1e3bca9 the sign-off's mutant check caught 30 of 30
+mutants of the general draw and 18 of 20 of the control draw (bars 26 and
+14), the two survivors being the last two rows above. Its coverage check gave
+98.7 % of lines (1,361 of 1,379) and 96.8 % of branches (513 of 530), as before
+the new tests. Both checks together took 4 min 36 s with six jobs.
+
 Simulation checks
 -----------------
 
