@@ -184,3 +184,11 @@ opens every clock gate. Scan is inserted in the layout: eight chains on
 ``clk_core`` and chain 8 on ``clk_fabric``, which holds the fabric flops of the
 bridge. In the RTL ``scan_out`` is tied low and ``scan_in`` is not read. No
 chain may end on the first stage of a synchroniser.
+
+The ``shift`` mode of the sign-off constraints holds ``scan_mode`` at 1 and
+leaves ``scan_en`` free, with both clocks at 40 ns (25 MHz) and a 10 ns budget
+outside the block on every port. One timing run therefore covers both shift
+(``scan_en`` high, chain paths) and capture (``scan_en`` low, functional paths
+at the tester's clock). The ``func`` mode holds both at 0. The layout's own
+constraints (``constraints/flow.sdc``) leave both free, so that repair sees
+every path of either mode.
