@@ -105,6 +105,8 @@ runs/routed.png: $(BUILD)/route.odb flow/picture.tcl
 clean-flow:
 	rm -rf $(BUILD)
 
+include tests/simulation_checks.mk
+
 # testbench on the RTL, with the kit's memory models and the project's clock-gate model
 SIM          ?= build/sim
 SRAM_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

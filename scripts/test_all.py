@@ -11,6 +11,8 @@ STEPS = [
     ("reference trace of the workload", ["make", "trace-check"]),
     ("flow through global placement with its checks", ["make", "flow-ci"]),
     ("early sign-off on the placed layout", ["make", "early"]),
+    ("four-state check of the control outputs after reset", ["make", "xcheck"]),
+    ("scan shift through every chain of the placed netlist", ["make", "scan-shift"]),
 ]
 
 

@@ -268,7 +268,10 @@ def test_committed_cases_are_current(tmp_path):
                     "--out", str(tmp_path)], check=True, capture_output=True,
                    env={**os.environ, "PTK_MODEL_DIR": MODEL_DIR})
     for name in names:
-        for part in ("meta.hex", "config.hex", "stream.hex", "records.hex"):
+        parts = sorted(part for part in os.listdir(os.path.join(tmp_path, name)) if part.endswith(".hex"))
+        committed = sorted(part for part in os.listdir(os.path.join(cases, name)) if part.endswith(".hex"))
+        assert parts == committed, f"{name}: the generator writes {parts}, the folder holds {committed}"
+        for part in parts:
             assert filecmp.cmp(os.path.join(cases, name, part), os.path.join(tmp_path, name, part),
                                shallow=False), f"{name}/{part} differs from the generator's output"
 
