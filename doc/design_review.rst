@@ -90,7 +90,8 @@ README.
      - low
      - Before clock tree synthesis the leaves under the control register's gate
        and one leaf among the A2 registers are capped at six sinks.
-     - the ECO revision's sign-off run (not run yet)
+     - the clock-tree stage's report of the capped leaves (``runs/routed.rst``);
+       the ECO revision's frozen clock_tree and electrical checks (not run yet)
    * - S1
      - A track that misses one frame keeps its old position while the
        prediction advances. When the particle is found where predicted, the
