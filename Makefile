@@ -9,7 +9,7 @@ FLOW_FILES := flow/settings.tcl flow/load.tcl
 
 export BUILD_DIR = $(BUILD)
 
-.PHONY: all synth floorplan place cts groute route gds signoff-timing cells flow-ci check-flow check-floorplan equivalence early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route gds signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early picture clean-flow FORCE
 all: gds
 
 # stamps change only when the content of a stage's inputs changes
@@ -87,6 +87,39 @@ check-floorplan: $(BUILD)/place.odb
 	grep -q "^FAIL setting_macro_halo" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_core_chains" $(BUILD)/check_floorplan_bad.log
 	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl"
+
+# checks of the routed layout as it stands in the build folder: floorplan and pins, clock tree, cell count
+LAYOUT_CHECKS ?= $(BUILD)/layout_checks
+check-layout: check-layout-failures
+	status=0; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl || status=1; \
+	$(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks.log 2>&1 || { tail -20 $(LAYOUT_CHECKS)/clocks.log; status=1; }; \
+	grep "^clock:" $(LAYOUT_CHECKS)/clocks.log; \
+	python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks.log --expect 4 || status=1; \
+	python3 scripts/cell_count.py $(BUILD)/synth.v --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+# each part must be seen to fail: a DEF with a wider die, a turned memory, a moved pin and a wire on TopMetal1,
+# a layout with delay cells in front of one leaf of each clock, and a netlist of three cells
+check-layout-failures:
+	@test -f $(BUILD)/route.def -a -f $(BUILD)/route.odb -a -f $(BUILD)/synth.v -a -f $(BUILD)/outline.tcl || \
+	  (echo "FAIL check-layout: no routed layout in $(BUILD)"; exit 1)
+	mkdir -p $(LAYOUT_CHECKS)
+	sed -f tests/cases/layout_bad_def.sed $(BUILD)/route.def > $(LAYOUT_CHECKS)/route_bad.def
+	! python3 scripts/check_floorplan.py --def $(LAYOUT_CHECKS)/route_bad.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl > $(LAYOUT_CHECKS)/floorplan_bad.log
+	for key in outline_die memory_rows pin_sides routing_layers; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/floorplan_bad.log || exit 1; done
+	rm $(LAYOUT_CHECKS)/route_bad.def
+	LAYOUT_EDIT=tests/cases/layout_late_leaf.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late.log; exit 1)
+	! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late.log --expect 4 > $(LAYOUT_CHECKS)/clocks_late_items.log
+	for key in clock_skew_clk_core clock_insertion_clk_core clock_skew_clk_fabric clock_insertion_clk_fabric; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/clocks_late_items.log || exit 1; done
+	! python3 scripts/cell_count.py tests/cases/cell_count_small.v --settings flow/settings.tcl > $(LAYOUT_CHECKS)/cell_count_small.log
+	grep -q "^FAIL cell_count: 3 cells" $(LAYOUT_CHECKS)/cell_count_small.log
+	@echo "layout checks seen to fail on tests/cases/layout_bad_def.sed, layout_late_leaf.tcl and cell_count_small.v"
+
+# scan shift through every chain of the routed netlist, against the chains that placement stitched
+scan-shift-routed:
+	@test -f $(BUILD)/route.v || (echo "FAIL scan-shift-routed: no routed netlist in $(BUILD)"; exit 1)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/route.v STITCH_LOG=$(BUILD)/place.log
 
 equivalence: $(BUILD)/place.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(BUILD)/stages $(RTL_FILES)

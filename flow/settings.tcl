@@ -7,7 +7,11 @@ set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sdc_file constraints/flow.sdc
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# synthesis: the planned size, judged on cells other than buffers and ties
+set planned_cells 31000
+set planned_cells_tolerance 0.10
 
 # floorplan
 set site CoreSite
@@ -57,6 +61,14 @@ set eco_leaf_gates {u_regs.u_ctrl_gate u_regs.u_detect_gate u_regs.u_window_gate
 set eco_leaf_anchor u_tracker.blob_assoc
 set eco_leaf_pattern {^u_tracker\.(pre|blob_|distance)}
 set hold_margin 0.1
+
+# routed tree, judged by make check-layout on the registers' clock arrival
+# the tree is built to 0.15 ns of skew and routed wires may add 50 ps, since more is paid in hold buffers and in setup between units
+set clk_core_max_skew 0.2
+set clk_fabric_max_skew 0.2
+# a path between the two copies of the block loses a tenth of the insertion to the 5% early and late derates, so 2.0 ns costs it 0.2 ns
+set clk_core_max_insertion 2.0
+set clk_fabric_max_insertion 2.0
 
 # routing: Metal2 crowds first, so it gives up most
 set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -102,6 +102,20 @@ units, die, components, pins, nets, text = def_sections(args.def_file)
 die_width, die_height = die[2] - die[0], die[3] - die[1]
 items.check("outline_die", abs(die_width - core_width - 2 * float(outline["core_margin_x"])) <= 0.01 and abs(die_height - core_height - 2 * float(outline["core_margin_y"])) <= 0.01,
             f"die {die_width:.2f} x {die_height:.2f} um against {args.outline}")
+rows = [tuple(int(value) / units for value in row) for row in
+        re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+heights = sorted({row[1] for row in rows})
+row_height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0.0)
+if rows:
+    row_box = (min(row[0] for row in rows), heights[0],
+               max(row[0] + row[2] * units * row[3] for row in rows), heights[-1] + row_height)
+    good = all(abs(found - wanted) <= 0.01 for found, wanted in zip(row_box, (
+        float(outline["core_margin_x"]), float(outline["core_margin_y"]),
+        float(outline["core_margin_x"]) + core_width, float(outline["core_margin_y"]) + core_height)))
+    items.check("outline_core", good, f"rows span {row_box[2] - row_box[0]:.2f} x {row_box[3] - row_box[1]:.2f} um from "
+                f"({row_box[0]:.2f}, {row_box[1]:.2f}) against {args.outline}")
+else:
+    items.check("outline_core", False, f"{args.def_file} has no rows")
 
 # components
 cells = {}
@@ -176,11 +190,13 @@ for entry in pins:
         good = not layer or layer.group(1) == TARGETS["pin_supply_layer"]
         items.check("pin_supply_layer", good, f"supply pins on {TARGETS['pin_supply_layer']}" if good else f"supply pin {name} on {layer.group(1)}")
         continue
-    items.check("pin_placed", bool(layer and placed), "every signal pin placed" if layer and placed else f"{name} not placed")
     if not layer or not placed:
+        items.check("pin_placed", False, f"{name} not placed")
         continue
     x, y = int(placed.group(1)) / units, int(placed.group(2)) / units
-    side = "west" if x <= die[0] + 1 else "east" if x >= die[2] - 1 else "south" if y <= die[1] + 1 else "north"
+    distance, side = min((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north"))
+    items.check("pin_placed", distance <= 1.0, "every signal pin placed on the die's edge" if distance <= 1.0 else
+                f"{name} {distance:.1f} um inside the {side} edge of the die")
     sides[name] = (side, x, y, layer.group(1))
     good = layer.group(1) in SIGNAL_LAYERS and layer.group(1) == settings.get("pin_hor_layer" if side in ("west", "east") else "pin_ver_layer")
     items.check("pin_layers", good, "signal pins on the settings' layer of their edge" if good else f"{name} on {layer.group(1)} at the {side} edge")
@@ -232,7 +248,7 @@ def clock_port(flop):
 
 
 def scan_loads(net):
-    """SCD pins and ports that a net reaches, through buffers and inverters that repair added."""
+    """SCD pins and ports that a net reaches, through the buffers, inverters and hold delay cells that repair added."""
     found, ports, seen, frontier = [], [], set(), [net]
     while frontier:
         net = frontier.pop()
@@ -244,7 +260,7 @@ def scan_loads(net):
                 ports.append(pin)
             elif pin == "SCD":
                 found.append(instance)
-            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", standard.get(instance, {}).get("master", "")):
+            elif pin == "A" and re.match(r"sg13g2_(buf_|inv_|dlygate|dlyb)", standard.get(instance, {}).get("master", "")):
                 frontier.append(net_of_pin.get((instance, "X")) or net_of_pin.get((instance, "Y")))
     return found, ports
 
@@ -294,7 +310,8 @@ signal_wires = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
 high = bool(signal_wires and re.search(r"\b(TopMetal1|TopMetal2)\b", signal_wires.group(1)))
 items.check("routing_layers", not high, "no signal wire above Metal5" if not high else "signal wires above Metal5")
 
-print(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, placed utilization {100 * utilization:.1f} %")
+print(f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height / 1e6:.3f} mm2), core {core_width:.2f} x {core_height:.2f} um "
+      f"({core_width * core_height / 1e6:.3f} mm2), placed utilization {100 * utilization:.1f} %")
 print(f"chains: {' '.join(map(str, lengths))}")
 unlisted = items.judge(args.pending)
 if unlisted:
