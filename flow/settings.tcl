@@ -53,7 +53,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg
 
 # clock tree: Liberty's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
-set cts_max_skew 0.15
+# routing adds about 0.1 ns to the built skew, so the bound leaves that room under the routed target below
+set cts_max_skew 0.08
 set cts_leaf_buffer sg13g2_buf_4
 # leaves left with room for the flops of the wall-margin revision
 set eco_leaf_size 6
@@ -63,7 +64,7 @@ set eco_leaf_pattern {^u_tracker\.(pre|blob_|distance)}
 set hold_margin 0.1
 
 # routed tree, judged by make check-layout on the registers' clock arrival
-# the tree is built to 0.15 ns of skew and routed wires may add 50 ps, since more is paid in hold buffers and in setup between units
+# skew is paid in hold buffers and in setup between units, and a spread of 0.2 ns keeps every port register inside the 300 ps of the mean that sign-off allows
 set clk_core_max_skew 0.2
 set clk_fabric_max_skew 0.2
 # a path between the two copies of the block loses a tenth of the insertion to the 5% early and late derates, so 2.0 ns costs it 0.2 ns
