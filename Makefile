@@ -107,7 +107,7 @@ check-layout-failures:
 	mkdir -p $(LAYOUT_CHECKS)
 	sed -f tests/cases/layout_bad_def.sed $(BUILD)/route.def > $(LAYOUT_CHECKS)/route_bad.def
 	! python3 scripts/check_floorplan.py --def $(LAYOUT_CHECKS)/route_bad.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl > $(LAYOUT_CHECKS)/floorplan_bad.log
-	for key in outline_die memory_rows pin_sides routing_layers; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/floorplan_bad.log || exit 1; done
+	for key in outline_die outline_frozen memory_rows pin_sides routing_layers; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/floorplan_bad.log || exit 1; done
 	rm $(LAYOUT_CHECKS)/route_bad.def
 	LAYOUT_EDIT=tests/cases/layout_late_leaf.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late.log; exit 1)
 	! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late.log --expect 4 > $(LAYOUT_CHECKS)/clocks_late_items.log

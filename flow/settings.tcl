@@ -17,6 +17,9 @@ set planned_cells_tolerance 0.10
 set site CoreSite
 set utilization 0.52
 set aspect 1.6
+# outline frozen with the RTL, from the synthesized area at 52% and 1.6:1; every later run and the revision keep it
+set frozen_die {2426.88 1530.90}
+set frozen_core {2406.72 1508.22}
 set macro_halo 20.0
 set macro_spacing 40.0
 set list_channel 80.0

@@ -116,6 +116,13 @@ if rows:
                 f"({row_box[0]:.2f}, {row_box[1]:.2f}) against {args.outline}")
 else:
     items.check("outline_core", False, f"{args.def_file} has no rows")
+    row_box = (0.0, 0.0, 0.0, 0.0)
+frozen_die = [float(value) for value in settings.get("frozen_die", "").split()]
+frozen_core = [float(value) for value in settings.get("frozen_core", "").split()]
+found_sizes = [die_width, die_height, row_box[2] - row_box[0], row_box[3] - row_box[1]]
+good = len(frozen_die + frozen_core) == 4 and all(abs(found - wanted) <= 0.01 for found, wanted in zip(found_sizes, frozen_die + frozen_core))
+items.check("outline_frozen", good, f"die {die_width:.2f} x {die_height:.2f} um and core {found_sizes[2]:.2f} x {found_sizes[3]:.2f} um, "
+            f"frozen at die {' x '.join(f'{value:.2f}' for value in frozen_die) or 'unset'} and core {' x '.join(f'{value:.2f}' for value in frozen_core) or 'unset'}")
 
 # components
 cells = {}
