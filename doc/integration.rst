@@ -33,7 +33,9 @@ Test
 reset synchronisers are bypassed, so the resets come straight from their pins,
 and the memories are held disabled. There are nine chains, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by
-``clk_fabric``. Shift runs at up to 25 MHz on both clocks.
+``clk_fabric``. Shift runs at up to 25 MHz on both clocks. The two clocks stay
+asynchronous in test mode, so a capture pattern must pulse only one of them;
+no value is captured from one domain into the other in one pattern.
 
 Power
 -----
