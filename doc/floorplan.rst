@@ -27,14 +27,26 @@ figure is the area that the floorplan and the sign-off tools count.
    * - core at 52% utilization
      - 2,406.72 x 1,508.22 um (3.630 mm2)
    * - die
-     - 2,426.88 x 1,530.90 um
+     - 2,426.88 x 1,530.90 um (3.715 mm2)
    * - utilization after placement and repair
      - 53.6%
+   * - utilization of the routed layout
+     - 55.4%
 
-The core is a whole number of sites (0.48 um) and rows (3.78 um), and its
-corner sits 10.08 um and 11.34 um inside the die so that rows and tracks start
-on their grid. The figures above are those of the RTL at its first full
-synthesis at ``NUM_SLOTS`` = 24 and move with it until RTL freeze.
+The core area is (1,008,160 + 879,350) um2 / 0.52 = 3.630 mm2, and 1.6:1 gives
+2,409.9 x 1,506.2 um before rounding. The core is a whole number of sites
+(0.48 um) and rows (3.78 um), 5,014 sites by 399 rows, which gives an aspect
+of 1.596. Its corner sits 10.08 um and 11.34 um inside the die so that rows and
+tracks start on their grid.
+
+The outline is frozen with the RTL at ``NUM_SLOTS`` = 24. Die and core above
+hold for every later run of the flow and for the wall-margin revision, which is
+made on the routed database. ``flow/settings.tcl`` keeps them as
+``frozen_die`` and ``frozen_core``, and ``check-floorplan`` and
+``check-layout`` fail a layout whose die or rows differ
+(``outline_frozen``). ``scripts/outline.py`` still sizes the core from the
+netlist, so a netlist that would move the outline shows there as a failure
+rather than a silent change.
 
 Memory rows
 -----------

@@ -92,8 +92,10 @@ most six under a buffer of their own, and ``u_tracker.blob_assoc`` with its five
 nearest A2 registers on the same clock net forms one more leaf of six. These
 buffers are kept (``set_dont_touch``). The tree builder then builds both trees
 with at most eight sinks a cluster, because Liberty's fanout limit of 8 binds
-clock nets on IHP, and with a skew bound of 0.15 ns so that skew is not spent
-on timing. After the tree ``clock_tree_built`` is set and the SDC is read again,
+clock nets on IHP, and with a skew bound of 0.08 ns so that skew is not spent
+on timing. Routing adds about 0.1 ns of skew to the built tree (with a bound of
+0.15 ns the registers spread 0.119 ns after the tree and 0.238 ns after
+routing), so the bound leaves that room under the routed target of 0.2 ns. After the tree ``clock_tree_built`` is set and the SDC is read again,
 so that the port budgets count from the mean clock arrival. Repair then fixes
 design rules, setup and hold, with a hold margin of 0.1 ns for the memories'
 inputs, and the placement is legalized.
@@ -168,6 +170,15 @@ Checks
        standard cells inside a halo, pin sides and layers, and the chains traced
        from each ``scan_in`` to its ``scan_out`` (length, balance, clock, last
        flop not a synchroniser's first stage, every scan flop on a chain)
+   * - ``check-layout``
+     - the routed DEF against the floorplan items of ``check-floorplan`` and
+       the frozen outline; the clock arrival at the registers of each clock
+       on the routed and extracted layout (spread and latest arrival against
+       the settings' targets); the synthesized cell count against the planned
+       31,000
+   * - ``scan-shift-routed``
+     - the scan shift simulation of ``scan-shift`` on the routed netlist
+       (``route.v``), against the chains that placement stitched
    * - ``equivalence``
      - the placed netlist differs from the RTL with ``scan_en`` at 0
    * - ``early``
@@ -183,6 +194,71 @@ must fail there on ``setting_macro_halo`` and ``setting_core_chains``.
 ``check-flow`` was seen to fail on an open supply grid. ``flow-ci`` runs
 ``check-flow``, ``check-floorplan`` and ``equivalence``, about a minute in all
 from a clean build folder.
+
+Routed layout checks
+--------------------
+
+``check-layout`` judges the routed layout that stands in the build folder and
+does not rebuild it, so it runs in about 20 s (``make gds check-layout`` builds
+first). Its items print and are judged like those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - items
+     - source
+     - target
+   * - settings, outline, memories, pins, chains, ``routing_layers``
+     - ``scripts/check_floorplan.py`` on ``route.def``
+     - as ``check-floorplan``, plus ``outline_core`` (the rows span the core of
+       ``outline.tcl``) and ``outline_frozen`` (die and core equal
+       ``frozen_die`` and ``frozen_core``)
+   * - ``clock_skew_clk_core``, ``clock_skew_clk_fabric``
+     - ``flow/layout_checks.tcl``
+     - spread of the registers' clock arrival at most 0.2 ns, late arrivals at
+       the slow corner and early ones at the fast corner
+   * - ``clock_insertion_clk_core``, ``clock_insertion_clk_fabric``
+     - ``flow/layout_checks.tcl``
+     - latest register arrival at the slow corner at most 2.0 ns
+   * - ``cell_count``
+     - ``scripts/cell_count.py`` on ``synth.v``
+     - cells other than buffers and ties (as the sign-off size check counts
+       them, memories apart) within 10% of 31,000
+
+The clock items read the routed database with propagated clocks and the
+flow's extraction (``rcx_patterns.rules``), and take the arrival at each
+register's clock pin. Memories are printed apart (``clock:`` line) and do not
+count. ``report_clock_skew`` is printed for comparison only, because it also
+pairs registers with the clock pins of the clock gates, which sit a level or
+more above their registers, and so reads several times the registers' spread.
+The targets and their reasons stand in ``flow/settings.tcl``.
+
+``check-layout`` first runs ``check-layout-failures``, which must see each part
+fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - edit
+     - must fail
+   * - ``tests/cases/layout_bad_def.sed`` on ``route.def``
+     - die 20 um wider, bank 0 turned to face south, ``s_axis_tdata[0]`` on
+       the north edge, one of its wires on TopMetal1
+     - ``outline_die``, ``outline_frozen``, ``memory_rows``, ``pin_sides``,
+       ``routing_layers``
+   * - ``tests/cases/layout_late_leaf.tcl`` (``LAYOUT_EDIT``)
+     - three delay cells in front of one leaf of each clock
+     - all four clock items
+   * - ``tests/cases/cell_count_small.v``
+     - a netlist of three logic cells, a buffer and a tie
+     - ``cell_count`` at 3 cells
+
+``scan-shift-routed`` runs ``scan-shift`` with ``NETLIST`` set to the routed
+netlist and the placement log as the stitch record. The routed chains hold the
+hold repair's delay cells, which the trace passes like buffers.
+
+Every layout run takes its thread count from ``THREADS`` (default 8).
 
 ``signoff-timing`` runs the sign-off command's ``slack``, ``electrical`` and
 ``clocks`` checks on the routed layout. Results of the current RTL are in

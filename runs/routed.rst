@@ -32,19 +32,24 @@ they drive only a few pins.
      - first route
      - repair on global route, port buffers
      - reset port buffers kept
+     - tree bound 0.08 ns
    * - setup slack, sign-off, slow corner (ns)
      - +0.875
      - +0.971
      - +0.697
+     - +0.734
    * - hold slack, sign-off, fast corner (ns)
      - -0.015
      - +0.041
      - +0.063
+     - +0.070
    * - ports without a buffer
      - 45
      - 1 (``rst_fabric_n``)
      - 0
+     - 0
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -52,8 +57,16 @@ they drive only a few pins.
      - FAIL (slack, electrical)
      - FAIL (electrical)
      - PARTIAL, all three pass
+     - PARTIAL, all three pass
 
-The last run gives these figures in the flow's own reports:
+The project's own check of the routed layout (``make check-layout``,
+``runs/layout_checks.rst``) then found the registers of ``clk_core`` spread
+over 0.238 ns at the slow corner, against a target of 0.2 ns. Routing adds
+about 0.1 ns to the tree's skew, so the tree is now built to 0.08 ns instead of
+0.15 ns. That is the last column above, and the current layout. Placement is
+the same in both.
+
+The current layout gives these figures in the flow's own reports:
 
 .. list-table::
    :header-rows: 1
@@ -64,38 +77,61 @@ The last run gives these figures in the flow's own reports:
      - loop slack (ns)
      - other
    * - placement (ideal clocks)
-     - +1.00
+     - +0.99
      - -0.55
-     - +1.13
+     - +1.17
      - utilization 53.6%
    * - clock tree and repair
-     - +0.94
+     - +0.89
      - +0.10
-     - +1.05
-     - ``clk_core`` skew 158 ps, latency 1.71 to 1.87 ns, 1,976 buffers
+     - +0.93
+     - ``clk_core`` tree built to 85 ps of skew, latency 1.87 to 1.95 ns,
+       2,440 buffers
    * - global route and repair
-     - +0.90
+     - +0.88
      - +0.10
-     - +1.04
-     - no overflow of real tracks (about 55 gcell edges over the reduced
-       capacity, all with free tracks)
+     - +0.92
+     - no overflow of real tracks (36 gcell edges over the reduced capacity,
+       all with free tracks)
    * - detailed route, extracted
-     - +0.91
-     - +0.06
-     - +0.91
-     - 0 router violations, utilization 55%, 5.30 m of wire
+     - +0.81
+     - +0.08
+     - +0.81
+     - 0 router violations, utilization 55.4%, 3.99 m of signal wire
 
 TNS is 0 at every stage. In the flow's extraction the worst setup path after
 routing is the association loop against its bound of 4.25 ns
-(``u_tracker.claimed`` to ``u_tracker.claimed``, +0.91 ns). Sign-off's
-extraction puts the worst path in the background's update,
-``u_background.select_beat[8]`` to ``u_background.step_level[5]`` (+0.697 ns),
-0.2 ns below the flow's figure for the design. The
-worst hold paths end at the memories' inputs. Every leaf under the control
-registers' clock gates and the A2 leaf of ``u_tracker.blob_assoc`` holds at
-most six sinks, and no clock net drives more than eight.
+(``u_tracker.claimed`` to ``u_tracker.claimed``, +0.81 ns). Sign-off's
+extraction puts the worst setup path in the design at +0.734 ns and the worst
+hold path, into the memories' inputs, at +0.070 ns. Every leaf under the
+control registers' clock gates and the A2 leaf of ``u_tracker.blob_assoc``
+holds at most six sinks, and no clock net drives more than eight.
 
-Not run on this layout: DRC, LVS, the routing, antenna, grid and IR checks of
-the sign-off command, gate-level simulation and equivalence of the routed
-netlist. The figures come from the kit's slow and fast Liberty of the
-memories, not from a typical-only model.
+Checks of the routed layout
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-layout``
+     - every item passes but ``cell_count`` (43,137 cells against 31,000) and
+       the listed ``scan_chain_length`` (1,292 against 1,000). ``clk_core``
+       registers spread 0.163 ns at the slow corner and 0.054 ns at the fast
+       corner, latest arrival 1.888 ns; ``clk_fabric`` 0.027 ns and 0.591 ns.
+       Die 2,426.88 x 1,530.90 um, core 2,406.72 x 1,508.22 um, the frozen
+       outline.
+   * - ``make scan-shift-routed``
+     - all nine chains of ``route.v`` shift 128 bits in exactly their stitched
+       lengths (1,291, seven of 1,292, and 88)
+   * - sign-off ``slack``, ``electrical``, ``clocks``
+     - pass; ``clock_skew_ns`` 0.146, ``port_skew_ns`` 0.075,
+       ``clock_slew_ps`` 58
+
+The layout before the change of the tree bound went through a whole sign-off
+run, which passed ``placement``, ``antenna``, ``grid``, ``routing``,
+``macros``, ``ir``, ``lvs`` and ``drc``. Those checks have not been run on the
+current layout. Not run on the current layout either: gate-level simulation
+and equivalence of the routed netlist. The figures come from the kit's slow
+and fast Liberty of the memories, not from a typical-only model.

@@ -7,3 +7,4 @@ placement-24-slots,global placement,0.94,0.00,-0.55,,,1944279,NUM_SLOTS = 24; si
 route-first,detailed route,0.875,0.00,-0.015,0,0,1997907,sign-off slack/electrical/clocks: hold miss at bank inputs; 45 ports without buffer
 route-repaired,detailed route,0.971,0.00,0.041,0,0,1997907,repair on global-route wires; buffer_ports; rst_fabric_n still unbuffered
 route-final,detailed route,0.697,0.00,0.063,0,0,1997543,sign-off slack/electrical/clocks pass; reset port buffers kept; 55% utilization; 2406.72 x 1508.22 um core
+route-tree-bound,detailed route,0.734,0.00,0.070,0,0,2012170,tree built to 0.08 ns; clk_core register spread 0.163 ns routed (0.238 before); insertion 1.89 ns; sign-off slack/electrical/clocks pass; 55.4% utilization
