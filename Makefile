@@ -112,7 +112,7 @@ check-layout-failures:
 	LAYOUT_EDIT=tests/cases/layout_late_leaf.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late.log; exit 1)
 	! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late.log --expect 4 > $(LAYOUT_CHECKS)/clocks_late_items.log
 	for key in clock_skew_clk_core clock_insertion_clk_core clock_skew_clk_fabric clock_insertion_clk_fabric; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/clocks_late_items.log || exit 1; done
-	! python3 scripts/cell_count.py tests/cases/cell_count_small.v --settings flow/settings.tcl > $(LAYOUT_CHECKS)/cell_count_small.log
+	! python3 scripts/cell_count.py tests/cases/cell_count_small.v --settings flow/settings.tcl --pending /dev/null > $(LAYOUT_CHECKS)/cell_count_small.log
 	grep -q "^FAIL cell_count: 3 cells" $(LAYOUT_CHECKS)/cell_count_small.log
 	@echo "layout checks seen to fail on tests/cases/layout_bad_def.sed, layout_late_leaf.tcl and cell_count_small.v"
 
