@@ -176,7 +176,7 @@ trace-update: $(SIM)/trace.log
 
 # sign-off of the function on the RTL, and the project's test command
 signoff-function:
-	signoff run signoff/ptk.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
+	signoff run signoff/ptk.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
 
 test:
 	python3 scripts/test_all.py

@@ -8,3 +8,5 @@ route-first,detailed route,0.875,0.00,-0.015,0,0,1997907,sign-off slack/electric
 route-repaired,detailed route,0.971,0.00,0.041,0,0,1997907,repair on global-route wires; buffer_ports; rst_fabric_n still unbuffered
 route-final,detailed route,0.697,0.00,0.063,0,0,1997543,sign-off slack/electrical/clocks pass; reset port buffers kept; 55% utilization; 2406.72 x 1508.22 um core
 route-tree-bound,detailed route,0.734,0.00,0.070,0,0,2012170,tree built to 0.08 ns; clk_core register spread 0.163 ns routed (0.238 before); insertion 1.89 ns; sign-off slack/electrical/clocks pass; 55.4% utilization
+signoff-first,sign-off,0.697,0.00,0.063,0,0,1997543,whole run on commit 40339d5: 26 passed; structure, crossings, gatesim and record failed (runs/signoff.rst)
+signoff-second,sign-off,0.734,0.00,0.070,0,0,2012170,whole run on commit 3566fe9: SIGNOFF PASS, 29 passed; DRC 0, LVS pass, IR 0.064%; 46.05 mW

@@ -7,7 +7,7 @@ from pathlib import Path
 
 STEPS = [
     ("reference model self-tests", ["make", "model-test"]),
-    ("sign-off lock, design, bench and mutants", ["make", "signoff-function"]),
+    ("sign-off lock, design, bench, mutants and coverage", ["make", "signoff-function"]),
     ("reference trace of the workload", ["make", "trace-check"]),
     ("flow through global placement with its checks", ["make", "flow-ci"]),
     ("early sign-off on the placed layout", ["make", "early"]),
