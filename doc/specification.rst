@@ -111,10 +111,10 @@ For each frame the registration unit accumulates the row sums S(r) and the
 column sums C(c) of the raw pixels (filler beats add 0). Each sum is 15 bits.
 
 - The meniscus row m is the row r in ``WINDOW.row_lo`` to ``WINDOW.row_hi``,
-  with r at least 1, that gives the largest |S(r) - S(r-1)|. Ties go to the lower
+  with r at least 1, that gives the largest ``|S(r) - S(r-1)|``. Ties go to the lower
   row. If the window holds no such row, m is ``WINDOW.ref_row``.
 - The left wall column wl is the column c in 1 to 63 that gives the largest
-  |C(c) - C(c-1)|, and the right wall column wr the one in 64 to 127. Ties go to
+  ``|C(c) - C(c-1)|``, and the right wall column wr the one in 64 to 127. Ties go to
   the lower column.
 
 A complete (not aborted) frame k gives the offset of frame k+1:
@@ -149,8 +149,8 @@ For each pixel p of a frame that maps to reference pixel (R, C) inside the windo
 
 - if the frame is a learning frame, or b is 0: the new level is max(p, 1) and
   the pixel is not foreground;
-- otherwise, with d = p - b: the pixel is foreground when |d| is greater than
-  ``DETECT.threshold``, and the new level is max(b + sign(d) * ceil(|d| / 16), 1).
+- otherwise, with d = p - b: the pixel is foreground when ``|d|`` is greater than
+  ``DETECT.threshold``, and the new level is ``max(b + sign(d) * ceil(|d| / 16), 1)``.
 
 So every nonzero difference moves a learned level by at least one step, and a
 learned level never returns to 0. A frame is a learning frame when fewer than
@@ -226,7 +226,7 @@ signed); a prediction in -512 to 511 (10 bits signed).
 visited in ascending order. An absorbed entry, or a root whose area is below
 ``DETECT.min_area``, is skipped. For each other blob, with centroid (cx, cy):
 
-- d_i = |cx - qx_i| + |cy - qy_i| for every slot i;
+- ``d_i = |cx - qx_i| + |cy - qy_i|`` for every slot i;
 - slot i is a candidate when it is valid, d_i is at most ``DETECT.gate``, and it
   has not been claimed by an earlier blob of this frame;
 - slot i beats slot j when d_i < d_j, or d_i = d_j and i < j;
