@@ -314,6 +314,15 @@ with or without a read pending at the reset. The interface gives no outcome
 for such a transfer, because a master on the same reset cannot start it, so
 the run does not judge it.
 
+Both resets are first driven high for 1 ns and then lowered, so that the
+asynchronous resets see a falling edge whatever the start state, and no output
+is judged before that. Without it the runs failed at the gate level from
+random and all-ones starts (``runs/signoff.rst``). In the whole sign-off run on
+commit 3566fe9 the bench passed on the RTL (15 of 15 items), on the synthesized
+and on the final netlist from three random starts and from all ones (22 of 22),
+caught 30 of 30 mutants and 18 of 20 in control logic, and covered 98.7% of the
+lines and 96.8% of the branches.
+
 The record comparison was seen to fail on a copy of the workload case with one
 bit of record 40 inverted (frame 7, ``24384225a05f810d`` expected,
 ``24384225a04f810d`` received).
