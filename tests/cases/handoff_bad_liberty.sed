@@ -1,0 +1,1 @@
+0,/clock : true;/{/clock : true;/d}
