@@ -9,7 +9,7 @@ FLOW_FILES := flow/settings.tcl flow/load.tcl
 
 export BUILD_DIR = $(BUILD)
 
-.PHONY: all synth floorplan place cts groute route gds handoff handoff-check handoff-check-failures signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route gds handoff handoff-check handoff-check-failures signoff signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early picture clean-flow FORCE
 all: gds
 
 # stamps change only when the content of a stage's inputs changes
@@ -134,6 +134,16 @@ handoff-check-failures: $(HANDOFF_VIEWS)
 # timing of the routed layout as sign-off judges it
 signoff-timing: $(BUILD)/ptk.gds
 	signoff run signoff/ptk.toml --only slack,electrical,clocks -j 8 --out build/signoff-timing
+
+# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, then the sign-off command
+signoff:
+	$(MAKE) gds
+	$(MAKE) check-floorplan
+	$(MAKE) check-layout
+	$(MAKE) scan-shift-routed
+	$(MAKE) xcheck
+	$(MAKE) trace-check
+	signoff run signoff/ptk.toml -j 8
 
 # checks of the placed design
 # failing items pass only where signoff/pending lists their key
