@@ -263,3 +263,125 @@ Every layout run takes its thread count from ``THREADS`` (default 8).
 ``signoff-timing`` runs the sign-off command's ``slack``, ``electrical`` and
 ``clocks`` checks on the routed layout. Results of the current RTL are in
 ``runs/``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes into
+``build/ptk/handoff`` from the routed database as it stands, and then checks
+them. It does not rebuild the layout when its stamps are current, and takes
+about 30 s. The files are listed in :doc:`integration`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+   * - ``ptk.gds``
+     - a copy of the merged ``build/ptk/ptk.gds``
+   * - ``ptk.lef``
+     - ``flow/handoff_abstract.tcl`` (``write_abstract_lef
+       -bloat_occupied_layers``), then ``scripts/handoff_lef.py``
+   * - ``ptk_CORNER.lib``, ``ptk_CORNER.spef``
+     - ``flow/handoff_timing.tcl``, one session for each corner
+   * - ``ptk.v``
+     - a copy of ``route.v``
+   * - ``ptk.sdc``
+     - ``scripts/handoff_sdc.py`` on ``constraints/func.sdc``
+
+The abstract closes every layer in use over the whole die. On TopMetal1 the
+block has nothing but its supply straps, and a closed layer would cover those
+pins too, so ``scripts/handoff_lef.py`` replaces the TopMetal1 obstruction by
+boxes that cover the die outside the supply pins, kept one TopMetal1 spacing
+(1.64 um) away from them.
+
+Each timing session loads the cell and memory Liberty of one corner only,
+because with several corners loaded the fast view takes the slow delays. The
+memories have no view at -40 C, so the fast corner takes their -55 C one. The
+session reads the functional constraints without ``set_driving_cell``, because
+the timing model would otherwise count the port driver into every arc of the
+clock ports. It extracts the routed wires with the flow's rules
+(``rcx_patterns.rules``), writes the SPEF, reads it back and writes the model.
+The flow's rules hold one nominal model, so the three SPEF files describe the
+same wires. The kit's own minimum, nominal and maximum rules for the same
+extractor were tried and read about three times the wire capacitance on this
+layout (``runs/handoff.rst``). The model leaves out timing exceptions that end
+at an internal pin (the crossings and the association loop). None of them
+touches a port, so the port arcs are not affected.
+
+``make handoff`` fails unless every item of ``scripts/check_handoff.py``
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - items
+     - rule
+   * - ``lef_size``
+     - the abstract's size equals the routed DEF's die
+   * - ``lef_pins``
+     - the abstract's pins are exactly the DEF's ports, with the same
+       direction and use
+   * - ``lef_signal_layers``
+     - every signal pin has shapes, all on Metal1 to Metal5
+   * - ``lef_supply_pins``
+     - ``VDD`` and ``VSS`` have shapes on TopMetal1 only
+   * - ``lef_obstructions``
+     - Metal1 to Metal5 are each closed over the whole die
+   * - ``lef_supply_open``
+     - TopMetal1 is obstructed, and no obstruction box overlaps a supply pin
+   * - ``lib_cell_CORNER``, ``lib_pins_CORNER``, ``lib_clocks_CORNER``
+     - one cell ``ptk``, with every signal port of the DEF and its direction,
+       ``clk_core`` and ``clk_fabric`` marked as clocks
+   * - ``lib_corner_CORNER``
+     - the nominal voltage and temperature are those in the file name
+   * - ``lib_corner_order``
+     - the latest clock-to-output value rises from fast to typical to slow
+   * - ``spef_nets_CORNER``
+     - the design is ``ptk`` and every routed DEF net with two or more
+       connections has a ``*D_NET``
+   * - ``netlist_ports``, ``netlist_cells``
+     - module ``ptk`` with exactly the DEF's signal ports and directions, and
+       exactly its placed instances and masters (fill included)
+   * - ``sdc_lines``, ``sdc_clocks``
+     - the file equals the committed functional constraints with their sourced
+       project files in place, and creates both clocks
+
+Before that, ``handoff-check-failures`` must see each check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - must fail
+   * - ``tests/cases/handoff_bad_lef.sed`` on ``ptk.lef`` (size changed,
+       ``s_axis_tvalid`` removed, the Metal2 obstruction moved to another
+       layer)
+     - ``lef_size``, ``lef_pins``, ``lef_obstructions``
+   * - the abstract before TopMetal1 is opened (``ptk_abstract.lef``)
+     - ``lef_supply_open``
+   * - ``tests/cases/handoff_bad_liberty.sed`` on the typical view (the
+       first ``clock : true`` removed), and the slow view given as the fast
+       one
+     - ``lib_clocks_typ_1p20V_25C``, ``lib_corner_fast_1p32V_m40C``,
+       ``lib_corner_order``
+   * - ``tests/cases/handoff_bad_spef.sed`` (one net removed)
+     - ``spef_nets_slow_1p08V_125C``
+   * - ``tests/cases/handoff_bad_netlist.sed`` (an input turned into a wire,
+       one fill cell removed)
+     - ``netlist_ports``, ``netlist_cells``
+   * - ``tests/cases/handoff_bad_sdc.sed`` (last line removed)
+     - ``sdc_lines``
+
+Sign-off
+--------
+
+``make signoff`` runs the whole chain from a clean checkout as plain make
+steps, and stops at the first that fails: ``gds``, ``check-floorplan``,
+``check-layout``, ``scan-shift-routed``, ``xcheck``, ``trace-check``, and then
+``signoff run signoff/ptk.toml -j 8``. The project's own checks leave open only
+the items that ``signoff/pending`` lists. On a current build folder the own
+checks take about 30 s, the layout about a minute from a clean one (the stage
+times above), and a whole sign-off run about 40 minutes (``runs/signoff.rst``).
+The hand-off views are not part of it and are built afterwards with
+``make handoff``.

@@ -43,3 +43,44 @@ Power
 The block's supply pins are on TopMetal1 for the chip's TopMetal2 grid. The
 static drop limit of 3% for each rail is shared between the block and the chip
 grid, since their drops add. The block's own share is reported in ``runs/``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the routed block into
+``build/ptk/handoff``. They are built files and are not kept in the
+repository. Every view comes from the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``ptk.gds``
+     - the full layout, with the kit's cell and memory layouts merged in
+   * - ``ptk.lef``
+     - the abstract (``CLASS BLOCK``, 2,426.88 x 1,530.90 um): every signal
+       pin on its Metal3 or Metal4 edge shape with antenna data, Metal1 to
+       Metal5 obstructed over the whole block, ``VDD`` and ``VSS`` as pins on
+       the TopMetal1 straps, and TopMetal1 obstructed elsewhere
+   * - ``ptk_slow_1p08V_125C.lib``, ``ptk_typ_1p20V_25C.lib``,
+       ``ptk_fast_1p32V_m40C.lib``
+     - the timing model of each corner (cell ``ptk``): setup and hold of the
+       inputs, clock-to-output of the outputs, pin loads and limits
+   * - ``ptk_slow_1p08V_125C.spef``, ``ptk_typ_1p20V_25C.spef``,
+       ``ptk_fast_1p32V_m40C.spef``
+     - the parasitics of every routed net, for flat timing (``read_spef
+       -path`` with the instance name)
+   * - ``ptk.v``
+     - the routed netlist, with scan, clock tree, repair buffers, antenna
+       diodes and fill
+   * - ``ptk.sdc``
+     - the functional constraints as committed, in one file
+
+The chip must not route on TopMetal1 over the block, and connects its
+TopMetal2 grid to the ``VDD`` and ``VSS`` straps. The timing models leave the
+port drivers out, so the chip's own driver must be timed in front of each
+input. The port budgets in ``ptk.sdc`` are taken at the mean clock arrival of
+the block's registers, through the sign-off command's ``sdc.tcl`` helper, which
+the file sources. The three SPEF files come from the flow's single nominal
+extraction model, so they do not carry corner spread of the wires.
