@@ -3,7 +3,10 @@ Hand-off views
 
 ``make handoff`` was run on the routed layout that passed the whole sign-off
 (``runs/signoff.rst``), with the layout stages held as built. It took 27 s on
-8 threads and every view check passed.
+8 threads and every view check passed. From a fresh clone, with the layout
+built first, it took 65 s and gave the same slacks. The project's own checks of
+``make signoff`` also passed there in 31 s, the bench build included. The
+sign-off command itself was not run.
 
 Extraction rules
 ----------------
