@@ -2,7 +2,7 @@ Flow
 ====
 
 The layout flow runs from the RTL to a routed database and its GDS in six
-stages, each a laypnr session with OpenROAD commands, and a KLayout merge.
+stages, each a session of the layout tool with OpenROAD commands, and a KLayout merge.
 ``make gds`` runs all of them. A stage is redone only when the content of its
 inputs changes (sha256 stamps in the build folder), and each stage saves its
 database in ``build/ptk``, so a change restarts from the stage that it touches.
