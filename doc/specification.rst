@@ -344,6 +344,65 @@ registers and lie outside the loop. The loop is mask, candidate, a wide AND,
 winner or allocation, mask. It is held to half the period at placement so that
 a term can be added to the allocation condition later.
 
+Timing budgets
+--------------
+
+Every path is timed at the slow corner (1.08 V, 125 C) with 5% derates on
+cells and nets, late and early, and 0.25 ns of setup uncertainty. Port delays
+count from the mean clock arrival at the block's registers, so the time left
+inside the block is the period less the outside budget and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - period (ns)
+     - outside (ns)
+     - inside (ns)
+     - rule
+   * - pixel inputs to their capture registers, ``s_axis_tready`` out
+     - 8.5
+     - 5.5
+     - 2.75
+     - a register beside the west pins, with no logic between pin and register
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out, ``m_axis_tready`` in
+     - 8.5
+     - 3.8
+     - 4.45
+     - outputs from registers; ``m_axis_tready`` drives only the output buffer's
+       enables
+   * - AHB inputs and outputs
+     - 16.666
+     - 6.7
+     - 9.72
+     - all registered in ``clk_fabric``
+   * - memory read data to its capture register
+     - 8.5
+     -
+     - 8.25
+     - the slowest macro gives its data 6.42 ns after the clock, 6.74 ns with the
+       derate, so the word goes straight into a register beside the macro and
+       every read takes two cycles
+   * - association loop, ``claimed`` and ``valid`` back to themselves
+     - 8.5
+     -
+     - 4.25
+     - held to half the period, so that one more term of the allocation
+       condition fits later
+   * - matrix path, A2 registers through the comparators to the masks
+     - 8.5
+     -
+     - 7.65
+     - at most 90% of the period at placement
+   * - crossings between ``clk_core`` and ``clk_fabric``
+     -
+     -
+     - 8.5
+     - bounded by a maximum delay that ignores clock latency
+       (:doc:`clocking`)
+
+The shift mode runs both clocks at 40 ns (25 MHz) from the tester.
+
 History and registers
 ---------------------
 
