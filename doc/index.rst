@@ -23,3 +23,4 @@ Timaru-PTK
    verification
    design_review
    integration
+   eco
