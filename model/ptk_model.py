@@ -31,12 +31,14 @@ class Settings:
     ref_row: int = 64
     ref_col: int = 64
     limit: int = 0
+    wall_margin: int = 0
 
     def register_writes(self):
         detect = (self.threshold & 0xFF) | (self.min_area & 0xFF) << 8 | (self.gate & 0x1FF) << 16
         window = ((self.row_lo & 0x7F) | (self.row_hi & 0x7F) << 8
                   | (self.ref_row & 0x7F) << 16 | (self.ref_col & 0x7F) << 24)
-        ctrl = 1 | (self.learn_frames & 0xF) << 4 | (self.max_misses & 0xF) << 8
+        ctrl = (1 | (self.learn_frames & 0xF) << 4 | (self.max_misses & 0xF) << 8
+                | (self.wall_margin & 0xF) << 12)
         return [
             (ADDR_DETECT, detect),
             (ADDR_WINDOW, window),
@@ -51,6 +53,7 @@ class Settings:
             if address == ADDR_CTRL:
                 settings.learn_frames = (data >> 4) & 0xF
                 settings.max_misses = (data >> 8) & 0xF
+                settings.wall_margin = (data >> 12) & 0xF
             elif address == ADDR_DETECT:
                 settings.threshold = data & 0xFF
                 settings.min_area = (data >> 8) & 0xFF
@@ -131,6 +134,10 @@ class FrameResult:
     slots_full: bool = False
     slots: list = field(default_factory=list)
     records: list = field(default_factory=list)
+    margin: int = 0
+    reference_walls: tuple = (0, 0)
+    refused: int = 0
+    decisions: list = field(default_factory=list)
 
 
 def clamp(value, low, high):
@@ -360,6 +367,13 @@ def label_frame(foreground, offset):
     return labels, overflow, entries, pixel_labels
 
 
+def near_wall(cmin, cmax, walls, margin):
+    """True when the box columns reach into the band of margin columns on either side of a wall column."""
+    if margin == 0:
+        return False
+    return any(cmin <= wall + margin and cmax + margin >= wall for wall in walls)
+
+
 class Tracker:
     def __init__(self, num_slots, settings):
         self.settings = settings
@@ -369,7 +383,7 @@ class Tracker:
     def valid_count(self):
         return sum(1 for slot in self.slots if slot.valid)
 
-    def associate(self, labels, entries):
+    def associate(self, labels, entries, walls=(0, 0), margin=0, decisions=None):
         settings = self.settings
         for slot in self.slots:
             slot.claimed = False
@@ -377,6 +391,8 @@ class Tracker:
         blobs = 0
         opened = 0
         slots_full = False
+        if decisions is None:
+            decisions = []
 
         for label in range(1, labels + 1):
             entry = entries[label]
@@ -399,9 +415,14 @@ class Tracker:
                     winner_distance = distance
 
             if winner is None:
+                # a reflection at the glass may match a track but never opens one
+                if near_wall(entry.cmin, entry.cmax, walls, margin):
+                    decisions.append((label, "near_wall", None))
+                    continue
                 winner = next((index for index, slot in enumerate(self.slots) if not slot.valid), None)
                 if winner is None:
                     slots_full = True
+                    decisions.append((label, "slots_full", None))
                     continue
                 slot = self.slots[winner]
                 slot.valid = True
@@ -409,6 +430,9 @@ class Tracker:
                 slot.track = self.next_track
                 self.next_track = (self.next_track + 1) & 0xFF
                 opened += 1
+                decisions.append((label, "opened", winner))
+            else:
+                decisions.append((label, "matched", winner))
 
             slot = self.slots[winner]
             slot.claimed = True
@@ -461,9 +485,10 @@ class Tracker:
 
 
 class Model:
-    def __init__(self, settings, num_slots=32):
+    def __init__(self, settings, num_slots=32, margins=None):
         self.settings = settings
         self.num_slots = num_slots
+        self.margins = margins
         self.background = [0] * PIXELS
         self.offset = (0, 0)
         self.complete_frames = 0
@@ -536,7 +561,12 @@ class Model:
         else:
             result.labels = labels
             result.entries = entries
-            blobs, opened, slots_full = self.tracker.associate(labels, entries)
+            result.margin = settings.wall_margin if self.margins is None else self.margins[number]
+            meniscus, left, right = walls
+            result.reference_walls = (clamp(left - offset[1], 0, COLS - 1), clamp(right - offset[1], 0, COLS - 1))
+            blobs, opened, slots_full = self.tracker.associate(labels, entries, result.reference_walls,
+                                                               result.margin, result.decisions)
+            result.refused = sum(1 for _, outcome, _ in result.decisions if outcome == "near_wall")
             result.blobs = blobs
             result.opened = opened
             result.slots_full = slots_full
@@ -553,8 +583,8 @@ class Model:
         self.frames.append(result)
 
 
-def run_model(settings, num_slots, beats):
-    model = Model(settings, num_slots)
+def run_model(settings, num_slots, beats, margins=None):
+    model = Model(settings, num_slots, margins)
     model.run(beats)
     return model
 
@@ -570,7 +600,9 @@ def dump_frames(model, folder):
             out.write(f"meniscus, left, right (raw) {frame.walls}\n")
             out.write(f"labels {frame.labels} overflow {int(frame.overflow)} blobs {frame.blobs} "
                       f"opened {frame.opened} slots_full {int(frame.slots_full)}\n")
-            out.write(f"line_error {int(frame.line_error)} stray {int(frame.stray)}\n\n")
+            out.write(f"line_error {int(frame.line_error)} stray {int(frame.stray)}\n")
+            out.write(f"wall margin {frame.margin} walls (reference) {frame.reference_walls} "
+                      f"refused near a wall {frame.refused}\n\n")
             out.write("foreground (raw positions)\n")
             for row in range(ROWS):
                 line = "".join("#" if frame.foreground[row * COLS + column] else "."
@@ -585,6 +617,9 @@ def dump_frames(model, folder):
                 else:
                     out.write(f"{label:3d} rows {entry.rmin}..{entry.rmax} cols {entry.cmin}..{entry.cmax} "
                               f"area {entry.area} word {entry.word():012x}\n")
+            out.write("\nassociation\n")
+            for label, outcome, slot in frame.decisions:
+                out.write(f"{label:3d} {outcome}" + ("" if slot is None else f" slot {slot}") + "\n")
             out.write("\nslots after association\n")
             for index, slot in enumerate(frame.slots):
                 if slot.valid:

@@ -297,3 +297,120 @@ def test_aborted_frame_is_not_a_learning_frame():
     assert [frame.learning for frame in model.frames] == [True, True, True, False]
     assert model.frames[2].labels == 0
     assert model.frames[3].labels == 2
+
+
+def test_wall_band_edges():
+    walls = (20, 108)
+    assert pm.near_wall(23, 25, walls, 3) and not pm.near_wall(24, 26, walls, 3)
+    assert pm.near_wall(15, 17, walls, 3) and not pm.near_wall(14, 16, walls, 3)
+    assert pm.near_wall(103, 105, walls, 3) and not pm.near_wall(102, 104, walls, 3)
+    assert pm.near_wall(111, 113, walls, 3) and not pm.near_wall(112, 114, walls, 3)
+    assert pm.near_wall(18, 22, walls, 1) and pm.near_wall(0, 127, walls, 1)
+    assert pm.near_wall(5, 5, walls, 15) and not pm.near_wall(4, 4, walls, 15)
+    assert not pm.near_wall(20, 20, walls, 0) and not pm.near_wall(108, 108, walls, 0)
+
+
+def full_tracker(margin_blob, margin):
+    tracker = pm.Tracker(2, settings(gate=32))
+    for index, (qx, qy) in enumerate(((120, 60), (130, 200))):
+        slot = tracker.slots[index]
+        slot.valid = True
+        slot.track = index
+        slot.px = slot.qx = qx
+        slot.py = slot.qy = qy
+    entries = [pm.Entry(), margin_blob]
+    decisions = []
+    return tracker, tracker.associate(1, entries, (20, 108), margin, decisions), decisions
+
+
+def test_near_wall_blob_without_candidate_opens_nothing():
+    blob = pm.Entry(cmin=26, cmax=28, rmin=50, rmax=52, area=9)
+    tracker, counts, decisions = full_tracker(blob, 8)
+    assert counts == (1, 0, False) and decisions == [(1, "near_wall", None)]
+    assert all(not slot.claimed for slot in tracker.slots)
+
+    # the same blob with the margin off, or one column further in, finds every slot taken
+    _, counts, decisions = full_tracker(blob, 0)
+    assert counts == (1, 0, True) and decisions == [(1, "slots_full", None)]
+    _, counts, _ = full_tracker(pm.Entry(cmin=29, cmax=31, rmin=50, rmax=52, area=9), 8)
+    assert counts == (1, 0, True)
+
+    tracker = pm.Tracker(4, settings())
+    entries = [pm.Entry(), blob, pm.Entry(cmin=60, cmax=62, rmin=50, rmax=52, area=9)]
+    assert tracker.associate(2, entries, (20, 108), 8) == (2, 1, False)
+    assert [slot.valid for slot in tracker.slots] == [True, False, False, False]
+    assert tracker.slots[0].mx == 122
+
+
+def test_near_wall_blob_matches_its_track():
+    tracker = pm.Tracker(4, settings(gate=32))
+    slot = tracker.slots[2]
+    slot.valid = True
+    slot.px = slot.qx = 50
+    slot.py = slot.qy = 100
+    entries = [pm.Entry(), pm.Entry(cmin=22, cmax=24, rmin=49, rmax=51, area=9)]
+    decisions = []
+    assert tracker.associate(1, entries, (20, 108), 15, decisions) == (1, 0, False)
+    assert decisions == [(1, "matched", 2)] and slot.claimed and slot.mx == 46
+
+
+def wall_scene(left, right, pixels=()):
+    return with_pixels(pixels, level=230, base=scene(30, left, right))
+
+
+def test_margin_zero_is_the_base_design():
+    chosen = settings(learn_frames=1, row_lo=16, row_hi=48, ref_row=30, ref_col=64, limit=4)
+    reflections = square(10, 26) + square(110, 100) + square(40, 60)
+    moved = [(row, column + 1) for row, column in reflections]
+    images = [wall_scene(20, 108), wall_scene(20, 108, reflections), wall_scene(21, 109, moved)]
+    beats = [beat for image in images for beat in frame_beats(image)]
+    base = pm.run_model(chosen, 32, beats)
+    zero = pm.run_model(chosen, 32, beats, margins=[0, 0, 0])
+    assert [record.value for record in zero.records] == [record.value for record in base.records]
+    assert summary(base, 1)["opened"] == 3
+
+    # the moved walls show as four blobs one column wide, which open tracks at margin 0
+    assert summary(base, 2)["opened"] == 4 and summary(base, 2)["blobs"] == 7
+    assert [record["state"] for record in track_records(base, 2)[:3]] == ["matched"] * 3
+    assert pm.Settings.from_writes(chosen.register_writes()) == chosen
+    with_margin = pm.Settings(**{**vars(chosen), "wall_margin": 11})
+    assert with_margin.register_writes()[-1] == (pm.ADDR_CTRL, 0xB000 | 0x211)
+    assert pm.Settings.from_writes(with_margin.register_writes()).wall_margin == 11
+
+
+def test_margin_uses_the_walls_of_the_frame():
+    # the vial moves one column in frame 2, whose own walls are then 21 and 109
+    chosen = settings(learn_frames=1, row_lo=16, row_hi=48, ref_row=30, ref_col=64, limit=4)
+    probes = square(60, 28) + square(90, 28)
+    images = [wall_scene(20, 108), wall_scene(20, 108, square(60, 60)),
+              wall_scene(21, 109, [(row, column + 1) for row, column in probes]),
+              wall_scene(21, 109, [(row, column + 1) for row, column in probes])]
+    beats = [beat for image in images for beat in frame_beats(image)]
+    model = pm.run_model(chosen, 32, beats, margins=[0, 8, 8, 8])
+    assert model.frames[2].reference_walls == (21, 109)
+    assert model.frames[2].offset == (0, 0) and model.frames[3].offset == (0, 1)
+    assert model.frames[3].reference_walls == (20, 108)
+
+    # cmin 29 lies on the band edge of wall 21, one column outside that of wall 20
+    assert summary(model, 2)["opened"] == 0
+    assert model.frames[2].refused == 6
+    assert summary(model, 3)["opened"] == 0 and model.frames[3].refused == 2
+    refused = [model.frames[3].entries[label] for label, outcome, _ in model.frames[3].decisions
+               if outcome == "near_wall"]
+    assert [(entry.cmin, entry.rmin) for entry in refused] == [(28, 60), (28, 90)]
+
+
+def test_track_keeps_matching_into_the_band():
+    chosen = settings(learn_frames=1, row_lo=16, row_hi=48, ref_row=30, ref_col=64, limit=0)
+    images = [wall_scene(20, 108)]
+    images += [wall_scene(20, 108, square(70, 40 - 5 * step) + (square(100, 24) if step == 3 else []))
+               for step in range(6)]
+    beats = [beat for image in images for beat in frame_beats(image)]
+    margins = [0, 8, 8, 8, 8, 0, 0]
+    model = pm.run_model(chosen, 32, beats, margins)
+    states = [track_records(model, frame)[0] for frame in range(1, 7)]
+    assert [record["state"] for record in states] == ["new"] + ["matched"] * 5
+    assert [record["x"] for record in states] == [82, 72, 62, 52, 42, 32]
+    assert [record["track"] for record in states] == [0] * 6
+    assert model.frames[4].refused == 1 and summary(model, 4)["blobs"] == 2
+    assert summary(model, 4)["opened"] == 0 and summary(model, 4)["slots_full"] == 0
