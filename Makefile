@@ -252,3 +252,38 @@ signoff-function:
 
 test:
 	python3 scripts/test_all.py
+
+# wall-margin revision: the frozen sources copied to $(ECO)/src with the patches of eco/ applied there
+ECO             ?= build/eco
+ECO_INPUTS       = $(shell find rtl tb tests constraints -type f) design.json eco/apply.sh $(wildcard eco/*.patch)
+ECO_BENCH_FILES := $(ECO)/src/tb/models/sg13g2_slgcp_1.sv $(addprefix $(ECO)/src/,$(RTL_FILES)) $(ECO)/src/tb/ptk_tb.sv
+
+.PHONY: eco-src eco-bench eco-trace-check
+$(ECO)/src.stamp: FORCE
+	@scripts/stamp.sh $@ $(ECO_INPUTS)
+
+eco-src: $(ECO)/design.json
+$(ECO)/design.json: $(ECO)/src.stamp
+	sh eco/apply.sh $(ECO)/src $@
+
+$(ECO)/sim/obj/Vptk_tb: $(ECO)/design.json
+	mkdir -p $(ECO)/sim
+	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(ECO)/sim/obj -o Vptk_tb $(SRAM_MODELS) $(ECO_BENCH_FILES) > $(ECO)/sim/build.log 2>&1 || (tail -20 $(ECO)/sim/build.log; exit 1)
+
+# the run list is read from a folder whose design.json is the revision's; the cases stay those of the project's root
+eco-bench: $(ECO)/sim/obj/Vptk_tb
+	mkdir -p $(ECO)/sim/bench
+	ln -sfn $(abspath $(ECO)/design.json) $(ECO)/sim/bench/design.json
+	ln -sfn $(CURDIR)/tests $(ECO)/sim/bench/tests
+	cd $(ECO)/sim/bench && python3 $(CURDIR)/scripts/bench_runs.py $(abspath $<) $(abspath $(ECO)/sim/runs) --jobs 4
+
+# with the margin at its reset value the revision must give the base trace
+$(ECO)/sim/trace.log: $(ECO)/sim/obj/Vptk_tb tests/cases/workload/stream.hex
+	$< +test=workload +trace +period_ns=8.5 > $@ 2>&1 || true
+
+eco-trace-check: $(ECO)/sim/trace.log
+	python3 scripts/trace.py write $< $(ECO)/sim/trace.txt --commit eco
+	python3 scripts/trace.py compare $(TRACE) $(ECO)/sim/trace.txt
+	sed '3s/^[0-9]*/&1/' $(TRACE) > $(ECO)/sim/trace_altered.txt
+	! python3 scripts/trace.py compare $(TRACE) $(ECO)/sim/trace_altered.txt > $(ECO)/sim/trace_altered.log
+	@echo "trace check seen to fail on an altered trace: $$(cat $(ECO)/sim/trace_altered.log)"
