@@ -16,7 +16,7 @@ MENISCUS = 30
 LEFT_WALL = 20
 RIGHT_WALL = 108
 IDLE_AFTER = 2000
-CASES = ("workload", "registration", "labels", "crossing", "malformed", "overflow", "stall", "short")
+CASES = ("workload", "registration", "labels", "crossing", "malformed", "overflow", "stall", "short", "wall_margin")
 
 # the workload's files are the reference trace's input and stay as they are
 NO_STATUS = ("workload",)
@@ -430,7 +430,113 @@ def case_short(num_slots):
     return settings, beats
 
 
+def wall_margin_scene():
+    """Particles of the wall-margin case, in vial coordinates, and the margin of each frame."""
+    margins = [0, 0, 3, 8, 8, 8, 0, 0]
+    still = dict(first=1, contrast=80)
+    particles = [
+        # reflections on both walls and a particle in the middle, opened at margin 0
+        Particle(SQUARE3, 35, 24, **still),
+        Particle(SQUARE3, 35, 100, **still),
+        Particle(SQUARE3, 60, 62, **still),
+
+        # tracks that run into the wall bands while the margin is 8
+        Particle(SQUARE3, 110, 50, 0, -6, first=1),
+        Particle(SQUARE3, 110, 74, 0, 6, first=1),
+
+        # frame 2, margin 3: each band edge from inside and outside, on the edge and one column off;
+        # the blobs one column off open tracks and stay, the one beside the right wall's edge
+        # would join it in frame 3
+        Particle(SQUARE3, 1, 23, first=2, last=2),
+        Particle(SQUARE3, 18, 24, first=2),
+        Particle(SQUARE3, 9, 15, first=2, last=2),
+        Particle(SQUARE3, 26, 14, first=2),
+        Particle(SQUARE3, 1, 103, first=2, last=2),
+        Particle(SQUARE3, 18, 102, first=2, missing=(3,)),
+        Particle(SQUARE3, 9, 111, first=2, last=2),
+        Particle(SQUARE3, 26, 112, first=2),
+
+        # from frame 3, margin 8: the same edges, kept until the margin returns to 0
+        Particle(SQUARE3, 76, 28, first=3),
+        Particle(SQUARE3, 96, 29, first=3),
+        Particle(SQUARE3, 64, 10, first=3),
+        Particle(SQUARE3, 84, 9, first=3),
+        Particle(SQUARE3, 70, 98, first=3),
+        Particle(SQUARE3, 90, 97, first=3),
+        Particle(SQUARE3, 64, 116, first=3),
+        Particle(SQUARE3, 84, 117, first=3),
+    ]
+    # the vial moves one column in frame 3, which is mapped with the old offset
+    shifts = [(0, 0)] * 3 + [(0, 1)] * 5
+    return margins, shifts, particles
+
+
+WALL_GRID = [(row, column) for row in (2, 9, 16, 38, 45) for column in range(42, 79, 6)]
+
+
+def case_wall_margin(num_slots):
+    settings = jitter_settings(learn_frames=1, max_misses=1, min_area=3, gate=32)
+    margins, shifts, particles = wall_margin_scene()
+
+    def play(extra):
+        noise = random.Random(909)
+        beats = []
+        for frame, shift in enumerate(shifts):
+            beats += beats_of(render(frame, shift, particles + extra, noise))
+        return beats
+
+    # frame 4 fills every free slot with particles in the middle, which then coast once and close
+    before = pm.run_model(settings, num_slots, play([])[:4 * pm.PIXELS], margins[:4])
+    free = num_slots - before.tracker.valid_count()
+    if not 1 <= free <= len(WALL_GRID):
+        raise SystemExit(f"wall_margin case: {free} free slots at frame 4, the grid holds 1 to {len(WALL_GRID)}")
+    grid = [Particle(SQUARE3, row, column, first=4, last=4) for row, column in WALL_GRID[:free]]
+    return settings, play(grid), margins
+
+
+def check_wall_margin(model, num_slots):
+    """The outcomes that the wall-margin case is built to show, so that a changed scene cannot lose them."""
+    frames = model.frames
+
+    def outcomes(number):
+        found = {}
+        for label, outcome, _ in frames[number].decisions:
+            entry = frames[number].entries[label]
+            found[(entry.rmin, entry.cmin)] = outcome
+        return found
+
+    expected = {
+        2: {(1, 23): "near_wall", (18, 24): "opened", (9, 15): "near_wall", (26, 14): "opened",
+            (1, 103): "near_wall", (18, 102): "opened", (9, 111): "near_wall", (26, 112): "opened"},
+        3: {(76, 29): "near_wall", (96, 30): "opened", (64, 11): "near_wall", (84, 10): "opened",
+            (70, 99): "near_wall", (90, 98): "opened", (64, 117): "near_wall", (84, 118): "opened"},
+        4: {(76, 28): "near_wall", (64, 10): "near_wall", (70, 98): "near_wall", (64, 116): "near_wall",
+            (35, 24): "matched", (35, 100): "matched"},
+        5: {(110, 26): "matched", (110, 98): "matched", (76, 28): "near_wall"},
+        6: {(76, 28): "slots_full", (64, 116): "slots_full"},
+        7: {(76, 28): "opened", (64, 10): "opened", (70, 98): "opened", (64, 116): "opened"},
+    }
+    problems = []
+    for number, wanted in expected.items():
+        found = outcomes(number)
+        for box, outcome in wanted.items():
+            if found.get(box) != outcome:
+                problems.append(f"frame {number} blob at row {box[0]} column {box[1]}: {found.get(box)}, not {outcome}")
+    walls = [frame.reference_walls for frame in frames]
+    if walls[3] != (21, 109) or walls[4] != (20, 108) or frames[4].offset != (0, 1):
+        problems.append(f"walls {walls} and offset {frames[4].offset} are not those of the moved vial")
+    if frames[3].refused != 8:
+        problems.append(f"frame 3 refused {frames[3].refused} blobs, not the four probes and four wall edges")
+    if sum(1 for slot in frames[4].slots if slot.valid) != num_slots or frames[4].slots_full or frames[5].slots_full:
+        problems.append("frames 4 and 5 do not hold every slot without the slots-full flag")
+    if not frames[6].slots_full:
+        problems.append("frame 6 at margin 0 does not set the slots-full flag")
+    if problems:
+        raise SystemExit("wall_margin case: " + "; ".join(problems))
+
+
 BUILDERS = {name: globals()["case_" + name] for name in CASES}
+CHECKS = {"wall_margin": check_wall_margin}
 
 
 def stream_word(beat):
@@ -488,11 +594,14 @@ def describe(name, model, beats):
 
 
 def generate(name, num_slots, out_dir, debug_dir):
-    settings, beats = BUILDERS[name](num_slots)
+    settings, beats, *margins = BUILDERS[name](num_slots)
+    margins = margins[0] if margins else None
     writes = settings.register_writes()
-    model = pm.run_model(pm.Settings.from_writes(writes), num_slots, beats)
+    model = pm.run_model(pm.Settings.from_writes(writes), num_slots, beats, margins)
     if model.incomplete:
         raise SystemExit(f"{name}: the stream ends inside a frame")
+    if name in CHECKS:
+        CHECKS[name](model, num_slots)
 
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)
@@ -503,6 +612,8 @@ def generate(name, num_slots, out_dir, debug_dir):
     write_lines(os.path.join(folder, "records.hex"), [record.value for record in model.records], 16)
     if name not in NO_STATUS:
         write_lines(os.path.join(folder, "status.hex"), status_words(model), 16)
+    if margins is not None:
+        write_lines(os.path.join(folder, "margin.hex"), margins, 1)
     if debug_dir:
         pm.dump_frames(model, os.path.join(debug_dir, name))
     describe(name, model, beats)
