@@ -171,3 +171,87 @@ coasting track that keeps its position, ties given to the higher slot, an
 aborted frame that reports a line error, a threshold test with greater or
 equal, and aborted frames counted as learning frames. Each altered copy failed
 at least one test.
+
+Wall-margin revision
+--------------------
+
+The model also follows the rule of :doc:`eco`. ``Settings.wall_margin`` is
+``CTRL[15:12]`` and is carried by ``register_writes`` and ``from_writes``. Its
+default of 0 leaves every record of the base design unchanged, so the case
+files of the base bench are the same with and without the revision.
+
+The margin can change between frames, so ``run_model`` also takes a list
+``margins`` with one margin for each frame started. Without the list every
+frame takes ``Settings.wall_margin``. Each associated frame records its margin,
+its wall columns in reference coordinates and, for every blob that is
+associated, the outcome (matched, opened, near a wall, or dropped with every
+slot taken) with the slot. ``dump_frames`` writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - rule in the model
+   * - wall columns
+     - Those of the frame being associated, as ``WALLS`` reports them after
+       the frame: the raw columns of the frame's own registration less the
+       column offset applied to the frame, clamped to 0 to 127. A frame in
+       which the vial moved is therefore judged against its moved walls.
+   * - near a wall
+     - m is not 0, and ``cmin <= w + m`` and ``cmax + m >= w`` for the left
+       or the right wall column w. Both edges of each band belong to it.
+   * - order of the tests
+     - The near-wall test comes after the candidate search and before the
+       search for a free slot. A blob near a wall with a candidate matches it.
+       Without one it opens nothing and sets no slots-full flag, even when
+       every slot is taken.
+   * - counts
+     - A blob refused near a wall is still counted in the summary's blob
+       count, as any root of at least ``DETECT.min_area``. It adds nothing to
+       the opened count.
+   * - margin of a frame
+     - One margin holds for the whole association of a frame. The model has
+       no cycles, so a margin written during an association is not modelled.
+
+The hand-worked tests below were added for the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - expected result
+   * - band edges
+     - with walls 20 and 108 and margin 3, boxes starting at columns 23 and
+       111 or ending at 17 and 105 are near, each one column further out is
+       not; a box across a wall is near at margin 1; margin 15 reaches
+       column 5; margin 0 is never near, even on a wall column
+   * - near a wall without a candidate
+     - with both slots of two taken, a blob at columns 26 to 28 and margin 8
+       opens nothing and sets no slots-full flag; at margin 0, or three
+       columns further in at margin 8, it sets the flag; with free slots it
+       is skipped and the next blob takes the lowest slot
+   * - near a wall with a candidate
+     - at margin 15 a blob on the left wall matches the track 4 half pixels
+       away
+   * - margin 0 is the base design
+     - three frames with reflections and a moved vial give the same records
+       with a margin of 0 for every frame as with no margin at all; the
+       moved walls show as four blobs that open tracks; the margin round-trips
+       through the ``CTRL`` write
+   * - walls of the frame
+     - the vial moves one column in frame 2, whose walls are 21 and 109 before
+       the offset follows in frame 3; at margin 8 a blob starting at column
+       29 is near in frame 2 (it would not be against walls 20 and 108), and
+       the four wall edges are refused too
+   * - into the band
+     - a track opened at column 40 moves 5 columns a frame to column 15 and
+       is matched in every frame, in frames 4 and 5 with its box inside the
+       band at margin 8, while a new blob in the band of frame 4 is counted
+       and refused
+
+These tests were seen to fail on eight altered copies of the model: a margin
+of 0 taken as a band of 0 columns, either band edge left out (strict
+comparisons), the right wall ignored, a refused blob that sets the slots-full
+flag, the raw walls used without the frame's offset, a near blob refused even
+with a candidate, and the per-frame margins ignored. Each altered copy failed
+at least one of the tests above.

@@ -406,11 +406,13 @@ def test_track_keeps_matching_into_the_band():
     images += [wall_scene(20, 108, square(70, 40 - 5 * step) + (square(100, 24) if step == 3 else []))
                for step in range(6)]
     beats = [beat for image in images for beat in frame_beats(image)]
-    margins = [0, 8, 8, 8, 8, 0, 0]
+    margins = [0, 8, 8, 8, 8, 8, 0]
     model = pm.run_model(chosen, 32, beats, margins)
     states = [track_records(model, frame)[0] for frame in range(1, 7)]
     assert [record["state"] for record in states] == ["new"] + ["matched"] * 5
     assert [record["x"] for record in states] == [82, 72, 62, 52, 42, 32]
     assert [record["track"] for record in states] == [0] * 6
+    assert [pm.near_wall(42 - 5 * step - 2, 42 - 5 * step, (20, 108), 8) for step in range(1, 6)] == \
+        [False, False, True, True, True]
     assert model.frames[4].refused == 1 and summary(model, 4)["blobs"] == 2
     assert summary(model, 4)["opened"] == 0 and summary(model, 4)["slots_full"] == 0
