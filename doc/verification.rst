@@ -446,3 +446,230 @@ On the placed netlist of the layout at ``NUM_SLOTS`` = 24 the chains hold
 1,291, 1,292 (seven chains) and 88 flops (``clk_fabric``), 10,423 flops in all,
 and every chain shifts. ``xcheck`` takes under a second and ``scan-shift``
 about 5 s.
+
+Wall-margin revision
+--------------------
+
+The revision of :doc:`eco` is verified by the same testbench with the patch
+``eco/tb.patch``, which ``make eco-src`` applies to the copy in
+``build/eco/src`` together with the RTL patch. Its ``design.json`` adds the
+run ``wall_margin`` to the eleven runs above, which is the sign-off's limit
+of twelve. The patch changes the testbench in three places:
+
+- the field mask of ``CTRL`` is ``0x0000_FFF1``, so every run reads
+  ``wall_margin`` back after ``config.hex`` is applied (0 in every case but
+  ``wall_margin``);
+- a run whose case has a ``margin.hex`` writes ``CTRL`` with the next frame's
+  margin whenever it changes, and reads it back;
+- the run ``wall_margin`` itself.
+
+The margin of a frame must reach the tracker after the association of the
+frame before it and before its own. The testbench therefore writes it once
+the summary of the frame before has been transferred, and fails if the write
+completes after the frame's last pixel was taken. In the case, whose frames
+come back to back, the write completes within the first few hundred cycles of
+the frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - run
+     - case
+     - what it checks beyond the common checks
+     - answers
+   * - ``wall_margin``
+     - wall_margin
+     - Eight frames with the margins 0, 0, 3, 8, 8, 8, 0 and 0. Reflections on
+       both walls and a particle in the middle open tracks at margin 0 and
+       are matched later with their boxes inside the band. Two tracks run
+       into the bands at margin 8 and keep matching. At margin 3 (frame 2)
+       and 8 (frame 3) blobs sit on each of the four band edges and one
+       column outside them. In frame 3 the vial moves one column, so the
+       frame's walls are 21 and 109, its four wall edges show as blobs, and
+       the edge blobs at columns 29 and 10 are judged against the moved
+       walls. In frames 4 and 5 every slot is taken and the blobs near the
+       walls set no slots-full flag; at margin 0 in frame 6 they set it, and
+       in frame 7 they open tracks. ``WALLS`` and ``OFFSET`` are read after
+       each frame. After the end-state checks the margins 5, 10 and 15 are
+       written and read back, and after a core reset of four
+       ``clk_fabric`` cycles ``CTRL`` must read its reset value with the
+       margin 0.
+     - the rule of :doc:`eco`
+
+The case was written for ``NUM_SLOTS`` = 24. Its generator fills the free
+slots of frame 4 with particles in the middle, so the case adapts to another
+``NUM_SLOTS``, and it stops if any of the outcomes above is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - margin
+     - walls
+     - blobs
+     - opened
+     - refused near a wall
+     - slots full
+     - tracks after
+   * - 0
+     - 0
+     - 20, 108
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 20, 108
+     - 5
+     - 5
+     - 0
+     - 0
+     - 5
+   * - 2
+     - 3
+     - 20, 108
+     - 13
+     - 4
+     - 4
+     - 0
+     - 9
+   * - 3
+     - 8
+     - 21, 109
+     - 20
+     - 4
+     - 8
+     - 0
+     - 13
+   * - 4
+     - 8
+     - 20, 108
+     - 28
+     - 11
+     - 4
+     - 0
+     - 24
+   * - 5
+     - 8
+     - 20, 108
+     - 17
+     - 0
+     - 4
+     - 0
+     - 24
+   * - 6
+     - 0
+     - 20, 108
+     - 17
+     - 0
+     - 0
+     - 1
+     - 13
+   * - 7
+     - 0
+     - 20, 108
+     - 17
+     - 4
+     - 0
+     - 0
+     - 17
+
+The case has 131,072 beats and 124 records (28 new, 65 matched, 12
+coasting, 11 closed, 8 summaries), and three margin writes.
+
+Results of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve runs were made on the copy built from ``eco/rtl.patch`` of commit
+3a6a2fa and ``eco/tb.patch`` of commit fca9066, three runs side by side, with
+``+period_ns=8.5``. Every run passed. The workload's transfers matched the
+reference trace cycle for cycle (142 transfers, the last at cycle 262,208),
+so the revision with the margin at 0 is the base design at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time (s)
+   * - ``workload``
+     - pass
+     - 7.0
+   * - ``registration``
+     - pass
+     - 5.2
+   * - ``labels``
+     - pass
+     - 2.3
+   * - ``crossing``
+     - pass
+     - 4.0
+   * - ``malformed``
+     - pass
+     - 3.9
+   * - ``overflow``
+     - pass
+     - 3.8
+   * - ``stall``
+     - pass
+     - 4.7
+   * - ``backpressure``
+     - pass
+     - 3.3
+   * - ``core_reset``
+     - pass
+     - 4.2
+   * - ``fabric_reset``
+     - pass
+     - 3.1
+   * - ``history``
+     - pass
+     - 2.5
+   * - ``wall_margin``
+     - pass
+     - 4.0
+   * - all
+     -
+     - 48.0
+
+The machine was busier than for the results of the base design: the eleven
+base runs on the frozen RTL took 41.2 s together just before, against 33 s
+above. ``wall_margin`` takes about as long as ``stall``, which also plays
+eight frames, so on the scale of the base results the twelve runs take about
+36 s against the limit of 40 s. This remains to be confirmed by the
+sign-off's own bench check on the revision.
+
+The run was seen to fail on the frozen RTL with the revision's testbench: the
+first read-back of the margin returns ``00000111`` for ``00003111``, and the
+first record that differs is record 12 in frame 2 (a track opened for the
+blob on the left band edge). It was also seen to fail on five altered copies
+of the patched tracker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure
+   * - inner band edge left out (``<`` for ``<=`` on the left wall)
+     - frame 2, record 12: ``0290299130000009`` expected, ``0290298020000009``
+       received
+   * - outer band edge left out on the right wall
+     - frame 2, record 12
+   * - right wall ignored
+     - frame 2, record 12
+   * - bit 3 of the margin lost in the reach of the box
+     - frame 3, record 26
+   * - slots-full flag set by a blob refused near a wall
+     - frame 4, summary ``9182c70700000004`` for ``8182c70700000004``
+
+Not covered in the revision:
+
+- A margin written during a frame's association. The tracker takes the
+  margin in A2 blob by blob, so such a write splits the frame between the
+  two margins. The testbench never does it, and the model cannot express it.
+- The gate-level runs, mutants and coverage of the revision, which belong to
+  its sign-off configuration.
+- A near-wall blob in a frame whose walls are clamped at 0 or 127.
