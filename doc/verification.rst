@@ -486,9 +486,10 @@ the frame.
        into the bands at margin 8 and keep matching. At margin 3 (frame 2)
        and 8 (frame 3) blobs sit on each of the four band edges and one
        column outside them. In frame 3 the vial moves one column, so the
-       frame's walls are 21 and 109, its four wall edges show as blobs, and
-       the edge blobs at columns 29 and 10 are judged against the moved
-       walls. In frames 4 and 5 every slot is taken and the blobs near the
+       frame's walls are 21 and 109 and its four wall edges show as blobs.
+       Against the moved walls the blob at columns 29 to 31 is near and the
+       one at columns 10 to 12 is not, the opposite of what the walls of
+       the frame before would give. In frames 4 and 5 every slot is taken and the blobs near the
        walls set no slots-full flag; at margin 0 in frame 6 they set it, and
        in frame 7 they open tracks. ``WALLS`` and ``OFFSET`` are read after
        each frame. After the end-state checks the margins 5, 10 and 15 are
