@@ -35,6 +35,9 @@ if {$by_unit} {
 }
 
 read_rtl -top ptk {*}$rtl_files
+
+# the wall columns and the blob box stay in the A2 stage for the wall-margin revision, though the base reads neither
+set_dont_touch [get_nets {u_tracker.wall_left* u_tracker.wall_right* u_tracker.blob_cmin* u_tracker.blob_cmax* u_tracker.blob_rmin* u_tracker.blob_rmax*}]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 if {$by_unit} {
