@@ -39,8 +39,8 @@ $(BUILD)/cells_by_unit.txt: $(BUILD)/synth.stamp scripts/cells_by_unit.py
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/outline.tcl: $(BUILD)/synth.v scripts/outline.py scripts/netlist_area.py
-	python3 scripts/outline.py $< $@
+$(BUILD)/outline.tcl: $(BUILD)/synth.v scripts/outline.py scripts/netlist_area.py flow/settings.tcl
+	python3 scripts/outline.py $< $@ --settings flow/settings.tcl
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/outline.tcl $(BUILD)/floorplan.stamp
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
 
