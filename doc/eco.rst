@@ -22,16 +22,22 @@ columns reach into the band of m columns on either side of a wall column:
 - ``cmin <= wr + m`` and ``cmax + m >= wr``.
 
 In the association, a blob that is near a wall and has no candidate opens no
-slot, and does not set the slots-full flag. Everything else is unchanged. With
-m = 0 the revision behaves exactly as the base design, cycle for cycle.
+slot, and does not set the slots-full flag, whether a slot is free or not. It
+is still counted in the summary's blob count. Everything else is unchanged.
+The margin is read blob by blob in A2, so it should be written between a
+frame's summary and the end of the next frame. With m = 0 the revision behaves
+exactly as the base design, cycle for cycle.
 
 Implementation
 --------------
 
 The change is one term of the allocation condition inside the association
-loop. The near-wall flag is computed in A2 from the box and the wall columns,
-which the base design already holds in its A2 registers, and is registered
-with the blob, so the loop gains one AND input. The margin takes the four
+loop. The near-wall flag is computed in A2 from the box and the frame's wall
+columns, and is registered with the blob, so the loop gains one AND input. The
+base design carries the wall columns through the labeler's handoff into the
+tracker and holds the blob box in its A2 registers, although it reads neither.
+Its synthesis keeps those registers (``tools/synth.tcl``), so that the revision
+adds no flops for them. The margin takes the four
 reserved bits of CTRL, behind the CTRL clock gate. The revision adds five flops
 (four margin bits and the flag) and about 60 gates. The clock tree's leaves
 under the control registers' gate and one leaf among the A2 registers were

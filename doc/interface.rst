@@ -219,7 +219,7 @@ ignore writes, with an OKAY response.
      -
      - [15:12] reserved
      - 0
-     - kept for the wall margin, reads 0
+     - reads 0; ``wall_margin`` in the wall-margin revision (:doc:`eco`)
    * - 0x004
      - DETECT
      - rw
