@@ -1,0 +1,1038 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed database: copies the changed registers' fan-in cones of a new netlist into it.
+
+Nets of both netlists are numbered by structure (buffers and inverter pairs transparent, like pins sorted), from
+registers, clock gates, macros, ports and constants up. A register whose data input numbers differently in the new
+netlist, or that is new, gets its cone rebuilt from nets that the database already holds, with new gates only where
+the structure is new. Gates left without loads are swept. New flops become scan flops, join the nearest clock leaf
+with room and are stitched into the chain right after a flop of that leaf. The edits are written as an odb script.
+"""
+
+import argparse
+import collections
+import fnmatch
+import hashlib
+import heapq
+import math
+import random
+import re
+import subprocess
+import sys
+
+TRANSPARENT = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+DRIVE = re.compile(r"_\d+$")
+SYMMETRIC = {
+    "and2": [["A", "B"]], "and3": [["A", "B", "C"]], "and4": [["A", "B", "C", "D"]],
+    "or2": [["A", "B"]], "or3": [["A", "B", "C"]], "or4": [["A", "B", "C", "D"]],
+    "nand2": [["A", "B"]], "nand3": [["A", "B", "C"]], "nand4": [["A", "B", "C", "D"]],
+    "nor2": [["A", "B"]], "nor3": [["A", "B", "C"]], "nor4": [["A", "B", "C", "D"]],
+    "xor2": [["A", "B"]], "xnor2": [["A", "B"]],
+    "a21oi": [["A1", "A2"]], "a21o": [["A1", "A2"]], "o21ai": [["A1", "A2"]],
+    "nand3b": [["B", "C"]], "nor3b": [["B", "C"]], "nand4b": [["B", "C", "D"]],
+}
+PAIRED = {"a22oi": [["A1", "A2"], ["B1", "B2"]], "a221oi": [["A1", "A2"], ["B1", "B2"]]}
+FANOUT_LIMIT = 8
+
+
+def read_lef(paths):
+    pins = {}
+    size = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and words[0] == "SIZE":
+                size[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = "INPUT"
+            elif macro and pin and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro][pin] = "SUPPLY"
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return pins, size
+
+
+class Netlist:
+    def __init__(self, lef_pins):
+        self.lef_pins = lef_pins
+        self.master = {}
+        self.place = {}
+        self.pin_net = {}
+        self.net_pins = collections.defaultdict(set)
+        self.ports = {}
+
+    def connect(self, inst, pin, net):
+        self.pin_net[(inst, pin)] = net
+        self.net_pins[net].add((inst, pin))
+
+    def disconnect(self, inst, pin):
+        net = self.pin_net.pop((inst, pin), None)
+        if net is not None:
+            self.net_pins[net].discard((inst, pin))
+        return net
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if self.ports[pin] == "INPUT" else "INPUT"
+        return self.lef_pins[self.master[inst]].get(pin, "INPUT")
+
+    def driver(self, net):
+        for inst, pin in self.net_pins.get(net, ()):
+            if self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.net_pins.get(net, ()) if self.direction(inst, pin) == "INPUT"]
+
+    def inputs(self, inst):
+        return {pin: self.pin_net.get((inst, pin)) for pin, kind in self.lef_pins[self.master[inst]].items() if kind == "INPUT"}
+
+    def is_sequential(self, inst):
+        pins = self.lef_pins[self.master[inst]]
+        return "CLK" in pins and ("Q" in pins or "Q_N" in pins)
+
+    def is_macro(self, inst):
+        return self.master[inst].startswith("RM_")
+
+    def is_clock_gate(self, inst):
+        return "GCLK" in self.lef_pins[self.master[inst]]
+
+
+def read_def(path, lef_pins):
+    netlist = Netlist(lef_pins)
+    section = None
+    current = None
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    pin_line = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+).*?DIRECTION\s+(\w+)\s+\+\s+USE\s+SIGNAL")
+    pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            section = "components"
+            continue
+        if line.startswith("PINS"):
+            section = "pins"
+            continue
+        if line.startswith("NETS"):
+            section = "nets"
+            continue
+        if line.startswith("END "):
+            section = None
+            continue
+        if section == "components":
+            match = component.match(line)
+            if match:
+                netlist.master[match.group(1)] = match.group(2)
+                netlist.place[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+        elif section == "pins":
+            match = pin_line.match(line)
+            if match:
+                netlist.ports[match.group(1)] = match.group(3)
+        elif section == "nets":
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                current = stripped.split()[1]
+                stripped = stripped[len(current) + 2:]
+            elif stripped.startswith("+") or stripped.startswith("NEW"):
+                current = None
+            if current is not None:
+                body = stripped.split("+")[0].split(";")[0]
+                for inst, pin in pair.findall(body):
+                    netlist.connect(inst, pin, current)
+                if "+" in stripped or ";" in stripped:
+                    current = None
+    return netlist
+
+
+def verilog_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return text
+
+
+def read_verilog(path, lef_pins):
+    netlist = Netlist(lef_pins)
+    source = open(path).read()
+    for direction, bus, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", source, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if bus:
+                high, low = (int(x) for x in bus[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    netlist.ports[f"{name}[{bit}]"] = direction.upper()
+            else:
+                netlist.ports[name] = direction.upper()
+    instance = re.compile(r"^\s*((?:sg13g2|RM)_\w+)\s+(\\\S+|\S+)\s*\((.*?)\)\s*;", re.S | re.M)
+    pin = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
+    for master, name, body in instance.findall(source):
+        name = verilog_name(name)
+        netlist.master[name] = master
+        for pin_name, net in pin.findall(body):
+            if net.startswith("{"):
+                bits = re.findall(r"\\\S+\s|[^,{}\s]+", net[1:-1])
+                for index, bit in enumerate(reversed(bits)):
+                    netlist.connect(name, f"{pin_name}[{index}]", verilog_name(bit))
+            elif net:
+                netlist.connect(name, pin_name, verilog_name(net))
+    for port in netlist.ports:
+        netlist.connect("PIN", port, port)
+    return netlist
+
+
+def read_functions(path):
+    """Output functions of the cells, from Liberty, as Python expressions over the input pins."""
+    functions = collections.defaultdict(dict)
+    cell = pin = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\"?(\w+)\"?\)", line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r"\s*pin\s*\(\"?(\w+)\"?\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+            text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
+            functions[cell][pin] = compile(text, f"{cell}.{pin}", "eval")
+            pin = None
+    return functions
+
+
+class Signatures:
+    """Values of every net under one set of random leaf values, shared by both netlists. Leaves (registers, clock
+    gates, macros, ports) get the same value in both, so nets of equal value are taken to be equal functions; the
+    equivalence check of the result proves it. Each segment of the word biases the leaves to a different density of
+    ones, so that wide AND and OR trees are exercised too."""
+
+    SEGMENT = 256
+    DENSITIES = (1, -1, 2, -2, 4, -4, 6, -6, 0)
+    OWN = 8
+
+    def __init__(self, functions):
+        self.functions = functions
+        self.width = self.SEGMENT * (len(self.DENSITIES) + self.OWN)
+        self.mask = (1 << self.width) - 1
+
+    def leaf_value(self, key):
+        generator = random.Random(hashlib.sha256(repr(key).encode()).digest())
+        value = 0
+        # shared densities first, then a density drawn for each leaf
+        densities = list(self.DENSITIES) + [generator.choice(self.DENSITIES) for _ in range(self.OWN)]
+        for density in densities:
+            bits = generator.getrandbits(self.SEGMENT)
+            for _ in range(abs(density) - 1 if density else 0):
+                word = generator.getrandbits(self.SEGMENT)
+                bits = bits & word if density > 0 else bits | word
+            value = (value << self.SEGMENT) | bits
+        return value
+
+    def evaluate(self, netlist):
+        values = {}
+        sys.setrecursionlimit(100000)
+
+        def net_value(net):
+            if net in values:
+                if values[net] is None:
+                    raise RuntimeError(f"combinational loop through {net}")
+                return values[net]
+            values[net] = None
+            driver = netlist.driver(net)
+            if driver is None:
+                result = self.leaf_value(("undriven", net))
+            else:
+                inst, pin = driver
+                key = Signatures.leaf(netlist, inst, pin)
+                if key is None:
+                    master = netlist.master[inst]
+                    function = self.functions.get(master, {}).get(pin)
+                    if function is None:
+                        raise RuntimeError(f"no function for {master} pin {pin}")
+                    inputs = {p: net_value(n) if n else 0 for p, n in netlist.inputs(inst).items()}
+                    result = eval(function, {}, {"v": inputs}) & self.mask
+                elif key[0] == "const":
+                    result = self.mask if key[1] else 0
+                else:
+                    result = self.leaf_value(key)
+            values[net] = result
+            return result
+
+        for net in list(netlist.net_pins):
+            net_value(net)
+        return values
+
+    @staticmethod
+    def supports(netlist):
+        """The leaves that each net depends on, by structure."""
+        found = {}
+
+        def support(net):
+            if net in found:
+                return found[net]
+            found[net] = frozenset()
+            driver = netlist.driver(net)
+            if driver is None:
+                result = frozenset([("undriven", net)])
+            else:
+                key = Signatures.leaf(netlist, *driver)
+                if key is not None:
+                    result = frozenset() if key[0] == "const" else frozenset([key])
+                else:
+                    result = frozenset().union(*(support(n) for n in netlist.inputs(driver[0]).values() if n))
+            found[net] = result
+            return result
+
+        for net in list(netlist.net_pins):
+            support(net)
+        return found
+
+    @staticmethod
+    def leaf(netlist, inst, pin):
+        if inst == "PIN":
+            return ("port", pin)
+        master = netlist.master[inst]
+        if master == "sg13g2_tielo":
+            return ("const", 0)
+        if master == "sg13g2_tiehi":
+            return ("const", 1)
+        if netlist.is_sequential(inst) or netlist.is_macro(inst) or netlist.is_clock_gate(inst):
+            return ("cell", inst, pin)
+        return None
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def liberty_to_smt(text):
+    """A Liberty function ('!', '*', '^', '+', parentheses) as an SMT-LIB term over {pin} placeholders."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*^+()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            inner = disjunction()
+            take()
+            return inner
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return "{" + token + "}"
+
+    def conjunction():
+        terms = [primary()]
+        while peek() not in (None, "+", "^", ")"):
+            if peek() == "*":
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        result = terms[0]
+        for term in terms[1:]:
+            result = f"(xor {result} {term})"
+        return result
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() == "+":
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    return disjunction()
+
+
+def read_smt_functions(path):
+    functions = collections.defaultdict(dict)
+    cell = pin = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\"?(\w+)\"?\)", line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r"\s*pin\s*\(\"?(\w+)\"?\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            functions[cell][pin] = liberty_to_smt(match.group(1))
+            pin = None
+    return functions
+
+
+class Miter:
+    """Proves two nets equal with an SMT solver, over the leaves that both netlists share."""
+
+    def __init__(self, functions, solver="z3", seconds=60):
+        self.functions = functions
+        self.solver = solver
+        self.seconds = seconds
+
+    def cone(self, netlist, net, prefix, lines, names, leaves, override):
+        if (prefix, net) in names:
+            return names[(prefix, net)]
+        if net in override:
+            source, term = override[net]
+            original = self.cone(netlist, net, prefix + "r", lines, names, leaves, {})
+            other = self.cone(netlist, source, prefix, lines, names, leaves, override)
+            name = f"{prefix}o{len(names)}"
+            names[(prefix, net)] = name
+            lines.append(f"(define-fun {name} () Bool {term.format(b=original, x=other)})")
+            return name
+        driver = netlist.driver(net)
+        key = Signatures.leaf(netlist, *driver) if driver else ("undriven", net)
+        if key is not None:
+            if key[0] == "const":
+                return "true" if key[1] else "false"
+            if key not in leaves:
+                leaves[key] = f"l{len(leaves)}"
+                lines.append(f"(declare-const {leaves[key]} Bool)")
+            return leaves[key]
+        inst, pin = driver
+        inputs = {p: self.cone(netlist, n, prefix, lines, names, leaves, override) if n else "false"
+                  for p, n in netlist.inputs(inst).items()}
+        name = f"{prefix}{len(names)}"
+        names[(prefix, net)] = name
+        expression = self.functions[netlist.master[inst]][pin].format(**inputs)
+        lines.append(f"(define-fun {name} () Bool {expression})")
+        return name
+
+    def equal(self, first, first_net, second, second_net, override=None):
+        lines, names, leaves = [], {}, {}
+        left = self.cone(first, first_net, "a", lines, names, leaves, override or {})
+        right = self.cone(second, second_net, "b", lines, names, leaves, {})
+        lines.append(f"(assert (not (= {left} {right})))")
+        lines.append("(check-sat)")
+        result = subprocess.run([self.solver, "-in", f"-T:{self.seconds}"], input="\n".join(lines),
+                                capture_output=True, text=True)
+        answer = result.stdout.strip().split("\n")[0] if result.stdout else ""
+        if answer not in ("sat", "unsat"):
+            sys.exit(f"FAIL eco: the solver gave no answer ({answer or result.stderr.strip()[:200]})")
+        return answer == "unsat"
+
+
+# the gate that makes (net op new), with the base net on its first input pin and the new output on its second
+PATCHES = {
+    "and": ("sg13g2_and2_1", "A", "B", "X", lambda a, b, mask: a & b),
+    "and_not": ("sg13g2_nor2b_1", "B_N", "A", "Y", lambda a, b, mask: a & ~b & mask),
+    "or": ("sg13g2_or2_1", "A", "B", "X", lambda a, b, mask: a | b),
+    "or_not": ("sg13g2_nand2b_1", "A_N", "B", "Y", lambda a, b, mask: (a | ~b) & mask),
+}
+
+
+PATCH_TERMS = {
+    "and": "(and {b} {x})",
+    "and_not": "(and {b} (not {x}))",
+    "or": "(or {b} {x})",
+    "or_not": "(or {b} (not {x}))",
+}
+
+
+def net_levels(netlist):
+    levels = {}
+
+    def level(net):
+        if net in levels:
+            return levels[net]
+        levels[net] = 0
+        driver = netlist.driver(net)
+        result = 0
+        if driver and Signatures.leaf(netlist, *driver) is None:
+            result = 1 + max([level(n) for n in netlist.inputs(driver[0]).values() if n] or [0])
+        levels[net] = result
+        return result
+
+    for net in list(netlist.net_pins):
+        level(net)
+    return levels
+
+
+def rewire(base, new, signatures, values, new_values, new_support, added, changed, connect, new_net, fresh, edits,
+           new_gates, location, where, report, depth, miter):
+    """Gates a base net with a new register's output where every register that the net reaches needs that output,
+    and the values under the random leaves agree at every input reached. The equivalence check proves the result."""
+    expected = {}
+    for inst in base.master:
+        if inst not in new.master or inst == "PIN":
+            continue
+        if base.is_sequential(inst) or base.is_macro(inst) or base.is_clock_gate(inst):
+            for pin, net in new.inputs(inst).items():
+                if net and pin not in ("CLK", "SCD", "SCE") and (inst, pin) in base.pin_net:
+                    expected[(inst, pin)] = net
+    for port, direction in new.ports.items():
+        if direction == "OUTPUT" and not port.startswith("scan_out"):
+            expected[("PIN", port)] = port
+    sources = {}
+    for inst in added:
+        q_net = base.pin_net.get((inst, "Q"))
+        if q_net is not None:
+            values[q_net] = signatures.leaf_value(("cell", inst, "Q"))
+            sources[q_net] = ("cell", inst, "Q")
+    # leaves that each changed input still lacks
+    missing = {}
+    for sink in changed:
+        lacking = {net for net, key in sources.items() if key in new_support[expected[sink]]}
+        if lacking:
+            missing[sink] = lacking
+
+    def is_leaf(inst):
+        return inst == "PIN" or base.is_sequential(inst) or base.is_macro(inst) or base.is_clock_gate(inst)
+
+    reach_memo = {}
+
+    def reach(net):
+        if net in reach_memo:
+            return reach_memo[net]
+        reach_memo[net] = frozenset()
+        found = set()
+        for inst, pin in base.loads(net):
+            if (inst, pin) in expected:
+                found.add((inst, pin))
+            elif not is_leaf(inst):
+                for out_pin, kind in base.lef_pins[base.master[inst]].items():
+                    if kind == "OUTPUT" and (inst, out_pin) in base.pin_net:
+                        found |= reach(base.pin_net[(inst, out_pin)])
+        reach_memo[net] = frozenset(found)
+        return reach_memo[net]
+
+    def propagate(start, value):
+        updated = {start: value}
+        heap = [(levels[start], start)]
+        queued = {start}
+        reached = {}
+        while heap:
+            _, net = heapq.heappop(heap)
+            for inst, pin in base.loads(net):
+                if (inst, pin) in expected:
+                    reached[(inst, pin)] = updated[net]
+                    continue
+                if is_leaf(inst):
+                    continue
+                inputs = {p: updated.get(n, values.get(n, 0)) if n else 0 for p, n in base.inputs(inst).items()}
+                for out_pin, function in signatures.functions[base.master[inst]].items():
+                    out_net = base.pin_net.get((inst, out_pin))
+                    if out_net is None:
+                        continue
+                    result = eval(function, {}, {"v": inputs}) & signatures.mask
+                    if result != updated.get(out_net, values.get(out_net)):
+                        updated[out_net] = result
+                        if out_net not in queued:
+                            queued.add(out_net)
+                            heapq.heappush(heap, (levels.get(out_net, levels[net] + 1), out_net))
+        return updated, reached
+
+    patched = 0
+    while missing:
+        levels = net_levels(base)
+        reach_memo.clear()
+        candidates = {}
+        frontier = [(base.pin_net[sink], 0) for sink in missing]
+        while frontier:
+            net, distance_back = frontier.pop()
+            if distance_back > depth or candidates.get(net, depth + 1) <= distance_back:
+                continue
+            candidates[net] = distance_back
+            driver = base.driver(net)
+            if driver and not is_leaf(driver[0]):
+                frontier.extend((n, distance_back + 1) for n in base.inputs(driver[0]).values() if n)
+        best = None
+        for net in sorted(candidates, key=lambda n: (-candidates[n], n)):
+            reached_sinks = reach(net)
+            for source in sorted(sources):
+                if not reached_sinks or any(source not in missing.get(sink, ()) for sink in reached_sinks):
+                    continue
+                mended = len(reached_sinks)
+                if best is not None and mended <= best[0]:
+                    continue
+                for kind, (_, _, _, _, operation) in PATCHES.items():
+                    updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
+                    if not all(result == new_values[expected[sink]] for sink, result in reached.items()):
+                        continue
+                    sink = min(reached_sinks)
+                    if miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])}):
+                        best = (mended, net, source, kind, updated, reached_sinks)
+                        break
+        if best is None:
+            break
+        mended, net, source, kind, updated, reached_sinks = best
+        master, base_pin, source_pin, out_pin, _ = PATCHES[kind]
+        name = fresh("cell")
+        base.master[name] = master
+        edits.append(("inst", name, master))
+        new_gates.append(name)
+        driver = base.driver(net)
+        location[name] = where(driver[0]) if driver and driver[0] != "PIN" else (0, 0)
+        output = new_net(fresh("net"))
+        for inst, pin in base.loads(net):
+            connect(inst, pin, output)
+        connect(name, out_pin, output)
+        connect(name, base_pin, net)
+        connect(name, source_pin, source)
+        for key, value in updated.items():
+            values[output if key == net else key] = value
+        for sink in reached_sinks:
+            missing[sink].discard(source)
+            if not missing[sink]:
+                del missing[sink]
+        patched += 1
+        report.append(f"  rewired {net} through {name} ({kind} {sources[source][1]}), mending {mended} inputs")
+    report.append(f"nets rewired: {patched}")
+    return set(missing)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the base")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the revision")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", required=True, help="cell functions")
+    parser.add_argument("--scan-flops", nargs="+", required=True, help="pairs of plain and scan flop masters")
+    parser.add_argument("--inserted-ports", nargs="*", default=[], help="ports that only the layout drives, such as scan outputs")
+    parser.add_argument("--rewire", action="store_true", help="gate existing nets before rebuilding cones")
+    parser.add_argument("--rewire-depth", type=int, default=10, help="gates back from a changed input to search")
+    parser.add_argument("--tcl", required=True, help="odb edit script to write")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    lef_pins, lef_size = read_lef(args.lef)
+    base = read_def(args.def_file, lef_pins)
+    new = read_verilog(args.netlist, lef_pins)
+    signatures = Signatures(read_functions(args.liberty))
+    base_numbers = signatures.evaluate(base)
+    new_numbers = signatures.evaluate(new)
+    base_support = Signatures.supports(base)
+    new_support = Signatures.supports(new)
+    new_leaves = {("cell", inst, pin) for inst in new.master if inst not in base.master for pin in ("Q", "Q_N")}
+    twins = dict(zip(args.scan_flops[0::2], args.scan_flops[1::2]))
+    report = []
+
+    by_number = collections.defaultdict(list)
+    for net, number in base_numbers.items():
+        if base.driver(net) is not None:
+            by_number[number].append(net)
+    new_driver = {}
+    for net, number in new_numbers.items():
+        driver = new.driver(net)
+        if driver and driver[0] != "PIN" and not TRANSPARENT.match(new.master[driver[0]]):
+            new_driver.setdefault(number, driver)
+
+    # equal values under the random leaves and the same leaves by structure; a net that reads a new register is new
+    def same_function(base_net, new_net_name):
+        support = new_support[new_net_name]
+        if support & new_leaves:
+            return False
+        return base_numbers[base_net] == new_numbers[new_net_name] and base_support[base_net] == support
+
+    # registers whose next state differs, and new registers
+    changed = []
+    added = []
+    for inst in sorted(new.master):
+        if not new.is_sequential(inst):
+            continue
+        if inst not in base.master:
+            added.append(inst)
+            continue
+        for pin, net in new.inputs(inst).items():
+            if pin in ("CLK", "RESET_B", "SET_B") or net is None:
+                continue
+            base_net = base.pin_net.get((inst, pin))
+            if base_net is None or not same_function(base_net, net):
+                changed.append((inst, pin))
+    removed = [inst for inst in base.master if base.is_sequential(inst) and inst not in new.master and not inst.startswith("clk")]
+    report.append(f"registers with a changed input: {len(changed)}")
+    report.extend(f"  changed {inst} {pin}" for inst, pin in changed)
+    report.append(f"registers added: {len(added)}")
+    report.extend(f"  added {inst}" for inst in added)
+    report.append(f"registers without a twin in the revision: {len(removed)}")
+    report.extend(f"  removed {inst}" for inst in removed)
+    for sink_kind, check in (("macro", base.is_macro), ("clock gate", base.is_clock_gate)):
+        for inst in base.master:
+            if not check(inst) or inst not in new.master:
+                continue
+            for pin, net in new.inputs(inst).items():
+                base_net = base.pin_net.get((inst, pin))
+                if net and base_net and pin != "CLK" and not same_function(base_net, net):
+                    changed.append((inst, pin))
+                    report.append(f"  changed {sink_kind} {inst} {pin}")
+    for port, direction in new.ports.items():
+        if any(fnmatch.fnmatch(port, pattern) for pattern in args.inserted_ports):
+            continue
+        if direction == "OUTPUT" and not same_function(base.pin_net[("PIN", port)], port):
+            sys.exit(f"FAIL eco: output port {port} changes, which the patch does not handle")
+
+    edits = []
+    created = {}
+    counter = [0]
+
+    def fresh(kind):
+        counter[0] += 1
+        return f"eco_{kind}_{counter[0]}"
+
+    def new_net(name):
+        edits.append(("net", name))
+        return name
+
+    touched = set()
+
+    def connect(inst, pin, net):
+        old = base.disconnect(inst, pin)
+        if old is not None:
+            edits.append(("disconnect", inst, pin))
+            touched.add(old)
+        touched.add(net)
+        base.connect(inst, pin, net)
+        edits.append(("connect", inst, pin, net))
+
+    # new registers first, as scan flops, so that cones can read them
+    location = {}
+    for inst in added:
+        master = twins.get(new.master[inst], new.master[inst])
+        base.master[inst] = master
+        edits.append(("inst", inst, master))
+        for pin in ("Q", "Q_N"):
+            net = new.pin_net.get((inst, pin))
+            if net is not None and new.net_pins[net] - {(inst, pin)}:
+                created[net] = new_net(fresh("net"))
+                connect(inst, pin, created[net])
+
+    def leaves_of(net, seen):
+        driver = new.driver(net)
+        if driver is None or net in seen:
+            return []
+        seen.add(net)
+        inst, pin = driver
+        if inst == "PIN" or Signatures.leaf(new, inst, pin):
+            return [inst]
+        found = []
+        for child in new.inputs(inst).values():
+            if child:
+                found.extend(leaves_of(child, seen))
+        return found
+
+    # first estimate of each new register's place: the cells that feed it and the changed registers that it feeds
+    feeds = collections.defaultdict(list)
+    for inst, pin in changed + [(a, "D") for a in added]:
+        net = new.pin_net.get((inst, pin))
+        for leaf in leaves_of(net, set()) if net else []:
+            feeds[leaf].append(inst)
+    for sweep in range(4):
+        for inst in added:
+            points = []
+            for leaf in leaves_of(new.pin_net[(inst, "D")], set()):
+                if leaf in base.place:
+                    points.append(base.place[leaf])
+                elif leaf in location:
+                    points.append(location[leaf])
+            for sink in feeds.get(inst, []):
+                if sink in base.place:
+                    points.append(base.place[sink])
+                elif sink in location:
+                    points.append(location[sink])
+            if points:
+                location[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def where(inst):
+        return base.place.get(inst) or location.get(inst) or (0, 0)
+
+    def net_place(net):
+        driver = base.driver(net)
+        if driver is None or driver[0] == "PIN":
+            return None
+        return where(driver[0])
+
+    def choose(number, near, clock=False, support=None):
+        candidates = []
+        for net in by_number.get(number, []):
+            if support is not None and base_support[net] != support:
+                continue
+            if clock:
+                sinks = base.loads(net)
+                if not sinks or not all(pin == "CLK" and base.is_sequential(i) for i, pin in sinks):
+                    continue
+                if len(sinks) >= FANOUT_LIMIT:
+                    continue
+            place = net_place(net)
+            candidates.append((distance(place, near) if place else math.inf, net))
+        if not candidates:
+            return None
+        return min(candidates)[1]
+
+    new_gates = []
+
+    def resolve(new_net_name, near):
+        number = new_numbers[new_net_name]
+        if new_net_name in created:
+            return created[new_net_name]
+        support = new_support[new_net_name]
+        if not support & new_leaves:
+            net = choose(number, near, support=support)
+            if net is not None:
+                return net
+            complement = choose(number ^ signatures.mask, near, support=support)
+            if complement is not None:
+                name = fresh("cell")
+                base.master[name] = "sg13g2_inv_1"
+                location[name] = near
+                edits.append(("inst", name, "sg13g2_inv_1"))
+                new_gates.append(name)
+                output = new_net(fresh("net"))
+                created[new_net_name] = output
+                connect(name, "Y", output)
+                connect(name, "A", complement)
+                return output
+        driver = new.driver(new_net_name)
+        if driver is None or driver[0] == "PIN":
+            sys.exit(f"FAIL eco: {new_net_name} of the revision has no counterpart and no gate that drives it")
+        inst, pin = driver
+        master = new.master[inst]
+        if TRANSPARENT.match(master):
+            return resolve(new.inputs(inst)["A"], near)
+        name = fresh("cell")
+        base.master[name] = master
+        location[name] = near
+        edits.append(("inst", name, master))
+        new_gates.append(name)
+        output = new_net(fresh("net"))
+        created[new_net_name] = output
+        connect(name, pin, output)
+        for input_pin, input_net in new.inputs(inst).items():
+            if input_net is not None:
+                connect(name, input_pin, resolve(input_net, near))
+        return output
+
+    # rewiring: a base net whose every load wants it gated by a new register's output takes one gate, so only the
+    # inputs that this cannot mend get their cones rebuilt
+    if args.rewire:
+        unmended = rewire(base, new, signatures, base_numbers, new_numbers, new_support, added, changed, connect,
+                          new_net, fresh, edits, new_gates, location, where, report, args.rewire_depth,
+                          Miter(read_smt_functions(args.liberty)))
+        changed = [(inst, pin) for inst, pin in changed if (inst, pin) in unmended
+                   or base_numbers[base.pin_net[(inst, pin)]] != new_numbers[new.pin_net[(inst, pin)]]]
+
+    # cones of the changed inputs; the old driving nets are kept for the sweep
+    old_nets = set()
+    for inst, pin in changed:
+        near = where(inst)
+        before = len(new_gates)
+        target = resolve(new.pin_net[(inst, pin)], near)
+        report.append(f"  cone of {inst} {pin}: {len(new_gates) - before} new gates")
+        old = base.pin_net.get((inst, pin))
+        if old != target:
+            old_nets.add(old)
+            connect(inst, pin, target)
+
+    # new registers: data, reset, clock leaf with room and scan enable
+    clock_leaves = collections.Counter()
+    for inst in added:
+        near = where(inst)
+        for pin, net in sorted(new.inputs(inst).items()):
+            if net is None or pin == "CLK":
+                continue
+            connect(inst, pin, resolve(net, near))
+        clock_number = new_numbers[new.pin_net[(inst, "CLK")]]
+        leaf = choose(clock_number, near, clock=True)
+        gate = new.driver(new.pin_net[(inst, "CLK")])[0]
+        if leaf is None and gate != "PIN" and new.is_clock_gate(gate):
+            # every leaf of the gate is full: the flop takes the gate's own clock and its enable as a hold mux
+            leaf = choose(new_numbers[new.pin_net[(gate, "CLK")]], near, clock=True)
+            if leaf is not None:
+                mux = fresh("cell")
+                base.master[mux] = "sg13g2_mux2_1"
+                location[mux] = near
+                edits.append(("inst", mux, "sg13g2_mux2_1"))
+                new_gates.append(mux)
+                data = base.pin_net[(inst, "D")]
+                held = new_net(fresh("net"))
+                connect(mux, "X", held)
+                connect(mux, "A1", data)
+                connect(mux, "S", resolve(new.pin_net[(gate, "GATE")], near))
+                q_net = base.pin_net.get((inst, "Q"))
+                if q_net is None:
+                    q_net = new_net(fresh("net"))
+                    connect(inst, "Q", q_net)
+                connect(mux, "A0", q_net)
+                connect(inst, "D", held)
+                report.append(f"  flop {inst}: the leaves of {gate} are full, so it holds through {mux}")
+        if leaf is None:
+            sys.exit(f"FAIL eco: no clock leaf with room for {inst}")
+        connect(inst, "CLK", leaf)
+        clock_leaves[leaf] += 1
+        connect(inst, "SCE", choose(base_numbers[base.pin_net[("PIN", "scan_en")]], near))
+
+        # stitch right after a flop of the same leaf: the chain's next scan input takes the new flop's output
+        neighbours = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net and i not in added]
+        if not neighbours:
+            neighbours = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net]
+        neighbour = min(neighbours, key=lambda i: distance(where(i), near))
+        successor = chain_successor(base, neighbour)
+        if successor is None:
+            sys.exit(f"FAIL eco: no chain successor of {neighbour}")
+        scan_net = base.pin_net[successor]
+        if successor[0] == "PIN":
+            edits.append(("port_disconnect", successor[1]))
+            base.disconnect(*successor)
+        else:
+            base.disconnect(*successor)
+            edits.append(("disconnect",) + successor)
+        touched.update([scan_net, q_net_before := base.pin_net.get((inst, "Q"))])
+        base.connect(inst, "SCD", scan_net)
+        edits.append(("connect", inst, "SCD", scan_net))
+        q_net = base.pin_net.get((inst, "Q"))
+        if q_net is None:
+            q_net = new_net(fresh("net"))
+            connect(inst, "Q", q_net)
+        if successor[0] == "PIN":
+            base.connect(*successor, q_net)
+            edits.append(("port_connect", successor[1], q_net))
+            touched.add(q_net)
+        else:
+            connect(successor[0], successor[1], q_net)
+        location[inst] = where(neighbour)
+        report.append(f"  flop {inst} on clock net {leaf}, scan after {neighbour}, before {successor[0]}")
+
+    # sweep: gates and buffers whose outputs drive nothing, repeated until none is left
+    swept = []
+    pending = set(old_nets)
+    while pending:
+        net = pending.pop()
+        if net is None or base.loads(net):
+            continue
+        driver = base.driver(net)
+        if driver is None or driver[0] == "PIN":
+            continue
+        inst = driver[0]
+        if base.is_sequential(inst) or base.is_macro(inst) or base.is_clock_gate(inst):
+            continue
+        if any(base.loads(base.pin_net[(inst, p)]) for p, kind in lef_pins[base.master[inst]].items()
+               if kind == "OUTPUT" and (inst, p) in base.pin_net):
+            continue
+        for pin, input_net in base.inputs(inst).items():
+            if input_net is not None:
+                base.disconnect(inst, pin)
+                pending.add(input_net)
+        for p, kind in lef_pins[base.master[inst]].items():
+            if kind == "OUTPUT" and (inst, p) in base.pin_net:
+                edits.append(("dead_net", base.disconnect(inst, p)))
+        swept.append(inst)
+        edits.append(("destroy", inst))
+
+    # places of the new gates: the mean of what they connect to, a few rounds
+    movable = set(new_gates) | set(added)
+    for sweep in range(30):
+        for inst in new_gates:
+            points = []
+            for pin in lef_pins[base.master[inst]]:
+                net = base.pin_net.get((inst, pin))
+                if net is None:
+                    continue
+                for other, _ in base.net_pins[net]:
+                    if other != inst and other != "PIN" and (other in base.place or other in location):
+                        if len(base.net_pins[net]) <= 12 or other in movable:
+                            points.append(where(other))
+            if points:
+                location[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    dead = {edit[1] for edit in edits if edit[0] == "dead_net"}
+    write_tcl(args.tcl, edits, location, movable, sorted(n for n in touched - dead if n))
+    report.append(f"gates added: {len(new_gates)}")
+    report.append(f"flops added: {len(added)}")
+    report.append(f"cells swept: {len(swept)}")
+    report.extend(f"  swept {inst}" for inst in swept)
+    report.append(f"clock leaves joined: {len(clock_leaves)}")
+    report.extend(f"  leaf {net} takes {count}" for net, count in sorted(clock_leaves.items()))
+    with open(args.report, "w") as out:
+        out.write("\n".join(report) + "\n")
+    print(f"eco: {len(changed)} changed inputs, {len(added)} flops and {len(new_gates)} gates added, {len(swept)} cells swept")
+
+
+def chain_successor(netlist, flop):
+    """The scan input or scan port that the flop's output reaches through buffers and inverter pairs alone."""
+    frontier = [(netlist.pin_net[(flop, "Q")], 0)]
+    seen = set()
+    while frontier:
+        net, parity = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in netlist.loads(net):
+            if parity == 0 and inst == "PIN" and pin.startswith("scan_out"):
+                return (inst, pin)
+            if parity == 0 and inst != "PIN" and pin == "SCD":
+                return (inst, pin)
+            if inst == "PIN":
+                continue
+            master = netlist.master[inst]
+            if TRANSPARENT.match(master):
+                frontier.append((netlist.pin_net[(inst, "X")], parity))
+            elif DRIVE.sub("", master) == "sg13g2_inv" and (inst, "Y") in netlist.pin_net:
+                frontier.append((netlist.pin_net[(inst, "Y")], 1 - parity))
+    return None
+
+
+def brace(name):
+    return "{" + name + "}"
+
+
+def write_tcl(path, edits, location, movable, touched):
+    lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set dbu [$block getDbUnitsPerMicron]", ""]
+    for edit in edits:
+        kind = edit[0]
+        if kind == "net":
+            lines.append(f"odb::dbNet_create $block {brace(edit[1])}")
+        elif kind == "inst":
+            lines.append(f"odb::dbInst_create $block [$db findMaster {edit[2]}] {brace(edit[1])}")
+        elif kind == "connect":
+            lines.append(f"eco_connect {brace(edit[1])} {edit[2]} {brace(edit[3])}")
+        elif kind == "disconnect":
+            lines.append(f"eco_disconnect {brace(edit[1])} {edit[2]}")
+        elif kind == "port_disconnect":
+            lines.append(f"[$block findBTerm {brace(edit[1])}] disconnect")
+        elif kind == "port_connect":
+            lines.append(f"[$block findBTerm {brace(edit[1])}] connect [$block findNet {brace(edit[2])}]")
+        elif kind == "destroy":
+            lines.append(f"eco_destroy {brace(edit[1])}")
+        elif kind == "dead_net":
+            if edit[1]:
+                lines.append(f"eco_dead_net {brace(edit[1])}")
+    lines.append("")
+    for inst in sorted(movable):
+        x, y = location.get(inst, (0, 0))
+        lines.append(f"eco_place {brace(inst)} {int(x)} {int(y)}")
+    lines.append("")
+    lines.append("set eco_cells {" + " ".join(brace(inst) for inst in sorted(movable)) + "}")
+    lines.append("set eco_nets {" + " ".join(brace(net) for net in touched) + "}")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
