@@ -1,0 +1,164 @@
+source flow/load.tcl
+source flow/eco/settings.tcl
+read_db $build_dir/base.odb
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/loop.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# the functional patch, written by scripts/eco_patch.py
+proc eco_connect {inst pin net} {
+  [[$::block findInst $inst] findITerm $pin] connect [$::block findNet $net]
+}
+proc eco_disconnect {inst pin} {
+  [[$::block findInst $inst] findITerm $pin] disconnect
+}
+proc eco_destroy {inst} {
+  odb::dbInst_destroy [$::block findInst $inst]
+}
+proc eco_dead_net {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+proc eco_place {inst x y} {
+  set cell [$::block findInst $inst]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+source $build_dir/patch/edits.tcl
+puts "eco: [llength $eco_cells] cells added"
+
+# room for the new cells: fill cells near their first places go, and come back after routing; plain logic cells
+# there may move aside, while flops, clock gates and the clock tree's buffers stay
+set bucket_width [expr {int($eco_fill_window * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_near [dict create]
+set logic_near [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set key "[expr {[$box yMin] / $row_height}] [expr {[$box xMin] / $bucket_width}]"
+  if {[string match sg13g2_fill_* [$master getName]]} {
+    dict lappend fill_near $key $inst
+    continue
+  }
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+  }
+  if {!$clock} {
+    dict lappend logic_near $key $inst
+  }
+}
+set removed 0
+set movable [dict create]
+foreach name $eco_cells {
+  set box [[$block findInst $name] getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set column [expr {[$box xMin] / $bucket_width}]
+  for {set dy -$eco_fill_rows} {$dy <= $eco_fill_rows} {incr dy} {
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      set key "[expr {$row + $dy}] [expr {$column + $dx}]"
+      if {[dict exists $fill_near $key]} {
+        foreach inst [dict get $fill_near $key] {
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+        dict unset fill_near $key
+      }
+      if {[dict exists $logic_near $key]} {
+        foreach inst [dict get $logic_near $key] {
+          dict set movable [$inst getName] [$inst getLocation]
+        }
+      }
+    }
+  }
+}
+puts "eco: $removed fill cells taken out, [dict size $movable] logic cells free to move aside"
+
+# every other cell is locked while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $eco_cells $name] < 0 && ![dict exists $movable $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of the cells that moved aside are routed again too
+set moved 0
+dict for {name location} $movable {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] eq $location} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [$net getName]
+    }
+  }
+}
+set eco_nets [lsort -unique $eco_nets]
+puts "eco: $moved cells moved aside"
+
+# timing on the placed patch
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_loop eco_place
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/eco_place_timing.rpt
+
+# rewire the touched nets and the new cells' nets
+set rerouted 0
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion.rpt
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# reports on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_loop eco_route
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route_drv.rpt
+
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_verilog $build_dir/route.v
