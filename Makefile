@@ -287,3 +287,38 @@ eco-trace-check: $(ECO)/sim/trace.log
 	sed '3s/^[0-9]*/&1/' $(TRACE) > $(ECO)/sim/trace_altered.txt
 	! python3 scripts/trace.py compare $(TRACE) $(ECO)/sim/trace_altered.txt > $(ECO)/sim/trace_altered.log
 	@echo "trace check seen to fail on an altered trace: $$(cat $(ECO)/sim/trace_altered.log)"
+
+# wall-margin revision: the patched sources synthesized alone, then patched into a copy of the routed base
+ECO_NETLIST ?= $(ECO)/synth.v
+ECO_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+               RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_2P_256x16_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_FLOW    := flow/eco/eco.tcl flow/eco/settings.tcl flow/settings.tcl flow/load.tcl flow/loop.tcl scripts/eco_patch.py
+
+.PHONY: eco-synth eco-layout eco-gds eco-check
+eco-synth: eco-src
+	$(MAKE) --no-print-directory $(ECO)/synth.v
+$(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
+	$(SYNTHESIS) $(ECO) constraints/func.sdc $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
+
+# the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory $(ECO)/route.odb
+$(ECO)/route.odb: $(ECO_NETLIST) $(BUILD)/route.odb $(ECO_FLOW)
+	mkdir -p $(ECO)/patch
+	python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(ECO_NETLIST) --lef $(ECO_LEF) \
+	  --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
+	  --scan-flops sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+	  --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt
+	cp $(BUILD)/route.odb $(ECO)/base.odb
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+
+eco-gds: eco-layout
+	$(MAKE) --no-print-directory $(ECO)/ptk.gds
+$(ECO)/ptk.gds: $(ECO)/route.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(ECO)/route.def $@
+
+# the patched layout against its start and the revision's netlist, without the bench and the decks
+eco-check: eco-gds
+	signoff run signoff/ptk_eco.toml --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial
