@@ -565,23 +565,26 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
             driver = base.driver(net)
             if driver and not is_leaf(driver[0]):
                 frontier.extend((n, distance_back + 1) for n in base.inputs(driver[0]).values() if n)
-        best = None
-        for net in sorted(candidates, key=lambda n: (-candidates[n], n)):
+        # the nets that mend the most inputs first; the first whose gate is proved equal wins
+        ranked = []
+        for net in candidates:
             reached_sinks = reach(net)
-            for source in sorted(sources):
-                if not reached_sinks or any(source not in missing.get(sink, ()) for sink in reached_sinks):
+            for source in sources:
+                if reached_sinks and all(source in missing.get(sink, ()) for sink in reached_sinks):
+                    ranked.append((-len(reached_sinks), -candidates[net], net, source))
+        best = None
+        for _, _, net, source in sorted(ranked):
+            reached_sinks = reach(net)
+            for kind, (_, _, _, _, operation) in PATCHES.items():
+                updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
+                if not all(result == new_values[expected[sink]] for sink, result in reached.items()):
                     continue
-                mended = len(reached_sinks)
-                if best is not None and mended <= best[0]:
-                    continue
-                for kind, (_, _, _, _, operation) in PATCHES.items():
-                    updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
-                    if not all(result == new_values[expected[sink]] for sink, result in reached.items()):
-                        continue
-                    sink = min(reached_sinks)
-                    if miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])}):
-                        best = (mended, net, source, kind, updated, reached_sinks)
-                        break
+                sink = min(reached_sinks)
+                if miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])}):
+                    best = (len(reached_sinks), net, source, kind, updated, reached_sinks)
+                    break
+            if best is not None:
+                break
         if best is None:
             break
         mended, net, source, kind, updated, reached_sinks = best
@@ -715,6 +718,7 @@ def main():
 
     # new registers first, as scan flops, so that cones can read them
     location = {}
+    new_gates = []
     for inst in added:
         master = twins.get(new.master[inst], new.master[inst])
         base.master[inst] = master
@@ -775,19 +779,38 @@ def main():
         for net in by_number.get(number, []):
             if support is not None and base_support[net] != support:
                 continue
+            sinks = base.loads(net)
             if clock:
-                sinks = base.loads(net)
                 if not sinks or not all(pin == "CLK" and base.is_sequential(i) for i, pin in sinks):
                     continue
                 if len(sinks) >= FANOUT_LIMIT:
                     continue
+            elif sinks and all(pin == "CLK" for _, pin in sinks):
+                continue
             place = net_place(net)
-            candidates.append((distance(place, near) if place else math.inf, net))
+            full = len(sinks) >= FANOUT_LIMIT
+            candidates.append((full, distance(place, near) if place else math.inf, net))
         if not candidates:
             return None
-        return min(candidates)[1]
-
-    new_gates = []
+        full, _, net = min(candidates)
+        if not full or clock:
+            return net
+        # every copy of the signal is at the fanout limit: a buffer takes one of the loads and the new one
+        buffer = fresh("cell")
+        base.master[buffer] = "sg13g2_buf_1"
+        location[buffer] = near
+        edits.append(("inst", buffer, "sg13g2_buf_1"))
+        new_gates.append(buffer)
+        output = new_net(fresh("net"))
+        moved_load = max(base.loads(net), key=lambda load: distance(where(load[0]), net_place(net) or near)
+                         if load[0] != "PIN" else -1)
+        connect(buffer, "X", output)
+        connect(moved_load[0], moved_load[1], output)
+        connect(buffer, "A", net)
+        base_numbers[output] = number
+        base_support[output] = base_support[net]
+        by_number[number].append(output)
+        return output
 
     def resolve(new_net_name, near):
         number = new_numbers[new_net_name]
@@ -922,9 +945,9 @@ def main():
 
     # sweep: gates and buffers whose outputs drive nothing, repeated until none is left
     swept = []
-    pending = set(old_nets)
+    pending = sorted(n for n in old_nets if n)
     while pending:
-        net = pending.pop()
+        net = pending.pop(0)
         if net is None or base.loads(net):
             continue
         driver = base.driver(net)
@@ -939,7 +962,7 @@ def main():
         for pin, input_net in base.inputs(inst).items():
             if input_net is not None:
                 base.disconnect(inst, pin)
-                pending.add(input_net)
+                pending.append(input_net)
         for p, kind in lef_pins[base.master[inst]].items():
             if kind == "OUTPUT" and (inst, p) in base.pin_net:
                 edits.append(("dead_net", base.disconnect(inst, p)))

@@ -9,6 +9,7 @@ source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach {layer adjustment} $layer_adjustments {
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lsearch -exact -sorted $eco_cells [$inst getName]] >= 0} continue
   if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
   set clock 0
   foreach iterm [$inst getITerms] {
@@ -66,6 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
+set fill_taken {}
 set movable [dict create]
 foreach name $eco_cells {
   set box [[$block findInst $name] getBBox]
@@ -76,6 +79,7 @@ foreach name $eco_cells {
       set key "[expr {$row + $dy}] [expr {$column + $dx}]"
       if {[dict exists $fill_near $key]} {
         foreach inst [dict get $fill_near $key] {
+          lappend fill_taken [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
           odb::dbInst_destroy $inst
           incr removed
         }
@@ -83,7 +87,8 @@ foreach name $eco_cells {
       }
       if {[dict exists $logic_near $key]} {
         foreach inst [dict get $logic_near $key] {
-          dict set movable [$inst getName] [$inst getLocation]
+          set box [$inst getBBox]
+          dict set movable [$inst getName] [list [$box xMin] [$box yMin]]
         }
       }
     }
@@ -110,7 +115,8 @@ check_placement -verbose
 set moved 0
 dict for {name location} $movable {
   set inst [$block findInst $name]
-  if {[$inst getLocation] eq $location} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == [lindex $location 0] && [$box yMin] == [lindex $location 1]} continue
   incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -121,6 +127,37 @@ dict for {name location} $movable {
 }
 set eco_nets [lsort -unique $eco_nets]
 puts "eco: $moved cells moved aside"
+
+# fill cells that nothing took the place of come back under their own names
+set taken_boxes {}
+foreach name $eco_cells {
+  lappend taken_boxes [[$block findInst $name] getBBox]
+}
+dict for {name location} $movable {
+  lappend taken_boxes [[$block findInst $name] getBBox]
+}
+set restored 0
+foreach entry $fill_taken {
+  lassign $entry name master location orient status
+  set fill [odb::dbInst_create $block [$db findMaster $master] $name]
+  $fill setOrient $orient
+  $fill setLocation {*}$location
+  set box [$fill getBBox]
+  set clear 1
+  foreach taken $taken_boxes {
+    if {[$box xMin] < [$taken xMax] && [$taken xMin] < [$box xMax] && [$box yMin] < [$taken yMax] && [$taken yMin] < [$box yMax]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    $fill setPlacementStatus $status
+    incr restored
+  } else {
+    odb::dbInst_destroy $fill
+  }
+}
+puts "eco: $restored of [llength $fill_taken] fill cells put back"
 
 # timing on the placed patch
 estimate_parasitics -placement
