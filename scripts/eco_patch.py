@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed database: copies the changed registers' fan-in cones of a new netlist into it.
-
-Nets of both netlists are numbered by structure (buffers and inverter pairs transparent, like pins sorted), from
-registers, clock gates, macros, ports and constants up. A register whose data input numbers differently in the new
-netlist, or that is new, gets its cone rebuilt from nets that the database already holds, with new gates only where
-the structure is new. Gates left without loads are swept. New flops become scan flops, join the nearest clock leaf
-with room and are stitched into the chain right after a flop of that leaf. The edits are written as an odb script.
-"""
+"""Copies the changed register cones of a revision's netlist into a routed database, as an odb edit script."""
 
 import argparse
 import collections
@@ -21,22 +14,11 @@ import sys
 
 TRANSPARENT = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 DRIVE = re.compile(r"_\d+$")
-SYMMETRIC = {
-    "and2": [["A", "B"]], "and3": [["A", "B", "C"]], "and4": [["A", "B", "C", "D"]],
-    "or2": [["A", "B"]], "or3": [["A", "B", "C"]], "or4": [["A", "B", "C", "D"]],
-    "nand2": [["A", "B"]], "nand3": [["A", "B", "C"]], "nand4": [["A", "B", "C", "D"]],
-    "nor2": [["A", "B"]], "nor3": [["A", "B", "C"]], "nor4": [["A", "B", "C", "D"]],
-    "xor2": [["A", "B"]], "xnor2": [["A", "B"]],
-    "a21oi": [["A1", "A2"]], "a21o": [["A1", "A2"]], "o21ai": [["A1", "A2"]],
-    "nand3b": [["B", "C"]], "nor3b": [["B", "C"]], "nand4b": [["B", "C", "D"]],
-}
-PAIRED = {"a22oi": [["A1", "A2"], ["B1", "B2"]], "a221oi": [["A1", "A2"], ["B1", "B2"]]}
 FANOUT_LIMIT = 8
 
 
 def read_lef(paths):
     pins = {}
-    size = {}
     for path in paths:
         macro = None
         pin = None
@@ -47,8 +29,6 @@ def read_lef(paths):
             if words[0] == "MACRO":
                 macro = words[1]
                 pins[macro] = {}
-            elif macro and words[0] == "SIZE":
-                size[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 pin = words[1]
                 pins[macro][pin] = "INPUT"
@@ -61,7 +41,7 @@ def read_lef(paths):
                     pin = None
                 elif words[1] == macro:
                     macro = None
-    return pins, size
+    return pins
 
 
 class Netlist:
@@ -433,8 +413,11 @@ class Miter:
         right = self.cone(second, second_net, "b", lines, names, leaves, {})
         lines.append(f"(assert (not (= {left} {right})))")
         lines.append("(check-sat)")
-        result = subprocess.run([self.solver, "-in", f"-T:{self.seconds}"], input="\n".join(lines),
-                                capture_output=True, text=True)
+        try:
+            result = subprocess.run([self.solver, "-in", f"-T:{self.seconds}"], input="\n".join(lines),
+                                    capture_output=True, text=True)
+        except FileNotFoundError:
+            sys.exit(f"FAIL eco: no solver {self.solver} to prove the rewired nets")
         answer = result.stdout.strip().split("\n")[0] if result.stdout else ""
         if answer not in ("sat", "unsat"):
             sys.exit(f"FAIL eco: the solver gave no answer ({answer or result.stderr.strip()[:200]})")
@@ -573,6 +556,7 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
                 if reached_sinks and all(source in missing.get(sink, ()) for sink in reached_sinks):
                     ranked.append((-len(reached_sinks), -candidates[net], net, source))
         best = None
+        refused = []
         for _, _, net, source in sorted(ranked):
             reached_sinks = reach(net)
             for kind, (_, _, _, _, operation) in PATCHES.items():
@@ -583,8 +567,12 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
                 if miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])}):
                     best = (len(reached_sinks), net, source, kind, updated, reached_sinks)
                     break
+                refused.append(f"{kind} on {net}")
             if best is not None:
                 break
+        # the values cannot tell a gate that changes only rare states from the right one; the solver can
+        if refused:
+            report.append(f"  solver refused: {', '.join(refused)}")
         if best is None:
             break
         mended, net, source, kind, updated, reached_sinks = best
@@ -627,7 +615,7 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lef_pins, lef_size = read_lef(args.lef)
+    lef_pins = read_lef(args.lef)
     base = read_def(args.def_file, lef_pins)
     new = read_verilog(args.netlist, lef_pins)
     signatures = Signatures(read_functions(args.liberty))
@@ -749,7 +737,7 @@ def main():
         net = new.pin_net.get((inst, pin))
         for leaf in leaves_of(net, set()) if net else []:
             feeds[leaf].append(inst)
-    for sweep in range(4):
+    for _ in range(4):
         for inst in added:
             points = []
             for leaf in leaves_of(new.pin_net[(inst, "D")], set()):
@@ -971,7 +959,7 @@ def main():
 
     # places of the new gates: the mean of what they connect to, a few rounds
     movable = set(new_gates) | set(added)
-    for sweep in range(30):
+    for _ in range(30):
         for inst in new_gates:
             points = []
             for pin in lef_pins[base.master[inst]]:

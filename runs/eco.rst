@@ -1,0 +1,207 @@
+Wall-margin revision layout
+===========================
+
+The wall-margin revision is built as a patch on the routed base layout, which
+stays as ``make gds`` leaves it. ``make eco-synth`` synthesizes the patched
+copy of the sources (``build/eco/src``) with the base synthesis script and
+constraints. ``make eco-layout`` then copies the changed logic of that netlist
+into a copy of the routed base database, places and routes it, and writes
+``build/eco/route.odb``, ``route.def`` and ``route.v``. ``make eco-gds`` merges
+the GDS, and ``make eco-check`` runs the sign-off command's layout and
+equivalence checks on it with ``signoff/ptk_eco.toml``. From synthesis to GDS
+the revision takes about 35 s on 8 threads, and two builds gave the same patch
+and the same routed DEF.
+
+Patch
+-----
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it from
+the two netlists. Every net of the routed base and of the revision's netlist
+gets a value under one set of random values on the registers, clock gates,
+memories and ports, which both netlists share by name. Part of each value is
+drawn with a low or a high density of ones, so that wide AND and OR trees
+change too. A register input of the revision is taken as unchanged when its
+value and its set of structural leaves equal those of the base register, and
+as changed when it reads a new register. The revision adds five flops
+(``u_regs.wall_margin[3:0]`` and ``u_tracker.blob_near_wall``) and changes 81
+register inputs: ``claimed``, ``valid`` and ``load_slot`` of all 24 slots,
+``load_new``, ``slots_full``, bits 12 to 15 of the bridge's read word, and
+three line buffer entries of the labeler. The last three differ in their
+structural leaves only, their values are equal, and the equivalence check
+proves them unchanged, so they are left as they are.
+
+Each changed input is first mended, where it can be, by one gate on a base
+net: a net whose every reached register needs the new flag is ANDed or ORed
+with it, and all its loads move to the gate. The random values cannot tell
+the right gate from one that differs only in rare states (a blob with no
+candidate next to a wall), so each choice is proved by an SMT miter of one
+reached register input against the revision's netlist. In the run below the
+solver refused 33 gates that the values had let through, among them an AND on
+the net that was finally gated with AND-NOT. Two gates mended 74 inputs:
+
+.. code-block:: text
+
+   rewired _010710_ through eco_cell_6 (and_not u_tracker.blob_near_wall$_DFF_PP0_), mending 48 inputs
+   rewired _030108_ through eco_cell_8 (or u_tracker.blob_near_wall$_DFF_PP0_), mending 26 inputs
+
+The other inputs (the read word) and the new flops get their cones copied
+from the revision's netlist, reusing every base net of equal value and
+leaves. A reused net at the fanout limit is passed over for a free copy of the
+same signal, or split by a buffer. Gates left without loads are removed. New
+flops become scan flops, join the nearest clock leaf of their own gate that
+has fewer than eight sinks, and are stitched into the chain right after a flop
+of that leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - scan flops added
+     - 5
+   * - gates added (near-wall compare 112, read word 22, rewiring 2)
+     - 136
+   * - gates removed as dead
+     - 18
+   * - base cells moved aside to make room
+     - 4
+   * - base cells resized
+     - 0
+   * - nets routed again
+     - 355
+
+The 141 added and 4 moved cells stay under the 300 cells that the revision
+may add or move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new flop
+     - clock leaf (sinks before, after)
+     - chain (flops after)
+     - stitched after
+   * - ``u_regs.wall_margin[0]`` to ``[2]``
+     - ``u_regs_u_ctrl_gate_leaf1`` under the CTRL gate (5, 8)
+     - 7 (1,305)
+     - ``u_regs.ctrl_max_misses[3]``
+   * - ``u_regs.wall_margin[3]``
+     - ``u_regs_u_ctrl_gate_leaf0`` under the CTRL gate (4, 5)
+     - 7
+     - ``u_regs.ctrl_enable``
+   * - ``u_tracker.blob_near_wall``
+     - ``clknet_leaf_24__000511_`` under ``u_tracker.u_blob_gate`` (7, 8)
+     - 6 (1,302)
+     - ``u_tracker.distance[19][5]``
+
+The revision's RTL registers the near-wall flag behind the A2 blob registers'
+clock gate, not on the ungated clock beside ``blob_assoc``, so the A2 leaf
+that the base capped at six sinks is not used. One leaf of the blob gate had
+room for it. All 10,498 scan flops trace on the nine chains of the routed
+netlist (``scripts/scan_chains.py``).
+
+Layout
+------
+
+``flow/eco/eco.tcl`` reads the copy of the base, starts an incremental global
+route, sources the patch and puts each new cell at the mean of what it
+connects to. Fill within 20 um and two rows of each new cell is taken out,
+plain logic cells there may move aside (flops, clock gates and the clock
+tree's buffers may not), and every other cell is locked while the new cells
+are legalized. Fill that no cell took comes back under its own name (1,648 of
+1,863), and the rest of the gaps get new fill. The touched nets lose their
+wires, and the incremental global route and the detailed router route them
+again (217 router violations after the first pass, none after the second).
+
+The first legalization locked every base cell. It found no room near the
+near-wall flag's first place and moved it 208 um, so the neighbours are now
+free to move aside. The first routed revision also put 11 loads on one base
+pin (``_040463_/Y``) and 10 on a buffer in shift mode, and failed the
+``electrical`` check's fanout limit of 8. The patch now passes over copies at
+the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (flow's extraction)
+     - revision (flow's extraction)
+     - revision (sign-off)
+   * - setup slack, slow corner, func (ns)
+     - +0.71
+     - +0.51
+     - +0.530
+   * - hold slack, fast corner, func (ns)
+     - +0.07
+     - +0.07
+     - +0.060
+   * - association loop, arrival against the 4.25 ns bound (ns)
+     - 4.443 (slack +0.712)
+     - 4.653 (slack +0.515)
+     -
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - clk_core register spread, insertion (ns)
+     -
+     -
+     - 0.144, 1.645
+   * - design area (um2)
+     - 2,004,109
+     - 2,005,515
+     -
+
+The worst setup path of both layouts is the association loop, which the near
+wall term lengthens by 0.2 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/ptk_eco.toml --only
+frozen,equiv,slack,electrical,clocks,routing -j 8`` on the layout above:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       5 of 5 items passed
+         note: clock_tree: frozen.except allows 5 changes
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   figures: cells_added=141 cells_moved=4 cells_removed=18 cells_resized=0 nets_rerouted=355
+
+The frozen table keeps pins, pin order, outline and clock tree, and lists the
+five new flops as the only new sinks of the tree. Worst slack by mode and
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, func
+     - hold, func
+     - setup, shift
+     - hold, shift
+   * - slow_1p08V_125C (ns)
+     - +0.530
+     - +0.249
+     - +2.143
+     - +0.294
+   * - typ_1p20V_25C (ns)
+     - +1.887
+     - +0.140
+     - +4.434
+     - +0.184
+   * - fast_1p32V_m40C (ns)
+     - +2.252
+     - +0.060
+     - +5.748
+     - +0.083
+
+Not run here: the bench, gate-level runs, coverage and mutants of the
+revision, crossings, structure, placement, grid, antennas, power, IR drop, DRC
+and LVS, which the whole run of ``signoff/ptk_eco.toml`` covers. The project's
+own routed checks (``make check-layout`` and ``make scan-shift-routed``) read
+the base's build folder and the base's stitch log, and have not been run on
+the revision.
