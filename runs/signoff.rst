@@ -112,12 +112,68 @@ The power figure leaves out glitches, since the activity comes from a
 simulation without cell delays. The IR drop is the block's own share with
 ideal supplies at its pins, and the chip's grid above TopMetal1 adds to it.
 
+Third run, on the base with the revision's registers held
+---------------------------------------------------------
+
+Building the wall-margin revision showed that synthesis had removed the
+registers that carry each frame's wall columns to the tracker and the blob box
+of the A2 stage (70 flops), because the base reads neither. The revision would
+then have added 47 flops instead of five, most of them on clock leaves that
+were not capped for it. Synthesis now keeps those registers
+(``tools/synth.tcl``), the RTL is unchanged, and the floorplan keeps the frozen
+outline (52.13% at the floorplan with them). The base was rebuilt with
+``make gds`` (59 s), and the whole run repeated on commit bdd4a1a (40 minutes,
+with ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup slack func, slow / typ / fast (ns)
+     - +0.734 / +1.741 / +2.096
+     - +0.724 / +1.948 / +2.253
+   * - setup slack shift, slow / typ / fast (ns)
+     - +2.102 / +4.377 / +5.649
+     - +2.250 / +4.498 / +5.766
+   * - hold slack func, slow / typ / fast (ns)
+     - +0.232 / +0.152 / +0.070
+     - +0.249 / +0.141 / +0.060
+   * - hold slack shift, slow / typ / fast (ns)
+     - +0.337 / +0.188 / +0.094
+     - +0.294 / +0.184 / +0.083
+   * - flops
+     - 10,423
+     - 10,493
+   * - cells without buffers and ties
+     - 43,137
+     - 43,087
+   * - power on the workload (mW)
+     - 46.05
+     - 45.11
+   * - static IR drop
+     - 0.769 mV, 0.064%
+     - 0.862 mV, 0.072%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+   * - clock latency and skew, ``clk_core``, slow corner (ns)
+     - 1.805, 0.146
+     - 1.644, 0.144
+
+``runs/signoff_verdicts.txt`` holds the check lines of this run, and
+``runs/signoff.csv`` its recorded figures.
+
 Not signed off
 --------------
 
 The sign-off command passes, but two of the project's own checks stay open and
-are listed in ``signoff/pending``: the cell count (43,137 cells without buffers
+are listed in ``signoff/pending``: the cell count (43,087 cells without buffers
 and ties against the specification's 31,000) and the length of the core scan
-chains (1,292 flops against the plan's 1,000). The design is therefore not
-signed off. The wall-margin revision (``signoff/ptk_eco.toml``) has not been
-made.
+chains (1,301 flops against the plan's 1,000). The design is therefore not
+signed off. The wall-margin revision is recorded in ``runs/eco.rst``.
