@@ -199,9 +199,19 @@ corner:
      - +5.748
      - +0.083
 
+Two more partial runs on the same layout passed ``placement``, ``grid``,
+``macros`` and ``antenna``, and ``structure``, ``crossings``, ``sdc``,
+``constrained`` and ``exceptions``. The routed scan shift (``make scan-shift
+NETLIST=build/eco/route.v``) passed on all nine chains, with chains 6 and 7
+given 1,302 and 1,305 flops in the stitch log that it compares against:
+
+.. code-block:: text
+
+   SCAN chain 6: 128 bits out after exactly 1302 shifts
+   SCAN chain 7: 128 bits out after exactly 1305 shifts
+   SCAN PASS: 9 chains shifted
+
 Not run here: the bench, gate-level runs, coverage and mutants of the
-revision, crossings, structure, placement, grid, antennas, power, IR drop, DRC
-and LVS, which the whole run of ``signoff/ptk_eco.toml`` covers. The project's
-own routed checks (``make check-layout`` and ``make scan-shift-routed``) read
-the base's build folder and the base's stitch log, and have not been run on
-the revision.
+revision, power, IR drop, DRC and LVS, which the whole run of
+``signoff/ptk_eco.toml`` covers, and ``make check-layout``, which reads the
+base's build folder.
