@@ -41,8 +41,8 @@ proc eco_place {inst x y} {
 source $build_dir/patch/edits.tcl
 puts "eco: [llength $eco_cells] cells added"
 
-# room for the new cells: fill cells near their first places go, and come back after routing; plain logic cells
-# there may move aside, while flops, clock gates and the clock tree's buffers stay
+# room for the new cells: fill near their first places is taken out, and plain logic there may move aside,
+# while flops, clock gates and the clock tree's buffers stay where they are
 set bucket_width [expr {int($eco_fill_window * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fill_near [dict create]
@@ -167,7 +167,7 @@ report_tns
 report_loop eco_place
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/eco_place_timing.rpt
 
-# rewire the touched nets and the new cells' nets
+# the touched nets lose their wires and are routed again
 set rerouted 0
 foreach name $eco_nets {
   set net [$block findNet $name]
