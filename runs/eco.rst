@@ -123,35 +123,34 @@ the limit.
    :header-rows: 1
 
    * - figure
-     - base (flow's extraction)
-     - revision (flow's extraction)
-     - revision (sign-off)
-   * - setup slack, slow corner, func (ns)
-     - +0.71
-     - +0.51
-     - +0.530
-   * - hold slack, fast corner, func (ns)
-     - +0.07
-     - +0.07
-     - +0.060
-   * - association loop, arrival against the 4.25 ns bound (ns)
+     - base
+     - revision
+   * - setup slack func, slow / typ / fast, sign-off (ns)
+     - +0.724 / +1.948 / +2.253
+     - +0.530 / +1.887 / +2.252
+   * - hold slack func, slow / typ / fast, sign-off (ns)
+     - +0.249 / +0.141 / +0.060
+     - +0.249 / +0.140 / +0.060
+   * - setup slack shift, slow corner, sign-off (ns)
+     - +2.250
+     - +2.143
+   * - association loop at the flow's extraction, arrival against the 4.25 ns bound (ns)
      - 4.443 (slack +0.712)
      - 4.653 (slack +0.515)
-     -
+   * - clk_core latency and skew, slow corner, sign-off (ns)
+     - 1.644, 0.144
+     - 1.645, 0.144
    * - router violations
      - 0
      - 0
-     - 0
-   * - clk_core register spread, insertion (ns)
-     -
-     -
-     - 0.144, 1.645
-   * - design area (um2)
-     - 2,004,109
-     - 2,005,515
-     -
+   * - flops
+     - 10,493
+     - 10,498
 
-The worst setup path of both layouts is the association loop, which the near
+The base figures are those of the third whole sign-off run
+(``runs/signoff.rst``), on the layout that the revision starts from.
+The worst setup path of both layouts is the association loop (in the revision
+from ``u_tracker.claimed[0]`` to ``u_tracker.valid[21]``), which the near
 wall term lengthens by 0.2 ns.
 
 Sign-off
