@@ -37,7 +37,8 @@ the right gate from one that differs only in rare states (a blob with no
 candidate next to a wall), so each choice is proved by an SMT miter of one
 reached register input against the revision's netlist. In the run below the
 solver refused 33 gates that the values had let through, among them an AND on
-the net that was finally gated with AND-NOT. Two gates mended 74 inputs:
+``_010736_`` that an earlier version of the script had taken on the values
+alone. Two gates mended 74 inputs:
 
 .. code-block:: text
 
