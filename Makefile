@@ -144,6 +144,9 @@ signoff:
 	$(MAKE) xcheck
 	$(MAKE) trace-check
 	signoff run signoff/ptk.toml -j 8
+	$(MAKE) eco-gds
+	$(MAKE) eco-trace-check
+	signoff run signoff/ptk_eco.toml -j 8 --out build/signoff/ptk_eco
 
 # checks of the placed design
 # failing items pass only where signoff/pending lists their key
@@ -221,7 +224,7 @@ SRAM_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/
 BENCH_FILES  := tb/models/sg13g2_slgcp_1.sv $(RTL_FILES) tb/ptk_tb.sv
 TRACE        := tests/cases/workload/trace.txt
 
-.PHONY: bench model-test trace-check trace-update test
+.PHONY: bench model-test trace-check trace-update test signoff-function signoff-eco-function
 $(SIM)/obj/Vptk_tb: $(BENCH_FILES)
 	mkdir -p $(SIM)
 	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(SIM)/obj -o Vptk_tb $(SRAM_MODELS) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || (tail -20 $(SIM)/build.log; exit 1)
@@ -249,6 +252,10 @@ trace-update: $(SIM)/trace.log
 # sign-off of the function on the RTL, and the project's test command
 signoff-function:
 	signoff run signoff/ptk.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
+
+# the wall-margin revision's function on its patched copy
+signoff-eco-function: eco-src
+	signoff run signoff/ptk_eco.toml --only lock,design,bench -j 8 --out build/signoff-eco-function
 
 test:
 	python3 scripts/test_all.py

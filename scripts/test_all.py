@@ -13,6 +13,8 @@ STEPS = [
     ("early sign-off on the placed layout", ["make", "early"]),
     ("four-state check of the control outputs after reset", ["make", "xcheck"]),
     ("scan shift through every chain of the placed netlist", ["make", "scan-shift"]),
+    ("wall-margin revision: trace with the margin at 0", ["make", "eco-trace-check"]),
+    ("wall-margin revision: sign-off lock, design and bench", ["make", "signoff-eco-function"]),
 ]
 
 
