@@ -39,11 +39,28 @@ tracker and holds the blob box in its A2 registers, although it reads neither.
 Its synthesis keeps those registers (``tools/synth.tcl``), so that the revision
 adds no flops for them. The margin takes the four
 reserved bits of CTRL, behind the CTRL clock gate. The revision adds five flops
-(four margin bits and the flag) and about 60 gates. The clock tree's leaves
-under the control registers' gate and one leaf among the A2 registers were
-capped at six sinks in the base layout so that these flops join existing
-leaves under the fanout limit of 8.
+(four margin bits and the flag). The near-wall comparison maps to about 110
+gates, against the plan's estimate of 60. The clock tree's leaves under the
+control registers' gate and one leaf among the A2 registers were capped at six
+sinks in the base layout so that these flops join existing leaves under the
+fanout limit of 8. The margin bits join the control registers' leaves. The
+flag is clocked behind the A2 registers' gate (``u_blob_gate``), as its
+neighbours are, so it joins a leaf of that gate that had room (seven sinks,
+eight after) rather than the capped leaf beside ``u_tracker.blob_assoc``.
 
 The RTL and testbench changes are patches in ``eco/``, which ``make`` applies to
 a copy of the frozen design. The base RTL, scripts and database stay as they
 are, so ``make`` still rebuilds the base revision.
+
+Layout
+------
+
+The revision is a scripted change of the routed base database, not a new
+layout (``make eco-gds``; ``runs/eco.rst``). The revision's RTL is synthesized,
+the registers whose next state differs are found, their fan-in cones are
+copied into a copy of the base database, dead gates are swept, the new flops
+are swapped to scan flops and stitched into the chain of a neighbour on the
+same clock leaf, the new cells are placed with every base cell locked, and the
+touched nets are routed again. Memories, the clock tree, the pins and the
+outline are those of the base, and ``signoff/ptk_eco.toml`` holds them in its
+``[frozen]`` table.

@@ -385,3 +385,14 @@ checks take about 30 s, the layout about a minute from a clean one (the stage
 times above), and a whole sign-off run about 40 minutes (``runs/signoff.rst``).
 The hand-off views are not part of it and are built afterwards with
 ``make handoff``.
+
+Wall-margin revision
+--------------------
+
+``make eco-src`` copies the frozen sources into ``build/eco/src`` and applies
+``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco-synth`` synthesizes the copy,
+``make eco-layout`` applies the change to a copy of the routed base database
+(``scripts/eco_patch.py``, ``flow/eco/``), ``make eco-gds`` merges its GDS, and
+``make eco-check`` runs the revision's frozen, equivalence, timing and routing
+checks. ``make eco-bench`` and ``make eco-trace-check`` run the testbench on the
+patched copy. The revision is described in ``doc/eco.rst``.
