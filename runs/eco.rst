@@ -215,3 +215,52 @@ Not run here: the bench, gate-level runs, coverage and mutants of the
 revision, power, IR drop, DRC and LVS, which the whole run of
 ``signoff/ptk_eco.toml`` covers, and ``make check-layout``, which reads the
 base's build folder.
+
+Whole sign-off of the revision
+------------------------------
+
+``signoff run signoff/ptk_eco.toml -j 8 --record`` on the revision's routed
+layout of commit 658f77e took 43 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (third run)
+     - revision
+   * - setup slack func, slow / typ / fast (ns)
+     - +0.724 / +1.948 / +2.253
+     - +0.530 / +1.887 / +2.253
+   * - hold slack func, slow / typ / fast (ns)
+     - +0.249 / +0.141 / +0.060
+     - +0.249 / +0.141 / +0.060
+   * - setup slack shift, slow (ns)
+     - +2.250
+     - +2.143
+   * - cells added, removed, resized, moved
+     -
+     - 141, 18, 0, 4 (``frozen``)
+   * - nets rerouted
+     -
+     - 355
+   * - flops
+     - 10,493
+     - 10,498
+   * - power on the workload (mW)
+     - 45.11
+     - 45.11
+   * - static IR drop
+     - 0.072%
+     - 0.072%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+The check lines are in ``runs/eco_signoff_verdicts.txt`` and the recorded
+figures under ``ptk_eco`` in ``runs/signoff.csv``. The project's own open
+items of the base (cell count and scan chain length, ``signoff/pending``)
+hold for the revision too, whose longest core chain is 1,305 flops.

@@ -11,3 +11,4 @@ route-tree-bound,detailed route,0.734,0.00,0.070,0,0,2012170,tree built to 0.08 
 signoff-first,sign-off,0.697,0.00,0.063,0,0,1997543,whole run on commit 40339d5: 26 passed; structure, crossings, gatesim and record failed (runs/signoff.rst)
 signoff-second,sign-off,0.734,0.00,0.070,0,0,2012170,whole run on commit 3566fe9: SIGNOFF PASS, 29 passed; DRC 0, LVS pass, IR 0.064%; 46.05 mW
 signoff-third,sign-off,0.724,0.00,0.060,0,0,2004110,whole run on commit bdd4a1a with the revision's 70 registers held: SIGNOFF PASS, 29 passed; DRC 0; IR 0.072%; 45.11 mW
+eco-signoff,sign-off,0.530,0.00,0.060,0,0,2005520,wall-margin revision on commit 658f77e: SIGNOFF PASS ptk_eco, 30 passed; 141 cells added, 18 removed, 4 moved; frozen passes
