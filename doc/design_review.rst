@@ -91,7 +91,8 @@ README.
      - Before clock tree synthesis the leaves under the control register's gate
        and one leaf among the A2 registers are capped at six sinks.
      - the clock-tree stage's report of the capped leaves (``runs/routed.rst``);
-       the ECO revision's frozen clock_tree and electrical checks (not run yet)
+       the revision's ``frozen`` (clock tree) and ``electrical`` checks, which
+       pass with its five flops on existing leaves (``runs/eco.rst``)
    * - S1
      - A track that misses one frame keeps its old position while the
        prediction advances. When the particle is found where predicted, the
