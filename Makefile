@@ -214,6 +214,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include tests/simulation_checks.mk
+include scripts/loop.mk
 
 # testbench on the RTL, with the kit's memory models and the project's clock-gate model
 SIM          ?= build/sim
