@@ -135,18 +135,39 @@ handoff-check-failures: $(HANDOFF_VIEWS)
 signoff-timing: $(BUILD)/ptk.gds
 	signoff run signoff/ptk.toml --only slack,electrical,clocks -j 8 --out build/signoff-timing
 
-# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, then the sign-off command
+# the whole sign-off from a clean checkout: each level's layout, the project's own checks on it, then the sign-off command
+# make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 8
 signoff:
 	$(MAKE) gds
+	$(MAKE) own-checks
+	signoff run signoff/ptk.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk $(SIGNOFF_FLAGS)
+	$(MAKE) eco-gds
+	$(MAKE) eco-own-checks
+	signoff run signoff/ptk_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk_eco $(SIGNOFF_FLAGS)
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# the project's own checks of the base: model, trace, placed flow and equivalence, floorplan and routed layout, scan shift, four states
+own-checks:
+	$(MAKE) model-test
+	$(MAKE) trace-check
+	$(MAKE) check-flow
 	$(MAKE) check-floorplan
+	$(MAKE) equivalence
 	$(MAKE) check-layout
+	$(MAKE) scan-shift
 	$(MAKE) scan-shift-routed
 	$(MAKE) xcheck
-	$(MAKE) trace-check
-	signoff run signoff/ptk.toml -j 8
-	$(MAKE) eco-gds
+
+# the same on the wall-margin revision: trace at margin 0, routed layout against the base, scan shift with its new flops, four states
+eco-own-checks:
 	$(MAKE) eco-trace-check
-	signoff run signoff/ptk_eco.toml -j 8 --out build/signoff/ptk_eco
+	$(MAKE) eco-check-layout
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/route.v STITCH_LOG=$(ECO)/patch/report.txt CHECKS=$(ECO)/checks
+	$(MAKE) --no-print-directory xcheck CHECK_RTL="$(sort $(wildcard $(ECO)/src/rtl/*.sv))" CHECKS=$(ECO)/checks
 
 # checks of the placed design
 # failing items pass only where signoff/pending lists their key
@@ -161,7 +182,17 @@ check-floorplan: $(BUILD)/place.odb
 	! python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings tests/cases/floorplan_bad_settings.tcl --outline $(BUILD)/outline.tcl > $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_macro_halo" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_core_chains" $(BUILD)/check_floorplan_bad.log
-	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl"
+	grep -q "^FAIL setting_max_chain_length" $(BUILD)/check_floorplan_bad.log
+	python3 tests/cases/scan_chains_def.py --lengths 1351,1350,1350,1350,1350,1350,1350,1350,88 > $(BUILD)/scan_long.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_long.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_long.log
+	grep -q "^FAIL scan_chain_length: 1,351 flops" $(BUILD)/scan_long.log
+	grep -q "^PASS scan_chain_balance" $(BUILD)/scan_long.log
+	python3 tests/cases/scan_chains_def.py --lengths 1300,1302,1301,1301,1301,1301,1301,1301,88 > $(BUILD)/scan_uneven.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_uneven.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_uneven.log
+	grep -q "^FAIL scan_chain_balance: core chains of 1300 to 1302 flops" $(BUILD)/scan_uneven.log
+	grep -q "^PASS scan_chain_length" $(BUILD)/scan_uneven.log
+	rm $(BUILD)/scan_long.def $(BUILD)/scan_uneven.def
+	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl, a core chain of 1,351 flops and core chains two flops apart"
 
 # checks of the routed layout as it stands in the build folder: floorplan and pins, clock tree, cell count
 LAYOUT_CHECKS ?= $(BUILD)/layout_checks
@@ -190,6 +221,28 @@ check-layout-failures:
 	! python3 scripts/cell_count.py tests/cases/cell_count_small.v --settings flow/settings.tcl --pending /dev/null > $(LAYOUT_CHECKS)/cell_count_small.log
 	grep -q "^FAIL cell_count: 3 cells" $(LAYOUT_CHECKS)/cell_count_small.log
 	@echo "layout checks seen to fail on tests/cases/layout_bad_def.sed, layout_late_leaf.tcl and cell_count_small.v"
+
+# the revision's routed layout: floorplan, pins and chains as the base's, memories where the base has them, clock tree, cell count
+# the memory comparison must be seen to fail on a moved memory
+ECO_CHECKS ?= $(ECO)/layout_checks
+.PHONY: own-checks eco-own-checks eco-check-layout release
+eco-check-layout:
+	@test -f $(ECO)/route.def -a -f $(ECO)/route.odb -a -f $(ECO)/synth.v -a -f $(BUILD)/route.def -a -f $(BUILD)/outline.tcl || \
+	  (echo "FAIL eco-check-layout: no routed revision in $(ECO) or base in $(BUILD)"; exit 1)
+	mkdir -p $(ECO_CHECKS)
+	sed -f tests/cases/memory_moved.sed $(ECO)/route.def > $(ECO_CHECKS)/route_moved.def
+	! python3 scripts/check_floorplan.py --def $(ECO_CHECKS)/route_moved.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl \
+	  --base $(BUILD)/route.def > $(ECO_CHECKS)/memory_moved.log
+	grep -q "^FAIL memory_frozen: u_background.g_bank\[0\].u_bank.u_macro at" $(ECO_CHECKS)/memory_moved.log
+	rm $(ECO_CHECKS)/route_moved.def
+	@echo "memory comparison seen to fail on tests/cases/memory_moved.sed"
+	status=0; \
+	python3 scripts/check_floorplan.py --def $(ECO)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --base $(BUILD)/route.def || status=1; \
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/layout_checks.tcl > $(ECO_CHECKS)/clocks.log 2>&1 || { tail -20 $(ECO_CHECKS)/clocks.log; status=1; }; \
+	grep "^clock:" $(ECO_CHECKS)/clocks.log; \
+	python3 scripts/check_items.py $(ECO_CHECKS)/clocks.log --expect 4 || status=1; \
+	python3 scripts/cell_count.py $(ECO)/synth.v --settings flow/settings.tcl || status=1; \
+	exit $$status
 
 # scan shift through every chain of the routed netlist, against the chains that placement stitched
 scan-shift-routed:

@@ -9,8 +9,8 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sdc_file constraints/flow.sdc
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# synthesis: the planned size, judged on cells other than buffers and ties
-set planned_cells 31000
+# synthesis: the planned size at NUM_SLOTS = 24, judged on cells other than buffers and ties
+set planned_cells 43100
 set planned_cells_tolerance 0.10
 
 # floorplan
@@ -43,9 +43,10 @@ set signal_layers Metal1-Metal5
 set supply_layers {Metal1 Metal5 TopMetal1}
 set pin_supply_layer TopMetal1
 
-# scan
+# scan: eight clk_core chains within one flop of each other, the clk_fabric chain apart
+# 1,350 flops load in 54 us at the 25 MHz shift clock
 set core_chains 8
-set max_chain_length 1000
+set max_chain_length 1350
 set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set tie_low_cell sg13g2_tielo
 

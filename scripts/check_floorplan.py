@@ -17,7 +17,7 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
 # targets of the floorplan and scan plan
 TARGETS = {"utilization": 0.52, "aspect": 1.6, "macro_halo": 20.0, "macro_spacing": 40.0,
-           "core_chains": 8, "max_chain_length": 1000, "signal_layers": "Metal1-Metal5",
+           "core_chains": 8, "max_chain_length": 1350, "signal_layers": "Metal1-Metal5",
            "pin_supply_layer": "TopMetal1"}
 ROWS = {  # memory master: (edge, orientation in DEF)
     "RM_IHPSG13_1P_512x64_c2_bm_bist": None,
@@ -68,6 +68,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--outline", required=True)
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--base", help="DEF whose memory places and orientations the layout must keep")
 args = parser.parse_args()
 
 # settings
@@ -186,6 +187,19 @@ for cell in standard.values():
             intruders += 1
             break
 items.check("memory_halo", intruders == 0, f"{intruders} standard cells inside a memory's {halo} um halo")
+
+# memories where the base has them
+if args.base:
+    base_places = {}
+    for entry in def_sections(args.base)[2]:
+        found = re.match(r"-\s+(\S+)\s+(RM_IHPSG13\w+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if found:
+            base_places[found.group(1).replace("\\", "")] = (int(found.group(3)) / units, int(found.group(4)) / units, found.group(5))
+    for name in sorted(set(base_places) | set(memories)):
+        place = (memories[name]["box"][0], memories[name]["box"][1], memories[name]["orient"]) if name in memories else None
+        good = place == base_places.get(name)
+        items.check("memory_frozen", good, f"{len(base_places)} memories at the places and orientations of {args.base}" if good else
+                    f"{name} at {place}, in {args.base} at {base_places.get(name)}")
 
 # pins: side, band and layer
 sides = {}

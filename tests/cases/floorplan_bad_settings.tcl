@@ -35,7 +35,7 @@ set pin_supply_layer TopMetal1
 
 # scan
 set core_chains 6
-set max_chain_length 1000
+set max_chain_length 1351
 set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set tie_low_cell sg13g2_tielo
 
