@@ -609,6 +609,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="cell functions")
     parser.add_argument("--scan-flops", nargs="+", required=True, help="pairs of plain and scan flop masters")
     parser.add_argument("--inserted-ports", nargs="*", default=[], help="ports that only the layout drives, such as scan outputs")
+    parser.add_argument("--core-chains", type=int, default=8, help="chains 0 to N-1 take the new flops and stay within one flop")
     parser.add_argument("--rewire", action="store_true", help="gate existing nets before rebuilding cones")
     parser.add_argument("--rewire-depth", type=int, default=10, help="gates back from a changed input to search")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
@@ -864,6 +865,10 @@ def main():
 
     # new registers: data, reset, clock leaf with room and scan enable
     clock_leaves = collections.Counter()
+    chains = scan_chains(base)
+    chain_of = {flop: index for index, chain in enumerate(chains) for flop in chain}
+    if len(chains) <= args.core_chains:
+        sys.exit(f"FAIL eco: {len(chains)} scan chains traced in the base, fewer than {args.core_chains} core chains and one more")
     for inst in added:
         near = where(inst)
         for pin, net in sorted(new.inputs(inst).items()):
@@ -900,11 +905,22 @@ def main():
         clock_leaves[leaf] += 1
         connect(inst, "SCE", choose(base_numbers[base.pin_net[("PIN", "scan_en")]], near))
 
-        # stitch right after a flop of the same leaf: the chain's next scan input takes the new flop's output
-        neighbours = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net and i not in added]
+        # the flop stands beside the nearest register of its leaf
+        same_leaf = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net and i not in added]
+        if not same_leaf:
+            same_leaf = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net]
+        anchor = min(same_leaf, key=lambda i: distance(where(i), near))
+
+        # stitch after the nearest register of a shortest core chain, so that the core chains stay within one flop
+        shortest = min(len(chains[index]) for index in range(args.core_chains))
+        open_chains = {index for index in range(args.core_chains) if len(chains[index]) == shortest}
+        neighbours = [i for i in same_leaf if chain_of.get(i) in open_chains]
         if not neighbours:
-            neighbours = [i for i, p in base.loads(leaf) if i != inst and (i, "SCD") in base.pin_net]
-        neighbour = min(neighbours, key=lambda i: distance(where(i), near))
+            neighbours = [i for i, index in chain_of.items() if index in open_chains and i not in added]
+        neighbour = min(neighbours, key=lambda i: distance(where(i), where(anchor)))
+        index = chain_of[neighbour]
+        chains[index].insert(chains[index].index(neighbour) + 1, inst)
+        chain_of[inst] = index
         successor = chain_successor(base, neighbour)
         if successor is None:
             sys.exit(f"FAIL eco: no chain successor of {neighbour}")
@@ -928,8 +944,8 @@ def main():
             touched.add(q_net)
         else:
             connect(successor[0], successor[1], q_net)
-        location[inst] = where(neighbour)
-        report.append(f"  flop {inst} on clock net {leaf}, scan after {neighbour}, before {successor[0]}")
+        location[inst] = where(anchor)
+        report.append(f"  flop {inst} on clock net {leaf}, scan chain {index} after {neighbour}, before {successor[0]}")
 
     # sweep: gates and buffers whose outputs drive nothing, repeated until none is left
     swept = []
@@ -979,6 +995,8 @@ def main():
     report.append(f"flops added: {len(added)}")
     report.append(f"cells swept: {len(swept)}")
     report.extend(f"  swept {inst}" for inst in swept)
+    for index, chain in enumerate(scan_chains(base)):
+        report.append(f"scan: chain {index}, {len(chain)} flops, from {chain[0]} to {chain[-1]}")
     report.append(f"clock leaves joined: {len(clock_leaves)}")
     report.extend(f"  leaf {net} takes {count}" for net, count in sorted(clock_leaves.items()))
     with open(args.report, "w") as out:
@@ -986,9 +1004,31 @@ def main():
     print(f"eco: {len(changed)} changed inputs, {len(added)} flops and {len(new_gates)} gates added, {len(swept)} cells swept")
 
 
+def scan_chains(netlist):
+    """Flops of each chain in shift order, from scan_in[N] to scan_out[N]."""
+    chains = []
+    while ("PIN", f"scan_in[{len(chains)}]") in netlist.pin_net:
+        index = len(chains)
+        chain = []
+        following = scan_next(netlist, netlist.pin_net[("PIN", f"scan_in[{index}]")])
+        while following is not None and following[0] != "PIN":
+            if len(chain) > len(netlist.master):
+                sys.exit(f"FAIL eco: scan chain {index} loops")
+            chain.append(following[0])
+            following = chain_successor(netlist, following[0])
+        if following != ("PIN", f"scan_out[{index}]") or not chain:
+            sys.exit(f"FAIL eco: scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+        chains.append(chain)
+    return chains
+
+
 def chain_successor(netlist, flop):
     """The scan input or scan port that the flop's output reaches through buffers and inverter pairs alone."""
-    frontier = [(netlist.pin_net[(flop, "Q")], 0)]
+    return scan_next(netlist, netlist.pin_net[(flop, "Q")])
+
+
+def scan_next(netlist, start):
+    frontier = [(start, 0)]
     seen = set()
     while frontier:
         net, parity = frontier.pop()

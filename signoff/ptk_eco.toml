@@ -13,6 +13,12 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.wall_margin*", "u_tracker.blob_near_wall*"]
 reason = "the revision's five new flops join existing leaves of the tree as sinks (four under the control registers' gate, the near-wall flag under the A2 registers' gate); no tree cell is added or moved"
 
+# the revision may add or move at most 300 cells of the routed base
+[[goal]]
+figure = "eco_cells_touched"
+value = "cells_added + cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

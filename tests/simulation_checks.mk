@@ -7,6 +7,7 @@ BUILD       ?= build/ptk
 CHECKS      ?= build/checks
 NETLIST     ?= $(BUILD)/place.v
 STITCH_LOG  ?= $(BUILD)/place.log
+CHECK_RTL   ?= $(sort $(wildcard rtl/*.sv))
 CHECK_SRAM  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
                RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -18,7 +19,7 @@ CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 # no control output unknown after both resets, in four states
 xcheck:
 	mkdir -p $(CHECKS)
-	printf '%s\n' $(CHECK_SRAM) tb/models/sg13g2_slgcp_1.sv $(sort $(wildcard rtl/*.sv)) tb/ptk_xcheck_tb.sv > $(CHECKS)/xcheck.f
+	printf '%s\n' $(CHECK_SRAM) tb/models/sg13g2_slgcp_1.sv $(CHECK_RTL) tb/ptk_xcheck_tb.sv > $(CHECKS)/xcheck.f
 	$(CHECK_SIM) ptk_xcheck_tb -f $(CHECKS)/xcheck.f > $(CHECKS)/xcheck.log 2>&1 || (tail -20 $(CHECKS)/xcheck.log; exit 1)
 	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
 	! $(CHECK_SIM) ptk_xcheck_tb -f $(CHECKS)/xcheck.f +skip_reset=core > $(CHECKS)/xcheck_no_core_reset.log 2>&1
