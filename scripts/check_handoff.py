@@ -73,6 +73,17 @@ def lef_checks(items, lef_path, die, ports):
                 f"{len(boxes.get(SUPPLY_LAYER, []))} {SUPPLY_LAYER} obstruction boxes, none over a supply pin" if not covered else f"{len(covered)} supply shapes under an obstruction, first of {covered[0][0]} at {covered[0][1]}")
 
 
+def lef_base_check(items, lef_path, base_path):
+    """A revision keeps the base's outline, pins and obstructions, so its abstract must equal the base's."""
+    lines = open(lef_path).read().splitlines()
+    base = open(base_path).read().splitlines()
+    first = next((number for number, (a, b) in enumerate(zip(lines, base), 1) if a != b), None)
+    if first is None and len(lines) != len(base):
+        first = min(len(lines), len(base)) + 1
+    items.check("lef_base", first is None, f"{len(lines)} lines, equal to {base_path}" if first is None else
+                f"differs from {base_path} at line {first} of {len(lines)} against {len(base)}")
+
+
 def liberty_groups(path):
     """The Liberty file as nested groups: (kind, name, attributes, children)."""
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
@@ -146,16 +157,24 @@ def liberty_checks(items, paths, ports):
 
 def spef_checks(items, paths, nets):
     wired = {name for name, (connections, routed) in nets.items() if connections >= 2 and routed}
+    wire_capacitance = {}
     for path in paths:
         names = {}
         annotated = set()
         design = None
+        unit = None
+        total = 0.0
         with open(path) as spef:
             for line in spef:
                 if line.startswith("*DESIGN "):
                     design = line.split()[1].strip('"')
+                elif line.startswith("*C_UNIT "):
+                    scale, prefix = line.split()[1:3]
+                    unit = float(scale) * {"PF": 1.0, "FF": 1e-3}[prefix.upper()]
                 elif line.startswith("*D_NET "):
-                    annotated.add(names.get(line.split()[1], line.split()[1]).replace("\\", ""))
+                    words = line.split()
+                    annotated.add(names.get(words[1], words[1]).replace("\\", ""))
+                    total += float(words[2])
                 elif line.startswith("*") and line[1:2].isdigit() and not annotated:
                     key, _, name = line.strip().partition(" ")
                     names[key] = name
@@ -164,6 +183,15 @@ def spef_checks(items, paths, nets):
         missing = sorted(wired - annotated)
         items.check(f"spef_nets_{label}", design == "ptk" and not missing,
                     f"design {design}, {len(annotated)} nets, every one of the {len(wired)} routed nets" if not missing else f"{len(missing)} of {len(wired)} routed nets missing, first {', '.join(missing[:3])}")
+        if unit is not None and label.split("_")[0] in ("slow", "typ", "fast"):
+            wire_capacitance[label] = total * unit
+
+    # a corner's wires must carry its own spread: each slower corner more capacitance, by more than 1%
+    if len(paths) >= 2:
+        order = sorted(wire_capacitance, key=lambda label: ("fast", "typ", "slow").index(label.split("_")[0]))
+        spread = len(order) == len(paths) and all(wire_capacitance[slower] > 1.01 * wire_capacitance[faster] for faster, slower in zip(order, order[1:]))
+        items.check("spef_corners", spread, "wire capacitance " + ", ".join(f"{label} {wire_capacitance[label]:.2f} pF" for label in order) +
+                    ("" if spread else f"; {len(paths)} files, each slower corner must carry more than 1% more"))
 
 
 def netlist_checks(items, path, ports, components):
@@ -213,6 +241,7 @@ def sdc_checks(items, path, committed):
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
 parser.add_argument("--lef")
+parser.add_argument("--base-lef", help="the base's abstract, which a revision's must equal")
 parser.add_argument("--liberty", nargs="*", default=[])
 parser.add_argument("--spef", nargs="*", default=[])
 parser.add_argument("--netlist")
@@ -226,6 +255,8 @@ components = {name.replace("\\", ""): master for name, master in components.item
 items = Items()
 if args.lef:
     lef_checks(items, args.lef, die, ports)
+    if args.base_lef:
+        lef_base_check(items, args.lef, args.base_lef)
 if args.liberty:
     liberty_checks(items, args.liberty, ports)
 if args.spef:
