@@ -69,67 +69,7 @@ gds: $(BUILD)/ptk.gds
 $(BUILD)/ptk.gds: $(BUILD)/route.odb scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/route.def $@
 
-# views for chip integration, from the routed database; the timing views one corner a session
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ptk_$(corner).lib)
-HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ptk_$(corner).spef)
-HANDOFF_VIEWS   := $(HANDOFF)/ptk.gds $(HANDOFF)/ptk.lef $(HANDOFF)/ptk.v $(HANDOFF)/ptk.sdc $(HANDOFF_LIB) $(HANDOFF_SPEF)
-TECH_LEF        := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-
-handoff: handoff-check
-
-$(HANDOFF)/ptk.gds: $(BUILD)/ptk.gds
-	mkdir -p $(HANDOFF)
-	cp $< $@
-$(HANDOFF)/ptk.v: $(BUILD)/route.odb
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/route.v $@
-$(HANDOFF)/ptk.sdc: $(SDC_FILES) scripts/handoff_sdc.py
-	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_sdc.py constraints/func.sdc $@
-# the timing model would count the port drivers into every arc of the clock ports
-$(HANDOFF)/ptk_model.sdc: $(SDC_FILES) scripts/handoff_sdc.py
-	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_sdc.py constraints/func.sdc $@ --drop set_driving_cell
-$(HANDOFF)/ptk.lef: $(BUILD)/route.odb flow/handoff_abstract.tcl scripts/handoff_lef.py
-	mkdir -p $(HANDOFF)
-	$(LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || (tail -20 $(HANDOFF)/abstract.log; exit 1)
-	python3 scripts/handoff_lef.py $(HANDOFF)/ptk_abstract.lef $@ --tech-lef $(TECH_LEF) --layer TopMetal1
-$(HANDOFF)/ptk_%.lib: $(BUILD)/route.odb $(HANDOFF)/ptk_model.sdc flow/handoff_timing.tcl flow/settings.tcl
-	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 || (tail -20 $(HANDOFF)/timing_$*.log; exit 1)
-	grep "^worst slack" $(HANDOFF)/timing_$*.log
-$(HANDOFF)/ptk_%.spef: $(HANDOFF)/ptk_%.lib
-	test -s $@
-
-handoff-check: handoff-check-failures
-	python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(HANDOFF)/ptk.lef --liberty $(HANDOFF_LIB) \
-	  --spef $(HANDOFF_SPEF) --netlist $(HANDOFF)/ptk.v --sdc $(HANDOFF)/ptk.sdc
-
-# each view check must be seen to fail on a spoilt copy; the fast view is also replaced by the slow one, as when corners mix
-handoff-check-failures: $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF)/bad
-	sed -f tests/cases/handoff_bad_lef.sed $(HANDOFF)/ptk.lef > $(HANDOFF)/bad/ptk.lef
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(HANDOFF)/bad/ptk.lef > $(HANDOFF)/bad/lef.log
-	for key in lef_size lef_pins lef_obstructions; do grep -q "^FAIL $$key:" $(HANDOFF)/bad/lef.log || exit 1; done
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(HANDOFF)/ptk_abstract.lef > $(HANDOFF)/bad/abstract.log
-	grep -q "^FAIL lef_supply_open:" $(HANDOFF)/bad/abstract.log
-	sed -f tests/cases/handoff_bad_liberty.sed $(HANDOFF)/ptk_typ_1p20V_25C.lib > $(HANDOFF)/bad/ptk_typ_1p20V_25C.lib
-	cp $(HANDOFF)/ptk_slow_1p08V_125C.lib $(HANDOFF)/bad/ptk_fast_1p32V_m40C.lib
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --liberty $(HANDOFF)/ptk_slow_1p08V_125C.lib \
-	  $(HANDOFF)/bad/ptk_typ_1p20V_25C.lib $(HANDOFF)/bad/ptk_fast_1p32V_m40C.lib > $(HANDOFF)/bad/liberty.log
-	for key in lib_clocks_typ_1p20V_25C lib_corner_fast_1p32V_m40C lib_corner_order; do grep -q "^FAIL $$key:" $(HANDOFF)/bad/liberty.log || exit 1; done
-	sed -f tests/cases/handoff_bad_spef.sed $(HANDOFF)/ptk_slow_1p08V_125C.spef > $(HANDOFF)/bad/ptk_slow_1p08V_125C.spef
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --spef $(HANDOFF)/bad/ptk_slow_1p08V_125C.spef > $(HANDOFF)/bad/spef.log
-	grep -q "^FAIL spef_nets_slow_1p08V_125C:" $(HANDOFF)/bad/spef.log
-	rm $(HANDOFF)/bad/ptk_slow_1p08V_125C.spef
-	sed -f tests/cases/handoff_bad_netlist.sed $(HANDOFF)/ptk.v > $(HANDOFF)/bad/ptk.v
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --netlist $(HANDOFF)/bad/ptk.v > $(HANDOFF)/bad/netlist.log
-	for key in netlist_ports netlist_cells; do grep -q "^FAIL $$key:" $(HANDOFF)/bad/netlist.log || exit 1; done
-	sed -f tests/cases/handoff_bad_sdc.sed $(HANDOFF)/ptk.sdc > $(HANDOFF)/bad/ptk.sdc
-	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --sdc $(HANDOFF)/bad/ptk.sdc > $(HANDOFF)/bad/sdc.log
-	grep -q "^FAIL sdc_lines:" $(HANDOFF)/bad/sdc.log
-	@echo "view checks seen to fail on tests/cases/handoff_bad_*.sed, the unopened abstract and a slow view in place of the fast one"
+include handoff.mk
 
 # timing of the routed layout as sign-off judges it
 signoff-timing: $(BUILD)/ptk.gds

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build_dir/route.odb
+read_db $::env(HANDOFF_LAYOUT)
 
 # every layer in use is closed over the whole block; the supply pins on TopMetal1 are opened again afterwards
-write_abstract_lef -bloat_occupied_layers $build_dir/handoff/ptk_abstract.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/ptk_abstract.lef
