@@ -1,95 +1,196 @@
 Hand-off views
 ==============
 
-``make handoff`` was run on the routed layout that passed the whole sign-off
-(``runs/signoff.rst``), with the layout stages held as built. It took 27 s on
-8 threads and every view check passed. From a fresh clone, with the layout
-built first, it took 65 s and gave the same slacks. The project's own checks of
-``make signoff`` also passed there in 31 s, the bench build included. The
-sign-off command itself was not run.
+``make handoff`` at commit e5659e2 built and checked the views of both levels:
+the base in ``build/ptk/handoff`` and the wall-margin revision in
+``build/eco/handoff``. The routed files were those that the whole sign-off runs
+judged (``build/signoff-full`` of commit bdd4a1a for the base,
+``build/signoff-eco`` of commit 658f77e for the revision), since the hashes of
+``route.def`` recorded in their ``report.json`` equal the build folders' own.
+The layout was not rebuilt. Both levels took 2 min 24 s on 4 threads, and every
+view check passed.
 
 Extraction rules
 ----------------
 
-The first timing session extracted the slow corner with the kit's maximum
-rules for the flow's extractor, in place of the flow's own rules. Setup then
-failed by 8.60 ns, and by 7.07 ns with the kit's nominal rules, against
-+0.81 ns with the flow's rules, which is also what the routed stage reports.
-The worst path ran through ``u_background`` with single gates of 2 to 4 ns,
-and the net at ``_61675_/Y`` read three times the wire capacitance:
+An earlier version of this record stated that the kit's extraction rules read
+three times the flow's wire capacitance, and that the views therefore took the
+flow's rules at every corner. That statement was wrong. The flow's
+``rcx_patterns.rules`` is byte for byte the kit's nominal OpenRCX file
+(``IHP_rcx_patterns.rules``), which is also the file that the sign-off
+extraction reads. The sets that read about three times the capacitance are the
+kit's other OpenRCX files, ``ihp-sg13g2.min.magic.rules``, ``.nom.`` and
+``.max.``, which the kit's own LibreLane set-up leaves commented out and which
+the flow's extraction does not use. One OpenRCX run of the ``nom`` set on the
+base's routed DEF, made by hand outside ``make``, read 1,510 pF of wire
+capacitance against 585 pF with the nominal file.
 
-.. list-table::
+The first views had a second fault. They were extracted with the layout
+tool's own extractor and one model for every corner, so the three SPEF files
+carried the same wires. That extractor also differs from the sign-off's. It
+annotated 59,127 nets, and the slow view read +0.81 ns of setup slack, against
++0.724 ns at sign-off.
+
+Cause and fix
+-------------
+
+The sign-off script in ``build/signoff-full/parasitics`` extracts once with the
+nominal file, in OpenROAD, from the routed DEF. Each cut layer has the
+technology LEF's resistance per cut (``Cont`` 22 ohm, ``Via1`` to ``Via4``
+20 ohm, ``TopVia1`` 4 ohm, ``TopVia2`` 2.2 ohm). The corners are written from
+that one extraction, with ``*C_UNIT`` set to 1.12 PF at the slow corner, 1 PF
+at the typical and 0.88 PF at the fast, and resistance left nominal. Its
+timing runs (``timing/func/*/sta.tcl``) read the flow platform's cell Liberty of
+the corner, the kit's memory views (the -55 C ones at the fast corner) and
+``constraints/func.sdc``.
+
+``flow/handoff_extract.tcl`` now extracts each corner in an OpenROAD session
+of its own from ``route.def`` on fresh LEF views. Those carry the per-cut
+resistances above, whereas the layout database holds the 2 ohm that the flow's
+``set_layer_rc`` sets for ``Via1`` to ``Via4``. The script scales ground and
+coupling capacitance by 1.12, 1.0 or 0.88 with ``adjust_rc`` and writes the
+corner's SPEF. ``flow/handoff_timing.tcl`` then reads that SPEF with the same
+cell and memory Liberty as the sign-off, times the block and writes the model,
+again one corner a session.
+
+Each typical SPEF equals the sign-off's typical file byte for byte, apart from
+the ``*DATE`` line. In the slow and fast files every net has the sign-off's
+resistance, and its capacitance agrees within 0.001%, which is the rounding of
+the written digits.
+
+.. list-table:: Wire capacitance by corner (``spef_corners``)
    :header-rows: 1
 
-   * - rules
-     - wire capacitance at ``_61675_/Y``
-     - worst setup slack, slow corner
-   * - flow (``rcx_patterns.rules``)
-     - 0.114 pF
-     - +0.81 ns
-   * - kit, nominal
-     - 0.337 pF
-     - -7.07 ns
-   * - kit, maximum
-     - not measured
-     - -8.60 ns
+   * - level
+     - nets
+     - fast
+     - typical
+     - slow
+   * - base
+     - 58,733
+     - 515.04 pF
+     - 585.27 pF
+     - 655.50 pF
+   * - revision
+     - 58,856
+     - 517.03 pF
+     - 587.54 pF
+     - 658.04 pF
 
-The kit's rules disagree with both the flow and the sign-off extraction, so
-the views take the flow's rules at every corner. The three SPEF files
-therefore carry the same wires. They differ in a few coupling values, because
-the threaded extraction does not split couplings the same way each time.
+Results
+-------
+
+The view columns are the worst slack in the session that writes each view, in
+``build/ptk/handoff/timing_CORNER.log`` and ``build/eco/handoff/timing_CORNER.log``.
+The sign-off columns are the ``func`` figures of ``report.json`` in the two run
+folders named above.
+
+.. list-table:: Worst slack in ``func`` (ns)
+   :header-rows: 1
+
+   * - level, corner
+     - view setup
+     - sign-off setup
+     - view hold
+     - sign-off hold
+   * - base, slow
+     - +0.7242
+     - +0.7241
+     - +0.2492
+     - +0.2489
+   * - base, typical
+     - +1.9687
+     - +1.9481
+     - +0.1407
+     - +0.1405
+   * - base, fast
+     - +2.2638
+     - +2.2525
+     - +0.0604
+     - +0.0604
+   * - revision, slow
+     - +0.5288
+     - +0.5297
+     - +0.2492
+     - +0.2489
+   * - revision, typical
+     - +1.8869
+     - +1.8869
+     - +0.1406
+     - +0.1405
+   * - revision, fast
+     - +2.2637
+     - +2.2525
+     - +0.0604
+     - +0.0604
+
+The slow view's setup and the fast view's hold agree with the sign-off's
+within 1 ps on both levels, on the same paths. The slow setup path is the
+association loop (``u_tracker.valid[7]`` to ``u_tracker.claimed[19]`` on the
+base, ``u_tracker.claimed[0]`` to ``u_tracker.valid[21]`` in the revision), and
+the fast hold path runs from ``u_labeler.s2_survivor[5]`` into the label
+table's memory on both. At the typical and fast corners of the base, and
+the fast corner of the revision, the worst setup path starts at the input
+``s_axis_tuser``. The views' constraints leave out the port drivers, so that
+path reads 11 to 21 ps better there. The same sessions with the full
+``ptk.sdc``, run by hand, read +1.9482 and +2.2525 ns on the base and +2.2525 ns
+at the revision's fast corner.
+
+Against the first views, made before this change:
+
+.. list-table:: Base views, worst slack (ns)
+   :header-rows: 1
+
+   * - corner
+     - first views, setup / hold
+     - now, setup / hold
+   * - slow
+     - +0.81 / +0.16
+     - +0.7242 / +0.2492
+   * - typical
+     - +1.75 / +0.11
+     - +1.9687 / +0.1407
+   * - fast
+     - +2.07 / +0.08
+     - +2.2638 / +0.0604
+
+The first views also read the kit's cell Liberty in
+``libs.ref/sg13g2_stdcell`` (revision 0.1.4), which the flow's own stages
+read. The sign-off reads the flow platform's copy (revision 0.1.3). With the
+new SPEF files and the kit's copy, the same sessions read +0.574 ns of setup
+at the slow corner and +0.048 ns of hold at the fast one. The views follow the
+sign-off, and the difference between the two Liberty revisions stays open.
+
+View check
+----------
+
+``spef_corners`` adds the ``*D_NET`` totals of each SPEF, counts its
+``*C_UNIT`` and fails unless each slower corner carries more than 1% more wire
+capacitance than the next faster one. With the slow SPEF copied in place of
+the fast one, as the first views were in effect, it fails:
+
+.. code-block:: text
+
+   FAIL spef_corners: wire capacitance fast_1p32V_m40C 655.50 pF, typ_1p20V_25C 585.27 pF, slow_1p08V_125C 655.50 pF; 3 files, each slower corner must carry more than 1% more
+
+The revision's abstract equals the base's (``lef_base``, 2,690 lines), and the
+check fails when the spoilt abstract of ``tests/cases/handoff_bad_lef.sed`` is
+compared with the base's.
 
 Supply pins in the abstract
 ---------------------------
 
 The abstract closes every layer in use over the die, TopMetal1 included, so
-its obstruction covered the 64 ``VDD`` and ``VSS`` straps. The check
-``lef_supply_open`` fails on that file:
-
-.. code-block:: text
-
-   FAIL lef_supply_open: 64 supply shapes under an obstruction, first of VDD at (2408.88, 11.12, 2411.88, 1519.78)
-
-``scripts/handoff_lef.py`` now rewrites the TopMetal1 obstruction as 193
-boxes outside the straps, kept 1.64 um from them, and the check passes.
-
-Results
--------
-
-Each corner was timed in a session of its own with the functional
-constraints less the port drivers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - worst setup slack
-     - worst hold slack
-     - latest clock-to-output in the model
-   * - ``slow_1p08V_125C``
-     - +0.81 ns
-     - +0.16 ns
-     - 4.684 ns
-   * - ``typ_1p20V_25C``
-     - +1.75 ns
-     - +0.11 ns
-     - 3.050 ns
-   * - ``fast_1p32V_m40C``
-     - +2.07 ns
-     - +0.08 ns
-     - 2.059 ns
-
-The abstract has 191 pins (189 signal, ``VDD`` and ``VSS``) on a
-2,426.88 x 1,530.90 um block. Each Liberty view has the 189 signal pins and
-363 timing groups, and each SPEF 59,127 nets, every one of the 59,120 routed
-nets with two or more connections among them. The netlist holds the 187,549
-placed instances. Every check was seen to fail on its spoilt input
-(``doc/flow.rst``).
+its obstruction covered the 64 ``VDD`` and ``VSS`` straps, and
+``lef_supply_open`` failed on that file. ``scripts/handoff_lef.py`` rewrites
+the TopMetal1 obstruction as 193 boxes outside the straps, kept 1.64 um from
+them, and the check passes on both levels.
 
 Not checked
 -----------
 
-The timing models were not compared with flat timing of the block inside a
-chip, and the abstract was not read by a chip-level router. The GDS is copied
-as the sign-off run judged it and gets no check of its own here. The SPEF files
-hold no corner spread of the wires.
+The timing models were not read back and timed against the block, nor compared
+with flat timing of the block inside a chip. The abstract was not read by a
+chip-level router. The GDS files are copied as the sign-off runs judged them
+and get no check of their own here. The SPEF files are compared with the
+sign-off's only in this record, not by the view check.
