@@ -218,7 +218,7 @@ SRAM_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/
 BENCH_FILES  := tb/models/sg13g2_slgcp_1.sv $(RTL_FILES) tb/ptk_tb.sv
 TRACE        := tests/cases/workload/trace.txt
 
-.PHONY: bench model-test trace-check trace-update test signoff-function signoff-eco-function
+.PHONY: bench model-test trace-check trace-update trace-history test signoff-function signoff-eco-function
 $(SIM)/obj/Vptk_tb: $(BENCH_FILES)
 	mkdir -p $(SIM)
 	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(SIM)/obj -o Vptk_tb $(SRAM_MODELS) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || (tail -20 $(SIM)/build.log; exit 1)
@@ -242,6 +242,20 @@ trace-check: $(SIM)/trace.log
 
 trace-update: $(SIM)/trace.log
 	python3 scripts/trace.py write $< $(TRACE) --commit $$(git rev-parse --short HEAD)
+
+# each restructuring since the RTL first handed to synthesis, workload trace before against after
+TRACE_HISTORY      ?= build/rtl-history/make
+TRACE_HISTORY_ARGS  = --bench fe29912 --slots 24 --work $(TRACE_HISTORY) \
+                      --build "$(BENCH_BUILD) --top-module ptk_tb -o Vptk_tb -Mdir" --models "$(SRAM_MODELS)" \
+                      --plusargs "+test=workload +trace +period_ns=8.5"
+
+trace-history:
+	mkdir -p $(TRACE_HISTORY)
+	python3 scripts/trace_history.py tests/cases/trace_history.txt $(TRACE_HISTORY_ARGS) --reference $(TRACE) > $(TRACE_HISTORY)/history.log || (cat $(TRACE_HISTORY)/history.log; exit 1)
+	cat $(TRACE_HISTORY)/history.log
+	! python3 scripts/trace_history.py tests/cases/trace_history.txt $(TRACE_HISTORY_ARGS) --shift 765ef7a:1 > $(TRACE_HISTORY)/shifted.log
+	grep -q "^FAIL  791fe40 -> 765ef7a (restructuring): TRACE MISMATCH at transfer 0" $(TRACE_HISTORY)/shifted.log
+	@echo "trace history seen to fail with the trace of 765ef7a one cycle late: $$(grep -c '^FAIL' $(TRACE_HISTORY)/shifted.log) failures"
 
 # sign-off of the function on the RTL, and the project's test command
 signoff-function:
