@@ -47,9 +47,11 @@ grid, since their drops add. The block's own share is reported in ``runs/``.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the routed block into
-``build/ptk/handoff``. They are built files and are not kept in the
-repository. Every view comes from the same routed database.
+Both revisions are delivered, each with its own set of views: the base in
+``build/ptk/handoff`` and the wall-margin revision in ``build/eco/handoff``.
+``make handoff`` builds and checks both sets from the routed layouts as they
+stand in ``build/ptk`` and ``build/eco``. They are built files and are not kept
+in the repository. The files and their content are the same for both sets.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,8 @@ repository. Every view comes from the same routed database.
    * - ``ptk_slow_1p08V_125C.lib``, ``ptk_typ_1p20V_25C.lib``,
        ``ptk_fast_1p32V_m40C.lib``
      - the timing model of each corner (cell ``ptk``): setup and hold of the
-       inputs, clock-to-output of the outputs, pin loads and limits
+       inputs, clock-to-output of the outputs, pin loads and limits, timed on
+       the SPEF file of the same corner
    * - ``ptk_slow_1p08V_125C.spef``, ``ptk_typ_1p20V_25C.spef``,
        ``ptk_fast_1p32V_m40C.spef``
      - the parasitics of every routed net, for flat timing (``read_spef
@@ -77,10 +80,50 @@ repository. Every view comes from the same routed database.
    * - ``ptk.sdc``
      - the functional constraints as committed, in one file
 
+The parasitics are those of the sign-off. Each corner is extracted with
+OpenRCX and the kit's nominal rules, with the technology LEF's resistance per
+via cut, and the wire capacitance is then scaled by corner while resistance
+stays nominal. The totals below are from ``make handoff`` at commit e5659e2
+(``runs/handoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wire capacitance scale
+     - total wire capacitance, base
+     - total wire capacitance, revision
+   * - ``slow_1p08V_125C``
+     - 1.12
+     - 655.50 pF
+     - 658.04 pF
+   * - ``typ_1p20V_25C``
+     - 1.00
+     - 585.27 pF
+     - 587.54 pF
+   * - ``fast_1p32V_m40C``
+     - 0.88
+     - 515.04 pF
+     - 517.03 pF
+
+Each timing model is written in a session that loads only its own corner, with
+the cell and memory Liberty that the sign-off reads. The slow models' worst
+setup slack and the fast models' worst hold slack, taken in those sessions,
+agree with the whole sign-off runs within 1 ps on both revisions
+(``runs/handoff.rst``).
+
+The two sets differ where the revision changed the design. The revision
+implements ``wall_margin`` in ``CTRL[15:12]`` (:doc:`eco`), so its netlist,
+GDS, parasitics and timing models are its own. Its netlist holds 188,156
+instances against the base's 188,039, and its SPEF files 58,856 nets against
+58,733 (the same run). The outline, the pins and the supply straps are unchanged.
+``make handoff`` compares the revision's abstract with the base's line for
+line (``lef_base``), and the two ``ptk.lef`` files are equal. Both sets take
+the same ``ptk.sdc``.
+
 The chip must not route on TopMetal1 over the block, and connects its
 TopMetal2 grid to the ``VDD`` and ``VSS`` straps. The timing models leave the
 port drivers out, so the chip's own driver must be timed in front of each
 input. The port budgets in ``ptk.sdc`` are taken at the mean clock arrival of
 the block's registers, through the sign-off command's ``sdc.tcl`` helper, which
-the file sources. The three SPEF files come from the flow's single nominal
-extraction model, so they do not carry corner spread of the wires.
+the file sources.
