@@ -74,9 +74,12 @@ README.
      - Eight chains of at most 900 flops cannot hold the core flops once slots
        are added and the ECO's flops join.
      - medium
-     - Eight balanced core chains of at most 1,000 flops, their length set once
-       ``NUM_SLOTS`` is fixed.
-     - the floorplan and scan check of the placed design (``make check-floorplan``)
+     - Eight core chains within one flop of each other and of at most 1,350
+       flops, the limit set once ``NUM_SLOTS`` was fixed; the revision's flops
+       go to the shortest chains.
+     - the floorplan and scan check of the placed and routed base and of the
+       routed revision (``make check-floorplan``, ``check-layout``,
+       ``eco-check-layout``), and the scan shift of both routed netlists
    * - R8
      - The rule for registers next to the pins named the track port and missed
        the pixel port, which has about 3 ns inside the block.

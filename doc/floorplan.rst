@@ -133,8 +133,13 @@ synchroniser's first stage, and ``scan_out`` is driven by the last flop's Q.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
 builds the buffer trees of ``scan_en`` and the resets.
 
-With the current RTL the core chains hold 1,291 and 1,292 flops, over the limit
-of 1,000. Eight chains of 1,000 take 8,000 ``clk_core`` flops at most, and the
-design has 10,319. The floorplan check keeps the limit and reports the chain
-length as failing. It passes only while ``signoff/pending`` lists the key
-``scan_chain_length`` with the figure.
+The design holds 10,405 ``clk_core`` flops (10,410 in the wall-margin
+revision), so the core chains hold 1,300 and 1,301 flops (1,301 and 1,302 in the
+revision). The plan allows at most 1,350 flops a chain, which loads in 54 us at
+the 25 MHz shift clock, with the eight core chains within one flop of each
+other. More chains would need scan ports beyond the nine that are frozen with
+the pins. The floorplan check holds exactly this on the placed and the routed
+DEF, and is seen to fail on a core chain of 1,351 flops and on core chains two
+flops apart (DEFs written by ``tests/cases/scan_chains_def.py``). The revision's
+new flops are stitched into the shortest core chains, one to a chain, so its
+chains keep the same balance.

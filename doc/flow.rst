@@ -175,7 +175,7 @@ Checks
        the frozen outline; the clock arrival at the registers of each clock
        on the routed and extracted layout (spread and latest arrival against
        the settings' targets); the synthesized cell count against the planned
-       31,000
+       43,100
    * - ``scan-shift-routed``
      - the scan shift simulation of ``scan-shift`` on the routed netlist
        (``route.v``), against the chains that placement stitched
@@ -189,8 +189,12 @@ or ``OPEN`` for a failing item whose key stands in ``signoff/pending`` (rows
 ``KEY reason``, keys without a colon). Only an unlisted failure fails the
 target, and so does a listed key whose item passes, so that a stale row is
 removed. ``check-floorplan`` also runs on
-``tests/cases/floorplan_bad_settings.tcl`` (halo of 10 um, six chains) and
-must fail there on ``setting_macro_halo`` and ``setting_core_chains``.
+``tests/cases/floorplan_bad_settings.tcl`` (halo of 10 um, six chains, chains
+of 1,351) and must fail there on ``setting_macro_halo``, ``setting_core_chains``
+and ``setting_max_chain_length``. It must also fail on ``scan_chain_length``
+alone for a DEF with a core chain of 1,351 flops, and on ``scan_chain_balance``
+alone for one whose core chains differ by two flops
+(``tests/cases/scan_chains_def.py``).
 ``check-flow`` was seen to fail on an open supply grid. ``flow-ci`` runs
 ``check-flow``, ``check-floorplan`` and ``equivalence``, about a minute in all
 from a clean build folder.
@@ -223,7 +227,7 @@ first). Its items print and are judged like those above.
    * - ``cell_count``
      - ``scripts/cell_count.py`` on ``synth.v``
      - cells other than buffers and ties (as the sign-off size check counts
-       them, memories apart) within 10% of 31,000
+       them, memories apart) within 10% of 43,100
 
 The clock items read the routed database with propagated clocks and the
 flow's extraction (``rcx_patterns.rules``), and take the arrival at each

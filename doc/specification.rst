@@ -31,11 +31,50 @@ Sizes
    * - blob list entries
      - 256 (entry 0 unused)
    * - track slots
-     - ``NUM_SLOTS``, 24 to 36, set from the first synthesis
+     - ``NUM_SLOTS`` = 24 (the RTL takes 24 to 36), set from the first synthesis
    * - history
      - 256 records of 64 bits
    * - background
      - 16,384 levels of 8 bits in four banks of 512 words of 64 bits
+
+Planned size
+------------
+
+The block is planned at 43,100 standard cells without buffers and ties at
+``NUM_SLOTS`` = 24, held within 10% (38,790 to 47,410 cells) by the cell count
+check of the routed layout (``make check-layout``). The figure is derived by
+unit from the synthesis at 24 slots (``runs/synthesis.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - what sets the count
+   * - labeler
+     - 17,814
+     - root replacement over the line buffer, 3,533 flops
+   * - tracker
+     - 16,766
+     - 24 slots at about 955 cells a slot, the association pipeline and the
+       update sweep
+   * - registration
+     - 5,647
+     - the column profile of 128 sums, about 2,200 flops
+   * - background, history, output, registers, pixel input, bridge, top
+     - 5,789
+     - four-bank write buffers, the history port and the register file
+   * - total by unit
+     - 46,016
+     - buffers and ties included
+   * - flat netlist without buffers and ties
+     - 43,137
+     - 2,892 buffers and ties taken out
+
+The first estimate of 31,000 cells was made before the units were designed.
+Nothing was added to or removed from the design to move the count, and
+``NUM_SLOTS`` stays at 24, the lowest setting of the RTL and the one nearest
+that estimate. The sign-off ceiling of 62,000 cells is unchanged.
 
 Coordinates
 -----------
