@@ -246,8 +246,8 @@ and 0.762 ns early, 0.802 ns nominal, and the credit of 0.080 ns is 10% of it.
 The worst loop path is also the worst setup path of the design.
 
 The 48 loop registers lie within 95 by 144 um, under 11 leaves. The routed
-database of the same layout (``build/ptk/route.odb``, whose DEF the run read)
-splits them directly below ``clkbuf_3_5__f_clk_core``, the fourth buffer from
+database of the same layout (``build/ptk/route.odb``, whose DEF the run read,
+summarised by ``make loop-tree``) splits them directly below ``clkbuf_3_5__f_clk_core``, the fourth buffer from
 the port: 34 registers sit under ``clkbuf_leaf_6_clk_core`` with ten buffers to
 each register, and 14 under ``clkbuf_leaf_7_clk_core`` with nine. Of the 2,256
 ordered pairs of loop registers, 952 share only those four buffers, and the

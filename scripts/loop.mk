@@ -25,3 +25,12 @@ loop-tables-failures:
 	! python3 scripts/loop_clock_paths.py --report $(LOOP_CHECKS)/cut_loop.rpt none 2> $(LOOP_CHECKS)/cut_loop.log
 	grep -q "^FAIL loop_clock_paths: path from line [0-9]* ends without a slack line" $(LOOP_CHECKS)/cut_loop.log
 	@echo "loop table script seen to fail: $$(cat $(LOOP_CHECKS)/no_loop.log) / $$(cat $(LOOP_CHECKS)/cut_loop.log)"
+
+# where the loop's registers hang in the routed clock tree; the summary must fail on a log without them
+.PHONY: loop-tree
+loop-tree: $(BUILD)/route.odb
+	mkdir -p $(LOOP_CHECKS)
+	$(LAYOUT) flow/loop_tree.tcl > $(LOOP_CHECKS)/tree.log 2>&1 || (tail -20 $(LOOP_CHECKS)/tree.log; exit 1)
+	python3 scripts/loop_tree.py $(LOOP_CHECKS)/tree.log
+	! python3 scripts/loop_tree.py /dev/null 2> $(LOOP_CHECKS)/tree_empty.log
+	grep -q "^FAIL loop_tree: 0 loop registers" $(LOOP_CHECKS)/tree_empty.log
