@@ -271,10 +271,13 @@ Every layout run takes its thread count from ``THREADS`` (default 8).
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration takes into
-``build/ptk/handoff`` from the routed database as it stands, and then checks
-them. It does not rebuild the layout when its stamps are current, and takes
-about 30 s. The files are listed in :doc:`integration`.
+``make handoff`` writes the views that chip integration takes for both levels,
+the base into ``build/ptk/handoff`` and the wall-margin revision into
+``build/eco/handoff``, from each level's routed files as they stand, and then
+checks them. The rules stand in ``handoff.mk``. The views follow a content stamp
+of ``route.odb``, ``route.def``, ``route.v`` and ``ptk.gds`` and never rebuild a
+layout. Both levels take about 2.5 minutes on four threads. The files are
+listed in :doc:`integration`.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +285,13 @@ about 30 s. The files are listed in :doc:`integration`.
    * - view
      - made by
    * - ``ptk.gds``
-     - a copy of the merged ``build/ptk/ptk.gds``
+     - a copy of the level's merged ``ptk.gds``
    * - ``ptk.lef``
      - ``flow/handoff_abstract.tcl`` (``write_abstract_lef
        -bloat_occupied_layers``), then ``scripts/handoff_lef.py``
-   * - ``ptk_CORNER.lib``, ``ptk_CORNER.spef``
+   * - ``ptk_CORNER.spef``
+     - ``flow/handoff_extract.tcl``, one OpenROAD session for each corner
+   * - ``ptk_CORNER.lib``
      - ``flow/handoff_timing.tcl``, one session for each corner
    * - ``ptk.v``
      - a copy of ``route.v``
@@ -299,19 +304,27 @@ pins too, so ``scripts/handoff_lef.py`` replaces the TopMetal1 obstruction by
 boxes that cover the die outside the supply pins, kept one TopMetal1 spacing
 (1.64 um) away from them.
 
+The parasitics are those that sign-off times with. Each corner's SPEF is
+extracted from the routed DEF on fresh LEF views, so that every cut layer has
+the technology LEF's resistance per cut, with the kit's nominal OpenRCX rules
+(the flow's ``rcx_patterns.rules`` is the same file). The wire capacitance is
+then spread by corner as sign-off spreads it: 1.12 times at the slow corner,
+nominal at the typical one and 0.88 times at the fast one, with nominal
+resistance at every corner. The kit's other rule files (the minimum, nominal
+and maximum rules of the layout extractor) read about three times the wire
+capacitance and are not used.
+
 Each timing session loads the cell and memory Liberty of one corner only,
-because with several corners loaded the fast view takes the slow delays. The
-memories have no view at -40 C, so the fast corner takes their -55 C one. The
-session reads the functional constraints without ``set_driving_cell``, because
-the timing model would otherwise count the port driver into every arc of the
-clock ports. It extracts the routed wires with the flow's rules
-(``rcx_patterns.rules``), writes the SPEF, reads it back and writes the model.
-The flow's rules hold one nominal model, so the three SPEF files describe the
-same wires. The kit's own minimum, nominal and maximum rules for the same
-extractor were tried and read about three times the wire capacitance on this
-layout (``runs/handoff.rst``). The model leaves out timing exceptions that end
-at an internal pin (the crossings and the association loop). None of them
-touches a port, so the port arcs are not affected.
+because with several corners loaded the fast view takes the slow delays. It
+reads the cell views that sign-off reads, and the memories' fast view at
+-55 C, since they have none at -40 C. The session reads the functional
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the port driver into every arc of the clock ports, reads the
+corner's SPEF and writes the model. The model leaves out timing exceptions
+that end at an internal pin (the crossings and the association loop). None of
+them touches a port, so the port arcs are not affected. The slow view's worst
+setup slack and the fast view's worst hold slack agree with sign-off's within
+1 ps on both levels (``runs/handoff.rst``).
 
 ``make handoff`` fails unless every item of ``scripts/check_handoff.py``
 passes:
@@ -344,6 +357,11 @@ passes:
    * - ``spef_nets_CORNER``
      - the design is ``ptk`` and every routed DEF net with two or more
        connections has a ``*D_NET``
+   * - ``spef_corners``
+     - each slower corner's SPEF carries more than 1% more wire capacitance
+       than the next faster one, its ``*C_UNIT`` counted
+   * - ``lef_base``
+     - the revision's abstract equals the base's line for line
    * - ``netlist_ports``, ``netlist_cells``
      - module ``ptk`` with exactly the DEF's signal ports and directions, and
        exactly its placed instances and masters (fill included)
@@ -371,6 +389,10 @@ Before that, ``handoff-check-failures`` must see each check fail:
        ``lib_corner_order``
    * - ``tests/cases/handoff_bad_spef.sed`` (one net removed)
      - ``spef_nets_slow_1p08V_125C``
+   * - the slow SPEF given as the fast one
+     - ``spef_corners``
+   * - the spoilt abstract against the base's (revision only)
+     - ``lef_base``
    * - ``tests/cases/handoff_bad_netlist.sed`` (an input turned into a wire,
        one fill cell removed)
      - ``netlist_ports``, ``netlist_cells``
@@ -381,14 +403,23 @@ Sign-off
 --------
 
 ``make signoff`` runs the whole chain from a clean checkout as plain make
-steps, and stops at the first that fails: ``gds``, ``check-floorplan``,
-``check-layout``, ``scan-shift-routed``, ``xcheck``, ``trace-check``, and then
-``signoff run signoff/ptk.toml -j 8``. The project's own checks leave open only
-the items that ``signoff/pending`` lists. On a current build folder the own
-checks take about 30 s, the layout about a minute from a clean one (the stage
-times above), and a whole sign-off run about 40 minutes (``runs/signoff.rst``).
-The hand-off views are not part of it and are built afterwards with
-``make handoff``.
+steps, and stops at the first that fails. For the base it builds the layout
+(``gds``), runs the own checks (``own-checks``: ``model-test``,
+``trace-check``, ``check-flow``, ``check-floorplan``, ``equivalence``,
+``check-layout``, ``scan-shift``, ``scan-shift-routed`` and ``xcheck``) and
+then ``signoff run signoff/ptk.toml``. For the revision it builds the patched
+layout (``eco-gds``), runs its own checks (``eco-own-checks``:
+``eco-trace-check``, ``eco-check-layout``, and the scan shift and four-state
+check on the revision's routed netlist and RTL) and then ``signoff run
+signoff/ptk_eco.toml``. Both sign-off runs use eight jobs and write to
+``build/signoff/ptk`` and ``build/signoff/ptk_eco``. ``make signoff`` records
+the figures in ``runs/signoff.csv`` (``--record``). ``make release`` runs the
+same chain with ``--release`` in place of ``--record``, so that the ``record``
+check compares both runs with the committed figures. No own check may leave an
+item open, and ``signoff/pending`` holds no row. The own checks take a few
+minutes, each layout about a minute from a clean build folder, and each
+sign-off run about 40 minutes (``runs/signoff.rst``). The hand-off views are
+built afterwards with ``make handoff``.
 
 Wall-margin revision
 --------------------
@@ -398,5 +429,8 @@ Wall-margin revision
 ``make eco-layout`` applies the change to a copy of the routed base database
 (``scripts/eco_patch.py``, ``flow/eco/``), ``make eco-gds`` merges its GDS, and
 ``make eco-check`` runs the revision's frozen, equivalence, timing and routing
-checks. ``make eco-bench`` and ``make eco-trace-check`` run the testbench on the
+checks. ``make eco-check-layout`` holds the revision's routed DEF to the
+floorplan, pin and chain items of the base, compares every memory's place and
+orientation with the base's routed DEF (``memory_frozen``, seen to fail on
+``tests/cases/memory_moved.sed``), and measures its clock tree and cell count. ``make eco-bench`` and ``make eco-trace-check`` run the testbench on the
 patched copy. The revision is described in ``doc/eco.rst``.
