@@ -327,6 +327,139 @@ The record comparison was seen to fail on a copy of the workload case with one
 bit of record 40 inverted (frame 7, ``24384225a05f810d`` expected,
 ``24384225a04f810d`` received).
 
+Trace comparison across the RTL history
+---------------------------------------
+
+The reference trace ``tests/cases/workload/trace.txt`` lists the 142
+``m_axis`` transfers of the ``workload`` run (cycle from the first pixel taken,
+``tlast``, ``tdata``). It was written from the frozen RTL of commit cc6ce64,
+run by the testbench of commit fe29912, which adds the ``+trace`` print.
+``make trace-check`` compares a run on the current RTL with it. A restructuring
+of the RTL must leave this trace as the RTL first handed to synthesis gives it.
+
+The first synthesis in ``runs/synthesis.rst`` (commit cae0f9e, ``NUM_SLOTS`` =
+32) counted 11,311 flops, 2,201 of them in ``u_registration``. It was made with
+``make cells`` on an uncommitted working tree. The same synthesis by unit,
+repeated on each commit with the synthesis script and constraints of cae0f9e,
+on four threads in place of its eight (run folder
+``build/rtl-history/forensics``), gives 11,296 flops (2,186 in
+``u_registration``) on d667a2a and 791fe40, and 11,311 (2,201) on 765ef7a,
+2458c3e and 0d3f9e7. The 15 flops are the ``column_read`` register that 765ef7a
+adds, so the recorded synthesis already held 765ef7a. ``make cells`` was
+committed after 765ef7a (3b4a8fa) and the record after 0d3f9e7. The cell counts
+cannot tell 765ef7a, 2458c3e and 0d3f9e7 apart, because the count of a unit
+whose RTL is unchanged differs by up to 69 cells between these trees
+(``u_regs``), and the reruns do not repeat the record's counts of ``u_regs``
+and ``u_history`` (292 and 516, against 428 to 497 and 599 to 627). An earlier
+synthesis of the uncommitted units, which is not in ``runs/``, counted 11,296
+flops. The comparison therefore starts at d667a2a, the first commit that holds
+every unit. These commits changed ``rtl/`` from there to the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 64
+
+   * - commit
+     - unit
+     - class
+     - reason
+   * - 791fe40
+     - tracker
+     - restructuring
+     - The slot distance ``|cx - qx|`` is a compare and a subtraction in place
+       of a sign test on the difference. The 11-bit difference lies in -511
+       to 767, so both give the same span. The rest of the commit is lint
+       waivers.
+   * - 765ef7a
+     - registration
+     - restructuring
+     - The column sum is read into ``column_read`` one beat ahead of its
+       update, so the update is an adder and a fan-out tree (estimated slack
+       0.41 ns instead of a violation). A column comes back only 128 beats
+       later, so the same sum is read.
+   * - 2458c3e
+     - background
+     - restructuring
+     - Alignment of one assignment. Its synthesis by unit gives the same
+       netlist as 765ef7a.
+   * - 0d3f9e7
+     - labeler
+     - functional fix
+     - An operation waits only for its own label's table word to be
+       initialized, no longer for every label issued so far, so a fast run of
+       new labels no longer raises ``throttle``. It meets the specification's
+       Labeler section, in which ``throttle`` rises only when unions ask for
+       more than one list access a cycle, and the access rates of
+       :doc:`units/labeler` (one-pixel vertical stripes never raise
+       ``throttle``). No design review case covers it.
+   * - cc6ce64
+     - top
+     - functional (size)
+     - ``NUM_SLOTS`` from 32 to 24, the specification's slot count set from
+       the first synthesis (Sizes). At ``NUM_SLOTS`` = 24 its RTL equals that
+       of 0d3f9e7.
+
+``make trace-history`` runs ``scripts/trace_history.py`` on the pairs in
+``tests/cases/trace_history.txt``. Each tree is taken by ``git archive`` of its
+``rtl/`` into ``build/rtl-history/make``, and ``NUM_SLOTS`` is set to 24 in its
+copy of ``rtl/ptk.sv``, as cc6ce64 does. The older trees have a testbench from
+commit 4e028bb on, but without the ``+trace`` print, so every tree is built
+with ``tb/`` and ``tests/cases/`` of fe29912, the freeze's testbench and
+workload case. The port lists of all trees are the same, so no tree needed an
+adapter. Each runs ``+test=workload +trace +period_ns=8.5`` from the build of
+``make trace-check``, and ``scripts/trace.py`` writes and compares the traces.
+A restructuring pair must match, a fix pair is reported, and every tree must
+also give the reference trace. The target needs the repository's full history
+and took 72 s on four cores from an empty folder, with the script of commit
+12c93ea. It then moves every transfer of 765ef7a one cycle later
+(``--shift 765ef7a:1``) and requires the check to fail, which it does on both
+pairs around that tree::
+
+   FAIL  791fe40 -> 765ef7a (restructuring): TRACE MISMATCH at transfer 0: reference (16406, 1, '8000000000000000'), current (16407, 1, '8000000000000000')
+
+The ``stall`` column comes from the same script on commit 12c93ea with
+``--plusargs "+test=stall +trace +period_ns=8.5"`` and the ``stall`` case of
+fe29912, 26 transfers in 6 frames. Its ``s_axis_tready`` figures are the
+testbench's count of cycles with a pixel offered and not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - pair
+     - class
+     - ``workload``
+     - ``stall``
+   * - d667a2a to 791fe40
+     - restructuring
+     - match, 142 transfers, the last at cycle 262,208
+     - match, 26 transfers
+   * - 791fe40 to 765ef7a
+     - restructuring
+     - match
+     - match
+   * - 765ef7a to 2458c3e
+     - restructuring
+     - match
+     - match
+   * - 2458c3e to 0d3f9e7
+     - functional fix
+     - match
+     - The same 26 words, 14 of them 225 cycles and 7 of them 525 cycles
+       earlier. ``s_axis_tready`` is low for 465 cycles in frame 3 instead of
+       690, and for 213 in frame 5 instead of 513.
+   * - 0d3f9e7 to cc6ce64
+     - functional (size)
+     - match
+     - match
+
+No restructuring moved a transfer, and every one of the six trees gave the
+reference trace. The fix of 0d3f9e7 leaves the workload trace unchanged, so
+the reference trace also stands for the trees before it. The comparison
+simulates two cases and proves nothing beyond them. No equivalence check was
+run between the trees, and the tree of the earlier, unrecorded synthesis was
+never committed and is not compared.
+
 Not covered
 -----------
 
