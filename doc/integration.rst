@@ -26,6 +26,20 @@ enable set. The block clears its background in 512 cycles and then accepts
 frames. The first ``learn_frames`` complete frames build the background and
 report no blobs.
 
+Reference trace
+---------------
+
+The workload's reference trace, ``tests/cases/workload/trace.txt``, holds every
+``m_axis`` transfer of the frozen RTL with its cycle, and ``make trace-check``
+compares the testbench's transfers with it cycle for cycle. The trace
+comparison across the RTL history is ``make trace-history``
+(``scripts/trace_history.py`` on ``tests/cases/trace_history.txt``). It shows
+that every RTL tree from d667a2a to the freeze at cc6ce64, run with the
+freeze's testbench at ``NUM_SLOTS`` = 24, emits the reference trace cycle for
+cycle (142 transfers, the last at cycle 262,208), as :doc:`verification`
+records under "Trace comparison across the RTL history". The wall-margin
+revision with its margin at 0 emits the same trace (``make eco-trace-check``).
+
 Test
 ----
 
