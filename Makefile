@@ -75,7 +75,8 @@ include handoff.mk
 signoff-timing: $(BUILD)/ptk.gds
 	signoff run signoff/ptk.toml --only slack,electrical,clocks -j 8 --out build/signoff-timing
 
-# the whole sign-off from a clean checkout: each level's layout, the project's own checks on it, then the sign-off command
+# the whole sign-off from a clean checkout: each level's layout, the project's own checks on it, then the sign-off command,
+# and last the hand-off views of both levels with their checks
 # make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
@@ -86,14 +87,16 @@ signoff:
 	$(MAKE) eco-gds
 	$(MAKE) eco-own-checks
 	signoff run signoff/ptk_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk_eco $(SIGNOFF_FLAGS)
+	$(MAKE) handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# the project's own checks of the base: model, trace, placed flow and equivalence, floorplan and routed layout, scan shift, four states
+# the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout, scan shift, four states
 own-checks:
 	$(MAKE) model-test
 	$(MAKE) trace-check
+	$(MAKE) trace-history
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
