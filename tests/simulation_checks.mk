@@ -14,7 +14,7 @@ CHECK_SRAM  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift survivor-proof
 
 # no control output unknown after both resets, in four states
 xcheck:
@@ -40,3 +40,27 @@ scan-shift:
 	! $(CHECK_SIM) ptk_scan_tb -f $(CHECKS)/scan/cut_files.f $$(cat $(CHECKS)/scan/chains.args) > $(CHECKS)/scan/cut_shift.log 2>&1
 	grep -q "^SCAN FAIL chain 4" $(CHECKS)/scan/cut_shift.log
 	@echo "scan shift seen to fail on a copy with one flop of chain 4 bypassed"
+
+# bridge mutant with register_read no longer masked by history_access, against the original at every output
+SURVIVOR       = $(CHECKS)/survivors
+SURVIVOR_FILES = rtl/ptk_sync.sv rtl/ptk_reset_sync.sv tb/models/sg13g2_slgcp_1.sv rtl/ptk_clock_gate.sv \
+                 rtl/ptk_ahb_bridge.sv tests/survivors/bridge_miter.sv
+SURVIVOR_LINE  = assign register_read = execute & ~held_write & ~history_access;
+
+survivor-proof:
+	mkdir -p $(SURVIVOR)/changed $(SURVIVOR)/broken
+	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b1;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/changed/changed.sv
+	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b0;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/broken/changed.sv
+	grep -q "held_write & 1'b1;" $(SURVIVOR)/changed/changed.sv
+	grep -q "held_write & 1'b0;" $(SURVIVOR)/broken/changed.sv
+	for variant in changed broken; do \
+	  (cat tests/survivors/bridge.sby; printf '\n[files]\n'; printf '$(CURDIR)/%s\n' $(SURVIVOR_FILES); echo $(abspath $(SURVIVOR))/$$variant/changed.sv) > $(SURVIVOR)/$$variant/bridge.sby; \
+	done
+	cd $(SURVIVOR)/broken && ! sby -f -d proof bridge.sby prove > proof.log 2>&1
+	grep -q "DONE (FAIL" $(SURVIVOR)/broken/proof.log
+	@echo "bridge proof seen to fail with register_read stuck at 0: $$(grep -o 'failed assertion.*' $(SURVIVOR)/broken/proof.log | head -1)"
+	cd $(SURVIVOR)/changed && ! sby -f -d cancel bridge.sby cancel > cancel.log 2>&1
+	grep -q "DONE (FAIL" $(SURVIVOR)/changed/cancel.log
+	@echo "history read dropped by the fabric reset reached: $$(grep -o 'failed assertion.*' $(SURVIVOR)/changed/cancel.log | head -1)"
+	cd $(SURVIVOR)/changed && sby -f -d proof bridge.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
+	grep "DONE (PASS" $(SURVIVOR)/changed/proof.log
