@@ -520,18 +520,51 @@ answered as follows.
    * - ``ptk_background``: ``read_here | held_valid`` stuck at 1 in
        ``hold`` of bank 1
      - none found: every write to bank 1 is also parked in the buffer and
-       written again, with the same word and mask, in the next free cycle;
-       nothing reads that word in between
-     - survives, taken as equivalent at the ports
+       written again, with the same word and mask, in the next cycle without
+       a prefetch of the bank; nothing reads that word in between
+     - survives, not proved; argument below
    * - ``ptk_ahb_bridge``: ``~history_access`` stuck at 1 in
        ``register_read``
-     - none found: a history read also loads the register word into the
-       core's read register, which the history word overwrites before the
-       acknowledge, so the fabric never captures it
-     - survives, taken as equivalent at the ports
+     - none: a history read also loads the register word into the core's read
+       register, which the history word overwrites before the acknowledge
+     - survives the testbench; equivalent to the original bridge at all its
+       outputs by ``make survivor-proof``
 
 The mutant harness used for these answers is the testbench built with the
 RTL copied and changed in one place, and with assertions off.
+
+``make survivor-proof`` (``tests/simulation_checks.mk``) compares the changed
+bridge with the original in a miter (``tests/survivors/bridge_miter.sv``) that
+gives both the same inputs and the top's two reset synchronisers, and asserts
+that all nine outputs are equal in every step. SymbiYosys proves it with ABC's
+property-directed reachability (``pdr``), an unbounded proof that covers every
+reachable state of the model. Each step of the model changes one clock or
+both, and the clocks keep the rates of the interface: one or two rising edges
+of ``clk_core`` in every cycle of ``clk_fabric``, and three or four in every
+two. Both resets start asserted and each is held low for at least three
+``clk_fabric`` cycles, as the interface requires. Registers without a reset
+start at zero in both copies. The AHB inputs, the register and history read
+data and ``read_done`` are free in every step, and ``scan_en`` and
+``scan_mode`` are held low. The changed unit also loads its read register when
+a history read is executed, and no output sees that word. The same target
+requires the proof to fail with ``register_read`` stuck at 0 instead, and
+requires the model to reach a history read dropped by the fabric reset
+(``read_cancel`` high), the case in which the changed register keeps the
+register word. At commit 882ea67 the proof took 64 s on one core.
+
+The background mutant stays an unproved survivor. The argument for it rests
+on the pixel stream of ``ptk_pixel_in``. A word of a bank belongs to one group
+of eight pixels of one reference row, so it is prefetched and written once per
+frame, the prefetch four stages ahead of the write. The copy of a write is
+written within two cycles, long before the word is prefetched again in the
+next frame, and a later write to the bank that meets the parked copy is parked
+in its place, so the bank receives its writes in their order. A restart
+empties the buffer, and no pixel enters while the banks are then cleared,
+because ``s_axis_tready`` is held low until the clearing ends. With free
+inputs the unit can write one word twice in successive cycles and prefetch it
+in the next, which the pixel stream never does, so a proof needs
+``ptk_pixel_in`` as its environment and a model of the contents of the four
+banks. No such proof was run.
 
 With the bench of commit 1e3bca9 the sign-off's mutant check caught 30 of 30
 mutants of the general draw and 18 of 20 of the control draw (bars 26 and
