@@ -572,6 +572,16 @@ mutants of the general draw and 18 of 20 of the control draw (bars 26 and
 98.7 % of lines (1,361 of 1,379) and 96.8 % of branches (513 of 530), as before
 the new tests. Both checks together took 4 min 36 s with six jobs.
 
+The same checks on commit 6ddb8e7 (``signoff run signoff/ptk.toml --only
+lock,design,bench,mutants,coverage -j 4``) caught 30 of 30 mutants of the
+general draw and 16 of 20 of the control draw, two more of which the check
+itself replaced as proved equivalent. Besides the last two rows above, that
+draw holds two survivors in the labeler that the earlier draw did not:
+``second_list`` inverted (``rtl/ptk_labeler.sv``, line 771) and the reset
+value of ``handoff_count`` inverted in the logic of ``second_list`` (line
+791). These two are not answered yet. Coverage was again 98.7 % of lines and
+96.8 % of branches, and the run took 11 min 52 s with four jobs.
+
 Simulation checks
 -----------------
 
