@@ -182,6 +182,12 @@ Runs
        port has stopped on a start of frame for 256 cycles or more (no blob
        list free). Fails if that stop is not seen within six frames, or if
        no record is offered during the hold. Records must match exactly.
+       The hold is then played twice more after a restart, from the first
+       pixel and with no random bursts, until the port has stopped for 256
+       cycles. The first replay ends the hold at an even cycle counted from
+       the first pixel and the second at an odd one, so the frame queued
+       second in the labeler's handoff (frame 4) is taken after a wait of
+       either parity. Each replay is cut after that frame's summary.
      -
    * - ``core_reset``
      - short
@@ -288,7 +294,9 @@ wall time of each run on the build machine.
      - pass
      - 2.1
      - the port stops for 256 cycles or more at frame 5, after 65,794 cycles of
-       hold, with two beats of that frame taken
+       hold, with two beats of that frame taken. With the replays of commit
+       8e39de7 the holds end at cycles 82,176 and 82,177 from the first
+       pixel, and the run took 8.3 s in ``make bench``
    * - ``core_reset``
      - pass
      - 3.3
@@ -517,6 +525,17 @@ answered as follows.
        zero reports row 127 as its meniscus
      - search window to row 127 and a filled frame; fails in
        ``registration`` on ``WALLS``
+   * - ``ptk_labeler``: ``second_list`` inverted
+     - ``second_list`` alternates in every cycle in which it holds, so a frame
+       that waits second in the handoff queue (the sweep held by
+       ``m_axis_tready``) is handed off with the other blob list after an
+       odd wait. Its records then come from the previous frame's blobs.
+     - two replays of the hold in ``backpressure``, released one cycle
+       apart; fails in ``backpressure`` at frame 4, record 10
+       (``2020058af8000204`` for ``2020056b1fc08204``)
+   * - ``ptk_labeler``: next value of ``second_list`` inverted (line 791)
+     - as the row above
+     - as the row above
    * - ``ptk_background``: ``read_here | held_valid`` stuck at 1 in
        ``hold`` of bank 1
      - none found: every write to bank 1 is also parked in the buffer and
@@ -564,7 +583,7 @@ because ``s_axis_tready`` is held low until the clearing ends. With free
 inputs the unit can write one word twice in successive cycles and prefetch it
 in the next, which the pixel stream never does, so a proof needs
 ``ptk_pixel_in`` as its environment and a model of the contents of the four
-banks. No such proof was run.
+banks. No proof of it has finished.
 
 With the bench of commit 1e3bca9 the sign-off's mutant check caught 30 of 30
 mutants of the general draw and 18 of 20 of the control draw (bars 26 and
