@@ -598,8 +598,10 @@ itself replaced as proved equivalent. Besides the last two rows above, that
 draw holds two survivors in the labeler that the earlier draw did not:
 ``second_list`` inverted (``rtl/ptk_labeler.sv``, line 771) and the reset
 value of ``handoff_count`` inverted in the logic of ``second_list`` (line
-791). These two are not answered yet. Coverage was again 98.7 % of lines and
-96.8 % of branches, and the run took 11 min 52 s with four jobs.
+791). The bench of 6ddb8e7 did not catch these two, and the ``ptk_labeler``
+rows of the table answer them from commit 8e39de7 on. Coverage was again
+98.7 % of lines and 96.8 % of branches, and the run took 11 min 52 s with four
+jobs.
 
 Simulation checks
 -----------------
