@@ -92,7 +92,8 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout, scan shift, four states
+# the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout,
+# scan shift, four states, and the proof of the bridge's surviving mutant
 own-checks:
 	$(MAKE) model-test
 	$(MAKE) trace-check
@@ -104,6 +105,7 @@ own-checks:
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-routed
 	$(MAKE) xcheck
+	$(MAKE) survivor-proof
 
 # the same on the wall-margin revision: trace at margin 0, routed layout against the base, scan shift with its new flops, four states
 eco-own-checks:
