@@ -596,12 +596,33 @@ lock,design,bench,mutants,coverage -j 4``) caught 30 of 30 mutants of the
 general draw and 16 of 20 of the control draw, two more of which the check
 itself replaced as proved equivalent. Besides the last two rows above, that
 draw holds two survivors in the labeler that the earlier draw did not:
-``second_list`` inverted (``rtl/ptk_labeler.sv``, line 771) and the reset
-value of ``handoff_count`` inverted in the logic of ``second_list`` (line
-791). The bench of 6ddb8e7 did not catch these two, and the ``ptk_labeler``
-rows of the table answer them from commit 8e39de7 on. Coverage was again
-98.7 % of lines and 96.8 % of branches, and the run took 11 min 52 s with four
-jobs.
+``second_list`` inverted (``rtl/ptk_labeler.sv``, line 771) and the next
+value of ``second_list`` inverted (line 791, which the check names by the
+clearing of ``handoff_count`` in the same branch). The bench of 6ddb8e7 did
+not catch these two, and the ``ptk_labeler`` rows of the table answer them
+from commit 8e39de7 on. Coverage was again 98.7 % of lines and 96.8 % of
+branches, and the run took 11 min 52 s with four jobs.
+
+The earlier check caught both in ``backpressure`` from a start of zeros.
+Since commit bb506ea the runs also pass from an all-ones start, and the later
+check ran its mutants from there (``+verilator+rand+reset+1`` in
+``mutants/runs/90.log.cmd``). From all ones ``clk_core`` falls at time zero,
+so the generator of the random ``m_axis_tready`` bursts is one step ahead
+when the hold ends (``43a8`` against ``a1d4``). The held sweep then drains
+three cycles later, and frame 4 waits an even number of cycles in the second
+place of the handoff queue. The replays of 8e39de7 end the hold on both
+parities, so the catch no longer depends on the start state. The testbench of
+8e39de7 built on copies of the RTL with either change (``build/mutants-labeler``)
+fails in its first hold from zeros and in its first replay from all ones, both
+times at frame 4, record 10, and passes on the unchanged RTL from both starts.
+
+The same checks on commit 8e39de7 (``--out build/mutants-labeler-signoff``)
+caught 30 of 30 mutants of the general draw and 18 of 20 of the control draw,
+two more of which were proved equivalent. Both labeler mutants fail in
+``backpressure``, and the survivors are the last two rows of the table.
+Coverage stayed at 98.7 % of lines (1,361 of 1,379) and 96.8 % of branches
+(513 of 530). The runs took 20.8 s together in the bench check
+(``rtl_simulation_s``), and the whole run took 11 min 28 s with four jobs.
 
 Simulation checks
 -----------------
