@@ -19,13 +19,14 @@ ptk_eco,bench_record_latency,68
 ptk_eco,cell_area_um2,1.12617e+06
 ptk_eco,core_area_um2,3.62986e+06
 ptk_eco,die_area_um2,3.71531e+06
+ptk_eco,eco_cells_touched,149
 ptk_eco,excepted_endpoints,14774
 ptk_eco,exceptions,14
-ptk_eco,hold_slack_ns,0.060357
+ptk_eco,hold_slack_ns,0.060356
 ptk_eco,max_delays_ns,20.75
 ptk_eco,period_ns,8.5
-ptk_eco,power_mw,45.1141
-ptk_eco,setup_slack_ns,0.529675
+ptk_eco,power_mw,45.1143
+ptk_eco,setup_slack_ns,0.529741
 ptk_eco,synth_cells,46282
 ptk_eco,timed_endpoints,67978
-ptk_eco,wire_length_um,3.8872e+06
+ptk_eco,wire_length_um,3.89141e+06
