@@ -97,8 +97,9 @@ in the repository. The files and their content are the same for both sets.
 The parasitics are those of the sign-off. Each corner is extracted with
 OpenRCX and the kit's nominal rules, with the technology LEF's resistance per
 via cut, and the wire capacitance is then scaled by corner while resistance
-stays nominal. The totals below are from ``make handoff`` at commit e5659e2
-(``runs/handoff.rst``).
+stays nominal. The totals below are from the ``make handoff`` step of the
+whole ``make signoff`` run from a clean checkout of commit cdc009d
+(``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -110,25 +111,27 @@ stays nominal. The totals below are from ``make handoff`` at commit e5659e2
    * - ``slow_1p08V_125C``
      - 1.12
      - 655.50 pF
-     - 658.04 pF
+     - 659.13 pF
    * - ``typ_1p20V_25C``
      - 1.00
      - 585.27 pF
-     - 587.54 pF
+     - 588.51 pF
    * - ``fast_1p32V_m40C``
      - 0.88
      - 515.04 pF
-     - 517.03 pF
+     - 517.89 pF
 
 Each timing model is written in a session that loads only its own corner, with
 the cell and memory Liberty that the sign-off reads. The slow models' worst
 setup slack and the fast models' worst hold slack, taken in those sessions,
-agree with the whole sign-off runs within 1 ps on both revisions
-(``runs/handoff.rst``).
+agree with the whole sign-off runs within 1 ps on both revisions (in the run
+of cdc009d, +0.7242 and +0.0604 ns against sign-off's +0.7241 and +0.0604 ns
+for the base, +0.5288 and +0.0604 ns against +0.5297 and +0.0604 ns for the
+revision; ``runs/handoff.rst``).
 
 The two sets differ where the revision changed the design. The revision
 implements ``wall_margin`` in ``CTRL[15:12]`` (:doc:`eco`), so its netlist,
-GDS, parasitics and timing models are its own. Its netlist holds 188,156
+GDS, parasitics and timing models are its own. Its netlist holds 188,160
 instances against the base's 188,039, and its SPEF files 58,856 nets against
 58,733 (the same run). The outline, the pins and the supply straps are unchanged.
 ``make handoff`` compares the revision's abstract with the base's line for
