@@ -186,6 +186,18 @@ its obstruction covered the 64 ``VDD`` and ``VSS`` straps, and
 the TopMetal1 obstruction as 193 boxes outside the straps, kept 1.64 um from
 them, and the check passes on both levels.
 
+In the whole run from a clean checkout
+--------------------------------------
+
+``make signoff`` on commit cdc009d ends with ``make handoff`` on the layouts
+that its two sign-off runs judged, the revision's after its chains were
+balanced (``runs/signoff.rst``). Every view check of both levels passed, and
+each was seen to fail on its spoilt input. The slow views read +0.7242 ns
+(base) and +0.5288 ns (revision) of setup slack against sign-off's +0.7241 and
++0.5297 ns, and the fast views +0.0604 ns of hold slack on both levels against
+sign-off's +0.0604 ns. The revision's SPEF files carry 659.13, 588.51 and
+517.89 pF of wire capacitance at the slow, typical and fast corners.
+
 Not checked
 -----------
 
