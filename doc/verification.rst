@@ -858,8 +858,10 @@ The machine was busier than for the results of the base design: the eleven
 base runs on the frozen RTL took 41.2 s together just before, against 33 s
 above. ``wall_margin`` takes about as long as ``stall``, which also plays
 eight frames, so on the scale of the base results the twelve runs take about
-36 s against the limit of 40 s. This remains to be confirmed by the
-sign-off's own bench check on the revision.
+36 s against the limit of 40 s. The sign-off's own bench check on the
+revision, in the whole ``make signoff`` run from a clean checkout of commit
+cdc009d (after the longer ``backpressure`` run of 8e39de7), measured 30.0 s
+for the twelve runs (``rtl_simulation_s``), and 24.2 s for the base's eleven.
 
 The run was seen to fail on the frozen RTL with the revision's testbench: the
 first read-back of the margin returns ``00000111`` for ``00003111``, and the

@@ -49,9 +49,10 @@ The other inputs (the read word) and the new flops get their cones copied
 from the revision's netlist, reusing every base net of equal value and
 leaves. A reused net at the fanout limit is passed over for a free copy of the
 same signal, or split by a buffer. Gates left without loads are removed. New
-flops become scan flops, join the nearest clock leaf of their own gate that
-has fewer than eight sinks, and are stitched into the chain right after a flop
-of that leaf.
+flops become scan flops and join the nearest clock leaf of their own gate that
+has fewer than eight sinks. Each is stitched into one of the shortest core
+chains, after the flop of that chain nearest to its leaf, so that the eight
+core chains stay within one flop of each other.
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +66,14 @@ of that leaf.
    * - gates removed as dead
      - 18
    * - base cells moved aside to make room
-     - 4
+     - 8
    * - base cells resized
      - 0
-   * - nets routed again
-     - 355
+   * - nets routed again (sign-off's ``frozen`` count)
+     - 401
 
-The 141 added and 4 moved cells stay under the 300 cells that the revision
-may add or move.
+The 141 added and 8 moved cells stay under the 300 cells that the revision
+may add or move, which the sign-off now holds as a goal (below).
 
 .. list-table::
    :header-rows: 1
@@ -81,18 +82,34 @@ may add or move.
      - clock leaf (sinks before, after)
      - chain (flops after)
      - stitched after
-   * - ``u_regs.wall_margin[0]`` to ``[2]``
+   * - ``u_regs.wall_margin[0]``
      - ``u_regs_u_ctrl_gate_leaf1`` under the CTRL gate (5, 8)
-     - 7 (1,305)
-     - ``u_regs.ctrl_max_misses[3]``
+     - 5 (1,301)
+     - ``u_tracker.g_slot[23].u_slot.qx[0]``
+   * - ``u_regs.wall_margin[1]``
+     - the same leaf
+     - 2 (1,301)
+     - ``u_labeler.queue_blob[7][16]``
+   * - ``u_regs.wall_margin[2]``
+     - the same leaf
+     - 0 (1,301)
+     - ``u_labeler.queue_blob[7][2]``
    * - ``u_regs.wall_margin[3]``
      - ``u_regs_u_ctrl_gate_leaf0`` under the CTRL gate (4, 5)
-     - 7
+     - 7 (1,302)
      - ``u_regs.ctrl_enable``
    * - ``u_tracker.blob_near_wall``
      - ``clknet_leaf_24__000511_`` under ``u_tracker.u_blob_gate`` (7, 8)
      - 6 (1,302)
      - ``u_tracker.distance[19][5]``
+
+The first layout of the revision (commit 658f77e) stitched each new flop after
+a flop of its own leaf, which put four of them on chain 7 (1,305 flops against
+1,300 on chains 0, 2 and 5) and failed the chains' balance once the project's
+layout checks were run on the revision. The chains of the revision now hold
+1,301 flops (chains 0 to 5) and 1,302 (chains 6 and 7), and 88 on chain 8. The
+three flops stitched outside their leaf's chain take a longer scan wire, which
+shift mode has 40 ns for.
 
 The revision's RTL registers the near-wall flag behind the A2 blob registers'
 clock gate, not on the ungated clock beside ``blob_assoc``, so the A2 leaf
@@ -108,10 +125,11 @@ route, sources the patch and puts each new cell at the mean of what it
 connects to. Fill within 20 um and two rows of each new cell is taken out,
 plain logic cells there may move aside (flops, clock gates and the clock
 tree's buffers may not), and every other cell is locked while the new cells
-are legalized. Fill that no cell took comes back under its own name (1,648 of
-1,863), and the rest of the gaps get new fill. The touched nets lose their
-wires, and the incremental global route and the detailed router route them
-again (217 router violations after the first pass, none after the second).
+are legalized. Fill that no cell took comes back under its own name (1,914 of
+2,132), and the rest of the gaps get new fill. The touched nets (247 in the
+layout script's count) lose their wires, and the incremental global route and
+the detailed router route them again (277 router violations after the first
+pass, none after the second).
 
 The first legalization locked every base cell. It found no room near the
 near-wall flag's first place and moved it 208 um, so the neighbours are now
@@ -134,7 +152,7 @@ the limit.
      - +0.249 / +0.140 / +0.060
    * - setup slack shift, slow corner, sign-off (ns)
      - +2.250
-     - +2.143
+     - +2.125
    * - association loop at the flow's extraction, arrival against the 4.25 ns bound (ns)
      - 4.443 (slack +0.712)
      - 4.653 (slack +0.515)
@@ -148,8 +166,9 @@ the limit.
      - 10,493
      - 10,498
 
-The base figures are those of the third whole sign-off run
-(``runs/signoff.rst``), on the layout that the revision starts from.
+The figures are those of the whole ``make signoff`` run from a clean checkout
+of commit cdc009d (``runs/signoff.rst``), whose base layout equals that of the
+third whole run.
 The worst setup path of both layouts is the association loop (in the revision
 from ``u_tracker.claimed[0]`` to ``u_tracker.valid[21]``), which the near
 wall term lengthens by 0.2 ns.
@@ -157,8 +176,9 @@ wall term lengthens by 0.2 ns.
 Sign-off
 --------
 
-``signoff run signoff/ptk_eco.toml --only
-frozen,equiv,slack,electrical,clocks,routing -j 8`` on the layout above:
+On the first layout of the revision (commit 658f77e, chains not yet
+balanced), ``signoff run signoff/ptk_eco.toml --only
+frozen,equiv,slack,electrical,clocks,routing -j 8`` gave:
 
 .. code-block:: text
 
@@ -173,7 +193,7 @@ frozen,equiv,slack,electrical,clocks,routing -j 8`` on the layout above:
 
 The frozen table keeps pins, pin order, outline and clock tree, and lists the
 five new flops as the only new sinks of the tree. Worst slack by mode and
-corner:
+corner of the current layout, from the whole run of cdc009d:
 
 .. list-table::
    :header-rows: 1
@@ -186,69 +206,112 @@ corner:
    * - slow_1p08V_125C (ns)
      - +0.530
      - +0.249
-     - +2.143
+     - +2.125
      - +0.294
    * - typ_1p20V_25C (ns)
      - +1.887
      - +0.140
-     - +4.434
+     - +4.425
      - +0.184
    * - fast_1p32V_m40C (ns)
      - +2.252
      - +0.060
-     - +5.748
+     - +5.744
      - +0.083
 
-Two more partial runs on the same layout passed ``placement``, ``grid``,
-``macros`` and ``antenna``, and ``structure``, ``crossings``, ``sdc``,
-``constrained`` and ``exceptions``. The routed scan shift (``make scan-shift
-NETLIST=build/eco/route.v``) passed on all nine chains, with chains 6 and 7
-given 1,302 and 1,305 flops in the stitch log that it compares against:
+Own checks of the revision
+--------------------------
+
+``make eco-own-checks`` runs the project's own checks on the revision, as
+``make signoff`` runs them on the base: the trace at margin 0
+(``eco-trace-check``), ``eco-check-layout``, and the scan shift and four-state
+check of the revision's routed netlist and RTL. In the run of cdc009d all
+passed, each also seen to fail on its bad input:
 
 .. code-block:: text
 
+   chains: 1301 1301 1301 1301 1301 1301 1302 1302 88
+   PASS memory_frozen: 8 memories at the places and orientations of build/ptk/route.def
+   PASS cell_count: 42,919 cells without buffers and ties, planned 43,100 within 10 % (38,790 to 47,410)
+   memory comparison seen to fail on tests/cases/memory_moved.sed
    SCAN chain 6: 128 bits out after exactly 1302 shifts
-   SCAN chain 7: 128 bits out after exactly 1305 shifts
+   SCAN chain 7: 128 bits out after exactly 1302 shifts
    SCAN PASS: 9 chains shifted
+   XCHECK PASS: control outputs known for 64 core cycles after both resets
 
-Not run here: the bench, gate-level runs, coverage and mutants of the
-revision, power, IR drop, DRC and LVS, which the whole run of
-``signoff/ptk_eco.toml`` covers, and ``make check-layout``, which reads the
-base's build folder.
+``eco-check-layout`` holds the revision's routed DEF to the floorplan, pin and
+chain items of the base, compares the place and orientation of every memory
+with the base's routed DEF (``memory_frozen``), and measures the clock tree
+and the cell count. The scan shift compares the chains with the lengths that
+the patch writes into ``build/eco/patch/report.txt``.
+
+Targets of the revision
+-----------------------
+
+The revision may add or move at most 300 cells of the routed base. The
+sign-off holds this as a goal on its ``frozen`` figures,
+``eco_cells_touched = cells_added + cells_moved`` with ``max = 300``
+(``signoff/ptk_eco.toml``). The memories stay where the base has them, which
+``memory_frozen`` holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``frozen``, run of cdc009d)
+     - value
+   * - cells added
+     - 141
+   * - cells moved
+     - 8
+   * - ``eco_cells_touched``, goal at most 300
+     - 149
+   * - cells removed
+     - 18
+   * - cells resized
+     - 0
+   * - nets rerouted
+     - 401
 
 Whole sign-off of the revision
 ------------------------------
 
-``signoff run signoff/ptk_eco.toml -j 8 --record`` on the revision's routed
-layout of commit 658f77e took 43 minutes:
+``make signoff`` from a clean checkout of commit cdc009d built the revision's
+layout after the base's, ran its own checks and then ``signoff run
+signoff/ptk_eco.toml -j 8 --record`` (37 minutes for that step):
 
 .. code-block:: text
 
+   PASS  frozen       5 of 5 items passed, 305 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... setup_slack_ns=0.52974 hold_slack_ns=0.060356 ... eco_cells_touched=149
    SIGNOFF PASS ptk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (third run)
-     - revision
+     - first layout (658f77e)
+     - chains balanced (cdc009d)
    * - setup slack func, slow / typ / fast (ns)
-     - +0.724 / +1.948 / +2.253
      - +0.530 / +1.887 / +2.253
+     - +0.530 / +1.887 / +2.252
    * - hold slack func, slow / typ / fast (ns)
      - +0.249 / +0.141 / +0.060
-     - +0.249 / +0.141 / +0.060
+     - +0.249 / +0.140 / +0.060
    * - setup slack shift, slow (ns)
-     - +2.250
      - +2.143
+     - +2.125
    * - cells added, removed, resized, moved
-     -
-     - 141, 18, 0, 4 (``frozen``)
-   * - nets rerouted
-     -
+     - 141, 18, 0, 4
+     - 141, 18, 0, 8
+   * - nets rerouted (``frozen``)
      - 355
+     - 401
+   * - longest core chain, shortest (flops)
+     - 1,305, 1,300
+     - 1,302, 1,301
    * - flops
-     - 10,493
+     - 10,498
      - 10,498
    * - power on the workload (mW)
      - 45.11
@@ -259,19 +322,22 @@ layout of commit 658f77e took 43 minutes:
    * - DRC markers, router violations
      - 0, 0
      - 0, 0
+   * - bench, twelve runs (s)
+     -
+     - 30.0
 
 The check lines are in ``runs/eco_signoff_verdicts.txt`` and the recorded
-figures under ``ptk_eco`` in ``runs/signoff.csv``. The project's own open
-items of the base (cell count and scan chain length, ``signoff/pending``)
-hold for the revision too, whose longest core chain is 1,305 flops.
+figures under ``ptk_eco`` in ``runs/signoff.csv``. No row of
+``signoff/pending`` is left for either level.
 
 Association loop under OCV
 --------------------------
 
 The worst association loop path of the base and of the revision, from the
 slow-corner ``func`` setup reports of their whole sign-off runs
-(``build/signoff-full`` of commit bdd4a1a and ``build/signoff-eco`` of commit
-658f77e, named in the column headings), is below. The table is generated by
+(``build/signoff/ptk`` and ``build/signoff/ptk_eco`` of the ``make signoff``
+run from a clean checkout of commit cdc009d, named in the column headings), is
+below. The figures equal those of the earlier runs of bdd4a1a and 658f77e. The table is generated by
 ``scripts/loop_clock_paths.py`` (``make loop-tables``), and the clocking page
 explains how the credit is read.
 
@@ -280,8 +346,8 @@ explains how the credit is read.
    :header-rows: 1
 
    * - figure
-     - build/signoff-full (bdd4a1a)
-     - build/signoff-eco (658f77e)
+     - build/signoff/ptk (cdc009d)
+     - build/signoff/ptk_eco (cdc009d)
    * - worst loop path
      - ``u_tracker.valid[7]`` to ``u_tracker.claimed[19]``
      - ``u_tracker.claimed[0]`` to ``u_tracker.valid[21]``
