@@ -12,3 +12,6 @@ signoff-first,sign-off,0.697,0.00,0.063,0,0,1997543,whole run on commit 40339d5:
 signoff-second,sign-off,0.734,0.00,0.070,0,0,2012170,whole run on commit 3566fe9: SIGNOFF PASS, 29 passed; DRC 0, LVS pass, IR 0.064%; 46.05 mW
 signoff-third,sign-off,0.724,0.00,0.060,0,0,2004110,whole run on commit bdd4a1a with the revision's 70 registers held: SIGNOFF PASS, 29 passed; DRC 0; IR 0.072%; 45.11 mW
 eco-signoff,sign-off,0.530,0.00,0.060,0,0,2005520,wall-margin revision on commit 658f77e: SIGNOFF PASS ptk_eco, 30 passed; 141 cells added, 18 removed, 4 moved; frozen passes
+eco-chains-balanced,sign-off partial,0.530,0.00,0.060,0,,2005520,wall-margin revision with its new flops on the shortest core chains (1301 to 1302 flops): frozen/equiv/slack/electrical/clocks/routing pass; 141 added and 8 moved
+handoff-by-corner,hand-off views,0.724,,0.060,,,,views of both levels with sign-off's extraction and corner spread; slow setup and fast hold within 1 ps of sign-off on both levels
+signoff-fourth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean checkout of cdc009d in 87.7 min: SIGNOFF PASS ptk (29 passed) and ptk_eco (30 passed; setup 0.530 ns; 149 cells added or moved); every own check passes; no pending row
