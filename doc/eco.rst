@@ -59,8 +59,12 @@ The revision is a scripted change of the routed base database, not a new
 layout (``make eco-gds``; ``runs/eco.rst``). The revision's RTL is synthesized,
 the registers whose next state differs are found, their fan-in cones are
 copied into a copy of the base database, dead gates are swept, the new flops
-are swapped to scan flops and stitched into the chain of a neighbour on the
-same clock leaf, the new cells are placed with every base cell locked, and the
-touched nets are routed again. Memories, the clock tree, the pins and the
-outline are those of the base, and ``signoff/ptk_eco.toml`` holds them in its
-``[frozen]`` table.
+are swapped to scan flops, hung on a clock leaf of their own gate and
+stitched into the shortest core chains, one to a chain, so that the eight core
+chains stay within one flop of each other. The new cells are placed with every
+base cell locked, and the touched nets are routed again. Memories, the clock
+tree, the pins and the outline are those of the base, and
+``signoff/ptk_eco.toml`` holds them in its ``[frozen]`` table. At most 300
+cells may be added or moved, which the sign-off holds as a goal, and the
+memories' places and orientations are compared with the base's by ``make
+eco-check-layout``.
