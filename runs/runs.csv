@@ -15,3 +15,4 @@ eco-signoff,sign-off,0.530,0.00,0.060,0,0,2005520,wall-margin revision on commit
 eco-chains-balanced,sign-off partial,0.530,0.00,0.060,0,,2005520,wall-margin revision with its new flops on the shortest core chains (1301 to 1302 flops): frozen/equiv/slack/electrical/clocks/routing pass; 141 added and 8 moved
 handoff-by-corner,hand-off views,0.724,,0.060,,,,views of both levels with sign-off's extraction and corner spread; slow setup and fast hold within 1 ps of sign-off on both levels
 signoff-fourth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean checkout of cdc009d in 87.7 min: SIGNOFF PASS ptk (29 passed) and ptk_eco (30 passed; setup 0.530 ns; 149 cells added or moved); every own check passes; no pending row
+signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of 6f62f7d in 46.7 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check and both levels' hand-off views pass
