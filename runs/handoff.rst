@@ -22,8 +22,8 @@ extraction reads. The sets that read about three times the capacitance are the
 kit's other OpenRCX files, ``ihp-sg13g2.min.magic.rules``, ``.nom.`` and
 ``.max.``, which the kit's own LibreLane set-up leaves commented out and which
 the flow's extraction does not use. One OpenRCX run of the ``nom`` set on the
-base's routed DEF, made by hand outside ``make``, read 1,510 pF of wire
-capacitance against 585 pF with the nominal file.
+base's routed DEF, a single session outside ``make`` whose script is not kept,
+read 1,510 pF of wire capacitance against 585 pF with the nominal file.
 
 The first views had a second fault. They were extracted with the layout
 tool's own extractor and one model for every corner, so the three SPEF files
@@ -133,7 +133,7 @@ table's memory on both. At the typical and fast corners of the base, and
 the fast corner of the revision, the worst setup path starts at the input
 ``s_axis_tuser``. The views' constraints leave out the port drivers, so that
 path reads 11 to 21 ps better there. The same sessions with the full
-``ptk.sdc``, run by hand, read +1.9482 and +2.2525 ns on the base and +2.2525 ns
+``ptk.sdc``, run once outside ``make`` with no script kept, read +1.9482 and +2.2525 ns on the base and +2.2525 ns
 at the revision's fast corner.
 
 Against the first views, made before this change:
