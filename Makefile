@@ -81,6 +81,7 @@ signoff-timing: $(BUILD)/ptk.gds
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
 signoff:
+	$(MAKE) prerequisites
 	$(MAKE) gds
 	$(MAKE) own-checks
 	signoff run signoff/ptk.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk $(SIGNOFF_FLAGS)
@@ -91,6 +92,14 @@ signoff:
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# programs, Python packages, kit and history, checked before the first stage; the check must fail with nothing on PATH
+.PHONY: prerequisites
+prerequisites:
+	@mkdir -p $(BUILD)
+	@sh tools/required.sh --history
+	@! PATH=/nonexistent /bin/sh tools/required.sh --history > $(BUILD)/prerequisites_empty_path.log 2>&1 || \
+	  (echo "FAIL prerequisites: the check passed with an empty PATH"; exit 1)
 
 # the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout,
 # scan shift, four states, and the proof of the bridge's surviving mutant

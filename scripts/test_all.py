@@ -6,6 +6,7 @@ import time
 from pathlib import Path
 
 STEPS = [
+    ("programs, Python packages and kit", ["sh", "tools/required.sh"]),
     ("reference model self-tests", ["make", "model-test"]),
     ("sign-off lock, design, bench, mutants and coverage", ["make", "signoff-function"]),
     ("reference trace of the workload", ["make", "trace-check"]),
@@ -34,6 +35,9 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'}  {name} ({seconds:.0f} s, {log})", flush=True)
         if not ok:
             print("".join(log.read_text(errors="replace").splitlines(keepends=True)[-25:]), flush=True)
+            # nothing else can run without the prerequisites
+            if number == 1:
+                break
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
