@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6f62f7d, tagged ``v1.0``. It was made by one ``make
+Release 1.0 is commit 6f62f7d. No tag is part of the repository, so the
+release is named by that commit alone. It was made by one ``make
 release`` in a new clone of that commit with ``build/`` empty, on eight jobs,
 in 46.7 minutes (19:36 to 20:23 UTC). The target builds the layout of both
 levels, runs every own check on each, runs ``signoff run --release`` on
