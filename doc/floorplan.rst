@@ -31,7 +31,7 @@ figure is the area that the floorplan and the sign-off tools count.
    * - utilization after placement and repair
      - 53.6%
    * - utilization of the routed layout
-     - 55.4%
+     - 55.2%
 
 The core area is (1,008,160 + 879,350) um2 / 0.52 = 3.630 mm2, and 1.6:1 gives
 2,409.9 x 1,506.2 um before rounding. The core is a whole number of sites
@@ -39,14 +39,21 @@ The core area is (1,008,160 + 879,350) um2 / 0.52 = 3.630 mm2, and 1.6:1 gives
 of 1.596. Its corner sits 10.08 um and 11.34 um inside the die so that rows and
 tracks start on their grid.
 
+The cell figures are those of the netlist at the RTL freeze, and the placed
+utilization is that of ``runs/placement.rst``. Since the third whole sign-off
+run (commit bdd4a1a, ``runs/signoff.rst``) synthesis keeps 70 more flops for
+the wall-margin revision, 10,493 in all, which fill the frozen core to 52.13%
+at the floorplan. The routed figure is the release run's area of cells and
+memories, 2,004,110 um2 (``runs/runs.csv``, commit 6f62f7d), over the core.
+
 The outline is frozen with the RTL at ``NUM_SLOTS`` = 24. Die and core above
 hold for every later run of the flow and for the wall-margin revision, which is
 made on the routed database. ``flow/settings.tcl`` keeps them as
 ``frozen_die`` and ``frozen_core``, and ``check-floorplan`` and
 ``check-layout`` fail a layout whose die or rows differ
-(``outline_frozen``). ``scripts/outline.py`` still sizes the core from the
-netlist, so a netlist that would move the outline shows there as a failure
-rather than a silent change.
+(``outline_frozen``). ``scripts/outline.py`` keeps that outline and only
+reports the utilization that the netlist gives, which ``check-floorplan``
+holds to the plan.
 
 Memory rows
 -----------
@@ -118,7 +125,10 @@ Over every memory, Metal5 straps (1.8 um, 18.9 um pitch) cross its Metal4
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. Metal5 lies
 along the rails, so it cannot take vias from them directly, and its core straps
 are a grid of their own. Signals route on Metal1 to Metal5 only. IHP needs no
-tap cells. Static drop has not been analysed yet.
+tap cells. Static IR drop is 0.072% of the supply in the sign-off ``ir`` check
+of the release run (commit 6f62f7d, ``runs/release.rst``), 0.862 mV in the
+fourth whole run on the same layout (``runs/signoff.rst``), against the limit
+of 3% per rail.
 
 Scan
 ----
