@@ -76,7 +76,8 @@ units are:
      - 32
      - read acknowledged
 
-The CTRL gate will also take the four wall margin flops of the ECO revision.
+In the wall-margin revision the CTRL gate also clocks the four margin flops,
+on two of its leaves (``runs/eco.rst``, run of commit cdc009d).
 
 Resets
 ------
@@ -257,7 +258,9 @@ others share eight or more. The registers of one branch therefore share most of
 the tree, but the worst loop paths cross the split. Every loop path of the
 report that crosses it has the 0.080 ns credit, while ``claimed[1]`` to
 ``claimed[7]`` (one leaf) gets 0.161 ns and ``valid[7]`` to ``valid[19]``
-(common down to ``clkbuf_8_17__f_clk_core``) gets 0.148 ns.
+(common down to ``clkbuf_8_17__f_clk_core``) gets 0.148 ns. The placement and
+tree figures of this paragraph were read by ``make loop-tree`` at commit
+ef72481, and no run record keeps its output.
 
 On the worst path the launch latency exceeds the capture latency by 0.190 ns.
 Of this, 0.080 ns is credited, about 0.026 ns is the real difference between
