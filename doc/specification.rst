@@ -69,12 +69,17 @@ unit from the synthesis at 24 slots (``runs/synthesis.rst``).
      - buffers and ties included
    * - flat netlist without buffers and ties
      - 43,137
-     - 2,892 buffers and ties taken out
+     - 2,882 buffers and 2 ties taken out of 46,021 cells
 
 The first estimate of 31,000 cells was made before the units were designed.
 Nothing was added to or removed from the design to move the count, and
 ``NUM_SLOTS`` stays at 24, the lowest setting of the RTL and the one nearest
 that estimate. The sign-off ceiling of 62,000 cells is unchanged.
+
+Since the third whole sign-off run (commit bdd4a1a) synthesis keeps 70
+registers of the tracker for the wall-margin revision. The cell count check
+gives 43,087 cells for the base and 42,919 for the revision in the release run
+(commit 6f62f7d, ``runs/release.rst``), both within the 10%.
 
 Coordinates
 -----------
