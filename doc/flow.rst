@@ -405,9 +405,9 @@ Sign-off
 ``make signoff`` runs the whole chain from a clean checkout as plain make
 steps, and stops at the first that fails. For the base it builds the layout
 (``gds``), runs the own checks (``own-checks``: ``model-test``,
-``trace-check``, ``check-flow``, ``check-floorplan``, ``equivalence``,
-``check-layout``, ``scan-shift``, ``scan-shift-routed`` and ``xcheck``) and
-then ``signoff run signoff/ptk.toml``. For the revision it builds the patched
+``trace-check``, ``trace-history``, ``check-flow``, ``check-floorplan``,
+``equivalence``, ``check-layout``, ``scan-shift``, ``scan-shift-routed``,
+``xcheck`` and ``survivor-proof``) and then ``signoff run signoff/ptk.toml``. For the revision it builds the patched
 layout (``eco-gds``), runs its own checks (``eco-own-checks``:
 ``eco-trace-check``, ``eco-check-layout``, and the scan shift and four-state
 check on the revision's routed netlist and RTL) and then ``signoff run
@@ -416,10 +416,12 @@ signoff/ptk_eco.toml``. Both sign-off runs use eight jobs and write to
 the figures in ``runs/signoff.csv`` (``--record``). ``make release`` runs the
 same chain with ``--release`` in place of ``--record``, so that the ``record``
 check compares both runs with the committed figures. No own check may leave an
-item open, and ``signoff/pending`` holds no row. The own checks take a few
-minutes, each layout about a minute from a clean build folder, and each
-sign-off run about 40 minutes (``runs/signoff.rst``). The hand-off views are
-built afterwards with ``make handoff``.
+item open, and ``signoff/pending`` holds no row. Last, ``make handoff`` builds
+and checks the hand-off views of both levels. In the fourth whole run (commit
+cdc009d, ``runs/signoff.rst``) the base's layout took about a minute, its own
+checks about nine, the two sign-off runs 42.7 and 37.3 minutes and the chain
+87.7 minutes. The release run took 46.7 minutes (commit 6f62f7d,
+``runs/release.rst``).
 
 Wall-margin revision
 --------------------
