@@ -61,8 +61,10 @@ the registers whose next state differs are found, their fan-in cones are
 copied into a copy of the base database, dead gates are swept, the new flops
 are swapped to scan flops, hung on a clock leaf of their own gate and
 stitched into the shortest core chains, one to a chain, so that the eight core
-chains stay within one flop of each other. The new cells are placed with every
-base cell locked, and the touched nets are routed again. Memories, the clock
+chains stay within one flop of each other. The new cells are legalized with
+the base cells locked, except plain logic cells near a new cell, which may move
+aside (8 moved in the run of commit cdc009d, ``runs/eco.rst``), and the touched
+nets are routed again. Memories, the clock
 tree, the pins and the outline are those of the base, and
 ``signoff/ptk_eco.toml`` holds them in its ``[frozen]`` table. At most 300
 cells may be added or moved, which the sign-off holds as a goal, and the
