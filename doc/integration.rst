@@ -56,7 +56,9 @@ Power
 
 The block's supply pins are on TopMetal1 for the chip's TopMetal2 grid. The
 static drop limit of 3% for each rail is shared between the block and the chip
-grid, since their drops add. The block's own share is reported in ``runs/``.
+grid, since their drops add. The block's own share, with ideal supplies at its
+pins, is 0.072% of the supply in the release run (sign-off ``ir``, commit
+6f62f7d, ``runs/release.rst``).
 
 Hand-off views
 --------------
@@ -97,9 +99,10 @@ in the repository. The files and their content are the same for both sets.
 The parasitics are those of the sign-off. Each corner is extracted with
 OpenRCX and the kit's nominal rules, with the technology LEF's resistance per
 via cut, and the wire capacitance is then scaled by corner while resistance
-stays nominal. The totals below are from the ``make handoff`` step of the
-whole ``make signoff`` run from a clean checkout of commit cdc009d
-(``runs/signoff.rst``).
+stays nominal. The revision's totals below are from the ``make handoff`` step
+of the whole ``make signoff`` run from a clean checkout of commit cdc009d, and
+the base's from ``make handoff`` at commit e5659e2 on the same base layout
+(``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +134,11 @@ revision; ``runs/handoff.rst``).
 
 The two sets differ where the revision changed the design. The revision
 implements ``wall_margin`` in ``CTRL[15:12]`` (:doc:`eco`), so its netlist,
-GDS, parasitics and timing models are its own. Its netlist holds 188,160
-instances against the base's 188,039, and its SPEF files 58,856 nets against
-58,733 (the same run). The outline, the pins and the supply straps are unchanged.
+GDS, parasitics and timing models are its own. It adds 141 cells to the base
+and removes 18 (``runs/eco.rst``, run of commit cdc009d). Its SPEF files held
+58,856 nets against the base's 58,733 in the views of commit e5659e2, made
+from its first layout (``runs/handoff.rst``). The outline, the pins and the
+supply straps are unchanged.
 ``make handoff`` compares the revision's abstract with the base's line for
 line (``lef_base``), and the two ``ptk.lef`` files are equal. Both sets take
 the same ``ptk.sdc``.
