@@ -325,11 +325,11 @@ the run does not judge it.
 Both resets are first driven high for 1 ns and then lowered, so that the
 asynchronous resets see a falling edge whatever the start state, and no output
 is judged before that. Without it the runs failed at the gate level from
-random and all-ones starts (``runs/signoff.rst``). In the whole sign-off run on
-commit 3566fe9 the bench passed on the RTL (15 of 15 items), on the synthesized
-and on the final netlist from three random starts and from all ones (22 of 22),
-caught 30 of 30 mutants and 18 of 20 in control logic, and covered 98.7% of the
-lines and 96.8% of the branches.
+random and all-ones starts (``runs/signoff.rst``). In the release run (commit
+6f62f7d, ``runs/release.rst``) the bench passed on the RTL (15 of 15 items, the
+eleven runs in 21.5 s), on the synthesized and on the final netlist from three
+random starts and from all ones (22 of 22), caught 30 of 30 mutants and 18 of
+20 in control logic, and covered 98.7% of the lines and 96.8% of the branches.
 
 The record comparison was seen to fail on a copy of the workload case with one
 bit of record 40 inverted (frame 7, ``24384225a05f810d`` expected,
@@ -489,8 +489,8 @@ Not covered
   that a sweep started in every cycle of a read.
 - Age saturation at 31 frames, velocities beyond the record's range and an
   offset clamped at its negative limit are not reached by any case.
-- Scan mode is held off in the testbench. Scan is covered by the scan shift
-  simulation below.
+- Scan mode is held off in the testbench. The scan shift simulation below
+  shifts every chain, and no capture in test mode is simulated.
 
 Mutants
 -------
@@ -657,13 +657,13 @@ simulator, from ``tests/simulation_checks.mk``.
        from ``tb/models/sg13g2_slgcp_1.sv`` and the macros from the kit's
        models. ``NETLIST=`` selects the routed netlist.
      - a copy of the netlist in which one flop in the middle of chain 4 is
-       bypassed: the trace finds 1,291 flops against 1,292, and the
-       simulation sees bit 0 of chain 4 wrong
+       bypassed: the trace finds one flop fewer than the stitched length, and
+       the simulation sees bit 0 of chain 4 wrong
 
-On the placed netlist of the layout at ``NUM_SLOTS`` = 24 the chains hold
-1,291, 1,292 (seven chains) and 88 flops (``clk_fabric``), 10,423 flops in all,
-and every chain shifts. ``xcheck`` takes under a second and ``scan-shift``
-about 5 s.
+In the release run (commit 6f62f7d, ``runs/release.rst``) the base's core
+chains hold 1,300 and 1,301 flops and chain 8 (``clk_fabric``) 88, 10,493
+flops in all, and the revision's core chains 1,301 and 1,302. Every chain of
+both routed netlists shifts, and both four-state checks pass.
 
 Wall-margin revision
 --------------------
@@ -862,6 +862,8 @@ eight frames, so on the scale of the base results the twelve runs take about
 revision, in the whole ``make signoff`` run from a clean checkout of commit
 cdc009d (after the longer ``backpressure`` run of 8e39de7), measured 30.0 s
 for the twelve runs (``rtl_simulation_s``), and 24.2 s for the base's eleven.
+The release run of commit 6f62f7d measured 26.7 s and 21.5 s
+(``runs/release.rst``).
 
 The run was seen to fail on the frozen RTL with the revision's testbench: the
 first read-back of the margin returns ``00000111`` for ``00003111``, and the
@@ -886,11 +888,13 @@ of the patched tracker:
    * - slots-full flag set by a blob refused near a wall
      - frame 4, summary ``9182c70700000004`` for ``8182c70700000004``
 
+The gate-level runs, mutants and coverage of the revision are run by its
+sign-off configuration, not by ``make eco-bench``. They passed in the release
+run of commit 6f62f7d (24 of 24 gate-level runs, ``runs/release_verdicts.txt``).
+
 Not covered in the revision:
 
 - A margin written during a frame's association. The tracker takes the
   margin in A2 blob by blob, so such a write splits the frame between the
   two margins. The testbench never does it, and the model cannot express it.
-- The gate-level runs, mutants and coverage of the revision, which belong to
-  its sign-off configuration.
 - A near-wall blob in a frame whose walls are clamped at 0 or 127.
