@@ -218,7 +218,8 @@ The unit was checked with a Verilator harness against a Python implementation
 of the specification's procedure, comparing every entry 1 to L, the label
 count and the overflow flag. The source honoured ``throttle`` by sending up to
 24 more beats after it rose, and some runs paused the stream at random and
-applied random offsets. Every run matched.
+applied random offsets. Every run matched. The harness is not kept in the
+repository, and no record of these runs is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,9 @@ applied random offsets. Every run matched.
      - match, largest queue 10 entries, drain at most 8 cycles
 
 Synthesis of the unit alone at the slow corner, with the macros' Liberty
-last, gave the cell count below. It is an estimate of synthesis only.
+last, gave the cell count below. It is an estimate of synthesis only. The
+count of the whole design by unit at ``NUM_SLOTS`` = 24 gives the labeler
+17,814 cells and 3,533 flops (``runs/synthesis.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -257,5 +260,6 @@ last, gave the cell count below. It is an estimate of synthesis only.
    * - macros
      - two 256x48 lists, one 256x16 table
 
-Not yet run: gate-level simulation, scan, a formal proof of the drain bound,
-and the project testbench.
+In the whole design the project testbench, the gate-level runs and the scan
+shift passed in the release run (commit 6f62f7d, ``runs/release.rst``). No
+formal proof of the drain bound was run.

@@ -208,7 +208,8 @@ passes A3 as a bubble.
 The wall columns (``wall_left``, ``wall_right``) and the blob box are held in
 registers next to A3 although no logic of this revision reads them. They are
 there for a near-wall term of the allocation condition, which needs them in A2
-beside the loop, and the synthesis script must keep them.
+beside the loop, and synthesis keeps them since the third whole sign-off run
+(commit bdd4a1a, ``runs/signoff.rst``).
 
 A3 and the loop
 ---------------
@@ -235,8 +236,9 @@ candidate (1), pass term (1), 32-input AND (3 to 4), winner or open slot
 (1 to 2), mask update (2), about 9 to 10 cells plus the fanout buffers of
 ``cand`` (each ``cand_j`` drives N - 1 pass terms). The allocation side
 (``valid`` through the lowest-free prefix and ``OR(cand)``) runs beside it and
-is no deeper. A near-wall flag registered in A2 would add one input to the
-AND that forms ``open_blob``.
+is no deeper. The wall-margin revision's near-wall flag, registered in A2,
+adds one input to the AND that forms ``open_blob`` (:doc:`../eco`), and
+lengthens the worst loop path by about 0.2 ns (``runs/eco.rst``).
 
 Sweep
 -----
@@ -324,7 +326,8 @@ list that answers two cycles after each read, a history that is busy for one
 cycle after each record, and ``ptk_track_out``. A model of the Tracker section
 in the same harness predicted every record, and each ``m_axis`` transfer was
 compared with it. The harness is a scratch check and is not kept in the
-repository; the project testbench covers the unit from the specification.
+repository, and no record of its runs is in ``runs/``. The project testbench
+exercises the unit at the top level (:doc:`../verification`).
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +360,8 @@ repository; the project testbench covers the unit from the specification.
      - pass
 
 The same harness failed on a copy of the RTL in which ties went to the higher
-slot. Not run: gate-level simulation, scan, and the tracker inside the top
-level.
+slot. In the whole design the project testbench, the gate-level runs and the
+scan shift passed in the release run (commit 6f62f7d, ``runs/release.rst``).
 
 Synthesis
 ---------
@@ -392,7 +395,10 @@ A slot adds about 920 cells between 24 and 32 slots and about 1,010 between 32
 and 36, because the precedence matrix grows with the square of the slot count
 (N - 1 comparators for each added slot). At 32 slots, registers are 3,753 of
 the cells and the matrix, the distances and the sweep multiplexer most of the
-rest.
+rest. These syntheses of the unit alone are not recorded in ``runs/``. The
+count of the whole design by unit gives the tracker 16,766 cells and 2,866
+flops at 24 slots, and about 955 cells a slot between 24 and 32
+(``runs/synthesis.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +424,11 @@ ns clock, not the least that the logic needs. The loop has only 0.16 ns to
 spare against half the period before placement. The constraints must
 therefore hold the loop to its own limit with a ``set_max_delay`` from
 ``claimed`` and ``valid`` to ``claimed`` and ``valid``, which is a tighter
-bound, not an exception. With such a bound of 3.4 ns the loop came out at
-2.6 to 2.7 ns through 9 cells after the register (the figure estimated
-above), and the unit at 24,763 cells. The A2 path is deep because the
-centroid, both absolute differences, their sum and the gate test lie in one
-cycle, with ``list_read_data`` arriving from the blob lists in the centre of
+bound, not an exception. In a trial with such a bound of 3.4 ns, which is not
+recorded in ``runs/``, the loop came out at 2.6 to 2.7 ns through 9 cells
+after the register (the figure estimated above), and the unit at 24,763
+cells. The bound of the design is 4.25 ns, and the loop's worst path meets it
+with +0.724 ns at sign-off (``runs/eco.rst``, run of commit cdc009d). The A2
+path is deep because the centroid, both absolute differences, their sum and
+the gate test lie in one cycle, with ``list_read_data`` arriving from the blob lists in the centre of
 the block.
