@@ -430,5 +430,5 @@ after the register (the figure estimated above), and the unit at 24,763
 cells. The bound of the design is 4.25 ns, and the loop's worst path meets it
 with +0.724 ns at sign-off (``runs/eco.rst``, run of commit cdc009d). The A2
 path is deep because the centroid, both absolute differences, their sum and
-the gate test lie in one cycle, with ``list_read_data`` arriving from the blob lists in the centre of
-the block.
+the gate test lie in one cycle, with ``list_read_data`` arriving from the
+blob lists in the centre of the block.
