@@ -262,4 +262,5 @@ the step broken on purpose, the comparison failed.
 Synthesis of the unit alone gave 3,274 cells, 1,183 of them registers, besides
 the four banks, with an estimated 1.6 ns to spare at 8.5 ns. The critical path
 is the banks' read data into the capture registers (6.43 ns from the clock at
-the slow corner).
+the slow corner). The count of the whole design by unit at ``NUM_SLOTS`` = 24
+gives 3,378 cells and 1,183 flops (``runs/synthesis.rst``).

@@ -199,6 +199,7 @@ level in a short Verilator testbench with stub datapath units and
    * - a monitor on every ERROR response
      - always two cycles
 
-A version whose edge detector reset to 0 failed two of these cases. The
-project testbench, gate-level runs and the four-state run are not covered
-here.
+A version whose edge detector reset to 0 failed two of these cases. That
+testbench is not kept in the repository, and no record of its runs is in
+``runs/``. The project testbench, gate-level runs and the four-state run are
+not covered here.

@@ -152,4 +152,6 @@ of each record read back belong to one record), and the torn-read case: a
 low-word read of slot 7, 256 records that overwrite slot 7, and a high-word
 read that returns the kept word, followed by a fresh read that returns the new
 one. A version with the kept-word match removed failed the torn-read case.
+That testbench is not kept in the repository, and no record of its runs is
+in ``runs/``.
 The gate-level and the project testbench runs are not covered here.

@@ -176,8 +176,9 @@ early start of frame after 5,000 pixels and one in place of pixel (127, 127),
 a start of frame held while two frames were in flight, random ``s_axis_tvalid``
 gaps, random ``throttle`` pulses of up to 40 cycles, and a restart. The
 largest number of F beats seen after a ``throttle`` rise was 13. The unit
-testbench is not part of the repository; the project testbench covers the unit
-at the top level.
+testbench is not part of the repository, and no record of its runs is in
+``runs/``. The project testbench exercises the unit at the top level.
 
 Synthesis of the unit alone gave 379 cells, 101 of them registers, with an
-estimated 2.7 ns to spare at 8.5 ns.
+estimated 2.7 ns to spare at 8.5 ns. The count of the whole design by unit at
+``NUM_SLOTS`` = 24 gives 413 cells and 101 flops (``runs/synthesis.rst``).

@@ -71,8 +71,8 @@ bits, which is below the eight that a clock gate needs, so it is an ordinary
 register with a load enable.
 
 CTRL[15:12] is reserved for the wall margin and has no flops in this
-revision. It reads 0. A later revision adds four flops behind the CTRL clock
-gate.
+revision. It reads 0. The wall-margin revision adds four flops there, behind
+the CTRL clock gate (:doc:`../eco`).
 
 ``restart`` is a register. It is high for the one cycle after a write of CTRL
 with bit 0 set while ``CTRL.enable`` is 0, which is the first cycle in which

@@ -152,4 +152,6 @@ and two aborted frames. All matched.
 Synthesis of the unit alone gave 5,612 cells, 2,201 of them registers
 (1,920 column bits, 128 clock gates), with an estimated 0.41 ns to spare at
 8.5 ns. The critical path is the column adder into the 128 column registers,
-whose fan-out buffers are left to placement.
+whose fan-out buffers are left to placement. The count of the whole design by
+unit at ``NUM_SLOTS`` = 24 gives 5,647 cells and 2,201 flops
+(``runs/synthesis.rst``).
