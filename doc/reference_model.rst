@@ -108,8 +108,9 @@ What is not modelled
 The model has no cycles, so ``s_axis_tready``, stalls, latencies and the
 output order across back-pressure are left to the testbench, which only
 compares the sequence of records. The history, the AHB bridge and the status
-registers (``STATUS``, ``WALLS``, ``OFFSET``, ``ERRORS``, ``HISTORY``) are not
-modelled, although the frame results hold the meniscus and wall columns. A
+registers (``STATUS``, ``ERRORS``, ``HISTORY``) are not modelled. The frame
+results hold the offset and the meniscus and wall columns, from which the case
+generator writes the expected ``WALLS`` and ``OFFSET`` (``status.hex``). A
 restart by a second enable and a core reset in mid-stream are not modelled; the
 testbench replays a case from its start after either.
 
