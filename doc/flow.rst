@@ -142,8 +142,8 @@ Constraints
        particular) and the reset bypass
 
 Every crossing is bounded by its named registers, as the clocking page lists
-them, with ``set_max_delay -ignore_clock_latency`` of one core period and
-``set_false_path -hold``. The association loop (``u_tracker`` ``claimed`` and
+them, with ``set_max_delay -ignore_clock_latency`` of one core period (8.0 ns
+from the reset pins) and ``set_false_path -hold``. The association loop (``u_tracker`` ``claimed`` and
 ``valid`` back to themselves) has a ``set_max_delay`` of 4.25 ns, half the
 period, which keeps room for a later term in the allocation condition. It is a
 tighter bound, not a relaxation. ``flow/loop.tcl`` reports the loop after each
