@@ -143,11 +143,12 @@ Constraints
 
 Every crossing is bounded by its named registers, as the clocking page lists
 them, with ``set_max_delay -ignore_clock_latency`` of one core period (8.0 ns
-from the reset pins) and ``set_false_path -hold``. The association loop (``u_tracker`` ``claimed`` and
-``valid`` back to themselves) has a ``set_max_delay`` of 4.25 ns, half the
-period, which keeps room for a later term in the allocation condition. It is a
-tighter bound, not a relaxation. ``flow/loop.tcl`` reports the loop after each
-stage (``loop:`` lines in the stage logs, ``*_loop.rpt`` in the build folder).
+from the reset pins) and ``set_false_path -hold``. The association loop
+(``u_tracker`` ``claimed`` and ``valid`` back to themselves) has a
+``set_max_delay`` of 4.25 ns, half the period, which keeps room for a later
+term in the allocation condition. It is a tighter bound, not a relaxation.
+``flow/loop.tcl`` reports the loop after each stage (``loop:`` lines in the
+stage logs, ``*_loop.rpt`` in the build folder).
 
 Checks
 ------
@@ -407,21 +408,21 @@ steps, and stops at the first that fails. For the base it builds the layout
 (``gds``), runs the own checks (``own-checks``: ``model-test``,
 ``trace-check``, ``trace-history``, ``check-flow``, ``check-floorplan``,
 ``equivalence``, ``check-layout``, ``scan-shift``, ``scan-shift-routed``,
-``xcheck`` and ``survivor-proof``) and then ``signoff run signoff/ptk.toml``. For the revision it builds the patched
-layout (``eco-gds``), runs its own checks (``eco-own-checks``:
-``eco-trace-check``, ``eco-check-layout``, and the scan shift and four-state
-check on the revision's routed netlist and RTL) and then ``signoff run
-signoff/ptk_eco.toml``. Both sign-off runs use eight jobs and write to
-``build/signoff/ptk`` and ``build/signoff/ptk_eco``. ``make signoff`` records
-the figures in ``runs/signoff.csv`` (``--record``). ``make release`` runs the
-same chain with ``--release`` in place of ``--record``, so that the ``record``
-check compares both runs with the committed figures. No own check may leave an
-item open, and ``signoff/pending`` holds no row. Last, ``make handoff`` builds
-and checks the hand-off views of both levels. In the fourth whole run (commit
-cdc009d, ``runs/signoff.rst``) the base's layout took about a minute, its own
-checks about nine, the two sign-off runs 42.7 and 37.3 minutes and the chain
-87.7 minutes. The release run took 46.7 minutes (commit 6f62f7d,
-``runs/release.rst``).
+``xcheck`` and ``survivor-proof``) and then ``signoff run signoff/ptk.toml``.
+For the revision it builds the patched layout (``eco-gds``), runs its own
+checks (``eco-own-checks``: ``eco-trace-check``, ``eco-check-layout``, and the
+scan shift and four-state check on the revision's routed netlist and RTL) and
+then ``signoff run signoff/ptk_eco.toml``. Both sign-off runs use eight jobs
+and write to ``build/signoff/ptk`` and ``build/signoff/ptk_eco``. ``make
+signoff`` records the figures in ``runs/signoff.csv`` (``--record``). ``make
+release`` runs the same chain with ``--release`` in place of ``--record``, so
+that the ``record`` check compares both runs with the committed figures. No own
+check may leave an item open, and ``signoff/pending`` holds no row. Last,
+``make handoff`` builds and checks the hand-off views of both levels. In the
+fourth whole run (commit cdc009d, ``runs/signoff.rst``) the base's layout took
+about a minute, its own checks about nine, the two sign-off runs 42.7 and 37.3
+minutes and the chain 87.7 minutes. The release run took 46.7 minutes (commit
+6f62f7d, ``runs/release.rst``).
 
 Wall-margin revision
 --------------------
