@@ -252,7 +252,10 @@ The 48 loop registers lie within 95 by 144 um, under 11 leaves. The routed
 database of the same layout (``build/ptk/route.odb``, whose DEF the run read,
 summarised by ``make loop-tree``) splits them directly below ``clkbuf_3_5__f_clk_core``, the fourth buffer from
 the port: 34 registers sit under ``clkbuf_leaf_6_clk_core`` with ten buffers to
-each register, and 14 under ``clkbuf_leaf_7_clk_core`` with nine. Of the 2,256
+each register, and 14 under ``clkbuf_leaf_7_clk_core`` with nine. These two are
+the first buffers of the two branches below the split and drive further
+buffers, so the 11 leaves that drive the registers lie below them, in spite of
+the names that the tree builder gave them. Of the 2,256
 ordered pairs of loop registers, 952 share only those four buffers, and the
 others share eight or more. The registers of one branch therefore share most of
 the tree, but the worst loop paths cross the split. Every loop path of the
@@ -260,7 +263,8 @@ report that crosses it has the 0.080 ns credit, while ``claimed[1]`` to
 ``claimed[7]`` (one leaf) gets 0.161 ns and ``valid[7]`` to ``valid[19]``
 (common down to ``clkbuf_8_17__f_clk_core``) gets 0.148 ns. The placement and
 tree figures of this paragraph were read by ``make loop-tree`` at commit
-ef72481, and no run record keeps its output.
+ef72481, and again, the same, on the layout rebuilt from commit be9e45c. The
+output is kept in ``runs/routed.rst`` under "Loop registers in the tree".
 
 On the worst path the launch latency exceeds the capture latency by 0.190 ns.
 Of this, 0.080 ns is credited, about 0.026 ns is the real difference between

@@ -135,3 +135,21 @@ run, which passed ``placement``, ``antenna``, ``grid``, ``routing``,
 current layout. Not run on the current layout either: gate-level simulation
 and equivalence of the routed netlist. The figures come from the kit's slow
 and fast Liberty of the memories, not from a typical-only model.
+
+Loop registers in the tree
+--------------------------
+
+``make loop-tree`` on the routed base rebuilt from commit be9e45c (the layout
+of release 1.0, ``build/ptk/route.odb``) printed the same figures as at commit
+ef72481:
+
+.. code-block:: text
+
+   loop registers: 48 within 95 x 144 um under 11 leaves
+   last buffer common to all: clkbuf_3_5__f_clk_core, buffer 4 from the port
+   branch clkbuf_leaf_6_clk_core: 34 registers, 10 buffers to each
+   branch clkbuf_leaf_7_clk_core: 14 registers, 9 buffers to each
+   ordered pairs: 2256, 952 share only the 4 buffers above the split, the others share 8 or more
+
+A branch is named by its first buffer below the split. Both drive further
+buffers, and the 11 leaves lie below them.
