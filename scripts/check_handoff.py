@@ -5,6 +5,7 @@ import re
 import sys
 
 from items import Items
+from liberty import liberty_groups, liberty_pins
 
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYER = "TopMetal1"
@@ -82,36 +83,6 @@ def lef_base_check(items, lef_path, base_path):
         first = min(len(lines), len(base)) + 1
     items.check("lef_base", first is None, f"{len(lines)} lines, equal to {base_path}" if first is None else
                 f"differs from {base_path} at line {first} of {len(lines)} against {len(base)}")
-
-
-def liberty_groups(path):
-    """The Liberty file as nested groups: (kind, name, attributes, children)."""
-    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
-    tokens = re.finditer(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;]*);|(\w+)\s*\(([^)]*)\)\s*;|(\})', text)
-    root = ("root", "", {}, [])
-    stack = [root]
-    for token in tokens:
-        if token.group(1):
-            group = (token.group(1), token.group(2).strip().strip('"'), {}, [])
-            stack[-1][3].append(group)
-            stack.append(group)
-        elif token.group(3):
-            stack[-1][2][token.group(3)] = token.group(4).strip().strip('"')
-        elif token.group(5):
-            stack[-1][2][token.group(5)] = token.group(6)
-        elif token.group(7):
-            stack.pop()
-    return root
-
-
-def liberty_pins(cell):
-    for child in cell[3]:
-        if child[0] == "pin":
-            yield child
-        elif child[0] == "bus":
-            for pin in child[3]:
-                if pin[0] == "pin":
-                    yield pin
 
 
 def clock_to_output(pins):
