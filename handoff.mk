@@ -11,6 +11,11 @@ handoff: handoff-check
 handoff-check: handoff-check-ptk handoff-check-eco
 handoff-check-failures: handoff-check-failures-ptk handoff-check-failures-eco
 
+# a wrapper session on one timing model: $(1) the level's hand-off folder, $(2) the corner, $(3) the model, $(4) the paths written
+readback_model = HANDOFF_CORNER=$(2) READBACK_DIR=$(1)/readback READBACK_SIDE=model READBACK_LEF=$(1)/ptk.lef READBACK_LIBERTY=$(3) \
+  READBACK_PATHS=$(4) THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff_readback.tcl > $(4:.paths=.log) 2>&1 || \
+  (tail -20 $(4:.paths=.log); rm -f $(4); exit 1)
+
 # $(1) the level's build folder, $(2) its name in target names, $(3) the base's abstract, which a revision's must equal
 define handoff_level
 # the views follow the content of the routed files and never rebuild the layout itself
@@ -48,14 +53,32 @@ $(1)/handoff/ptk_%.lib: $(1)/handoff/ptk_%.spef $(1)/handoff/ptk_model.sdc flow/
 	  $(LAYOUT) flow/handoff_timing.tcl > $(1)/handoff/timing_$$*.log 2>&1 || (tail -20 $(1)/handoff/timing_$$*.log; exit 1)
 	grep "^worst slack" $(1)/handoff/timing_$$*.log
 
+# read-back: the abstract and each timing model under a wrapper, against the routed block timed flat with the same budgets
+$(1)/handoff/readback/ptk_wrapper.v: $(1)/handoff/ptk.v $(1)/handoff/ptk.sdc scripts/handoff_readback.py
+	mkdir -p $(1)/handoff/readback
+	python3 scripts/handoff_readback.py wrapper --netlist $(1)/handoff/ptk.v --sdc $(1)/handoff/ptk.sdc --wrapper $$@ \
+	  --flat-sdc $(1)/handoff/readback/flat.sdc --wrapper-sdc $(1)/handoff/readback/model.sdc
+
+$(1)/handoff/readback/flat_%.paths: $(1)/handoff/ptk_%.spef $(1)/handoff/readback/ptk_wrapper.v flow/handoff_readback.tcl flow/settings.tcl
+	HANDOFF_LAYOUT=$(1)/route.odb HANDOFF_DIR=$(1)/handoff HANDOFF_CORNER=$$* READBACK_DIR=$(1)/handoff/readback READBACK_SIDE=flat \
+	  READBACK_PATHS=$$@ THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff_readback.tcl > $(1)/handoff/readback/flat_$$*.log 2>&1 || \
+	  (tail -20 $(1)/handoff/readback/flat_$$*.log; rm -f $$@; exit 1)
+
+$(1)/handoff/readback/model_%.paths: $(1)/handoff/ptk_%.lib $(1)/handoff/ptk.lef $(1)/handoff/readback/ptk_wrapper.v flow/handoff_readback.tcl flow/settings.tcl
+	$(call readback_model,$(1)/handoff,$$*,$(1)/handoff/ptk_$$*.lib,$(1)/handoff/readback/model_$$*.paths)
+
 .PHONY: handoff-check-$(2) handoff-check-failures-$(2)
-handoff-check-$(2): handoff-check-failures-$(2)
+handoff-check-$(2): handoff-check-failures-$(2) $(HANDOFF_CORNERS:%=$(1)/handoff/readback/flat_%.paths) $(HANDOFF_CORNERS:%=$(1)/handoff/readback/model_%.paths)
 	python3 scripts/check_handoff.py --def $(1)/route.def --lef $(1)/handoff/ptk.lef $(if $(3),--base-lef $(3)) \
 	  --liberty $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.lib) --spef $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.spef) \
 	  --netlist $(1)/handoff/ptk.v --sdc $(1)/handoff/ptk.sdc
+	python3 scripts/handoff_readback.py pins --netlist $(1)/handoff/ptk.v --lef $(1)/handoff/ptk.lef --liberty $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.lib)
+	python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(1)/handoff/readback/flat_$(corner).paths $(1)/handoff/readback/model_$(corner).paths)
 
 # each view check must be seen to fail on a spoilt copy; the fast views are also replaced by the slow ones, as when corners mix
-handoff-check-failures-$(2): $(addprefix $(1)/handoff/,ptk.gds ptk.lef ptk.v ptk.sdc $(HANDOFF_CORNERS:%=ptk_%.lib) $(HANDOFF_CORNERS:%=ptk_%.spef)) $(3)
+handoff-check-failures-$(2): $(addprefix $(1)/handoff/,ptk.gds ptk.lef ptk.v ptk.sdc $(HANDOFF_CORNERS:%=ptk_%.lib) $(HANDOFF_CORNERS:%=ptk_%.spef)) $(3) \
+  $(1)/handoff/readback/flat_slow_1p08V_125C.paths
 	mkdir -p $(1)/handoff/bad
 	sed -f tests/cases/handoff_bad_lef.sed $(1)/handoff/ptk.lef > $(1)/handoff/bad/ptk.lef
 	! python3 scripts/check_handoff.py --def $(1)/route.def --lef $(1)/handoff/bad/ptk.lef > $(1)/handoff/bad/lef.log
@@ -84,7 +107,29 @@ handoff-check-failures-$(2): $(addprefix $(1)/handoff/,ptk.gds ptk.lef ptk.v ptk
 	sed -f tests/cases/handoff_bad_sdc.sed $(1)/handoff/ptk.sdc > $(1)/handoff/bad/ptk.sdc
 	! python3 scripts/check_handoff.py --def $(1)/route.def --sdc $(1)/handoff/bad/ptk.sdc > $(1)/handoff/bad/sdc.log
 	grep -q "^FAIL sdc_lines:" $(1)/handoff/bad/sdc.log
+	sed -f tests/cases/handoff_bad_pins.sed $(1)/handoff/ptk_slow_1p08V_125C.lib > $(1)/handoff/bad/ptk_slow_1p08V_125C_pins.lib
+	! python3 scripts/handoff_readback.py pins --netlist $(1)/handoff/ptk.v --lef $(1)/handoff/ptk.lef \
+	  --liberty $(1)/handoff/bad/ptk_slow_1p08V_125C_pins.lib > $(1)/handoff/bad/readback_pins.log
+	grep -q "^FAIL readback_pins_slow_1p08V_125C:" $(1)/handoff/bad/readback_pins.log
+	! python3 scripts/handoff_readback.py pins --netlist $(1)/handoff/ptk.v --lef $(1)/handoff/bad/ptk.lef \
+	  --liberty $(1)/handoff/ptk_slow_1p08V_125C.lib > $(1)/handoff/bad/readback_pins_lef.log
+	grep -q "^FAIL readback_pins_lef:" $(1)/handoff/bad/readback_pins_lef.log
+	python3 tests/cases/handoff_bad_arc.py $(1)/handoff/ptk_slow_1p08V_125C.lib $(1)/handoff/bad/ptk_slow_1p08V_125C_arc.lib
+	python3 tests/cases/handoff_driver_twice.py $(1)/handoff/ptk_slow_1p08V_125C.lib $(1)/handoff/bad/ptk_slow_1p08V_125C_driver.lib
+	$(call readback_model,$(1)/handoff,slow_1p08V_125C,$(1)/handoff/bad/ptk_slow_1p08V_125C_arc.lib,$(1)/handoff/bad/model_arc.paths)
+	! python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc --pair slow_1p08V_125C \
+	  $(1)/handoff/readback/flat_slow_1p08V_125C.paths $(1)/handoff/bad/model_arc.paths > $(1)/handoff/bad/readback_arc.log
+	grep -q "^FAIL readback_slack_slow_1p08V_125C:" $(1)/handoff/bad/readback_arc.log
+	$(call readback_model,$(1)/handoff,slow_1p08V_125C,$(1)/handoff/bad/ptk_slow_1p08V_125C_driver.lib,$(1)/handoff/bad/model_driver.paths)
+	! python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc --pair slow_1p08V_125C \
+	  $(1)/handoff/readback/flat_slow_1p08V_125C.paths $(1)/handoff/bad/model_driver.paths > $(1)/handoff/bad/readback_driver.log
+	grep -q "^FAIL readback_driver_slow_1p08V_125C:" $(1)/handoff/bad/readback_driver.log
+	: > $(1)/handoff/bad/model_empty.paths
+	! python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc --pair slow_1p08V_125C \
+	  $(1)/handoff/readback/flat_slow_1p08V_125C.paths $(1)/handoff/bad/model_empty.paths > $(1)/handoff/bad/readback_empty.log
+	grep -q "^FAIL readback_paths_slow_1p08V_125C:" $(1)/handoff/bad/readback_empty.log
 	@echo "view checks of $(1)/handoff seen to fail on tests/cases/handoff_bad_*.sed, the unopened abstract, a slow view in place of the fast one and the slow SPEF in place of the fast one$(if $(3), and a spoilt abstract against the base's)"
+	@echo "read-back of $(1)/handoff seen to fail on tests/cases/handoff_bad_pins.sed, the spoilt abstract, tests/cases/handoff_bad_arc.py, tests/cases/handoff_driver_twice.py and a model side without paths"
 endef
 
 $(eval $(call handoff_level,$(BUILD),ptk,))
