@@ -198,11 +198,140 @@ each was seen to fail on its spoilt input. The slow views read +0.7242 ns
 sign-off's +0.0604 ns. The revision's SPEF files carry 659.13, 588.51 and
 517.89 pF of wire capacitance at the slow, typical and fast corners.
 
+Read-back of the timing models
+------------------------------
+
+``make handoff`` at commit 5219449 read the abstract and the three timing
+models of each level back and compared them with the routed block timed flat
+(``doc/flow.rst`` gives the method and its items). The layouts were those that
+``make gds`` and ``make eco-gds`` rebuilt at be9e45c, and the view sessions
+read the same worst slacks as above (+0.7242 and +0.5288 ns of slow setup,
++0.0604 ns of fast hold). Every read-back item passed on both levels, and each
+was seen to fail on its spoilt input. The whole ``make handoff``, with both
+hand-off folders removed beforehand, took 3 min 52 s on four threads, against
+2 min 12 s for the same command with the ``handoff.mk`` of be9e45c.
+
+.. list-table:: Model against flat timing, each level (slack through the model minus flat slack)
+   :header-rows: 1
+
+   * - corner
+     - port paths, setup / hold
+     - worst setup difference
+     - worst hold difference
+     - worst without ``scan_in[8]``
+   * - slow
+     - 355 / 352
+     - -48.0 ps at ``scan_in[8]``
+     - +42.7 ps at ``scan_in[8]``
+     - -7.4 ps at ``m_axis_tdata[48]``
+   * - typical
+     - 355 / 352
+     - -39.4 ps at ``scan_in[8]``
+     - +35.1 ps at ``scan_in[8]``
+     - -6.0 ps at ``m_axis_tdata[33]``
+   * - fast
+     - 355 / 352
+     - -28.5 ps at ``scan_in[8]``
+     - +25.3 ps at ``scan_in[8]``
+     - -4.9 ps at ``scan_out[2]``
+
+The bound is 85.0 ps on ``clk_core`` and 166.7 ps on ``clk_fabric``. The base
+and the revision gave the same figures to 0.1 ps. The 707 port paths of a
+corner cover 178 ports. The ports without any (``ahb_haddr[1:0]``,
+``ahb_hsize[2:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31]``, ``scan_en`` and
+``scan_mode``) have no timed path in function in either session. The slacks
+themselves are not the port budgets' slacks, because both sides count the
+budgets from the clock's edge at the port. The inputs therefore read about one
+insertion delay worse than at sign-off, and the reset release into
+``clk_fabric`` reads -0.97 ns without its bound.
+
+.. code-block:: text
+
+   PASS readback_slack_slow_1p08V_125C: setup worst -48.0 ps at scan_in[8] (rise data, clk_fabric); hold worst +42.7 ps at scan_in[8] (rise data, clk_fabric); bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+   PASS readback_driver_slow_1p08V_125C: clk_core: driver 58.2 ps at the model's clock pin, median shift of its 4 path sets at most -7.0 ps (outputs, setup); clk_fabric: driver 52.9 ps at the model's clock pin, median shift of its 4 path sets at most -4.9 ps (outputs, setup)
+   note slow_1p08V_125C: with the model's instance taken out of the cell derate, worst difference +160.1 ps at scan_out[8] (hold, clk_fabric)
+
+Clock-to-output arcs without derates
+------------------------------------
+
+The first comparison, in sessions outside ``make`` whose scripts are not kept,
+applied the port budgets at the wrapper without ``set_timing_derate`` and kept
+the reset bound on both sides. At the slow corner of the base every output path
+of ``clk_core`` read 105 to 142 ps better at setup and 117 to 154 ps better at
+hold through the model, beyond the bound, while the inputs other than
+``scan_in[8]`` and the resets agreed within 8.3 ps. The reset pins differed by
+up to 1.46 ns, the clock tree's insertion, which led to leaving their bound
+out on both sides. The same flat session with every derate at 1 agreed with the
+model's outputs within 7 ps. The model's
+clock-to-output arcs are therefore nominal, and its early and late groups
+differ by about 1 ps. Its setup and hold arcs carry the block's 5% derates.
+With the cell derate of ``ptk.sdc`` applied to the model's instance as well, as
+a chip applies its own to every cell, all port paths agreed within the figures
+above. A copy of the model with the clock-to-output arcs scaled by 1.05 and
+0.95 and the instance left out of the derate gave the same slacks to 0.1 ps.
+
+The views were left as they are. A chip that applies its 5% cell derate to the
+block's instances times them correctly, and one that leaves the block out reads
+its outputs up to 160 ps optimistic at the slow corner (the note above). The
+rule is stated in ``doc/integration.rst``.
+
+.. list-table:: Base, slow corner, worst difference (ps)
+   :header-rows: 1
+
+   * - wrapper constraints
+     - ``clk_core`` outputs, setup / hold
+     - inputs but ``scan_in[8]`` and the resets, setup / hold
+   * - without derates
+     - +141.7 / +153.5
+     - +8.3 / -3.0
+   * - derates of ``ptk.sdc`` on every cell
+     - -7.4 / +5.4
+     - +5.3 / -5.9
+
+Port drivers
+------------
+
+The wrapper's four-strength driver delays each clock by 22 to 58 ps at the
+model's clock pin, depending on corner. If the model counted the same driver,
+every path of the clock would move by about that much. The median shift of
+each clock's input and output paths stayed within 7.0 ps at every corner. A
+model written in a single session outside ``make`` from the full ``ptk.sdc``,
+port drivers included, was the same file byte for byte as the one from
+``ptk_model.sdc``. The copy of ``tests/cases/handoff_driver_twice.py``, with
+55 ps added to the clock path of ``clk_core``, passed the slack bound (worst
+-65.2 ps against 85.0 ps) and failed the driver item:
+
+.. code-block:: text
+
+   FAIL readback_driver_slow_1p08V_125C: clk_core: driver 58.2 ps at the model's clock pin, median shift of its 4 path sets at most -64.8 ps (outputs, setup); ...
+
+The scaled arc of ``tests/cases/handoff_bad_arc.py`` failed the bound on both
+edges of ``m_axis_tvalid``:
+
+.. code-block:: text
+
+   FAIL readback_slack_slow_1p08V_125C: 2 of 707 port paths beyond the bound, worst -493.4 ps at max output m_axis_tvalid rise clk_core rise (flat 1.9675 ns, model 1.4741 ns, bound 85.0 ps)
+
+``scan_in[8]``
+--------------
+
+The largest difference at every corner is on ``scan_in[8]``. Its port net
+carries 0.206 pF, as it runs far from the pin to its first buffer. The model
+gives this as the pin's capacitance, so the wrapper's driver sees all of it
+(0.254 ns at the slow corner), whereas flat timing sees it behind the wire's
+resistance (0.203 ns). Setup through the model is 48 ps pessimistic and hold
+43 ps optimistic at the slow corner, and 29 and 25 ps at the fast one. The
+view cannot carry the wire's resistance, so this stays as a weakness of the
+model. No other port differs by more than 7.4 ps.
+
 Not checked
 -----------
 
-The timing models were not read back and timed against the block, nor compared
-with flat timing of the block inside a chip. The abstract was not read by a
-chip-level router. The GDS files are copied as the sign-off runs judged them
-and get no check of their own here. The SPEF files are compared with the
+The timing models were read back only under the wrapper, with ideal clocks at
+its ports. They were not timed inside a chip with its clock tree, and the
+budgets' reference at the mean clock arrival was not reproduced through them.
+The reset pins were compared without their bound of 8.0 ns. Only rising-edge
+registers sit at the ports, so no falling-edge arc was compared. The abstract
+was not read by a chip-level router. The GDS files are copied as the sign-off
+runs judged them and get no check of their own here. The SPEF files are compared with the
 sign-off's only in this record, not by the view check.
