@@ -276,8 +276,9 @@ the base into ``build/ptk/handoff`` and the wall-margin revision into
 ``build/eco/handoff``, from each level's routed files as they stand, and then
 checks them. The rules stand in ``handoff.mk``. The views follow a content stamp
 of ``route.odb``, ``route.def``, ``route.v`` and ``ptk.gds`` and never rebuild a
-layout. Both levels take about 2.5 minutes on four threads. The files are
-listed in :doc:`integration`.
+layout. Both levels take about 4 minutes on four threads, of which the
+read-back below and its failing cases take about 1.5. The files are listed in
+:doc:`integration`.
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +319,12 @@ Each timing session loads the cell and memory Liberty of one corner only,
 because with several corners loaded the fast view takes the slow delays. It
 reads the cell views that sign-off reads, and the memories' fast view at
 -55 C, since they have none at -40 C. The session reads the functional
-constraints without ``set_driving_cell``, because the timing model would
-otherwise count the port driver into every arc of the clock ports, reads the
-corner's SPEF and writes the model. The model leaves out timing exceptions
-that end at an internal pin (the crossings and the association loop). None of
+constraints without ``set_driving_cell``, so that the model cannot count the
+port driver into the arcs of the clock ports, reads the corner's SPEF and
+writes the model. The layout tool in its present version writes the same model
+with the drivers in place, and the read-back below checks at every run that
+no driver is counted. The model leaves out timing exceptions that end at an
+internal pin (the crossings and the association loop). None of
 them touches a port, so the port arcs are not affected. The slow view's worst
 setup slack and the fast view's worst hold slack agree with sign-off's within
 1 ps on both levels (``runs/handoff.rst``).
@@ -369,6 +372,56 @@ passes:
      - the file equals the committed functional constraints with their sourced
        project files in place, and creates both clocks
 
+The views are then read back at every corner. ``scripts/handoff_readback.py``
+writes a wrapper module ``ptk_wrapper`` that holds one instance ``u_ptk`` of
+``ptk`` and brings each of its ports out under the same name, from the
+port list of ``ptk.v``. ``flow/handoff_readback.tcl`` runs two sessions a
+corner. The flat one loads the routed database with the corner's SPEF and the
+cell and memory Liberty of the timing session. The other loads the abstract,
+the corner's timing model and the cell Liberty, and links the wrapper. Both
+read ``ptk.sdc`` as the chip would see it, with two changes:
+
+- The port budgets count from the clock's edge at the port, not from the
+  mean arrival at the block's registers, because the wrapper holds no register
+  of the block to refer to (``clock_tree_built`` is 0 while the file is read).
+- The reset pins' bound of 8.0 ns that ignores clock latency is left out on
+  both sides, since a model arc includes the block's clock tree. The reset pins
+  are timed by their recovery checks instead. The wrapper also leaves out the
+  lines that name the block's own pins.
+
+The port drivers, loads, clock uncertainty and derates stay as they are. The
+cell derate reaches the model's instance, whose clock-to-output arcs are
+nominal. Each session writes the worst slack of every port for each data edge,
+clock, clock edge and check, setup or hold. The wrapper session also writes
+the clock's arrival at the model's clock pins, which is the delay of the
+wrapper's own driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - items
+     - rule
+   * - ``readback_pins_lef``, ``readback_pins_CORNER``
+     - the abstract's signal pins and each model's pins equal the netlist's
+       ports bit for bit in name and direction, each model's buses have the
+       netlist's range, and the supply pins of abstract and model agree
+   * - ``readback_paths_CORNER``
+     - both sides time the same port paths, with at least one setup and one
+       hold path
+   * - ``readback_slack_CORNER``
+     - every port path's slack through the model is within 10 ps or 1% of its
+       clock's period, whichever is larger, of the flat slack (85.0 ps on
+       ``clk_core``, 166.7 ps on ``clk_fabric``)
+   * - ``readback_driver_CORNER``
+     - for each clock, the median difference of its input and of its output
+       paths, setup and hold, is below half the delay of the wrapper's driver
+       at the model's clock pin
+
+A driver counted twice would move every path of its clock by about that delay,
+which lies within the slack bound of ``clk_core``. The comparison also prints
+the worst difference with the model's instance taken out of the cell derate,
+as a note.
+
 Before that, ``handoff-check-failures`` must see each check fail:
 
 .. list-table::
@@ -398,6 +451,19 @@ Before that, ``handoff-check-failures`` must see each check fail:
      - ``netlist_ports``, ``netlist_cells``
    * - ``tests/cases/handoff_bad_sdc.sed`` (last line removed)
      - ``sdc_lines``
+   * - ``tests/cases/handoff_bad_pins.sed`` on the slow model (``scan_out[8]``
+       removed, ``m_axis_tready`` made an output)
+     - ``readback_pins_slow_1p08V_125C``
+   * - the spoilt abstract of ``tests/cases/handoff_bad_lef.sed``
+     - ``readback_pins_lef``
+   * - ``tests/cases/handoff_bad_arc.py`` on the slow model (late
+       clock-to-output arc of ``m_axis_tvalid`` 20% longer), read back
+     - ``readback_slack_slow_1p08V_125C``
+   * - ``tests/cases/handoff_driver_twice.py`` on the slow model (55 ps added
+       to the clock path of ``clk_core``), read back
+     - ``readback_driver_slow_1p08V_125C``
+   * - an empty file in place of the slow model's paths
+     - ``readback_paths_slow_1p08V_125C``
 
 Sign-off
 --------

@@ -139,8 +139,77 @@ line (``lef_base``), and the two ``ptk.lef`` files are equal. Both sets take
 the same ``ptk.sdc``.
 
 The chip must not route on TopMetal1 over the block, and connects its
-TopMetal2 grid to the ``VDD`` and ``VSS`` straps. The timing models leave the
-port drivers out, so the chip's own driver must be timed in front of each
-input. The port budgets in ``ptk.sdc`` are taken at the mean clock arrival of
-the block's registers, through the sign-off command's ``sdc.tcl`` helper, which
-the file sources.
+TopMetal2 grid to the ``VDD`` and ``VSS`` straps. The port budgets in
+``ptk.sdc`` are taken at the mean clock arrival of the block's registers,
+through the sign-off command's ``sdc.tcl`` helper, which the file sources.
+
+Timing the block in the chip
+----------------------------
+
+Each copy is one instance of cell ``ptk``, placed by ``ptk.lef`` and timed by
+the model of the corner under analysis, with one corner loaded in a session.
+The abstract's pins, the models' pins and buses and the ports of ``ptk.v`` are
+the same 189 bits with the same directions, and ``VDD`` and ``VSS`` are the
+supply pins of both views. The chip reads the models as follows:
+
+- The models contain no port driver. The chip's own cells in front of each
+  input, the clock pins included, are timed by the chip, and the models' tables
+  take the slew that arrives at each pin.
+- The setup and hold arcs carry the block's 5% OCV derates. The
+  clock-to-output arcs are nominal and take the chip's cell derate, which must
+  therefore reach the ``ptk`` instances at the same 5% (``set_timing_derate
+  -cell_delay`` on the design, with no exception for them). No ``-cell_check``
+  derate may be set on the instances.
+- The block's clock insertion is given by the ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs of each clock pin. The budgets in ``ptk.sdc``
+  hold when the chip's registers that talk to the block are clocked at the
+  mean arrival of the block's registers.
+- The reset pins have recovery arcs against both clocks. The block's own bound
+  of 8.0 ns on the reset trees, which ignores clock latency, cannot be written
+  into an arc, so the chip times reset release by those arcs.
+- ``scan_in[8]`` shows 0.206 pF of pin capacitance, most of it a long wire to
+  its first buffer. A Liberty pin carries no wire resistance, so the chip's
+  driver is timed against the whole load. Through the model, setup on this pin
+  is up to 48 ps pessimistic and hold up to 43 ps optimistic.
+- ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]``,
+  ``ahb_hwdata[31]``, ``scan_en`` and ``scan_mode`` have no timing arc, since
+  no path from them is timed in function.
+
+``make handoff`` reads the views back at every corner of both levels. A
+wrapper netlist holds one instance of ``ptk`` and brings its ports out under
+the same names. The abstract and the model are timed under it with the port
+drivers, loads, uncertainty and derates of ``ptk.sdc`` at the wrapper's ports,
+and every port path is compared with the routed block timed flat on its SPEF
+with the same constraints. Both sides count the port budgets from the clock's
+edge at the port and time the resets without their bound (:doc:`flow`). In the
+run recorded in ``runs/handoff.rst`` (commit 5219449), both levels gave the
+same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port paths, setup / hold
+     - worst setup difference
+     - worst hold difference
+   * - slow
+     - 355 / 352
+     - -48.0 ps
+     - +42.7 ps
+   * - typical
+     - 355 / 352
+     - -39.4 ps
+     - +35.1 ps
+   * - fast
+     - 355 / 352
+     - -28.5 ps
+     - +25.3 ps
+
+Each difference is the slack through the model minus the flat slack, and the
+worst one is on ``scan_in[8]`` at every corner. Every other port agrees within
+7.4 ps. The bound is 10 ps or 1% of the clock's period, whichever is larger
+(85.0 ps on ``clk_core`` and 166.7 ps on ``clk_fabric``). No clock pin's arcs
+count the port driver, since the paths of each clock moved by at most 7.0 ps,
+where a driver counted twice would have moved them by 22 to 58 ps. With the
+model's instance left out of the cell derate, the outputs read up to 160 ps
+optimistic at the slow corner.
