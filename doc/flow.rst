@@ -390,6 +390,8 @@ read ``ptk.sdc`` as the chip would see it, with two changes:
   lines that name the block's own pins.
 
 The port drivers, loads, clock uncertainty and derates stay as they are. The
+flat side therefore reads the drivers that the timing session leaves out,
+because the wrapper, like the chip, puts a driver in front of every pin. The
 cell derate reaches the model's instance, whose clock-to-output arcs are
 nominal. Each session writes the worst slack of every port for each data edge,
 clock, clock edge and check, setup or hold. The wrapper session also writes

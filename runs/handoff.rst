@@ -237,7 +237,7 @@ hand-off folders removed beforehand, took 3 min 52 s on four threads, against
 
 The bound is 85.0 ps on ``clk_core`` and 166.7 ps on ``clk_fabric``. The base
 and the revision gave the same figures to 0.1 ps. The 707 port paths of a
-corner cover 178 ports. The ports without any (``ahb_haddr[1:0]``,
+corner, 2,121 for each level, cover 178 ports. The ports without any (``ahb_haddr[1:0]``,
 ``ahb_hsize[2:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31]``, ``scan_en`` and
 ``scan_mode``) have no timed path in function in either session. The slacks
 themselves are not the port budgets' slacks, because both sides count the
