@@ -16,7 +16,8 @@ MENISCUS = 30
 LEFT_WALL = 20
 RIGHT_WALL = 108
 IDLE_AFTER = 2000
-CASES = ("workload", "registration", "labels", "crossing", "malformed", "overflow", "stall", "short", "wall_margin")
+CASES = ("workload", "registration", "labels", "crossing", "malformed", "overflow", "stall", "short", "history",
+         "wall_margin")
 
 # the workload's files are the reference trace's input and stay as they are
 NO_STATUS = ("workload",)
@@ -429,6 +430,20 @@ def case_short(num_slots):
         beats += beats_of(render(frame, (0, 0), particles, noise))
     return settings, beats
 
+
+def case_history(num_slots):
+    # every slot taken in eight frames, so each of their sweeps writes NUM_SLOTS + 1 records
+    settings = still_settings(learn_frames=1, min_area=3, gate=20)
+    noise = random.Random(909)
+    columns = 6
+    if num_slots > 6 * columns:
+        raise SystemExit(f"history case holds at most {6 * columns} slots")
+    particles = [Particle(SQUARE3, 40 + 14 * (index // columns), 28 + 12 * (index % columns), 0, 1, first=1)
+                 for index in range(num_slots)]
+    beats = []
+    for frame in range(9):
+        beats += beats_of(render(frame, (0, 0), particles, noise))
+    return settings, beats
 
 def wall_margin_scene():
     """Particles of the wall-margin case, in vial coordinates, and the margin of each frame."""
