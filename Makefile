@@ -228,8 +228,12 @@ $(SIM)/obj/Vptk_tb: $(BENCH_FILES)
 	mkdir -p $(SIM)
 	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(SIM)/obj -o Vptk_tb $(SRAM_MODELS) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || (tail -20 $(SIM)/build.log; exit 1)
 
+# the history run must be seen to fail when its sweep offsets stop short of the pair of reads
 bench: $(SIM)/obj/Vptk_tb
 	python3 scripts/bench_runs.py $< $(SIM)/runs --jobs 4
+	! $< +test=history +history_last_offset=20 +period_ns=8.5 > $(SIM)/history_short.log 2>&1
+	grep -q "^BENCH FAIL history: low word first: [0-9]* sweep offsets from -2 to [0-9]* not reached" $(SIM)/history_short.log
+	@echo "history offsets seen to fail when cut at 20: $$(grep -m1 '^BENCH FAIL' $(SIM)/history_short.log)"
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
