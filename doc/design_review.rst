@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started. Each
 finding below was checked against the plan and the plan was changed as the fix
 column says. A second review of the plan added the cases S1 to S5. Every row
-names the testbench run (``+test=NAME`` in ``design.json``) or the flow run
-that covers it. The status of each run is in :doc:`verification` and in the
-README.
+names the testbench run (``+test=NAME`` in ``design.json``), the check or the
+flow run that covers it, and says what none of them shows. The status of each
+run is in :doc:`verification` and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,9 @@ README.
      - medium
      - A low-word read keeps the record's high word, which the high-word read
        returns.
-     - ``history``
+     - ``history`` (a low-word read, then the sweep's write of that record,
+       seen on ``m_axis``, then the high-word read, which must return the
+       kept old word)
    * - R5
      - A history read waits behind a sweep, the fabric resets and writes in its
        first cycle, and the old acknowledge completes the new write, which is
@@ -61,7 +63,14 @@ README.
        falls. The fabric raises a new request only after it has seen the
        acknowledge low since its own reset. Each reset is held for at least
        three cycles of the slower clock.
-     - ``fabric_reset``
+     - ``fabric_reset``: a history read started during a sweep is pending
+       when the fabric reset falls, and the write at the first edge that the
+       bridge takes after the release must end OKAY and take effect. That
+       the read then waits behind the sweep in the core is not seen at the
+       ports. A copy of the testbench that printed the bridge's and the
+       history's signals (not kept) showed the read reach the core after the
+       reset fell, wait one cycle behind a sweep write and be dropped, at
+       commit 008f278.
    * - R6
      - A core reset shorter than a fabric period during a pending transfer is
        never seen by the fabric, and ``ahb_hreadyout`` stays low for good.
@@ -69,7 +78,10 @@ README.
      - The fabric's core-in-reset flag is set asynchronously and released
        through ``clk_fabric`` stages. A pending or new transfer then ends with
        ERROR.
-     - ``core_reset``
+     - ``core_reset``, with core resets of about 17 and of three
+       ``clk_fabric`` cycles during a pending read. The interface requires
+       three cycles, so a reset shorter than a fabric period is never
+       applied.
    * - R7
      - Eight chains of at most 900 flops cannot hold the core flops once slots
        are added and the ECO's flops join.
@@ -86,7 +98,9 @@ README.
      - low
      - The pixel port's inputs and ready come straight from registers beside
        the west pins. ``m_axis_tready`` drives only the output buffer's enables.
-     - placed timing of the port paths (``runs/``)
+     - the sign-off's ``slack`` check of the routed layout against the port
+       budgets of ``signoff/ptk.limits.toml`` (``runs/signoff_verdicts.txt``).
+       ``runs/`` records no figures of the pixel port's paths themselves.
    * - R9
      - The ECO adds five flops, and a frozen tree whose leaves already drive 8
        sinks cannot take them under the fanout limit of 8.
@@ -117,7 +131,9 @@ README.
      - high
      - Two further ``clk_fabric`` flops without the asynchronous set follow the
        flag's release stages, and the bridge reads only the last one.
-     - ``core_reset``; crossing check of the sign-off run
+     - crossing check of the sign-off run. ``core_reset`` lowers the reset at
+       two points of a fabric cycle, but a simulation without delays cannot
+       make the registers disagree, so no run shows this case.
    * - S4
      - The history's two reads of one record are split by a sweep that rewrites
        the record in between, so the low and high words come from different
@@ -125,7 +141,14 @@ README.
      - medium
      - The history port is arbitrated per record. The two reads, or the two
        sweep writes, are one indivisible access.
-     - ``history`` (a sweep starting in each cycle of a read)
+     - ``history``: a record of a sweep held by ``m_axis_tready`` is released
+       to the history at every ``clk_core`` cycle from two before the first
+       read's address phase to two after the pair is answered, in both word
+       orders, and each pair is judged at the ports. Read low word first,
+       every pair is one record.
+       Read high word first, a sweep between the two reads gives the old high
+       word with the new low word, as :doc:`interface` allows, so the fix
+       holds for the low-word-first order only.
    * - S5
      - An aborted frame loads an offset from partial profiles, and the next
        frame is mapped wrongly.

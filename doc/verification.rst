@@ -223,17 +223,105 @@ Runs
        has already ended. The records must match throughout.
      - R5
    * - ``history``
-     - short
-     - Every slot the case will write is read before the stream starts. From
-       each frame's last pixel until its summary leaves, records being written
-       are read back to back, low word then high word, and each pair must be
-       the old record or the new one, whole. In the frame with the most
-       records, the high word and then the low word of the sweep's first slot
-       are read before the sweep, the high word again after the sweep has
-       rewritten the slot (it must be the latched old word, and differ from the
-       new one), then the slot afresh (the new record). At the end every
-       record is read from the history and compared.
+     - history
+     - Every slot the case will write is read before the stream starts.
+       ``m_axis_tready`` is held low, and each record of a sweep in turn is
+       let into the history at a chosen ``clk_core`` cycle while its slot is
+       read, low word then high word or high word then low word. Every
+       offset from before the first read to after the pair's answer must be
+       reached in both orders, and each pair is judged by the rule of
+       :doc:`interface` (see below). At the end every record is read from
+       the history and compared.
      - R4, S4
+
+History reads against the sweep
+-------------------------------
+
+The ``history`` run holds ``m_axis_tready`` low from the start, so every sweep
+stops with two records in the output buffer and the next one waiting. For
+each pair of reads the testbench raises ``m_axis_tready`` for two cycles: two
+records are transferred and the waiting one may enter the history in the
+cycle after the first of these edges. That record must appear on ``m_axis``
+after the second edge, or one edge later when a low-word read holds the port
+in that cycle, else the run fails. The next record follows into the output
+buffer two cycles later and the sweep stops again.
+
+The offset of a pair is counted in ``clk_core`` cycles from the rising edge of
+``clk_fabric`` that takes the first read's address phase to the first
+``clk_core`` edge with ``m_axis_tready`` high. Offset 0 is the last core edge
+before the address phase. Both edges are port events, and the core edge
+count is checked against the simulator's time at the end of every pair. The
+testbench predicts the offset from the clocks' phase, and the reached offset
+is the measured one. Each word order gets one pair for every offset from -2
+to two cycles after the latest answer of a pair of that order, counted the
+same way, and the run fails if one is missing. The pairs go low word first
+and high word first in turn, one record each.
+
+Every pair is judged against the record's old contents, read before the
+stream starts, and its new record from ``records.hex``. Old and new must
+differ in both words. The checks follow :doc:`interface`:
+
+- each word is the old or the new one;
+- read low word first, the pair is one record, because the low-word read
+  fetches both words and the high-word read returns the kept word;
+- read high word first, each read fetches its own word, so the pair may hold
+  the old high word with the new low word but never the new high word with
+  the old low word;
+- a read whose address phase is taken after the offset's edge returns the
+  new word, and a read answered before it returns the old one.
+
+Once both orders are complete, one more pair, low word first, lets the record
+in after the low-word read has been answered and starts the high-word read
+only after the record has appeared on ``m_axis`` and both its words are
+written. The high-word read must return the kept old word. The same slot is
+read afresh at the end of the run and must hold the new record.
+
+``make bench`` runs ``history`` again with ``+history_last_offset=20``, which
+stops the offsets at 20, and requires the run to fail on the offsets left
+out. On commit 008f278 it fails with::
+
+   BENCH FAIL history: low word first: 19 sweep offsets from -2 to 39 not reached
+
+With the testbench of commit 008f278 (``make bench``, and the sign-off's bench
+check with ``signoff run signoff/ptk.toml --only lock,design,bench -j 4``) the
+run made these pairs on the ``history`` case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pairs
+     - offsets reached
+     - latest answer (cycles)
+     - outcome by offset
+   * - low word first
+     - 41 and the split pair
+     - -2 to 38
+     - 36
+     - new record to 3, old record from 4
+   * - high word first
+     - 45
+     - -2 to 42
+     - 40
+     - new record to 3, old high word with the new low word from 4 to 23,
+       old record from 24
+
+At offset 4 read low word first the record appeared one edge late, held by
+the low-word read's first port cycle. The records let in are mostly from the
+middle of a sweep. The first records of the sweeps of frames 2, 4 and 6 are
+among them, and 174 of the 201 records of the case were used. The split pair
+was made at offset 19. The sign-off's bench check measured 19.0 s for the
+eleven runs together (``rtl_simulation_s``, limit 40 s), and its build of the
+testbench ran ``history`` alone in 1.8 s, against 1.1 s for ``fabric_reset``
+on the ``short`` case.
+
+The testbench of commit 008f278 was also built on two copies of the RTL
+changed in ``ptk_history`` (in ``build/history-faults``): one without the
+kept-word match, so that every high-word read fetches afresh, and one whose
+low-word read fetches only the low word. Both fail at the first pair read low
+word first whose record is written between the two reads::
+
+   BENCH FAIL history: history slot 26, low word first, offset 4: torn record 201001e200000000 (old 0000000000000000, new 201001e290200109)
 
 Rules the testbench adds
 ------------------------
@@ -310,7 +398,9 @@ wall time of each run on the build machine.
      - pass
      - 2.1
      - 20 record reads during sweeps; the latched high word is returned after
-       the slot was rewritten
+       the slot was rewritten. From commit 008f278 the run plays the
+       ``history`` case (87 pairs of reads, see above) and took 3.8 s in
+       ``make bench``
    * - all
      -
      - 33
@@ -480,13 +570,18 @@ Not covered
 - ERRORS is compared with the flags of the whole case at the end of each run,
   not after each summary. ``WALLS`` and ``OFFSET`` are not checked in the
   ``workload`` run, whose case files are the reference trace's input and keep
-  no ``status.hex``, nor in the runs on the ``short`` case.
-- The history run covers 20 records, so the history does not wrap. The
-  latched high word is shown against a slot that the sweep writes for the
-  first time since the core reset. The timing of the sweep's writes against
-  the reads' cycles in the core is not visible at the ports, so the
-  ``history`` run places reads back to back across every sweep but cannot show
-  that a sweep started in every cycle of a read.
+  no ``status.hex``, nor in the runs on the ``short`` and ``history`` cases.
+- The ``history`` run writes 201 records, so the history does not wrap, and
+  every old record is what the memory held before the core reset. The records
+  placed against a pair of reads come from sweeps held by ``m_axis_tready``,
+  each followed by one more record two cycles later. A sweep running at its
+  full rate of a record every two cycles is not placed against a pair.
+- In ``fabric_reset``, that the pending read waits behind the sweep in the
+  core when the fabric reset falls (review case R5) is not seen at the ports.
+- A core reset shorter than a ``clk_fabric`` period (review case R6) is
+  never applied, because the interface requires three cycles.
+- The core-in-reset flag reaching the bridge's registers near their sampling
+  edge (review case S3) cannot be shown by a simulation without delays.
 - Age saturation at 31 frames, velocities beyond the record's range and an
   offset clamped at its negative limit are not reached by any case.
 - Scan mode is held off in the testbench. Scan is covered by the scan shift
@@ -623,6 +718,15 @@ two more of which were proved equivalent. Both labeler mutants fail in
 Coverage stayed at 98.7 % of lines (1,361 of 1,379) and 96.8 % of branches
 (513 of 530). The runs took 20.8 s together in the bench check
 (``rtl_simulation_s``), and the whole run took 11 min 28 s with four jobs.
+
+The same checks on commit 008f278, with the longer ``history`` run
+(``signoff run signoff/ptk.toml --only lock,design,bench,mutants,coverage -j
+4 --out build/signoff-mc``), caught 30 of 30 mutants of the general draw and
+18 of 20 of the control draw, two more of which were proved equivalent. The
+survivors are the last two rows of the table. Coverage stayed at 98.7 % of
+lines (1,361 of 1,379) and 96.8 % of branches (513 of 530). The runs took
+19.7 s together in the bench check (``rtl_simulation_s``), and the whole run
+took 8 min 34 s with four jobs.
 
 Simulation checks
 -----------------
@@ -861,7 +965,9 @@ eight frames, so on the scale of the base results the twelve runs take about
 36 s against the limit of 40 s. The sign-off's own bench check on the
 revision, in the whole ``make signoff`` run from a clean checkout of commit
 cdc009d (after the longer ``backpressure`` run of 8e39de7), measured 30.0 s
-for the twelve runs (``rtl_simulation_s``), and 24.2 s for the base's eleven.
+for the twelve runs (``rtl_simulation_s``), and 24.2 s for the base's eleven. The
+longer ``history`` run of commit 008f278 passed in ``make eco-bench`` with
+the other eleven runs, and took 3.2 s there, four runs side by side.
 
 The run was seen to fail on the frozen RTL with the revision's testbench: the
 first read-back of the margin returns ``00000111`` for ``00003111``, and the
