@@ -228,12 +228,19 @@ $(SIM)/obj/Vptk_tb: $(BENCH_FILES)
 	mkdir -p $(SIM)
 	$(BENCH_BUILD) --top-module ptk_tb -Mdir $(SIM)/obj -o Vptk_tb $(SRAM_MODELS) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || (tail -20 $(SIM)/build.log; exit 1)
 
-# the history run must be seen to fail when its sweep offsets stop short of the pair of reads
+# the history run must be seen to fail when its sweep offsets stop short of the pair of reads,
+# and each of its ordering checks when every pair is judged against swapped records
+HISTORY_CHECKS = "first read missed a sweep" "new word from a first read answered" "new high word with the old low word" \
+                 "low-word read missed the sweep" "new low word from a read answered"
 bench: $(SIM)/obj/Vptk_tb
 	python3 scripts/bench_runs.py $< $(SIM)/runs --jobs 4
 	! $< +test=history +history_last_offset=20 +period_ns=8.5 > $(SIM)/history_short.log 2>&1
 	grep -q "^BENCH FAIL history: low word first: [0-9]* sweep offsets from -2 to [0-9]* not reached" $(SIM)/history_short.log
 	@echo "history offsets seen to fail when cut at 20: $$(grep -m1 '^BENCH FAIL' $(SIM)/history_short.log)"
+	$< +test=history +history_swap +verilator+error+limit+1000 +period_ns=8.5 > $(SIM)/history_swap.log 2>&1 || true
+	for text in $(HISTORY_CHECKS); do grep -q "^BENCH FAIL history: history slot .*$$text" $(SIM)/history_swap.log || \
+	  { echo "FAIL history check not seen to fail: $$text"; exit 1; }; done
+	@echo "history checks seen to fail with old and new records swapped: $$(grep -c '^BENCH FAIL history: history slot' $(SIM)/history_swap.log) failures"
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
