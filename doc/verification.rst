@@ -282,6 +282,17 @@ out. On commit 008f278 it fails with::
 
    BENCH FAIL history: low word first: 19 sweep offsets from -2 to 39 not reached
 
+From commit 1818b1c ``make bench`` also runs ``history`` with
+``+history_swap``, which judges every pair against its new record as the old
+one and the old as the new, and requires five checks to fail: the last rule
+above, for the first and the second read and for either outcome, and the
+rule of the high-word-first order. They failed 103 times in that run. The
+torn-record check fails on the altered copies below. Five guards have not
+been seen to fail: a record that does not reach ``m_axis`` after its release,
+old and new records that share a word, a word that is neither, no pair that
+shows the kept word, and a core edge count that disagrees with the
+simulator's time.
+
 With the testbench of commit 008f278 (``make bench``, and the sign-off's bench
 check with ``signoff run signoff/ptk.toml --only lock,design,bench -j 4``) the
 run made these pairs on the ``history`` case:
@@ -313,7 +324,8 @@ among them, and 174 of the 201 records of the case were used. The split pair
 was made at offset 19. The sign-off's bench check measured 19.0 s for the
 eleven runs together (``rtl_simulation_s``, limit 40 s), and its build of the
 testbench ran ``history`` alone in 1.8 s, against 1.1 s for ``fabric_reset``
-on the ``short`` case.
+on the ``short`` case. The same check on commit 1818b1c measured 24.6 s, on a
+machine with a load average of about 5.
 
 The testbench of commit 008f278 was also built on two copies of the RTL
 changed in ``ptk_history`` (in ``build/history-faults``): one without the
