@@ -738,7 +738,9 @@ The same checks on commit 008f278, with the longer ``history`` run
 survivors are the last two rows of the table. Coverage stayed at 98.7 % of
 lines (1,361 of 1,379) and 96.8 % of branches (513 of 530). The runs took
 19.7 s together in the bench check (``rtl_simulation_s``), and the whole run
-took 8 min 34 s with four jobs.
+took 8 min 34 s with four jobs. The same command on commit 1818b1c (``--out
+build/signoff-mc2``) gave the same mutant and coverage figures, 20.1 s for the
+runs and 9 min 30 s in all.
 
 Simulation checks
 -----------------
