@@ -321,6 +321,12 @@ The oldest record is in slot (next - count) mod 256. A slot that has not been
 written since the core reset returns undefined data. Writes to the history
 window are ignored.
 
+A whole record is read low word first, then high word. The low word's read
+keeps the high word of the same record, so the pair belongs to one record
+even if a sweep rewrites the slot between them. Read the other way round, each
+word is fetched afresh, and a sweep between the two reads gives the old high
+word with the new low word.
+
 Records
 -------
 
