@@ -14,7 +14,7 @@ CHECK_SRAM  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: xcheck scan-shift survivor-proof
+.PHONY: xcheck scan-shift survivor-proof survivor-background
 
 # no control output unknown after both resets, in four states
 xcheck:
@@ -47,7 +47,7 @@ SURVIVOR_FILES = rtl/ptk_sync.sv rtl/ptk_reset_sync.sv tb/models/sg13g2_slgcp_1.
                  rtl/ptk_ahb_bridge.sv tests/survivors/bridge_miter.sv
 SURVIVOR_LINE  = assign register_read = execute & ~held_write & ~history_access;
 
-survivor-proof:
+survivor-proof: survivor-background
 	mkdir -p $(SURVIVOR)/changed $(SURVIVOR)/broken
 	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b1;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/changed/changed.sv
 	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b0;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/broken/changed.sv
@@ -64,3 +64,34 @@ survivor-proof:
 	@echo "history read dropped by the fabric reset reached: $$(grep -o 'failed assertion.*' $(SURVIVOR)/changed/cancel.log | head -1)"
 	cd $(SURVIVOR)/changed && sby -f -d proof bridge.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
 	grep "DONE (PASS" $(SURVIVOR)/changed/proof.log
+
+# background mutant: raster order out of ptk_pixel_in, bank-1 spacing of the original under that order
+PIXEL_FILES    = rtl/ptk_pixel_in.sv tests/survivors/pixel_order.sv tests/survivors/pixel_check.sv
+SPACING_FILES  = tb/models/sg13g2_slgcp_1.sv rtl/ptk_clock_gate.sv tests/survivors/bank_word.sv rtl/ptk_background.sv \
+                 tests/survivors/pixel_order.sv tests/survivors/bank_spacing.sv tests/survivors/spacing_check.sv
+READY_LINE     = s_axis_tready <= run & ~restart & ~clearing & ~throttle
+COLUMN_LINE    = col      <= col + 7'd1;
+
+survivor-background:
+	mkdir -p $(SURVIVOR)/pixel $(SURVIVOR)/pixel_ready $(SURVIVOR)/pixel_fill $(SURVIVOR)/spacing
+	cp rtl/ptk_pixel_in.sv $(SURVIVOR)/pixel/ptk_pixel_in.sv
+	sed -e 's/$(READY_LINE)/s_axis_tready <= run \& ~restart \& ~throttle/' rtl/ptk_pixel_in.sv > $(SURVIVOR)/pixel_ready/ptk_pixel_in.sv
+	sed -e "s/$(COLUMN_LINE)/col      <= fill_step ? col : col + 7'd1;/" rtl/ptk_pixel_in.sv > $(SURVIVOR)/pixel_fill/ptk_pixel_in.sv
+	grep -q "run & ~restart & ~throttle" $(SURVIVOR)/pixel_ready/ptk_pixel_in.sv
+	grep -q "fill_step ? col" $(SURVIVOR)/pixel_fill/ptk_pixel_in.sv
+	for variant in pixel pixel_ready pixel_fill; do \
+	  (cat tests/survivors/pixel.sby; printf '\n[files]\n'; echo $(abspath $(SURVIVOR))/$$variant/ptk_pixel_in.sv; printf '$(CURDIR)/%s\n' $(filter-out rtl/ptk_pixel_in.sv,$(PIXEL_FILES))) > $(SURVIVOR)/$$variant/pixel.sby; \
+	done
+	for variant in pixel_ready pixel_fill; do \
+	  (cd $(SURVIVOR)/$$variant && ! sby -f -d proof pixel.sby prove > proof.log 2>&1) || exit 1; \
+	  grep -q "DONE (FAIL" $(SURVIVOR)/$$variant/proof.log || exit 1; \
+	done
+	@echo "order proof seen to fail with ready ignoring the clearing and with fill beats not counted: $$(grep -o 'failed assertion.*' $(SURVIVOR)/pixel_fill/proof.log | head -1)"
+	cd $(SURVIVOR)/pixel && sby -f -d proof pixel.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
+	grep "DONE (PASS" $(SURVIVOR)/pixel/proof.log
+	(cat tests/survivors/spacing.sby; printf '\n[files]\n'; printf '$(CURDIR)/%s\n' $(SPACING_FILES)) > $(SURVIVOR)/spacing/spacing.sby
+	cd $(SURVIVOR)/spacing && ! sby -f -d order_free spacing.sby order_free > order_free.log 2>&1
+	grep -q "DONE (FAIL" $(SURVIVOR)/spacing/order_free.log
+	@echo "spacing proof seen to fail on a stream in no order: $$(grep -o 'failed assertion.*' $(SURVIVOR)/spacing/order_free.log | head -1)"
+	cd $(SURVIVOR)/spacing && sby -f -d proof spacing.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
+	grep "DONE (PASS" $(SURVIVOR)/spacing/proof.log
