@@ -14,7 +14,7 @@ CHECK_SRAM  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: xcheck scan-shift survivor-proof survivor-background
+.PHONY: xcheck scan-shift survivor-proof survivor-background background-compare background-runs
 
 # no control output unknown after both resets, in four states
 xcheck:
@@ -95,3 +95,22 @@ survivor-background:
 	@echo "spacing proof seen to fail on a stream in no order: $$(grep -o 'failed assertion.*' $(SURVIVOR)/spacing/order_free.log | head -1)"
 	cd $(SURVIVOR)/spacing && sby -f -d proof spacing.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
 	grep "DONE (PASS" $(SURVIVOR)/spacing/proof.log
+
+# the background mutant against the original under the order and the spacing; undecided so far, so not part of survivor-proof
+COMPARE_FILES = tb/models/sg13g2_slgcp_1.sv rtl/ptk_clock_gate.sv tests/survivors/bank_word.sv rtl/ptk_background.sv \
+                tests/survivors/pixel_order.sv tests/survivors/bank_spacing.sv tests/survivors/background_miter.sv
+HOLD_LINE     = assign hold = write_here \& (read_here | held_valid);
+
+background-compare:
+	mkdir -p $(SURVIVOR)/background
+	sed -e 's/^module ptk_background (/module ptk_background_changed (/' -e "s/$(HOLD_LINE)/assign hold = write_here \& ((bank == 1) ? 1'b1 : (read_here | held_valid));/" rtl/ptk_background.sv > $(SURVIVOR)/background/changed.sv
+	grep -q "(bank == 1) ? 1'b1" $(SURVIVOR)/background/changed.sv
+	(cat tests/survivors/background.sby; printf '\n[files]\n'; printf '$(CURDIR)/%s\n' $(COMPARE_FILES); echo $(abspath $(SURVIVOR))/background/changed.sv) > $(SURVIVOR)/background/background.sby
+	cd $(SURVIVOR)/background && ! sby -f -d order_free background.sby order_free > order_free.log 2>&1
+	grep -q "DONE (FAIL" $(SURVIVOR)/background/order_free.log
+	@echo "comparison seen to fail on a stream in no order: $$(grep -o 'failed assertion.*' $(SURVIVOR)/background/order_free.log | head -1)"
+	cd $(SURVIVOR)/background && sby -f -d proof background.sby prove > proof.log 2>&1 || (tail -5 proof.log; exit 1)
+	grep "DONE (PASS" $(SURVIVOR)/background/proof.log
+# the bench runs on the RTL and on a copy with the background mutant, bank 1 probed in both; a measurement, not a check
+background-runs:
+	python3 tests/survivors/background_runs.py $(CHECKS)/background-runs --build "$(BENCH_BUILD)" --models "$(CHECK_SRAM)" --jobs 1
