@@ -93,7 +93,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout,
-# scan shift, four states, and the proof of the bridge's surviving mutant
+# scan shift, four states, and the proofs for the surviving mutants of the bridge and the background unit
 own-checks:
 	$(MAKE) model-test
 	$(MAKE) trace-check

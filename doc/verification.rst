@@ -541,7 +541,9 @@ answered as follows.
      - none found: every write to bank 1 is also parked in the buffer and
        written again, with the same word and mask, in the next cycle without
        a prefetch of the bank; nothing reads that word in between
-     - survives, not proved; argument below
+     - survives; no run tells it apart (``make background-runs``), two of the
+       three parts of its proof hold (``make survivor-proof``), the
+       comparison is undecided; see below
    * - ``ptk_ahb_bridge``: ``~history_access`` stuck at 1 in
        ``register_read``
      - none: a history read also loads the register word into the core's read
@@ -571,19 +573,173 @@ requires the model to reach a history read dropped by the fabric reset
 (``read_cancel`` high), the case in which the changed register keeps the
 register word. At commit 882ea67 the proof took 64 s on one core.
 
-The background mutant stays an unproved survivor. The argument for it rests
-on the pixel stream of ``ptk_pixel_in``. A word of a bank belongs to one group
-of eight pixels of one reference row, so it is prefetched and written once per
-frame, the prefetch four stages ahead of the write. The copy of a write is
-written within two cycles, long before the word is prefetched again in the
-next frame, and a later write to the bank that meets the parked copy is parked
-in its place, so the bank receives its writes in their order. A restart
-empties the buffer, and no pixel enters while the banks are then cleared,
-because ``s_axis_tready`` is held low until the clearing ends. With free
-inputs the unit can write one word twice in successive cycles and prefetch it
-in the next, which the pixel stream never does, so a proof needs
-``ptk_pixel_in`` as its environment and a model of the contents of the four
-banks. No proof of it has finished.
+The background mutant stays a survivor. In the changed unit every write to
+bank 1 is also parked in the buffer and written again, with the same word and
+mask, in the next cycle without a prefetch of the bank. The copy leaves the
+bank as it was, unless bank 1 is written again in the next cycle, or
+prefetched and then written in the two cycles after the write. The later
+write would then wait behind the copy, and a prefetch of its word could find
+the old contents. A restart empties the buffer, and no pixel enters while the
+banks are cleared, because ``s_axis_tready`` stays low until the clearing
+ends.
+
+Runs against the changed copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make background-runs`` (``tests/survivors/background_runs.py``) builds the
+testbench twice, on the RTL and on a copy with the change, each with a probe
+bound into the unit (``tests/survivors/background_probe.sv``). The probe keeps
+its own copy of bank 1 and logs every prefetch with the word that it finds.
+The script plays the eleven runs and 26 more on both builds and compares the
+logs. The extra runs come from ``tests/survivors/background_aim.patch``, which
+the script applies to a copy of the testbench, and from cases that
+``tests/survivors/background_cases.py`` writes into the build folder. The
+probe and the aiming read inside the design, so these runs are not part of
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - runs
+     - aimed at
+     - closest approach seen
+   * - ``core_reset_aim`` (8)
+     - ``rst_core_n`` falls 1 ns or 7.5 ns after the clock edge at which a
+       bank-1 write is issued, in the write's own cycle and up to three
+       cycles later (the cycle of the copy among them), then the case is
+       replayed after a restart
+     - the banks are cleared before the next prefetch
+   * - ``restart_aim`` (14)
+     - ``CTRL.enable`` cleared and set again at once, aimed at seven
+       successive bank-1 writes with two delays
+     - restart 3 to 5 cycles after the last bank-1 write; 1 and 2 cycles
+       were not reached
+   * - ``swing``, ``swing_gaps``, ``swing_back_to_back``
+     - offsets alternating between (+15, +15) and (-15, -15) from frame to
+       frame, so that the last bank-1 write of a frame (reference column 111
+       at column 126) and the one-pixel word at (0, 0) of the next
+       (reference column 15) are two beats apart; played as written, with
+       random idle beats (``swing_gaps``) and with ``s_axis_tvalid`` held
+       high
+     - bank-1 writes 2 cycles apart, against 31 or more in every other run
+   * - ``swing_abort``
+     - the same with frame 7 cut one beat early by a start of frame
+     - bank-1 writes 2 cycles apart
+   * - the eleven runs
+     - ``stall`` and ``malformed`` write copies while a pixel is offered and
+       ``s_axis_tready`` is low (6 and 1), ``stall`` while the labeler holds
+       the port (9); ``malformed`` has the misplaced and missing
+       ``s_axis_tlast`` and the early start of frame of its case
+     - a prefetch of bank 1 comes 19 cycles after a bank-1 write at the
+       earliest
+
+Every run passed on both builds, and in each of the 37 runs bank 1 returned
+the same words to every prefetch (3,072 to 8,194 prefetches a run). The runs
+took 4 min 21 s on one core at commit 02a2bd4. No case that the pixel stream
+can produce was found in which the change shows at the ports or in the
+records, so no run was added to the testbench.
+
+Proof in three parts
+~~~~~~~~~~~~~~~~~~~~
+
+The proof is split in three parts. ``make survivor-proof`` runs the first two
+(target ``survivor-background``) with SymbiYosys and ABC's ``pdr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - part
+     - property
+     - result
+   * - order
+     - ``ptk_pixel_in`` alone, every input free, ``clearing`` high only in a
+       cycle that follows a restart or another cycle of clearing. Every pixel
+       carries the raster position that follows the pixel before it since the
+       last reset or restart, a start of frame comes only at (0, 0), and no
+       pixel comes while ``clearing`` is high
+       (``tests/survivors/pixel_check.sv``, ``pixel_order.sv``).
+     - proved in 0.4 s; fails with ``s_axis_tready`` ignoring the clearing
+       (step 5) and with fill beats left out of the column count (step 8)
+   * - spacing
+     - The original unit on a pixel stream built in that order (positions
+       from the order module, every other field, the offsets and the restart
+       free), with free words from the banks. Bank 1 is never written in the
+       cycle after a write, never prefetched and then written in the two
+       cycles after a write, and never prefetched in successive cycles. The
+       unit also keeps ``clearing`` as the first part assumes
+       (``spacing_check.sv``, ``bank_spacing.sv``).
+     - proved in 164 s; fails on a stream in no order (step 21)
+   * - comparison
+     - The original and the changed unit on the same stream, the spacing
+       assumed, every output compared in every step. Each bank is
+       abstracted to one 64-bit word at a free, fixed address, the same in
+       every bank (``bank_word.sv``). That word's first contents and the words that
+       other addresses return are free and the same in both copies
+       (``background_miter.sv``, ``make background-compare``).
+     - fails on a stream in no order (step 41, ``fg_flag`` differs); the
+       proof itself is undecided, so it is not in ``survivor-proof``
+
+The times are those of ``make survivor-background`` at commit 02a2bd4, one
+core for each proof beside other jobs (2 min 50 s for the target). The first
+two parts hold each other's assumptions: the first assumes of ``clearing``
+what the second proves of the unit, and the second builds its stream in the
+order that the first proves. Both conditions are registered, so the induction
+over time that joins them is sound. Each step of the models of the unit is
+one clock phase, because its clock gates are latches. The stream is built
+rather than constrained, so that in the comparison ABC's signal
+correspondence (``scorr``) can merge the registers that the two copies share.
+Registers without a reset start at zero, and ``scan_en`` and ``scan_mode``
+are held low.
+
+The comparison was tried in these forms, and each was stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - form
+     - outcome
+   * - ``pdr`` on the two copies with the order as an assumption and no
+       spacing
+     - twelve of the 14 comparisons proved, those of ``clearing`` and
+       ``fg_flag`` still open when stopped after 8 minutes
+   * - the same with ``scorr`` first
+     - ``scorr`` settled every comparison but that of ``fg_flag``, on which
+       ``pdr`` timed out in every pass, stopped after 9 minutes
+   * - k-induction (SymbiYosys ``smtbmc`` with Yices) to depth 60
+     - the induction step failed at depth 60 on the comparison of
+       ``clearing``
+   * - the stream built in order, the spacing assumed, ``scorr`` and then
+       ``pdr`` (``make background-compare``)
+     - ``fg_flag`` undecided at the target's limit of 30 minutes, at which
+       SymbiYosys ends with TIMEOUT and the target fails (commit 02a2bd4);
+       ``scorr`` with 4 and 12 frames of induction merged no register more
+       than with one
+   * - the same without ``scorr``
+     - the comparison of ``clearing`` as well as ``fg_flag`` still open when
+       stopped after 7 minutes
+   * - the written words cut free (the same in both copies) and the read
+       words of the banks compared instead of the outputs
+     - the comparison of bank 1 timed out in every pass of ``pdr``, stopped
+       after 7 minutes
+   * - ABC's ``dprove`` on that model and on the model of
+       ``make background-compare``
+     - undecided after 108 s and 114 s; the reduced model of the first
+       (910 latches) then ran under ``pdr`` for 8 minutes without result
+   * - one tracked bit in place of the word
+     - ``fg_flag`` timed out in every pass of ``pdr``, stopped after
+       2 minutes. A first try read the bank model with the slang front end,
+       which folds undriven wires to constants. Its pass in 1 s was empty, as
+       the same model without the order also passed, and the bank model is
+       since read with ``read_verilog``
+
+What stays open is an invariant that ties the buffered copy of the changed
+unit to the tracked word: while the copy waits and its address is the tracked
+one, the bytes of its mask already hold its word. The next attempt is to state
+it as an assertion on the two copies, prove it, and assume it in the
+comparison.
 
 With the bench of commit 1e3bca9 the sign-off's mutant check caught 30 of 30
 mutants of the general draw and 18 of 20 of the control draw (bars 26 and
