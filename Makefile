@@ -102,7 +102,7 @@ prerequisites:
 	  (echo "FAIL prerequisites: the check passed with an empty PATH"; exit 1)
 
 # the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout,
-# scan shift, four states, and the proof of the bridge's surviving mutant
+# scan shift, four states, and the proofs for the surviving mutants of the bridge and the background unit
 own-checks:
 	$(MAKE) model-test
 	$(MAKE) trace-check
