@@ -47,7 +47,7 @@ SURVIVOR_FILES = rtl/ptk_sync.sv rtl/ptk_reset_sync.sv tb/models/sg13g2_slgcp_1.
                  rtl/ptk_ahb_bridge.sv tests/survivors/bridge_miter.sv
 SURVIVOR_LINE  = assign register_read = execute & ~held_write & ~history_access;
 
-survivor-proof: survivor-background
+survivor-proof: survivor-background background-compare
 	mkdir -p $(SURVIVOR)/changed $(SURVIVOR)/broken
 	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b1;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/changed/changed.sv
 	sed -e 's/^module ptk_ahb_bridge (/module ptk_ahb_bridge_changed (/' -e "s/$(SURVIVOR_LINE)/assign register_read = execute \& ~held_write \& 1'b0;/" rtl/ptk_ahb_bridge.sv > $(SURVIVOR)/broken/changed.sv
@@ -96,21 +96,33 @@ survivor-background:
 	cd $(SURVIVOR)/spacing && sby -f -d proof spacing.sby prove > proof.log 2>&1 || (tail -20 proof.log; exit 1)
 	grep "DONE (PASS" $(SURVIVOR)/spacing/proof.log
 
-# the background mutant against the original under the order and the spacing; undecided so far, so not part of survivor-proof
+# the background mutant against the original under the order and the spacing, with the relation between the two copies
 COMPARE_FILES = tb/models/sg13g2_slgcp_1.sv rtl/ptk_clock_gate.sv tests/survivors/bank_word.sv rtl/ptk_background.sv \
-                tests/survivors/pixel_order.sv tests/survivors/bank_spacing.sv tests/survivors/background_miter.sv
+                tests/survivors/pixel_order.sv tests/survivors/bank_spacing.sv tests/survivors/background_invariant.sv \
+                tests/survivors/background_miter.sv
 HOLD_LINE     = assign hold = write_here \& (read_here | held_valid);
 
 background-compare:
-	mkdir -p $(SURVIVOR)/background
+	mkdir -p $(SURVIVOR)/background $(SURVIVOR)/background_bank0
 	sed -e 's/^module ptk_background (/module ptk_background_changed (/' -e "s/$(HOLD_LINE)/assign hold = write_here \& ((bank == 1) ? 1'b1 : (read_here | held_valid));/" rtl/ptk_background.sv > $(SURVIVOR)/background/changed.sv
+	sed -e 's/^module ptk_background (/module ptk_background_changed (/' -e "s/$(HOLD_LINE)/assign hold = write_here \& ((bank == 0) ? 1'b1 : (read_here | held_valid));/" rtl/ptk_background.sv > $(SURVIVOR)/background_bank0/changed.sv
 	grep -q "(bank == 1) ? 1'b1" $(SURVIVOR)/background/changed.sv
-	(cat tests/survivors/background.sby; printf '\n[files]\n'; printf '$(CURDIR)/%s\n' $(COMPARE_FILES); echo $(abspath $(SURVIVOR))/background/changed.sv) > $(SURVIVOR)/background/background.sby
+	grep -q "(bank == 0) ? 1'b1" $(SURVIVOR)/background_bank0/changed.sv
+	for variant in background background_bank0; do \
+	  (cat tests/survivors/background.sby; printf '\n[files]\n'; printf '$(CURDIR)/%s\n' $(COMPARE_FILES); echo $(abspath $(SURVIVOR))/$$variant/changed.sv) > $(SURVIVOR)/$$variant/background.sby; \
+	done
 	cd $(SURVIVOR)/background && ! sby -f -d order_free background.sby order_free > order_free.log 2>&1
 	grep -q "DONE (FAIL" $(SURVIVOR)/background/order_free.log
 	@echo "comparison seen to fail on a stream in no order: $$(grep -o 'failed assertion.*' $(SURVIVOR)/background/order_free.log | head -1)"
+	cd $(SURVIVOR)/background_bank0 && ! sby -f -d reach background.sby reach > reach.log 2>&1
+	grep -q "DONE (FAIL" $(SURVIVOR)/background_bank0/reach.log
+	@echo "comparison seen to fail with the change in bank 0: $$(grep -o 'failed assertion.*' $(SURVIVOR)/background_bank0/reach.log | head -1)"
+	cd $(SURVIVOR)/background && sby -f -d cover background.sby cover > cover.log 2>&1 || (tail -5 cover.log; exit 1)
+	grep -q "DONE (PASS" $(SURVIVOR)/background/cover.log
+	@echo "copy parked alone at the tracked address, with a partial mask: $$(grep -o 'reached cover statement.*' $(SURVIVOR)/background/cover.log | grep -o 'step.*')"
 	cd $(SURVIVOR)/background && sby -f -d proof background.sby prove > proof.log 2>&1 || (tail -5 proof.log; exit 1)
 	grep "DONE (PASS" $(SURVIVOR)/background/proof.log
+
 # the bench runs on the RTL and on a copy with the background mutant, bank 1 probed in both; a measurement, not a check
 background-runs:
 	python3 tests/survivors/background_runs.py $(CHECKS)/background-runs --build "$(BENCH_BUILD)" --models "$(CHECK_SRAM)" --jobs 1

@@ -178,6 +178,34 @@ module background_miter (
   end
 `endif
 
+  // Relation between the two copies. Its inputs other than the address are
+  // connected after flattening and left open here, because a constant tie
+  // stays beside the driver that connect -set adds and takes over the net.
+  (* keep *) background_invariant u_invariant (
+    .original_pipeline     (),
+    .original_parked       (),
+    .original_reads        (),
+    .changed_pipeline      (),
+    .changed_parked        (),
+    .changed_reads         (),
+    .original_held_valid   (),
+    .original_held_address (),
+    .original_held_mask    (),
+    .original_held_word    (),
+    .changed_held_valid    (),
+    .changed_held_address  (),
+    .changed_held_mask     (),
+    .changed_held_word     (),
+    .tracked_address       (tracked_address),
+    .tracked_written       (),
+    .tracked_word          (),
+    .write_last            (),
+    .write_before          (),
+    .read_last             (),
+    .clearing              (clearing[0]),
+    .pipeline_busy         ()
+  );
+
   // every output in every step, and the clearing that the pixel proof assumes
   always @* begin
     if (started) begin
