@@ -8,7 +8,7 @@ missing() {
 }
 
 # sign-off, synthesis, layout, simulation, equivalence and the open tools
-for tool in signoff gatesyn laypnr poppy eqcheck openroad klayout yosys yosys-abc sby z3; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad klayout yosys yosys-abc sby yices-smt2 z3; do
   command -v "$tool" > /dev/null || missing "program $tool"
 done
 
