@@ -180,7 +180,7 @@ module background_miter (
 
   // Relation between the two copies. Its inputs other than the address are
   // connected after flattening and left open here, because a constant tie
-  // stays beside the driver that connect -set adds and takes over the net.
+  // was seen to take over a net that connect -set drove.
   (* keep *) background_invariant u_invariant (
     .original_pipeline     (),
     .original_parked       (),
