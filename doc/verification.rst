@@ -645,12 +645,13 @@ answered as follows.
      - as the row above
    * - ``ptk_background``: ``read_here | held_valid`` stuck at 1 in
        ``hold`` of bank 1
-     - none found: every write to bank 1 is also parked in the buffer and
+     - none: every write to bank 1 is also parked in the buffer and
        written again, with the same word and mask, in the next cycle without
        a prefetch of the bank; nothing reads that word in between
-     - survives; no run tells it apart (``make background-runs``), two of the
-       three parts of its proof hold (``make survivor-proof``), the
-       comparison is undecided; see below
+     - survives the testbench; no run tells it apart
+       (``make background-runs``); equivalent to the original unit at all its
+       outputs under the raster order and the bank-1 spacing, by a proof in
+       three parts in ``make survivor-proof``; see below
    * - ``ptk_ahb_bridge``: ``~history_access`` stuck at 1 in
        ``register_read``
      - none: a history read also loads the register word into the core's read
@@ -680,8 +681,8 @@ requires the model to reach a history read dropped by the fabric reset
 (``read_cancel`` high), the case in which the changed register keeps the
 register word. At commit 882ea67 the proof took 64 s on one core.
 
-The background mutant stays a survivor. In the changed unit every write to
-bank 1 is also parked in the buffer and written again, with the same word and
+The background mutant survives the testbench and is proved equivalent to the
+original unit. In the changed unit every write to bank 1 is also parked in the buffer and written again, with the same word and
 mask, in the next cycle without a prefetch of the bank. The copy leaves the
 bank as it was, unless bank 1 is written again in the next cycle, or
 prefetched and then written in the two cycles after the write. The later
@@ -750,8 +751,10 @@ records, so no run was added to the testbench.
 Proof in three parts
 ~~~~~~~~~~~~~~~~~~~~
 
-The proof is split in three parts. ``make survivor-proof`` runs the first two
-(target ``survivor-background``) with SymbiYosys and ABC's ``pdr``.
+The proof is split in three parts, and ``make survivor-proof`` runs all three.
+The first two (target ``survivor-background``) are proved with SymbiYosys and
+ABC's ``pdr``, the comparison (target ``background-compare``) by k-induction
+with Yices.
 
 .. list-table::
    :header-rows: 1
@@ -780,27 +783,86 @@ The proof is split in three parts. ``make survivor-proof`` runs the first two
      - proved in 164 s; fails on a stream in no order (step 21)
    * - comparison
      - The original and the changed unit on the same stream, the spacing
-       assumed, every output compared in every step. Each bank is
+       assumed, every output compared in every step, together with the
+       relation between the two copies below. Each bank is
        abstracted to one 64-bit word at a free, fixed address, the same in
        every bank (``bank_word.sv``). That word's first contents and the words that
        other addresses return are free and the same in both copies
-       (``background_miter.sv``, ``make background-compare``).
-     - fails on a stream in no order (step 41, ``fg_flag`` differs); the
-       proof itself is undecided, so it is not in ``survivor-proof``
+       (``background_miter.sv``, ``background_invariant.sv``).
+     - proved by induction at depth 4 in 16 s; fails on a stream in no order
+       (step 33) and with the change moved to bank 0 (step 30)
 
-The times are those of ``make survivor-background`` at commit 02a2bd4, one
-core for each proof beside other jobs (2 min 50 s for the target). The first
-two parts hold each other's assumptions: the first assumes of ``clearing``
-what the second proves of the unit, and the second builds its stream in the
-order that the first proves. Both conditions are registered, so the induction
-over time that joins them is sound. Each step of the models of the unit is
-one clock phase, because its clock gates are latches. The stream is built
-rather than constrained, so that in the comparison ABC's signal
-correspondence (``scorr``) can merge the registers that the two copies share.
+The times of the first two parts are those of ``make survivor-background`` at
+commit 02a2bd4, one core for each proof beside other jobs (2 min 50 s for the
+target). The first two parts hold each other's assumptions: the first assumes
+of ``clearing`` what the second proves of the unit, and the second builds its
+stream in the order that the first proves. Both conditions are registered, so
+the induction over time that joins them is sound. The comparison assumes the
+order and the spacing in every step. Its stream is built in order, and the
+second part shows that the original unit keeps the spacing on every such
+stream, so the assumptions remove no behaviour of the unit and the comparison
+is not empty. Each step of the models of the unit is one clock phase, because
+its clock gates are latches. The stream is built rather than constrained, so
+that every state that the solvers explore carries a stream in order.
 Registers without a reset start at zero, and ``scan_en`` and ``scan_mode``
 are held low.
 
-The comparison was tried in these forms, and each was stopped:
+Relation between the copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison needs facts about the registers of both copies that the
+outputs alone do not carry, so ``tests/survivors/background_invariant.sv``
+asserts them in every step beside the output comparison. Its inputs are
+connected to the registers after flattening (``background.sby``). The
+assertions are proved in the same induction as the outputs, so none of them
+is assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - assertion
+     - why it holds
+   * - every register of the two copies outside the bank-1 buffer is equal:
+       delay line, offsets, pipeline beats, frame count, clearing, word
+       assembly, update stage, the buffers of banks 0, 2 and 3, the read and
+       captured words, the bank words and the enables of the clock gates
+     - both copies take the same inputs and, by the rows below, read the same
+       words
+   * - a park of the original in bank 1 is also one of the changed unit,
+       with the same address, mask and word
+     - a write that meets a prefetch is parked by both
+   * - a park of the changed unit follows a bank-1 write in the cycle
+       before, or two cycles before with a prefetch between
+     - the only other way in is a park kept over a prefetch, and the spacing
+       allows no second prefetch in the next cycle
+   * - while the banks are cleared, no pixel is in the delay line or the
+       beats, no word is written and nothing is parked in the changed unit
+     - a restart empties all of them, and no pixel enters while the banks are
+       cleared
+   * - a park of the changed unit alone at the tracked address finds the
+       tracked word written and already holding the word under its mask
+     - the write that parked it put those bytes there, and by the spacing
+       bank 1 is not written again before the copy drains
+
+The copy that the changed unit parks alone therefore writes back the bytes
+that the bank already holds. The same target requires the model to reach such
+a copy at the tracked address with a mask that leaves bytes out (a cover,
+step 31), requires the comparison to fail on a stream in no order and, to
+show that the relation is not empty, with the change moved to bank 0. There
+the parks of bank 0 differ at once (step 30), which is a difference of the
+buffers, not one seen at the outputs.
+
+In ``make survivor-proof`` at commit b98979b the target ``background-compare``
+took 54 s, of which the induction took 16 s, the cover 16 s and the two runs
+that must fail 12 s and 8 s. The whole of ``survivor-proof`` (bridge, order,
+spacing and comparison) took 3 min 45 s, one proof at a time.
+
+Forms tried for the comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison was tried in the forms below. Every form but the last, which
+states the relation, was stopped undecided.
 
 .. list-table::
    :header-rows: 1
@@ -841,12 +903,10 @@ The comparison was tried in these forms, and each was stopped:
        which folds undriven wires to constants. Its pass in 1 s was empty, as
        the same model without the order also passed, and the bank model is
        since read with ``read_verilog``
-
-What stays open is an invariant that ties the buffered copy of the changed
-unit to the tracked word: while the copy waits and its address is the tracked
-one, the bytes of its mask already hold its word. The next attempt is to state
-it as an assertion on the two copies, prove it, and assume it in the
-comparison.
+   * - the relation below asserted beside the outputs, k-induction
+       (``smtbmc`` with Yices) at depth 4 (``make background-compare``)
+     - proved in 16 s. Without its last assertion the induction step fails
+       at depth 4 on the equality of the read words
 
 With the bench of commit 1e3bca9 the sign-off's mutant check caught 30 of 30
 mutants of the general draw and 18 of 20 of the control draw (bars 26 and
