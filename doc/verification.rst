@@ -881,7 +881,7 @@ states the relation, was stopped undecided.
      - the induction step failed at depth 60 on the comparison of
        ``clearing``
    * - the stream built in order, the spacing assumed, ``scorr`` and then
-       ``pdr`` (``make background-compare``)
+       ``pdr`` (``make background-compare`` at commit 02a2bd4)
      - ``fg_flag`` undecided at the target's limit of 30 minutes, at which
        SymbiYosys ends with TIMEOUT and the target fails (commit 02a2bd4);
        ``scorr`` with 4 and 12 frames of induction merged no register more
@@ -894,7 +894,7 @@ states the relation, was stopped undecided.
      - the comparison of bank 1 timed out in every pass of ``pdr``, stopped
        after 7 minutes
    * - ABC's ``dprove`` on that model and on the model of
-       ``make background-compare``
+       ``make background-compare`` at commit 02a2bd4
      - undecided after 108 s and 114 s; the reduced model of the first
        (910 latches) then ran under ``pdr`` for 8 minutes without result
    * - one tracked bit in place of the word
