@@ -682,8 +682,9 @@ requires the model to reach a history read dropped by the fabric reset
 register word. At commit 882ea67 the proof took 64 s on one core.
 
 The background mutant survives the testbench and is proved equivalent to the
-original unit. In the changed unit every write to bank 1 is also parked in the buffer and written again, with the same word and
-mask, in the next cycle without a prefetch of the bank. The copy leaves the
+original unit. In the changed unit every write to bank 1 is also parked in the
+buffer and written again, with the same word and mask, in the next cycle
+without a prefetch of the bank. The copy leaves the
 bank as it was, unless bank 1 is written again in the next cycle, or
 prefetched and then written in the two cycles after the write. The later
 write would then wait behind the copy, and a prefetch of its word could find
