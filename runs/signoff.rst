@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Four whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
+Five whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
 block at ``NUM_SLOTS`` = 24, both modes (``func`` and ``shift``) at the slow,
 typical and fast corners, with 8 cores. The fourth was part of one ``make
 signoff`` from a clean checkout, which judged the wall-margin revision too.
@@ -249,6 +249,37 @@ also left the two labeler mutants alive, which its record above did not list;
 they were found when its report was read again. ``runs/signoff_verdicts.txt``
 and ``runs/eco_signoff_verdicts.txt`` hold the check lines of both levels,
 and ``runs/signoff.csv`` the recorded figures.
+
+Fifth run, with the longer history run and the read-back
+--------------------------------------------------------
+
+The fifth ``make signoff`` ran in a new clone of commit 4f2daf5 with
+``build/`` empty, on eight jobs, in 94.7 minutes (23:24 to 00:59 UTC), with
+other jobs on the machine. Since release 1.0 that commit adds the check of
+every prerequisite before the first stage, the ``history`` run with a sweep
+record at every cycle offset of a read pair (on its own case
+``tests/cases/history``), and the read-back of the timing models under a
+wrapper in ``make handoff``. The proof of the background mutant came later
+and is not in it. The clone lay outside the project's usual parent folder, so
+the sign-off's ``lock`` check found no locked copy to compare and was not
+applicable. The lock was compared in the release run of 1.1
+(``runs/release.rst``).
+
+.. code-block:: text
+
+   prerequisites: all found
+   SIGNOFF PASS ptk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   PASS readback_slack_slow_1p08V_125C: setup worst -48.0 ps at scan_in[8] (rise data, clk_fabric); hold worst +42.7 ps at scan_in[8] (rise data, clk_fabric); bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+
+The routed DEF of each level hashes equal to that of the layout rebuilt from
+commit be9e45c (release 1.0's layout), and every recorded figure equals the
+fourth run's, so ``runs/signoff.csv`` did not change. The base's bench took
+24.1 s for its eleven runs (``rtl_simulation_s``) and the revision's 28.7 s
+for twelve. The mutant check caught 30 of 30 and 18 of 20 on the base (the
+two survivors of the table in ``doc/verification.rst``), and 30 of 30 and 19
+of 20 on the revision, whose draw is taken from its own RTL. Coverage stayed
+at 98.7% of lines and 96.8% of branches on both levels.
 
 Signed off
 ----------
