@@ -1,5 +1,151 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e863eea, named by the commit alone since no tag is part
+of the repository. It was made by one ``make release`` in a new clone of that
+commit with ``build/`` empty and an empty ``HOME``, on eight jobs, in 47.4
+minutes (01:01 to 01:48 UTC). The target first checks its prerequisites, then
+builds the layout of both levels, runs every own check on each, runs
+``signoff run --release`` on both configurations with the ``record`` check
+comparing them with ``runs/signoff.csv``, and last builds, checks and reads
+back the hand-off views of both levels. Every step passed.
+
+Since release 1.0 the commit adds the prerequisite check, the ``history`` run
+with a sweep record at every cycle offset of a read pair in both word orders,
+the proof in three parts that the background unit's surviving mutant is
+equivalent to the original, and the read-back of the timing models under a
+wrapper. The RTL, the constraints and the layout scripts are those of
+release 1.0. The fifth whole ``make signoff`` (commit 4f2daf5,
+``runs/signoff.rst``) recorded the figures first, and they had not moved.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   prerequisites: all found
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The check lines of both runs are in ``runs/release_1.1_verdicts.txt``, which
+holds the same checks with the same item counts as release 1.0's.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: text
+
+   20 passed in 3.63s
+   TRACE MATCH: 142 transfers, last at cycle 262208
+   trace history: 5 pairs, 0 failed, NUM_SLOTS 24, bench and case of fe29912
+   chains: 1300 1301 1300 1301 1301 1300 1301 1301 88
+   PASS cell_count: 43,087 cells without buffers and ties, planned 43,100 within 10 % (38,790 to 47,410)
+   Verdict: EQUIVALENT (exit 0)
+   SCAN PASS: 9 chains shifted
+   XCHECK PASS: control outputs known for 64 core cycles after both resets
+   SBY  1:04:11 [proof] DONE (PASS, rc=0)     order out of ptk_pixel_in
+   SBY  1:06:01 [proof] DONE (PASS, rc=0)     bank-1 spacing
+   SBY  1:06:59 [proof] DONE (PASS, rc=0)     background mutant against the original
+   SBY  1:08:18 [proof] DONE (PASS, rc=0)     bridge mutant against the original
+   chains: 1301 1301 1301 1301 1301 1301 1302 1302 88
+   PASS memory_frozen: 8 memories at the places and orientations of build/ptk/route.def
+   PASS cell_count: 42,919 cells without buffers and ties, planned 43,100 within 10 % (38,790 to 47,410)
+   PASS lef_base: 2690 lines, equal to build/ptk/handoff/ptk.lef
+   PASS readback_paths_slow_1p08V_125C: 707 port paths on both sides (355 setup, 352 hold), 178 ports
+   PASS readback_slack_slow_1p08V_125C: setup worst -48.0 ps at scan_in[8] (rise data, clk_fabric); hold worst +42.7 ps at scan_in[8] (rise data, clk_fabric); bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+   PASS readback_slack_fast_1p32V_m40C: setup worst -28.5 ps at scan_in[8] (rise data, clk_fabric); hold worst +25.3 ps at scan_in[8] (rise data, clk_fabric); bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+
+The labels after the proof lines are added here, in the order in which the
+target runs the proofs. The read-back gave the same figures on both levels.
+Each own check was also seen to fail on its bad input in the same run: those
+of release 1.0, the prerequisite check with an empty ``PATH``, the history
+offsets cut at 20 and the history records swapped, the order proof with the
+ready ignoring the clearing and with fill beats not counted, the spacing and
+comparison proofs on a stream in no order, the comparison with the change
+moved to bank 0, and the read-back on a Liberty with a pin dropped and a
+direction changed, on the spoilt abstract, on an arc scaled by 1.2, on a
+driver counted twice and on a model with no paths.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (e863eea)
+     - release 1.0 (6f62f7d)
+   * - setup slack func, slow corner (ns)
+     - +0.724
+     - +0.724
+   * - hold slack func, fast corner (ns)
+     - +0.060
+     - +0.060
+   * - setup / hold slack shift, worst corner (ns)
+     - +2.250 / +0.083
+     - +2.250 / +0.083
+   * - power on the workload (mW)
+     - 45.11
+     - 45.11
+   * - static IR drop
+     - 0.072%
+     - 0.072%
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+   * - cells without buffers and ties
+     - 43,087
+     - 43,087
+   * - frame cycles, record latency
+     - 16,384, 68
+     - 16,384, 68
+   * - mutants, general and control draw; coverage of lines and branches
+     - 100%, 90%; 98.7%, 96.8%
+     - 100%, 90%; 98.7%, 96.8%
+   * - bench, base's eleven runs (s)
+     - 21.8
+     - 21.5
+   * - revision: setup / hold slack (ns)
+     - +0.530 / +0.060
+     - +0.530 / +0.060
+   * - revision: cells added or moved
+     - 149
+     - 149
+   * - revision: mutants, control draw
+     - 95% (19 of 20)
+     - passed, percentage not recorded
+   * - hand-off views: slow setup / fast hold slack, base and revision (ns)
+     - +0.7242 / +0.0604, +0.5288 / +0.0604
+     - +0.7242 / +0.0604, +0.5288 / +0.0604
+   * - hand-off read-back: worst difference setup / hold, slow corner (ps)
+     - -48.0 / +42.7 at ``scan_in[8]``, both levels
+     - not run
+
+The control draw of the base still counts the background mutant as a
+survivor, since the sign-off's mutant check runs the testbench alone. The
+proof of ``make survivor-proof`` answers it (``doc/verification.rst``).
+
+Not covered
+~~~~~~~~~~~
+
+The release judges what the sign-off command and the own checks judge. The
+proof of the background mutant holds for its model: each bank is one word at
+a free, fixed address, and the order and spacing of the pixel stream come
+from the first two parts. A history record read high word first can pair the
+words of two records, as the interface allows, so review case S4 is closed for
+the low-word-first order only. The timing models were read back under a
+wrapper, not timed inside a chip with its clock tree, and ``scan_in[8]`` reads
+up to 48 ps pessimistic for setup and 43 ps optimistic for hold through the
+model, within the bound of 166.7 ps. The flow's stages read a later revision
+of the kit's cell Liberty than sign-off does (``runs/handoff.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 6f62f7d. No tag is part of the repository, so the
 release is named by that commit alone. It was made by one ``make
@@ -12,7 +158,7 @@ last builds and checks the hand-off views of both levels. It stops at the
 first step that fails. Every step passed.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -25,7 +171,7 @@ Verdicts
 The check lines of both runs are in ``runs/release_verdicts.txt``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -53,7 +199,7 @@ the bridge with ``register_read`` stuck at 0, a moved memory, and the spoilt
 hand-off views).
 
 Figures
--------
+~~~~~~~
 
 The release's figures equal those of the README, which come from the whole
 ``make signoff`` of commit cdc009d, since both layouts are rebuilt exactly.
@@ -111,7 +257,7 @@ The DRC decks took 13 minutes on the base against 42 in that run, on a machine
 that was less loaded.
 
 Not covered
------------
+~~~~~~~~~~~
 
 The release judges what the sign-off command and the own checks judge. The
 background mutant that survives the testbench stays unproved, the hand-off

@@ -18,3 +18,4 @@ signoff-fourth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean c
 signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of 6f62f7d in 46.7 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check and both levels' hand-off views pass
 handoff-readback,hand-off read-back,0.724,,0.060,,,,make handoff at 5219449: models of both levels read back under a wrapper at three corners; 707 port paths a corner within 48.0 ps of flat timing (scan_in[8]; bounds 85.0 and 166.7 ps); 3 min 52 s on four threads
 signoff-fifth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean clone of 4f2daf5 in 94.7 min: SIGNOFF PASS ptk (28 passed) and ptk_eco (29 passed; setup 0.530 ns) with lock not applicable outside the usual folder; figures equal to the fourth run; history run at every offset and the timing-model read-back pass
+release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of e863eea in 47.4 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check including the background mutant proof and both levels' hand-off views with their read-back pass; figures equal to release 1.0
