@@ -1,13 +1,32 @@
 include tools/tools.mk
 
 PDK_ROOT   ?= /opt/pdk
-BUILD      ?= build/ptk
 PYTHON_EXE ?= python3
+
+# the level: ptk, the released grade at 117.6 MHz, or ptk_133, the 133.3 MHz grade (make LEVEL=ptk_133 ...);
+# each has its configuration signoff/LEVEL.toml, its core period in constraints/period_LEVEL.sdc, its flow settings in
+# flow/levels/LEVEL.tcl, and its wall-margin revision LEVEL_eco
+LEVELS     := ptk ptk_133
+LEVEL      ?= ptk
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
+export LEVEL
+BUILD      ?= build/$(LEVEL)
+ECO        ?= $(if $(filter ptk,$(LEVEL)),build/eco,build/eco_$(LEVEL:ptk_%=%))
+CONFIG     := signoff/$(LEVEL).toml
+ECO_CONFIG := signoff/$(LEVEL)_eco.toml
+LEVEL_SDC  := constraints/$(LEVEL)_func.sdc
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
-SDC_FILES  := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/settings.tcl flow/load.tcl
+# the shared constraints and the level's own; another level's files are no input of this one
+OTHER_LEVELS_FILES := $(foreach level,$(filter-out $(LEVEL),$(LEVELS)),constraints/period_$(level).sdc flow/levels/$(level).tcl \
+                      $(foreach mode,func shift flow,constraints/$(level)_$(mode).sdc))
+SDC_FILES  := $(filter-out $(OTHER_LEVELS_FILES),$(wildcard constraints/*.sdc))
+FLOW_FILES := flow/settings.tcl flow/load.tcl flow/levels/$(LEVEL).tcl
 
 export BUILD_DIR = $(BUILD)
+# own checks of the released grade in build/checks, of another grade in its build folder
+CHECKS ?= $(if $(filter ptk,$(LEVEL)),build/checks,$(BUILD)/checks)
 
 .PHONY: all synth floorplan place cts groute route gds handoff handoff-check handoff-check-failures signoff signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early picture clean-flow FORCE
 all: gds
@@ -29,12 +48,12 @@ $(BUILD)/route.stamp: FORCE
 # synthesis
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(SYNTHESIS) $(BUILD) constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	$(SYNTHESIS) $(BUILD) $(LEVEL_SDC) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 
 cells: $(BUILD)/cells_by_unit.txt
 $(BUILD)/cells_by_unit.txt: $(BUILD)/synth.stamp scripts/cells_by_unit.py
 	mkdir -p $(BUILD)/by_unit
-	SYNTH_BY_UNIT=1 $(SYNTHESIS) $(BUILD)/by_unit constraints/func.sdc $(RTL_FILES) > $(BUILD)/by_unit/synth.log 2>&1
+	SYNTH_BY_UNIT=1 $(SYNTHESIS) $(BUILD)/by_unit $(LEVEL_SDC) $(RTL_FILES) > $(BUILD)/by_unit/synth.log 2>&1
 	python3 scripts/cells_by_unit.py $(BUILD)/by_unit/synth_by_unit.v --output $@
 
 # floorplan, power grid and scan flops
@@ -73,22 +92,45 @@ include handoff.mk
 
 # timing of the routed layout as sign-off judges it
 signoff-timing: $(BUILD)/ptk.gds
-	signoff run signoff/ptk.toml --only slack,electrical,clocks -j 8 --out build/signoff-timing
+	signoff run $(CONFIG) --only slack,electrical,clocks -j 8 --out build/signoff-timing/$(LEVEL)
 
-# the whole sign-off from a clean checkout: each level's layout, the project's own checks on it, then the sign-off command,
-# and last the hand-off views of both levels with their checks
+# the whole sign-off from a clean checkout: the checks of the RTL, which every level shares, then each level's chain side by side,
+# each in a make of its own with its log in build/signoff/LEVEL.log: the layout, the project's own checks on it, the sign-off command,
+# the wall-margin revision with its checks and sign-off, and last the hand-off views of both with their checks;
+# after both chains the grade's abstract is compared with the released grade's
 # make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
+.PHONY: level-signoff rtl-checks layout-checks level-design
 signoff:
 	$(MAKE) prerequisites
+	$(MAKE) rtl-checks
+	$(MAKE) -j $(words $(LEVELS)) $(LEVELS:%=signoff-chain-%)
+	$(MAKE) LEVEL=ptk_133 handoff-grade
+
+signoff-chain-%:
+	@mkdir -p build/signoff
+	@echo "level $*: make LEVEL=$* level-signoff, log in build/signoff/$*.log"
+	$(MAKE) -j1 --no-print-directory LEVEL=$* level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/signoff/$*.log 2>&1 || \
+	  (tail -40 build/signoff/$*.log; echo "FAIL level $*: see build/signoff/$*.log"; exit 1)
+	@grep "^SIGNOFF" build/signoff/$*.log
+
+level-signoff: level-design
 	$(MAKE) gds
-	$(MAKE) own-checks
-	signoff run signoff/ptk.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk $(SIGNOFF_FLAGS)
+	$(MAKE) layout-checks
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-gds
 	$(MAKE) eco-own-checks
-	signoff run signoff/ptk_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptk_eco $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
+
+# the level's design description: the released grade's is design.json, and another grade's is written from it with the
+# level's core period (constraints/period_LEVEL.sdc), which the bench and the power run apply
+LEVEL_DESIGN := $(if $(filter ptk,$(LEVEL)),design.json,$(BUILD)/design.json)
+level-design: $(LEVEL_DESIGN)
+$(BUILD)/design.json: design.json constraints/period_$(LEVEL).sdc scripts/level_design.py
+	mkdir -p $(BUILD)
+	python3 scripts/level_design.py design.json constraints/period_$(LEVEL).sdc $@
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -101,12 +143,18 @@ prerequisites:
 	@! PATH=/nonexistent /bin/sh tools/required.sh --history > $(BUILD)/prerequisites_empty_path.log 2>&1 || \
 	  (echo "FAIL prerequisites: the check passed with an empty PATH"; exit 1)
 
-# the project's own checks of the base: model, trace and its history, placed flow and equivalence, floorplan and routed layout,
-# scan shift, four states, and the proofs for the surviving mutants of the bridge and the background unit
-own-checks:
+# the project's own checks: those of the RTL, which every level shares (model, trace and its history, the proofs for the
+# surviving mutants of the bridge and the background unit), and those of the level's layout (placed flow and equivalence,
+# floorplan and routed layout, scan shift, four states)
+own-checks: rtl-checks layout-checks
+
+rtl-checks:
 	$(MAKE) model-test
 	$(MAKE) trace-check
 	$(MAKE) trace-history
+	$(MAKE) survivor-proof
+
+layout-checks:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
@@ -114,7 +162,6 @@ own-checks:
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-routed
 	$(MAKE) xcheck
-	$(MAKE) survivor-proof
 
 # the same on the wall-margin revision: trace at margin 0, routed layout against the base, scan shift with its new flops, four states
 eco-own-checks:
@@ -124,7 +171,7 @@ eco-own-checks:
 	$(MAKE) --no-print-directory xcheck CHECK_RTL="$(sort $(wildcard $(ECO)/src/rtl/*.sv))" CHECKS=$(ECO)/checks
 
 # checks of the placed design
-# failing items pass only where signoff/pending lists their key
+# failing items pass only where tb/pending lists their key
 check-flow: $(BUILD)/place.odb
 	$(LAYOUT) flow/checks.tcl > $(BUILD)/checks.log 2>&1 || (tail -30 $(BUILD)/checks.log; exit 1)
 	python3 scripts/check_items.py $(BUILD)/checks.log --expect 10
@@ -206,8 +253,8 @@ scan-shift-routed:
 equivalence: $(BUILD)/place.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(BUILD)/stages $(RTL_FILES)
 
-early: $(BUILD)/place.odb
-	signoff run signoff/ptk.toml --early $(BUILD)/place.def --out build/signoff-early
+early: $(BUILD)/place.odb $(LEVEL_DESIGN)
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/signoff-early/$(LEVEL)
 
 flow-ci: check-flow check-floorplan equivalence
 
@@ -283,19 +330,18 @@ trace-history:
 	@echo "trace history seen to fail with the trace of 765ef7a one cycle late: $$(grep -c '^FAIL' $(TRACE_HISTORY)/shifted.log) failures"
 
 # sign-off of the function on the RTL, and the project's test command
-signoff-function:
-	signoff run signoff/ptk.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
+signoff-function: level-design
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function/$(LEVEL)
 
 # the wall-margin revision's function on its patched copy
 signoff-eco-function: eco-src
-	signoff run signoff/ptk_eco.toml --only lock,design,bench -j 8 --out build/signoff-eco-function
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff-eco-function/$(LEVEL)
 
 test:
 	python3 scripts/test_all.py
 
 # wall-margin revision: the frozen sources copied to $(ECO)/src with the patches of eco/ applied there
-ECO             ?= build/eco
-ECO_INPUTS       = $(shell find rtl tb tests constraints -type f) design.json eco/apply.sh $(wildcard eco/*.patch)
+ECO_INPUTS       = $(filter-out $(OTHER_LEVELS_FILES),$(shell find rtl tb tests constraints -type f)) design.json eco/apply.sh $(wildcard eco/*.patch) scripts/level_design.py
 ECO_BENCH_FILES := $(ECO)/src/tb/models/sg13g2_slgcp_1.sv $(addprefix $(ECO)/src/,$(RTL_FILES)) $(ECO)/src/tb/ptk_tb.sv
 
 .PHONY: eco-src eco-bench eco-trace-check
@@ -304,7 +350,7 @@ $(ECO)/src.stamp: FORCE
 
 eco-src: $(ECO)/design.json
 $(ECO)/design.json: $(ECO)/src.stamp
-	sh eco/apply.sh $(ECO)/src $@
+	sh eco/apply.sh $(ECO)/src $@ constraints/period_$(LEVEL).sdc
 
 $(ECO)/sim/obj/Vptk_tb: $(ECO)/design.json
 	mkdir -p $(ECO)/sim
@@ -340,7 +386,7 @@ ECO_FLOW    := flow/eco/eco.tcl flow/eco/settings.tcl flow/settings.tcl flow/loa
 eco-synth: eco-src
 	$(MAKE) --no-print-directory $(ECO)/synth.v
 $(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
-	$(SYNTHESIS) $(ECO) constraints/func.sdc $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
+	$(SYNTHESIS) $(ECO) $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
 
 # the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again
 eco-layout: eco-synth
@@ -361,4 +407,4 @@ $(ECO)/ptk.gds: $(ECO)/route.odb scripts/gds_merge.py
 
 # the patched layout against its start and the revision's netlist, without the bench and the decks
 eco-check: eco-gds
-	signoff run signoff/ptk_eco.toml --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial
+	signoff run $(ECO_CONFIG) --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial/$(LEVEL)

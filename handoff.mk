@@ -1,6 +1,5 @@
 # views for chip integration, of the base in $(BUILD)/handoff and of the wall-margin revision in $(ECO)/handoff
 # each is made from its level's routed files as they stand; the timing views one corner a session
-ECO             ?= build/eco
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_THREADS ?= 4
 EXTRACTION      := openroad -no_init -no_splash -exit

@@ -1,8 +1,10 @@
 #!/bin/sh
-# apply.sh SRC DESIGN: copies the frozen sources into SRC, patches them there and writes the revision's design.json
+# apply.sh SRC DESIGN [PERIOD]: copies the frozen sources into SRC, patches them there and writes the revision's design.json,
+# with the core period of PERIOD (constraints/period_LEVEL.sdc) where given
 set -eu
 src=$1
 design=$2
+period=${3:-}
 
 rm -rf "$src"
 mkdir -p "$src"
@@ -29,3 +31,6 @@ with open(output, "w") as out:
     json.dump(design, out, indent=1)
     out.write("\n")
 PYTHON
+if [ -n "$period" ]; then
+  python3 scripts/level_design.py "$design" "$period" "$design"
+fi

@@ -75,4 +75,4 @@ item port_layers [expr {$high_pins == 0}] "$high_pins signal port shapes above M
 # association loop within half the period
 estimate_parasitics -placement
 set loop_slack [report_loop check]
-item association_loop [expr {$loop_slack >= 0}] "slack [format %.3f $loop_slack] ns against the 4.25 ns bound"
+item association_loop [expr {$loop_slack >= 0}] "slack [format %.3f $loop_slack] ns against the [format %.3f [expr {$core_period / 2.0}]] ns bound"

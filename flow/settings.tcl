@@ -1,12 +1,18 @@
 # inputs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ptk"}]
+# the level: ptk, the released grade at 117.6 MHz, or ptk_133, the 133.3 MHz grade; a revision takes its base's
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ptk"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 # the technology LEF is the one that sign-off reads, whose via rules for the grid differ from the kit's copy
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sdc_file constraints/flow.sdc
+# the level's constraints for the layout stages, and its core period, which the loop's bound in the reports follows
+set sdc_file constraints/${level}_flow.sdc
+source constraints/period_$level.sdc
+# cell Liberty that the stages read
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # synthesis: the planned size at NUM_SLOTS = 24, judged on cells other than buffers and ties
@@ -79,3 +85,6 @@ set clk_fabric_max_insertion 2.0
 set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
+
+# the level's own choices, which override the settings above
+source flow/levels/$level.tcl

@@ -22,7 +22,7 @@ def read_settings(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--settings", default="flow/settings.tcl")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 args = parser.parse_args()
 
 settings = read_settings(args.settings)

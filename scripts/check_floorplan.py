@@ -67,7 +67,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--outline", required=True)
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--base", help="DEF whose memory places and orientations the layout must keep")
 args = parser.parse_args()
 

@@ -7,7 +7,7 @@ from items import Items, read_log
 
 parser = argparse.ArgumentParser()
 parser.add_argument("log")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--expect", type=int, default=1, help="least number of items the log must hold")
 args = parser.parse_args()
 

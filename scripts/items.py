@@ -1,4 +1,4 @@
-"""Check items with keys, judged against the open misses listed in signoff/pending."""
+"""Check items with keys, judged against the open misses listed in tb/pending."""
 import os
 import re
 

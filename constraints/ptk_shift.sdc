@@ -1,0 +1,3 @@
+# level ptk: scan shift mode, read by sign-off
+source constraints/period_ptk.sdc
+source constraints/shift.sdc
