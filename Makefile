@@ -22,7 +22,7 @@ RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 OTHER_LEVELS_FILES := $(foreach level,$(filter-out $(LEVEL),$(LEVELS)),constraints/period_$(level).sdc flow/levels/$(level).tcl \
                       $(foreach mode,func shift flow,constraints/$(level)_$(mode).sdc))
 SDC_FILES  := $(filter-out $(OTHER_LEVELS_FILES),$(wildcard constraints/*.sdc))
-FLOW_FILES := flow/settings.tcl flow/load.tcl flow/levels/$(LEVEL).tcl
+FLOW_FILES := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/levels/$(LEVEL).tcl
 
 export BUILD_DIR = $(BUILD)
 # own checks of the released grade in build/checks, of another grade in its build folder
@@ -380,7 +380,7 @@ ECO_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_2P_256x16_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_FLOW    := flow/eco/eco.tcl flow/eco/settings.tcl flow/settings.tcl flow/load.tcl flow/loop.tcl scripts/eco_patch.py
+ECO_FLOW    := flow/eco/eco.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py
 
 .PHONY: eco-synth eco-layout eco-gds eco-check
 eco-synth: eco-src

@@ -2,7 +2,7 @@ source flow/load.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 read_db $build_dir/$stage.odb
 read_sdc $sdc_file
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db $build_dir/place.odb
 read_sdc $sdc_file
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -61,9 +61,62 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_loop cts
 
+# memory clock pins taken up their branch, where the level sets an advance: each moves to the tree net whose arrival lies
+# nearest the target below its own, so that the read paths gain what the paths into the memory can pay
+if {$memory_clock_advance ne ""} {
+  set memory_insts [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $memories} { set inst } else continue }]
+  foreach inst $memory_insts {
+    foreach iterm [$inst getITerms] {
+      if {![string match *_CLK [[$iterm getMTerm] getName]] || [string match *BIST* [[$iterm getMTerm] getName]]} continue
+      set leaf [$iterm getNet]
+      if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+      set pin [get_pins [$iterm getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      set target [expr {$arrival - $memory_clock_advance}]
+      set best ""
+      set net $leaf
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [lindex [lmap term [[$driver getInst] getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        if {[$net getSigType] ne "CLOCK"} break
+        set source [$net getFirstOutput]
+        set net_arrival [expr {$source eq "NULL" ? 0.0 : [get_property [get_pins [$source getName]] arrival_max_rise]}]
+        if {[llength [$net getITerms]] - 1 < $cts_cluster_size &&
+            ($best eq "" || abs($net_arrival - $target) < abs([lindex $best 1] - $target))} {
+          set best [list $net $net_arrival]
+        }
+        if {$net_arrival < $target} break
+      }
+      if {$best eq ""} {
+        puts "cts: [$iterm getName] keeps [$leaf getName], no branch net with room"
+        continue
+      }
+      lassign $best net net_arrival
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "cts: %s from %s (%.3f ns) to %s (%.3f ns), target %.3f ns" [$iterm getName] [$leaf getName] $arrival \
+        [$net getName] $net_arrival $target]
+      # a leaf buffer left without loads goes
+      while {[llength [$leaf getITerms]] == 1} {
+        set driver [[$leaf getFirstOutput] getInst]
+        set upper [lindex [lmap term [$driver getITerms] { if {[$term isInputSignal]} { [$term getNet] getName } else continue }] 0]
+        puts "cts: [$driver getName] drives nothing now and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+        set leaf [$block findNet $upper]
+        if {$leaf eq "NULL" || [llength [$leaf getITerms]] != 1} break
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # setup at the slow corner, hold at both, with margin for the memories' inputs
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

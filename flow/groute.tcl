@@ -3,7 +3,7 @@ read_db $build_dir/cts.odb
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -18,7 +18,7 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion.rpt

@@ -3,7 +3,7 @@ read_db $build_dir/route.odb
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # an edit of the layout before it is measured, used only to show that the check fails
 if {[info exists ::env(LAYOUT_EDIT)]} {

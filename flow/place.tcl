@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db $build_dir/floorplan.odb
 read_sdc $sdc_file
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -31,7 +31,7 @@ foreach port {rst_core_n rst_fabric_n} {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

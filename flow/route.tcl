@@ -3,7 +3,7 @@ read_db $build_dir/groute.odb
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set_routing_layers -signal $signal_layers
 

@@ -58,6 +58,8 @@ set tie_low_cell sg13g2_tielo
 
 # placement
 set placement_density 0.62
+# setup slack that repair aims for at every stage, in ns
+set setup_margin 0
 set port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -72,6 +74,8 @@ set eco_leaf_gates {u_regs.u_ctrl_gate u_regs.u_detect_gate u_regs.u_window_gate
 set eco_leaf_anchor u_tracker.blob_assoc
 set eco_leaf_pattern {^u_tracker\.(pre|blob_|distance)}
 set hold_margin 0.1
+# nominal advance of each memory's clock pin over its balanced place in the tree, in ns (empty: none)
+set memory_clock_advance ""
 
 # routed tree, judged by make check-layout on the registers' clock arrival
 # skew is paid in hold buffers and in setup between units, and a spread of 0.2 ns keeps every port register inside the 300 ps of the mean that sign-off allows
@@ -80,6 +84,16 @@ set clk_fabric_max_skew 0.2
 # a path between the two copies of the block loses a tenth of the insertion to the 5% early and late derates, so 2.0 ns costs it 0.2 ns
 set clk_core_max_insertion 2.0
 set clk_fabric_max_insertion 2.0
+
+# wall-margin revision: new cells first go to the mean of the pins that they join (the patch script's place), or to their median
+set eco_place_rule mean
+# a base net under this setup slack, in ns, feeds the new loads through a buffer of its own (empty: none)
+set eco_isolate_slack ""
+set eco_isolate_buffer sg13g2_buf_1
+
+# wire estimates: the platform's values, or with estimate_signoff_wires sign-off's cuts and capacitance spread by corner
+set estimate_signoff_wires 0
+set estimate_capacitance_scale {slow 1.12 fast 0.88}
 
 # routing: Metal2 crowds first, so it gives up most
 set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -4,7 +4,7 @@ read_db $build_dir/base.odb
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -40,6 +40,79 @@ proc eco_place {inst x y} {
 }
 source $build_dir/patch/edits.tcl
 puts "eco: [llength $eco_cells] cells added"
+
+# new cells to the median of the nets that they join, each net at the centre of its other pins, where the level asks for it:
+# the mean of the patch script pulls a cell of the association loop toward the far wall-margin registers, and at 7.5 ns
+# the loop has no room for that wire
+proc median {values} {
+  set sorted [lsort -real $values]
+  expr {int([lindex $sorted [expr {[llength $sorted] / 2}]])}
+}
+proc centre {boxes} {
+  set x 0.0
+  set y 0.0
+  foreach box $boxes {
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]
+}
+if {$eco_place_rule eq "median"} {
+  for {set round 0} {$round < 4} {incr round} {
+    foreach name $eco_cells {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set boxes {}
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} { lappend boxes [[$other getInst] getBBox] }
+        }
+        foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+        if {$boxes eq {}} continue
+        lassign [centre $boxes] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {$xs eq {}} continue
+      $inst setLocation [median $xs] [median $ys]
+    }
+  }
+  puts "eco: new cells placed at the median of their pins"
+}
+
+# a buffer in front of the patch's loads on each base net whose slack falls under the level's bound, where it sets one:
+# the new loads and their wires cost the labeler-to-tracker paths more than the 7.5 ns grade leaves, and a buffer is a new
+# cell while the base's cells keep their size and place
+if {$eco_isolate_slack ne ""} {
+  set new_loads [dict create]
+  foreach name $eco_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[string match eco_net* [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+      dict lappend new_loads [$net getName] [$iterm getName]
+    }
+  }
+  estimate_parasitics -placement
+  set isolated 0
+  foreach name [lsort [dict keys $new_loads]] {
+    set driver [[$block findNet $name] getFirstOutput]
+    set slack [get_property [get_pins [$driver getName]] slack_max]
+    if {$slack >= $eco_isolate_slack} continue
+    set loads [lmap pin [dict get $new_loads $name] { get_pins $pin }]
+    set buffer [insert_buffer -buffer_cell $eco_isolate_buffer -load_pins $loads -buffer_name eco_isolate$isolated -net_name eco_isolate_net$isolated]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend eco_cells [$buffer getName]
+    lappend eco_nets $name [[[$buffer findITerm X] getNet] getName]
+    puts [format "eco: %s (slack %.3f ns) feeds %d new loads through %s" $name $slack [llength $loads] [$buffer getName]]
+    incr isolated
+  }
+  set eco_cells [lsort $eco_cells]
+  puts "eco: $isolated base nets isolated from the new loads"
+}
 
 # room for the new cells: fill near their first places is taken out, and plain logic there may move aside,
 # while flops, clock gates and the clock tree's buffers stay where they are
