@@ -29,6 +29,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 foreach port {rst_core_n rst_fabric_n} {
   set_dont_touch [[[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst] getName]
 }
+
+# planned buffer trees where the level asks for them, in place of the chains that repair would build
+if {[llength $planned_trees]} {
+  source flow/buffer_tree.tcl
+  foreach name $planned_trees {
+    buffer_tree $name $planned_tree_buffers
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -60,6 +60,10 @@ set tie_low_cell sg13g2_tielo
 set placement_density 0.62
 set port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
+# nets that get a buffer tree planned by location before repair (a port, or a reset synchronizer's output after its
+# scan bypass), and the buffer cell of each tree level from the leaves up
+set planned_trees {}
+set planned_tree_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree: Liberty's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
