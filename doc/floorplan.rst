@@ -141,7 +141,8 @@ band and back west along the upper half, so that it starts and ends beside the
 scan pins. The ``clk_fabric`` flops form chain 8. A chain never ends on a
 synchroniser's first stage, and ``scan_out`` is driven by the last flop's Q.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
-builds the buffer trees of ``scan_en`` and the resets.
+builds the buffer trees of ``scan_en`` and the resets, except where the level
+plans them (``ptk_133``, see the flow page).
 
 The design holds 10,405 ``clk_core`` flops (10,410 in the wall-margin
 revision), so the core chains hold 1,300 and 1,301 flops (1,301 and 1,302 in the

@@ -72,6 +72,22 @@ stitches the chains by location (``flow/scan_stitch.tcl``), places again with
 timing, buffers the scan enable, resets and wide nets with ``repair_design``,
 repairs setup and legalizes. Timing at this stage uses ideal clocks.
 
+A level can plan the buffer trees of chosen nets itself (``planned_trees`` in
+its settings). The 133.3 MHz grade ``ptk_133`` does so for the core reset after
+its scan bypass and for ``scan_en``, and the released level leaves both to
+repair. The step runs after timing-driven placement and before
+``repair_design`` (``flow/buffer_tree.tcl``). It takes out the repeaters that
+placement already put on the net and splits the sinks by location into groups
+of at most eight, the fanout limit of the cell Liberty, halving each set across
+its wider side. A buffer is placed at the centre of each group, and the buffers
+are grouped in the same way, level by level, up to one buffer beside the
+driver. A branch longer than 400 um gets evenly spaced repeaters, because repair
+reports the far end of a longer reset wire as one that switching neighbours
+could flip. The tree's buffers and the nets that they drive are kept
+(``set_dont_touch``), so the later repairs neither remove the buffers nor chain
+the branches. The placement log summarizes each tree on lines that begin with
+``tree:``, and ``runs/planned_trees.rst`` has the figures.
+
 The layout reads the technology and cell LEF of the flow platform
 (``$FLOW_HOME/platforms/ihp-sg13g2/lef``), which is what the sign-off command
 reads. The kit's own technology LEF names the TopMetal1 via rule

@@ -19,3 +19,5 @@ signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean 
 handoff-readback,hand-off read-back,0.724,,0.060,,,,make handoff at 5219449: models of both levels read back under a wrapper at three corners; 707 port paths a corner within 48.0 ps of flat timing (scan_in[8]; bounds 85.0 and 166.7 ps); 3 min 52 s on four threads
 signoff-fifth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean clone of 4f2daf5 in 94.7 min: SIGNOFF PASS ptk (28 passed) and ptk_eco (29 passed; setup 0.530 ns) with lock not applicable outside the usual folder; figures equal to the fourth run; history run at every offset and the timing-model read-back pass
 release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of e863eea in 47.4 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check including the background mutant proof and both levels' hand-off views with their read-back pass; figures equal to release 1.0
+grade-repair-chains,route,0.10,0.00,0.07,,0,1999183,ptk_133 at a7f9664: core reset through up to 24 of 1218 repair buffers (5.45 ns at placement); scan_en through up to 23 of 2172 repeaters (5.82 ns); loop +0.285 routed
+grade-planned-trees,route,0.08,0.00,0.06,,0,2009262,ptk_133 at 162ffaa with planned trees: core reset 10 deep in 1005 buffers (3.24 ns at placement; slack +3.65 and +3.53 after the clock tree); scan_en 14 deep in 1563 (2.92 ns); loop +0.360 routed; ptk rebuilds byte-identical
