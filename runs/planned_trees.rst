@@ -156,7 +156,8 @@ items, and ``make LEVEL=ptk_133 equivalence`` proved the placed netlist equal to
 the RTL (exit 0). ``make LEVEL=ptk_133 scan-shift-routed`` stopped before simulating,
 because ``scripts/scan_chains.py`` cannot write its cut copy of this grade's
 routed netlist (``cannot rewire \u_track_out.skid_data[24]$_DFFE_PP0P_``). The
-same happens on the netlist routed with repair's chains. Run by hand, with a
+same happens on the grade's placed netlist and on both netlists of the run with
+repair's chains, but not on the released level's. Run by hand, with a
 copy of the script that leaves out the cut copy, the simulation shifted all nine
 chains of the grade's routed netlist by exactly their length (``SCAN PASS``). Sign-off, the layout checks and the four-state check were not run
 on the grade.
