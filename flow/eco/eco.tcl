@@ -18,8 +18,13 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # the functional patch, written by scripts/eco_patch.py
+# a planned tree's nets are dont_touch against repair, and the patch's new flops still join them
 proc eco_connect {inst pin net} {
-  [[$::block findInst $inst] findITerm $pin] connect [$::block findNet $net]
+  set target [$::block findNet $net]
+  set held [$target isDoNotTouch]
+  $target setDoNotTouch 0
+  [[$::block findInst $inst] findITerm $pin] connect $target
+  $target setDoNotTouch $held
 }
 proc eco_disconnect {inst pin} {
   [[$::block findInst $inst] findITerm $pin] disconnect
