@@ -63,13 +63,19 @@ def trace(drivers, chain):
 def write_cut(netlist, flops, order, path):
     """The flop after the middle one takes its scan data from the flop before, as a broken stitch would."""
     middle = len(order) // 2
-    victim = flops[order[middle + 1]][1]
-    bypassed = flops[order[middle]][1]
     text = open(netlist).read()
-    start = text.index(order[middle + 1] + " ")
-    end = text.index(";", start)
+
+    def instance_text(name):
+        start = text.index(name + " ")
+        return start, text.index(";", start)
+
+    # connections are taken as written, since escaped names end in a space
+    scan_input = re.compile(r"\.SCD\s*\(\s*((?:\\\S+\s)|[^)\s]+)\s*\)")
+    bypassed_start, bypassed_end = instance_text(order[middle])
+    bypassed = scan_input.search(text, bypassed_start, bypassed_end)
+    start, end = instance_text(order[middle + 1])
     instance = text[start:end]
-    broken = instance.replace(f".SCD({victim['SCD']})", f".SCD({bypassed['SCD']})")
+    broken = scan_input.sub(lambda found: f".SCD({bypassed.group(1)})", instance, count=1) if bypassed else instance
     if broken == instance:
         raise SystemExit(f"cannot rewire {order[middle + 1]}")
     with open(path, "w") as out:
