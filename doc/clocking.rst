@@ -1,11 +1,19 @@
 Clocking, resets and test
 =========================
 
-Timaru-PTK has two clocks. ``clk_core`` (8.5 ns, 117.6 MHz) drives every
-datapath register, the control and status registers, the core side of the
-bridge and all eight memories. ``clk_fabric`` (16.666 ns, 60 MHz) drives only
-the AHB side of the bridge, about 90 flops. The two clocks are asynchronous,
-and the bridge is the only place where signals pass between them.
+Timaru-PTK has two clocks. ``clk_core`` drives every datapath register, the
+control and status registers, the core side of the bridge and all eight
+memories. ``clk_fabric`` (16.666 ns, 60 MHz) drives only the AHB side of the
+bridge, about 90 flops. The two clocks are asynchronous, and the bridge is the
+only place where signals pass between them.
+
+The block is built in two speed grades from the same RTL, whose clocks differ
+only in the period of ``clk_core``. It is 8.5 ns (117.6 MHz) in the released
+grade ``ptk`` and 7.5 ns (133.3 MHz) in the grade ``ptk_133``, and each
+wall-margin revision takes the period of its grade. The period is set once for each level,
+in ``constraints/period_LEVEL.sdc``, and the clock, the four crossing bounds of
+the bridge, the association loop's bound and the scan ports' budget in
+``func`` are derived from it in the shared constraints.
 
 Clocks
 ------
@@ -14,12 +22,15 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - period, ``ptk``
+     - period, ``ptk_133``
      - registers
    * - ``clk_core``
      - 8.5 ns
+     - 7.5 ns
      - all units, the register unit, the core side of the bridge, the memories
    * - ``clk_fabric``
+     - 16.666 ns
      - 16.666 ns
      - the bridge's transfer state, holding registers, response registers,
        acknowledge synchroniser and core-in-reset flag
@@ -115,56 +126,77 @@ after the receiving side has used it.
      - from
      - to
      - scheme
-     - bound
+     - bound, ``ptk`` / ``ptk_133``
    * - request
      - ``fabric_request`` (``clk_fabric``)
      - ``u_request_sync`` (``clk_core``)
      - synchroniser, two stages, reset to 1
-     - 8.5 ns
+     - 8.5 / 7.5 ns
    * - held address and direction
      - ``held_address``, ``held_write`` (``clk_fabric``)
      - register unit, history address and kept-word match, core side of the
        bridge (``clk_core``)
      - qualified by ``u_request_sync``
-     - 8.5 ns
+     - 8.5 / 7.5 ns
    * - held write data
      - ``held_write_data`` (``clk_fabric``)
      - control registers (``clk_core``)
      - qualified by ``u_request_sync``
-     - 8.5 ns
+     - 8.5 / 7.5 ns
    * - acknowledge
      - ``core_ack`` (``clk_core``)
      - ``u_ack_sync`` (``clk_fabric``)
      - synchroniser, two stages, reset to 1
-     - 8.5 ns
+     - 8.5 / 7.5 ns
    * - read word
      - ``core_read_word`` (``clk_core``)
      - ``ahb_hrdata`` flops (``clk_fabric``)
      - qualified by ``u_ack_sync``
-     - 8.5 ns
+     - 8.5 / 7.5 ns
    * - core reset into the fabric
      - ``rst_core_n`` pin
      - ``u_core_reset_seen`` (``clk_fabric``)
      - reset synchroniser, two stages
-     - 8.0 ns from the reset pins
+     - 8.0 ns from the reset pins, both grades
    * - core-in-reset flag
      - ``u_core_reset_seen`` output, which falls asynchronously
      - ``u_core_alive_sync`` (``clk_fabric``)
      - synchroniser, two stages, reset to "core running"
      - none (same clock)
 
+Each of the four bounds is one core period of the level, and each reason
+below holds at either period.
+
 The held address, direction and write data are loaded at or before the
 ``clk_fabric`` edge that raises the request. The core uses them in the cycle
 after the second synchroniser stage rises, which is at least two ``clk_core``
-periods (17 ns) after that edge. The bound of 8.5 ns, one core period, leaves
-them settled a full period early, even through the register read multiplexer
-that lies on the path to the read word register. The read word is loaded at
-the same ``clk_core`` edge as the acknowledge rises and is sampled by the
-fabric two ``clk_fabric`` edges after the acknowledge synchroniser first
-samples it, at least 33 ns later. The same 8.5 ns bound is used for the
-synchronised signals themselves, so that neither handshake signal outruns
-the data it qualifies by more than a stage. The hold check is not meaningful
-on these paths.
+periods after that edge (17 ns in ``ptk``, 15 ns in ``ptk_133``). The bound of
+one core period (8.5 or 7.5 ns) therefore leaves them settled a full period
+early, even through the register read multiplexer that lies on the path to the
+read word register. The longest of these paths, from ``held_address`` through
+that multiplexer to ``core_read_word``, arrives 5.16 ns after its clock pin,
+with a library setup time of 0.39 ns, in the slow-corner ``func`` report of
+the release 1.1 run (commit e863eea, ``runs/release.rst``). It leaves 2.95 ns
+under 8.5 ns, so the released layout would leave 1.95 ns under 7.5 ns.
+
+The read word is loaded at the same ``clk_core`` edge as the acknowledge
+rises, and is sampled by the fabric two ``clk_fabric`` edges after the
+acknowledge synchroniser first samples it, at least 33.3 ns later. The bound
+leaves it settled at least 24.8 ns before that in ``ptk`` and 25.8 ns in
+``ptk_133``.
+
+The same bound is used for the synchronised signals themselves. A request and
+the transfer held behind it both arrive within one core period of their
+launching edge, so they are never more than one stage of the core-side
+synchroniser apart (8.5 or 7.5 ns). An acknowledge and its read word likewise
+arrive within one core period, under half a stage of the fabric-side
+synchroniser (16.666 ns). Neither handshake signal can therefore outrun the
+data it qualifies by more than a stage. The hold check is not meaningful on
+these paths.
+
+The bound of 8.0 ns from the reset pins does not follow the period and is the
+same in both grades. It only keeps the reset trees short, because every
+release is resynchronised, or comes straight from the pins in test mode.
 
 The core-in-reset flag's first pair of flops falls asynchronously with the pin,
 so their output is a crossing even though both ends are clocked by
@@ -178,8 +210,8 @@ Association loop under OCV
 --------------------------
 
 The association loop (``u_tracker`` ``claimed`` and ``valid`` back to
-themselves) has a ``set_max_delay`` of 4.25 ns, half the period. The bound
-counts from the launching edge, so the data arrival includes the launch clock
+themselves) has a ``set_max_delay`` of half the core period, 4.25 ns in
+``ptk`` and 3.75 ns in ``ptk_133``. The bound counts from the launching edge, so the data arrival includes the launch clock
 latency and the required time the capture clock latency. The sign-off derates
 every cell and net by 5% (``constraints/electrical.sdc``): late (1.05) on the
 launch clock and the data, early (0.95) on the capture clock.
@@ -201,8 +233,9 @@ takes no further correction. The slack without the credit counts the common
 stretch twice, late and early. Below the common cell the derate stays, because
 the two branches are separate buffers.
 
-The table is generated by ``scripts/loop_clock_paths.py`` from the slow-corner
-``func`` setup report of the whole sign-off run named in its column heading,
+The table below is the released grade's. It is generated by
+``scripts/loop_clock_paths.py`` from the slow-corner ``func`` setup report of
+the whole sign-off run named in its column heading,
 ``build/signoff/ptk`` of the ``make signoff`` run from a clean checkout of
 commit cdc009d, whose figures equal those of the earlier run of bdd4a1a on the
 same layout. ``make loop-tables LOOP_RUN=DIR
@@ -246,10 +279,18 @@ differs from the late less the early arrival at the common cell.
 
 In that run the common stretch (the port and four buffers) takes 0.842 ns late
 and 0.762 ns early, 0.802 ns nominal, and the credit of 0.080 ns is 10% of it.
-The worst loop path is also the worst setup path of the design.
+The worst loop path is also the worst setup path of the released grade.
 
-The 48 loop registers lie within 95 by 144 um, under 11 leaves. The routed
-database of the same layout (``build/ptk/route.odb``, whose DEF the run read,
+The latencies, the credit and the data path of a loop path do not depend on
+the bound, so a bound 0.5 ns tighter takes 0.5 ns from its slack. On
+the released layout the worst loop path would keep +0.224 ns against the
+grade's 3.75 ns, and the wall-margin revision's worst loop path (+0.530 ns in
+the same run, ``runs/eco.rst``) would keep +0.030 ns. The grade keeps the bound
+at half the period so that the revision's term still fits, and its revision
+must close at 3.75 ns too.
+
+In the released layout the 48 loop registers lie within 95 by 144 um, under
+11 leaves. The routed database of that layout (``build/ptk/route.odb``, whose DEF the run read,
 summarised by ``make loop-tree``) splits them directly below ``clkbuf_3_5__f_clk_core``, the fourth buffer from
 the port: 34 registers sit under ``clkbuf_leaf_6_clk_core`` with ten buffers to
 each register, and 14 under ``clkbuf_leaf_7_clk_core`` with nine. These two are
@@ -293,8 +334,14 @@ chain may end on the first stage of a synchroniser.
 
 The ``shift`` mode of the sign-off constraints holds ``scan_mode`` at 1 and
 leaves ``scan_en`` free, with both clocks at 40 ns (25 MHz) and a 10 ns budget
-outside the block on every port. One timing run therefore covers both shift
+outside the block on every port, in both grades. One timing run therefore covers both shift
 (``scan_en`` high, chain paths) and capture (``scan_en`` low, functional paths
 at the tester's clock). The ``func`` mode holds both at 0. The layout's own
 constraints (``constraints/flow.sdc``) leave both free, so that repair sees
 every path of either mode.
+
+In ``func`` the scan ports are idle, but the core chains' ports still time as
+``clk_core`` ports. Half the core period is left outside the block on
+``scan_in[7:0]`` and ``scan_out[7:0]``, 4.25 ns in ``ptk`` and 3.75 ns in
+``ptk_133``, and 8.3 ns of ``clk_fabric`` on ``scan_in[8]`` and
+``scan_out[8]`` in both grades.
