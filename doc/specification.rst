@@ -25,7 +25,8 @@ Sizes
    * - frame
      - 128 rows of 128 pixels, 8 bits each, 16,384 pixels
    * - frame period at full rate
-     - 16,384 ``clk_core`` cycles (139.3 us at 117.6 MHz)
+     - 16,384 ``clk_core`` cycles (139.3 us at 117.6 MHz, 122.9 us at
+       133.3 MHz)
    * - provisional labels per frame
      - 1 to 255
    * - blob list entries
@@ -36,6 +37,30 @@ Sizes
      - 256 records of 64 bits
    * - background
      - 16,384 levels of 8 bits in four banks of 512 words of 64 bits
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL at ``NUM_SLOTS`` =
+24, in the same outline and with the same pins and supply pins. They differ
+only in the period of ``clk_core``. The function is the same, and every
+figure of this specification that is counted in ``clk_core`` cycles holds for
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - levels, base and wall-margin revision
+     - ``clk_core``
+   * - released
+     - ``ptk``, ``ptk_eco``
+     - 8.5 ns (117.6 MHz)
+   * - 133.3 MHz
+     - ``ptk_133``, ``ptk_133_eco``
+     - 7.5 ns (133.3 MHz)
+
+``clk_fabric`` runs at 16.666 ns (60 MHz) in both grades.
 
 Planned size
 ------------
@@ -337,7 +362,8 @@ Cycle budget
 ------------
 
 The summary of frame k is transferred within 600 cycles of the frame's last
-accepted pixel when ``m_axis_tready`` is high.
+accepted pixel when ``m_axis_tready`` is high, which is 5.1 us at 117.6 MHz and
+4.5 us at 133.3 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -392,60 +418,71 @@ Timing budgets
 --------------
 
 Every path is timed at the slow corner (1.08 V, 125 C) with 5% derates on
-cells and nets, late and early, and 0.25 ns of setup uncertainty. Port delays
-count from the mean clock arrival at the block's registers, so the time left
-inside the block is the period less the outside budget and the uncertainty.
+cells and nets, late and early, and 0.25 ns of setup uncertainty, in both
+grades. Port delays count from the mean clock arrival at the block's
+registers, so the time left inside the block is the period less the outside
+budget and the uncertainty. The outside budgets are the same in both grades,
+because the logic of the neighbouring blocks takes the same time at either
+clock, so the 133.3 MHz grade has 1.0 ns less inside on every ``clk_core``
+port.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - period (ns)
+     - period (ns), ``ptk`` / ``ptk_133``
      - outside (ns)
-     - inside (ns)
+     - inside (ns), ``ptk`` / ``ptk_133``
      - rule
    * - pixel inputs to their capture registers, ``s_axis_tready`` out
-     - 8.5
+     - 8.5 / 7.5
      - 5.5
-     - 2.75
+     - 2.75 / 1.75
      - a register beside the west pins, with no logic between pin and register
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out, ``m_axis_tready`` in
-     - 8.5
+     - 8.5 / 7.5
      - 3.8
-     - 4.45
+     - 4.45 / 3.45
      - outputs from registers; ``m_axis_tready`` drives only the output buffer's
        enables
+   * - ``scan_in[7:0]`` and ``scan_out[7:0]`` in ``func``
+     - 8.5 / 7.5
+     - half the period, 4.25 / 3.75
+     - 4.0 / 3.5
+     - held idle in function
    * - AHB inputs and outputs
      - 16.666
      - 6.7
      - 9.72
      - all registered in ``clk_fabric``
    * - memory read data to its capture register
-     - 8.5
+     - 8.5 / 7.5
      -
-     - 8.25
+     - 8.25 / 7.25
      - the slowest macro gives its data 6.42 ns after the clock, 6.74 ns with the
        derate, so the word goes straight into a register beside the macro and
        every read takes two cycles
    * - association loop, ``claimed`` and ``valid`` back to themselves
-     - 8.5
+     - 8.5 / 7.5
      -
-     - 4.25
+     - 4.25 / 3.75
      - held to half the period, so that one more term of the allocation
        condition fits later
    * - matrix path, A2 registers through the comparators to the masks
-     - 8.5
+     - 8.5 / 7.5
      -
-     - 7.65
+     - 7.65 / 6.75
      - at most 90% of the period at placement
    * - crossings between ``clk_core`` and ``clk_fabric``
      -
      -
-     - 8.5
-     - bounded by a maximum delay that ignores clock latency
+     - 8.5 / 7.5
+     - one core period, bounded by a maximum delay that ignores clock latency
        (:doc:`clocking`)
 
-The shift mode runs both clocks at 40 ns (25 MHz) from the tester.
+The memory read is the tightest path of the 133.3 MHz grade, and its margin is
+derived in :doc:`floorplan`. The shift mode runs both clocks at 40 ns (25 MHz)
+from the tester in both grades.
 
 History and registers
 ---------------------
