@@ -47,8 +47,8 @@ at the floorplan. The routed figure is the release run's area of cells and
 memories, 2,004,110 um2 (``runs/runs.csv``, commit 6f62f7d), over the core.
 
 The outline is frozen with the RTL at ``NUM_SLOTS`` = 24. Die and core above
-hold for every later run of the flow and for the wall-margin revision, which is
-made on the routed database. ``flow/settings.tcl`` keeps them as
+hold for every later run of the flow, for both speed grades and for the
+wall-margin revision of each, which is made on its grade's routed database. ``flow/settings.tcl`` keeps them as
 ``frozen_die`` and ``frozen_core``, and ``check-floorplan`` and
 ``check-layout`` fail a layout whose die or rows differ
 (``outline_frozen``). ``scripts/outline.py`` keeps that outline and only
@@ -153,3 +153,140 @@ DEF, and is seen to fail on a core chain of 1,351 flops and on core chains two
 flops apart (DEFs written by ``tests/cases/scan_chains_def.py``). The revision's
 new flops are stitched into the shortest core chains, one to a chain, so its
 chains keep the same balance.
+
+Margins at 133.3 MHz
+--------------------
+
+The 133.3 MHz grade (``ptk_133``) uses the outline, memory rows, pins, power
+grid and scan chains above, so that the chip can place either grade in the
+same place. Only the time changes. Its margins are derived from the
+slow-corner ``func`` report of the release 1.1 sign-off run (commit e863eea,
+``runs/release.rst``), whose figures equal those of release 1.0, by taking the
+released layout to 7.5 ns. Every path then loses 1.0 ns, the port paths
+included, because the outside budgets stay. The loop loses 0.5 ns, because its
+bound is half the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - worst path in the release run
+     - slack at 8.5 ns
+     - same layout at 7.5 ns
+   * - bank read
+     - bank 0's ``A_DOUT`` to ``captured_word``
+     - +0.94
+     - -0.06
+   * - history read
+     - ``A_DOUT`` to ``read_capture``
+     - +0.97
+     - -0.03
+   * - A3 matrix
+     - ``u_tracker.distance`` to ``load_slot``
+     - +0.77
+     - -0.23
+   * - labeler to tracker
+     - ``u_labeler.read_select_2`` to ``u_tracker.pre``
+     - +0.83
+     - -0.17
+   * - A2 distances
+     - ``u_labeler.read_select_2`` to ``u_tracker.distance``
+     - +1.08
+     - +0.08
+   * - association loop, bound half the period
+     - ``valid[7]`` to ``claimed[19]``
+     - +0.72
+     - +0.22
+   * - memory inputs (address, data, enables)
+     - ``queue_head`` to blob list A's ``A_MEN``
+     - +1.48
+     - +0.48
+   * - core reset release, recovery
+     - ``u_reset_core`` to the datapath registers
+     - +2.16
+     - +1.16
+   * - pixel inputs, ``s_axis_tready``
+     - ``s_axis_tuser`` to its capture register, the ready register to its pin
+     - +1.39, +1.86
+     - +0.39, +0.86
+   * - track port
+     - ``m_axis_tready`` to the output buffer
+     - +1.57
+     - +0.57
+
+Memory read
+~~~~~~~~~~~
+
+The memory read sets the floor of the grade. The read word of bank 0 leaves
+the macro 6.80 ns after the clock at the slow corner with the late derate, and
+its capture register needs 0.33 ns of setup. With 0.25 ns of uncertainty,
+7.38 ns of the 7.5 ns period are spent before any clock skew, which leaves
+0.12 ns. In the released tree the macro's clock arrives 0.19 ns later than its
+capture register's in the setup check, after the credit for their common path,
+so the read is left with about zero. The release run less 1.0 ns gives -0.06 ns
+on bank 0, -0.03 ns on the history and -0.01 ns on bank 1, while banks 2 and 3
+keep +0.02 and +0.11 ns.
+
+The 0.19 ns is almost all derate. Nominally the macro's clock arrives at most
+a few tens of picoseconds after its capture register's, but the two hang on
+separate branches below their last common tree cell. The check takes the
+macro's branch late (1.05) and the register's early (0.95), and the credit
+removes the derate on the common stretch only (Common Path Pessimism, the
+passage "How would the situation change when there's a common clock path?").
+The derate on separate buffers stays, as it should (Clock Reconvergence
+Pessimism Removal, section 7, "Does CRPR make my design optimistic?"). A tree
+balanced for equal nominal arrival therefore cannot close the read at 7.5 ns.
+
+The remedy is to take each macro's clock pin earlier in the tree than its
+capture registers, by a latency target in the grade's clock tree stage. The
+macro's branch is
+derated late in the read's check, so an advance of 0.15 ns nominal gains
+about 0.16 ns and brings the worst read from -0.06 ns to about +0.1 ns. Each
+macro's target is sized from its own derated branch latencies with the credit
+recomputed. The advance is paid by the paths into the macro, whose capture
+clock is then earlier. They lose about 0.14 ns (0.95 x 0.15 ns) of the
++0.48 ns that the released layout leaves them at 7.5 ns, which leaves about
++0.34 ns. Hold into the macro gains about as much as the read, and hold out
+of it loses about as much, so both are checked at the fast corner once the
+targets are set.
+
+Ports
+~~~~~
+
+The port paths keep their outside budgets, so each loses the whole 1.0 ns.
+The inside time is 1.75 ns on the pixel port and 3.45 ns on the track port
+(:doc:`specification`). The released layout keeps +0.39 ns on
+``s_axis_tuser``, the worst pixel input, +0.86 ns on ``s_axis_tready`` and
++0.57 ns on ``m_axis_tready``, with the capture and ready registers placed at
+the pins as above. The port budgets count from the mean clock arrival of the
+block's registers, and sign-off holds the registers on port paths within 2% of
+the period or 300 ps of that mean. At 7.5 ns, 2% of the period is 150 ps. No
+register on a port path is skewed on purpose.
+
+Association paths
+~~~~~~~~~~~~~~~~~
+
+The A3 matrix (-0.23 ns) and the path from the labeler's ``read_select_2`` to
+the tracker's ``pre`` registers (-0.17 ns) miss 7.5 ns on the released
+layout.
+The matrix rule of 90% of the period gives 6.75 ns at placement. Both are
+closed by placement and sizing. The association region is made compact, so
+that the distance registers, the comparators and the masks lie close
+together, and the ``pre`` registers are placed toward the blob lists, where
+``read_select_2`` and the list capture lie.
+
+Clock skew is no remedy here. The clock-tree check holds the ``clk_core``
+registers' arrival within 0.20 ns (``clk_core_max_skew``), and the released
+tree spread them over 0.163 ns when the tree bound of 0.08 ns was adopted
+(``runs/layout_checks.rst``). Delaying the A3 capture registers by the
+0.23 ns that the matrix lacks would break that bound. Advancing the distance
+registers instead would take the time from their own input from
+``read_select_2``, which keeps only +0.08 ns at 7.5 ns. The memories' clock
+pins do not count in the register spread, so their latency targets leave the
+bound as it is. Any register group that the grade skews on purpose must be
+named in its settings with its own bound, derived here.
+
+The loop keeps its bound of half the period (3.75 ns), the provision for the
+wall-margin term. The released layout leaves +0.22 ns against it, and the
+revision's loop path +0.03 ns (:doc:`clocking`), so the grade's revision must
+close at 3.75 ns as well.
