@@ -10,10 +10,10 @@ only place where signals pass between them.
 The block is built in two speed grades from the same RTL, whose clocks differ
 only in the period of ``clk_core``. It is 8.5 ns (117.6 MHz) in the released
 grade ``ptk`` and 7.5 ns (133.3 MHz) in the grade ``ptk_133``, and each
-wall-margin revision takes the period of its grade. The period is set once for each level,
-in ``constraints/period_LEVEL.sdc``, and the clock, the four crossing bounds of
-the bridge, the association loop's bound and the scan ports' budget in
-``func`` are derived from it in the shared constraints.
+wall-margin revision takes the period of its grade. The period is set once for
+each level, in ``constraints/period_LEVEL.sdc``, and the clock, the four
+crossing bounds of the bridge, the association loop's bound and the scan ports'
+budget in ``func`` are derived from it in the shared constraints.
 
 Clocks
 ------

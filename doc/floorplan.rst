@@ -48,12 +48,12 @@ memories, 2,004,110 um2 (``runs/runs.csv``, commit 6f62f7d), over the core.
 
 The outline is frozen with the RTL at ``NUM_SLOTS`` = 24. Die and core above
 hold for every later run of the flow, for both speed grades and for the
-wall-margin revision of each, which is made on its grade's routed database. ``flow/settings.tcl`` keeps them as
-``frozen_die`` and ``frozen_core``, and ``check-floorplan`` and
-``check-layout`` fail a layout whose die or rows differ
+wall-margin revision of each, which is made on its grade's routed database.
+``flow/settings.tcl`` keeps them as ``frozen_die`` and ``frozen_core``, and
+``check-floorplan`` and ``check-layout`` fail a layout whose die or rows differ
 (``outline_frozen``). ``scripts/outline.py`` keeps that outline and only
-reports the utilization that the netlist gives, which ``check-floorplan``
-holds to the plan.
+reports the utilization that the netlist gives, which ``check-floorplan`` holds
+to the plan.
 
 Memory rows
 -----------
