@@ -5,17 +5,54 @@ Timaru-PTK is one flat hardened block with top module ``ptk``. The chip places
 it twice, one copy for each camera head. Both copies are identical, including
 ``NUM_SLOTS``.
 
+Speed grades
+------------
+
+The block comes in two speed grades, the released ``ptk`` at 117.6 MHz and
+``ptk_133`` at 133.3 MHz. Both are built from the same RTL at ``NUM_SLOTS`` =
+24 and have the same outline (2,426.88 x 1,530.90 um), the same signal and
+supply pins, and the same footprint and pins in their abstracts, so either
+grade fits the same place on the chip. The grade changes only the clock of
+``clk_core`` and the timing views. The port budgets are also the same in both
+grades, so the neighbouring blocks see the same timing at the block's pins
+(:doc:`specification`).
+
+The chip chooses the grade by the ``clk_core`` frequency that its camera head
+needs, and takes the views of that grade. The views of both grades name the
+cell and module ``ptk``, so one chip takes the views of one grade for both
+copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - sign-off configurations
+     - views of the base
+     - views of the wall-margin revision
+   * - ``ptk``
+     - 117.6 MHz (8.5 ns)
+     - ``signoff/ptk.toml``, ``signoff/ptk_eco.toml``
+     - ``build/ptk/handoff``
+     - ``build/eco/handoff``
+   * - ``ptk_133``
+     - 133.3 MHz (7.5 ns)
+     - ``signoff/ptk_133.toml``, ``signoff/ptk_133_eco.toml``
+     - ``build/ptk_133/handoff``
+     - ``build/eco_133/handoff``
+
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 117.6 MHz and ``clk_fabric`` at 60 MHz. The two are
-asynchronous, and the block holds every crossing between them. Both resets are
-asserted asynchronously and released inside the block through two-stage
-synchronisers. Each reset must be held low for at least three cycles of
-``clk_fabric`` (50 ns). The AHB master must be released from ``rst_fabric_n`` no earlier than the
-block, which takes transfers from the third rising edge of ``clk_fabric`` after
-the pin rises. Either reset may be asserted alone, and the behaviour
-of every port during and after each reset is given in :doc:`interface`.
+``clk_core`` runs at the grade's frequency and ``clk_fabric`` at 60 MHz in both
+grades. The two are asynchronous, and the block holds every crossing between
+them. Both resets are asserted asynchronously and released inside the block
+through two-stage synchronisers. Each reset must be held low for at least three
+cycles of ``clk_fabric`` (50 ns). The AHB master must be released from
+``rst_fabric_n`` no earlier than the block, which takes transfers from the
+third rising edge of ``clk_fabric`` after the pin rises. Either reset may be
+asserted alone, and the behaviour of every port during and after each reset is
+given in :doc:`interface`.
 
 Software start
 --------------
@@ -57,17 +94,21 @@ Power
 The block's supply pins are on TopMetal1 for the chip's TopMetal2 grid. The
 static drop limit of 3% for each rail is shared between the block and the chip
 grid, since their drops add. The block's own share, with ideal supplies at its
-pins, is 0.072% of the supply in the release run (sign-off ``ir``, commit
-6f62f7d, ``runs/release.rst``).
+pins, is 0.072% of the supply for the released grade in the release run
+(sign-off ``ir``, commit 6f62f7d, ``runs/release.rst``). The drop follows the
+power, which grows with the clock, so the 133.3 MHz grade has a share of its
+own from its sign-off run.
 
 Hand-off views
 --------------
 
-Both revisions are delivered, each with its own set of views: the base in
-``build/ptk/handoff`` and the wall-margin revision in ``build/eco/handoff``.
-``make handoff`` builds and checks both sets from the routed layouts as they
-stand in ``build/ptk`` and ``build/eco``. They are built files and are not kept
-in the repository. The files and their content are the same for both sets.
+Both revisions of each grade are delivered, each with its own set of views
+in the folders listed under `Speed grades`_. ``make handoff`` builds and checks
+the released grade's two sets from the routed layouts as they stand in
+``build/ptk`` and ``build/eco``, and ``make LEVEL=ptk_133 handoff`` those of
+the 133.3 MHz grade from ``build/ptk_133`` and ``build/eco_133``. They are
+built files and are not kept in the repository. Every set holds the same
+files, with the content of its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +135,16 @@ in the repository. The files and their content are the same for both sets.
      - the routed netlist, with scan, clock tree, repair buffers, antenna
        diodes and fill
    * - ``ptk.sdc``
-     - the functional constraints as committed, in one file
+     - the grade's functional constraints as committed, in one file, with the
+       grade's core period
 
 The parasitics are those of the sign-off. Each corner is extracted with
 OpenRCX and the kit's nominal rules, with the technology LEF's resistance per
 via cut, and the wire capacitance is then scaled by corner while resistance
-stays nominal. The revision's totals below are from the ``make handoff`` step
-of the whole ``make signoff`` run from a clean checkout of commit cdc009d, and
-the base's from ``make handoff`` at commit e5659e2 on the same base layout
-(``runs/handoff.rst``).
+stays nominal. The totals below are the released grade's. The revision's are
+from the ``make handoff`` step of the whole ``make signoff`` run from a clean
+checkout of commit cdc009d, and the base's from ``make handoff`` at commit
+e5659e2 on the same base layout (``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +167,29 @@ the base's from ``make handoff`` at commit e5659e2 on the same base layout
      - 517.89 pF
 
 Each timing model is written in a session that loads only its own corner, with
-the cell and memory Liberty that the sign-off reads. The slow models' worst
-setup slack and the fast models' worst hold slack, taken in those sessions,
-agree with the whole sign-off runs within 1 ps on both revisions (in the run
-of cdc009d, +0.7242 and +0.0604 ns against sign-off's +0.7241 and +0.0604 ns
-for the base, +0.5288 and +0.0604 ns against +0.5297 and +0.0604 ns for the
-revision; ``runs/handoff.rst``).
+the cell and memory Liberty that the sign-off reads. In the released grade the
+slow models' worst setup slack and the fast models' worst hold slack, taken in
+those sessions, agree with the whole sign-off runs within 1 ps on both
+revisions (in the run of cdc009d, +0.7242 and +0.0604 ns against sign-off's
++0.7241 and +0.0604 ns for the base, +0.5288 and +0.0604 ns against +0.5297 and
++0.0604 ns for the revision; ``runs/handoff.rst``).
 
-The two sets differ where the revision changed the design. The revision
-implements ``wall_margin`` in ``CTRL[15:12]`` (:doc:`eco`), so its netlist,
-GDS, parasitics and timing models are its own. It adds 141 cells to the base
-and removes 18 (``runs/eco.rst``, run of commit cdc009d). Its SPEF files held
-58,856 nets against the base's 58,733 in the views of commit e5659e2, made
-from its first layout (``runs/handoff.rst``). The outline, the pins and the
-supply straps are unchanged.
-``make handoff`` compares the revision's abstract with the base's line for
-line (``lef_base``), and the two ``ptk.lef`` files are equal. Both sets take
-the same ``ptk.sdc``.
+The base and revision sets of a grade differ where the revision changed the
+design. The revision implements ``wall_margin`` in ``CTRL[15:12]``
+(:doc:`eco`), so its netlist, GDS, parasitics and timing models are its own. It
+adds 141 cells to the base and removes 18 (``runs/eco.rst``, run of commit
+cdc009d). Its SPEF files held 58,856 nets against the base's 58,733 in the
+views of commit e5659e2, made from its first layout (``runs/handoff.rst``). The
+outline, the pins and the supply straps are unchanged. ``make handoff``
+compares the revision's abstract with the base's line for line (``lef_base``),
+and in the released grade the two ``ptk.lef`` files are equal. Base and
+revision of a grade take the same ``ptk.sdc``.
+
+``make LEVEL=ptk_133 handoff-grade`` compares the 133.3 MHz grade's abstract
+with the released grade's. Their footprints (size, origin, class and
+symmetry) and their pins (names, directions, uses and every shape's layer and
+rectangle) must match, while the obstructions may differ. ``make signoff``
+runs it once both grades' views are built.
 
 The chip must not route on TopMetal1 over the block, and connects its
 TopMetal2 grid to the ``VDD`` and ``VSS`` straps. The port budgets in
@@ -152,7 +200,8 @@ Timing the block in the chip
 ----------------------------
 
 Each copy is one instance of cell ``ptk``, placed by ``ptk.lef`` and timed by
-the model of the corner under analysis, with one corner loaded in a session.
+the model of the chosen grade and of the corner under analysis, with one
+corner loaded in a session.
 The abstract's pins, the models' pins and buses and the ports of ``ptk.v`` are
 the same 189 bits with the same directions, and ``VDD`` and ``VSS`` are the
 supply pins of both views. The chip reads the models as follows:
@@ -164,14 +213,16 @@ supply pins of both views. The chip reads the models as follows:
   clock-to-output arcs are nominal and take the chip's cell derate, which must
   therefore reach the ``ptk`` instances at the same 5% (``set_timing_derate
   -cell_delay`` on the design, with no exception for them). No ``-cell_check``
-  derate may be set on the instances.
+  derate may be set on the instances. This holds for the models of either
+  grade.
 - The block's clock insertion is given by the ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs of each clock pin. The budgets in ``ptk.sdc``
   hold when the chip's registers that talk to the block are clocked at the
   mean arrival of the block's registers.
 - The reset pins have recovery arcs against both clocks. The block's own bound
-  of 8.0 ns on the reset trees, which ignores clock latency, cannot be written
-  into an arc, so the chip times reset release by those arcs.
+  of 8.0 ns on the reset trees, which ignores clock latency and is the same in
+  both grades, cannot be written into an arc, so the chip times reset release
+  by those arcs.
 - ``scan_in[8]`` shows 0.206 pF of pin capacitance, most of it a long wire to
   its first buffer. A Liberty pin carries no wire resistance, so the chip's
   driver is timed against the whole load. Through the model, setup on this pin
@@ -187,8 +238,8 @@ drivers, loads, uncertainty and derates of ``ptk.sdc`` at the wrapper's ports,
 and every port path is compared with the routed block timed flat on its SPEF
 with the same constraints. Both sides count the port budgets from the clock's
 edge at the port and time the resets without their bound (:doc:`flow`). In the
-run recorded in ``runs/handoff.rst`` (commit 5219449), both levels gave the
-same figures:
+run recorded in ``runs/handoff.rst`` (commit 5219449), both levels of the
+released grade gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +264,9 @@ same figures:
 Each difference is the slack through the model minus the flat slack, and the
 worst one is on ``scan_in[8]`` at every corner. Every other port agrees within
 7.4 ps. The bound is 10 ps or 1% of the clock's period, whichever is larger
-(85.0 ps on ``clk_core`` and 166.7 ps on ``clk_fabric``). No clock pin's arcs
-count the port driver, since the paths of each clock moved by at most 7.0 ps,
-where a driver counted twice would have moved them by 22 to 58 ps. With the
-model's instance left out of the cell derate, the outputs read up to 160 ps
-optimistic at the slow corner.
+(85.0 ps on ``clk_core`` in the released grade, 75.0 ps in the 133.3 MHz grade,
+and 166.7 ps on ``clk_fabric``). No clock pin's arcs count the port driver,
+since the paths of each clock moved by at most 7.0 ps, where a driver counted
+twice would have moved them by 22 to 58 ps. With the model's instance left out
+of the cell derate, the outputs read up to 160 ps optimistic at the slow
+corner.
