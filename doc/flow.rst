@@ -5,8 +5,9 @@ The layout flow runs from the RTL to a routed database and its GDS in six
 stages, each a session of the layout tool with OpenROAD commands, and a KLayout merge.
 ``make gds`` runs all of them. A stage is redone only when the content of its
 inputs changes (sha256 stamps in the build folder), and each stage saves its
-database in ``build/ptk``, so a change restarts from the stage that it touches.
-The tools behind each step are listed in ``tools/README.rst``.
+database in the level's build folder (``build/ptk`` for the released grade), so
+a change restarts from the stage that it touches. The tools behind each step
+are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ The tools behind each step are listed in ``tools/README.rst``.
      - output
      - time
    * - ``synth``
-     - synthesis at 8.5 ns, slow corner
+     - synthesis at the level's core period, slow corner
      - ``tools/synth.tcl``
      - ``synth.v``, ``stages/``
      - 8 s
@@ -57,6 +58,77 @@ The tools behind each step are listed in ``tools/README.rst``.
      - ``scripts/cells_by_unit.py``
      - ``cells_by_unit.txt``
      - 7 s
+
+Levels
+------
+
+The flow builds one level at a time, chosen by ``LEVEL`` (``make
+LEVEL=ptk_133 gds``, ``ptk`` when it is not given). A level is a speed grade,
+and its wall-margin revision is built from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ptk``, the released grade
+     - ``ptk_133``, the 133.3 MHz grade
+   * - ``clk_core``
+     - 8.5 ns
+     - 7.5 ns
+   * - build folder, revision's build folder
+     - ``build/ptk``, ``build/eco``
+     - ``build/ptk_133``, ``build/eco_133``
+   * - sign-off configurations
+     - ``signoff/ptk.toml``, ``signoff/ptk_eco.toml``
+     - ``signoff/ptk_133.toml``, ``signoff/ptk_133_eco.toml``
+   * - core period
+     - ``constraints/period_ptk.sdc``
+     - ``constraints/period_ptk_133.sdc``
+   * - constraints by mode
+     - ``constraints/ptk_func.sdc``, ``ptk_shift.sdc``, ``ptk_flow.sdc``
+     - ``constraints/ptk_133_func.sdc``, ``ptk_133_shift.sdc``,
+       ``ptk_133_flow.sdc``
+   * - settings of its own
+     - ``flow/levels/ptk.tcl``
+     - ``flow/levels/ptk_133.tcl``
+   * - design description
+     - ``design.json``
+     - ``build/ptk_133/design.json``
+
+The core period is set once for each level. Each mode file of a level sources
+the level's period file and then the shared constraints, which derive every
+figure tied to the period from ``core_period``. The clock and the four
+crossing bounds of the bridge are one period, and the association loop's bound
+and the core scan ports' budget in ``func`` are half a period. Synthesis reads
+the level's ``func`` constraints and the layout stages its ``flow``
+constraints, so synthesis, placement and the clock tree all work at the
+level's period. ``flow/settings.tcl`` sources ``flow/levels/LEVEL.tcl`` last,
+so a level's own setting takes the place of the shared one. The design
+description of the 133.3 MHz grade is ``design.json`` with the period of
+``clk_core`` set to 7.5 ns, written by ``scripts/level_design.py`` from the
+level's period file (``make LEVEL=ptk_133 level-design``).
+
+The released level's files are untouched by the grade.
+``flow/levels/ptk.tcl`` sets nothing, ``constraints/period_ptk.sdc`` holds
+8.5 ns, and the stamps of a level leave out the other level's period file,
+mode files and settings, so that the released layout rebuilds byte for byte as
+it was released and keeps its recorded figures.
+
+``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade. Its
+stages read the cell Liberty revision that sign-off reads, the flow platform's
+0.1.3, in place of the kit's 0.1.4 that the released grade's stages read, so
+that repair works on the paths that sign-off sees. The grade's further
+choices will be settings of the same file, each with one purpose:
+
+- clock latency targets for the memories, which take each macro's clock pin
+  earlier than its capture registers so that the memory read fits 7.5 ns
+  (:doc:`floorplan`);
+- planned buffer trees for the core reset and ``scan_en``, in place of the
+  buffer chains that ``repair_design`` builds, so that the reset's release and
+  the scan enable reach their registers through a bounded number of levels;
+- placement settings that keep the association region compact and the
+  tracker's ``pre`` registers near the blob lists, for the A3 matrix and the
+  paths from the labeler to the tracker.
 
 Settings by stage
 -----------------
@@ -124,8 +196,13 @@ Constraints
 
    * - file
      - use
+   * - ``constraints/period_LEVEL.sdc``
+     - the level's core period, ``core_period``
+   * - ``constraints/LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_flow.sdc``
+     - the level's modes: its period file, then the shared file of the mode
    * - ``constraints/clocks.sdc``
-     - the functional clocks and their uncertainty
+     - the functional clocks and their uncertainty, ``clk_core`` at the level's
+       period
    * - ``constraints/interfaces.sdc``
      - drivers, loads and derates (``electrical.sdc``), port budgets by clock
        and interface, crossings (``crossings.sdc``) and the association loop
@@ -142,11 +219,12 @@ Constraints
        particular) and the reset bypass
 
 Every crossing is bounded by its named registers, as the clocking page lists
-them, with ``set_max_delay -ignore_clock_latency`` of one core period (8.0 ns
-from the reset pins) and ``set_false_path -hold``. The association loop
-(``u_tracker`` ``claimed`` and ``valid`` back to themselves) has a
-``set_max_delay`` of 4.25 ns, half the period, which keeps room for a later
-term in the allocation condition. It is a tighter bound, not a relaxation.
+them, with ``set_max_delay -ignore_clock_latency`` of one core period (8.5 ns
+in ``ptk``, 7.5 ns in ``ptk_133``, and 8.0 ns from the reset pins in both) and
+``set_false_path -hold``. The association loop (``u_tracker`` ``claimed`` and
+``valid`` back to themselves) has a ``set_max_delay`` of half the period
+(4.25 ns or 3.75 ns), which keeps room for a later term in the allocation
+condition. It is a tighter bound, not a relaxation.
 ``flow/loop.tcl`` reports the loop after each stage (``loop:`` lines in the
 stage logs, ``*_loop.rpt`` in the build folder).
 
@@ -186,7 +264,7 @@ Checks
      - ``signoff run --early`` on the placed DEF
 
 Both checks print every item with its key, one line each: ``PASS``, ``FAIL``,
-or ``OPEN`` for a failing item whose key stands in ``signoff/pending`` (rows
+or ``OPEN`` for a failing item whose key stands in ``tb/pending`` (rows
 ``KEY reason``, keys without a colon). Only an unlisted failure fails the
 target, and so does a listed key whose item passes, so that a stale row is
 removed. ``check-floorplan`` also runs on
@@ -272,10 +350,12 @@ Every layout run takes its thread count from ``THREADS`` (default 8).
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration takes for both levels,
-the base into ``build/ptk/handoff`` and the wall-margin revision into
-``build/eco/handoff``, from each level's routed files as they stand, and then
-checks them. The rules stand in ``handoff.mk``. The views follow a content stamp
+``make handoff`` writes the views that chip integration takes for the level's
+base and wall-margin revision, into ``build/ptk/handoff`` and
+``build/eco/handoff`` for the released grade and into
+``build/ptk_133/handoff`` and ``build/eco_133/handoff`` for the 133.3 MHz
+grade (``make LEVEL=ptk_133 handoff``), from the routed files as they stand,
+and then checks them. The rules stand in ``handoff.mk``. The views follow a content stamp
 of ``route.odb``, ``route.def``, ``route.v`` and ``ptk.gds`` and never rebuild a
 layout. Both levels take about 4 minutes on four threads, of which the
 read-back below and its failing cases take about 1.5. The files are listed in
@@ -298,7 +378,7 @@ read-back below and its failing cases take about 1.5. The files are listed in
    * - ``ptk.v``
      - a copy of ``route.v``
    * - ``ptk.sdc``
-     - ``scripts/handoff_sdc.py`` on ``constraints/func.sdc``
+     - ``scripts/handoff_sdc.py`` on the level's ``func`` constraints
 
 The abstract closes every layer in use over the whole die. On TopMetal1 the
 block has nothing but its supply straps, and a closed layer would cover those
@@ -414,7 +494,8 @@ wrapper's own driver.
    * - ``readback_slack_CORNER``
      - every port path's slack through the model is within 10 ps or 1% of its
        clock's period, whichever is larger, of the flat slack (85.0 ps on
-       ``clk_core``, 166.7 ps on ``clk_fabric``)
+       ``clk_core`` in ``ptk``, 75.0 ps in ``ptk_133``, 166.7 ps on
+       ``clk_fabric``)
    * - ``readback_driver_CORNER``
      - for each clock, the median difference of its input and of its output
        paths, setup and hold, is below half the delay of the wrapper's driver
@@ -472,36 +553,47 @@ Sign-off
 --------
 
 ``make signoff`` runs the whole chain from a clean checkout as plain make
-steps, and stops at the first that fails. For the base it builds the layout
-(``gds``), runs the own checks (``own-checks``: ``model-test``,
-``trace-check``, ``trace-history``, ``check-flow``, ``check-floorplan``,
-``equivalence``, ``check-layout``, ``scan-shift``, ``scan-shift-routed``,
-``xcheck`` and ``survivor-proof``) and then ``signoff run signoff/ptk.toml``.
-For the revision it builds the patched layout (``eco-gds``), runs its own
-checks (``eco-own-checks``: ``eco-trace-check``, ``eco-check-layout``, and the
-scan shift and four-state check on the revision's routed netlist and RTL) and
-then ``signoff run signoff/ptk_eco.toml``. Both sign-off runs use eight jobs
-and write to ``build/signoff/ptk`` and ``build/signoff/ptk_eco``. ``make
-signoff`` records the figures in ``runs/signoff.csv`` (``--record``). ``make
-release`` runs the same chain with ``--release`` in place of ``--record``, so
-that the ``record`` check compares both runs with the committed figures. No own
-check may leave an item open, and ``signoff/pending`` holds no row. Last,
-``make handoff`` builds and checks the hand-off views of both levels. In the
-fourth whole run (commit cdc009d, ``runs/signoff.rst``) the base's layout took
-about a minute, its own checks about nine, the two sign-off runs 42.7 and 37.3
-minutes and the chain 87.7 minutes. The release run took 46.7 minutes (commit
-6f62f7d, ``runs/release.rst``).
+steps, and stops at the first that fails. It first checks the prerequisites and
+runs the checks of the RTL, which every level shares (``model-test``,
+``trace-check``, ``trace-history`` and ``survivor-proof``). It then runs the
+chain of each level side by side, each in a make of its own with its log in
+``build/signoff/LEVEL.log``. For the base a chain writes the level's design
+description, builds the layout (``gds``), runs the checks of the layout
+(``check-flow``, ``check-floorplan``, ``equivalence``, ``check-layout``,
+``scan-shift``, ``scan-shift-routed`` and ``xcheck``) and then ``signoff run
+signoff/LEVEL.toml``. For the revision it builds the patched layout
+(``eco-gds``), runs its own checks (``eco-own-checks``: ``eco-trace-check``,
+``eco-check-layout``, and the scan shift and four-state check on the
+revision's routed netlist and RTL) and then ``signoff run
+signoff/LEVEL_eco.toml``. Last, ``make handoff`` builds and checks the
+hand-off views of both. The sign-off runs use eight jobs and write to
+``build/signoff/LEVEL`` and ``build/signoff/LEVEL_eco``. Once both chains have
+passed, ``make LEVEL=ptk_133 handoff-grade`` compares the grade's abstract with
+the released grade's (:doc:`integration`).
+
+``make signoff`` records the figures in ``runs/signoff.csv`` (``--record``).
+``make release`` runs the same chain with ``--release`` in place of
+``--record``, so that the ``record`` check compares every run with the
+committed figures. No own check may leave an item open, and the open list
+``tb/pending`` holds no row. In the fourth whole run (commit cdc009d,
+``runs/signoff.rst``), made before the levels were introduced, the released
+grade's layout took about a minute, its own checks about nine, the two
+sign-off runs 42.7 and 37.3 minutes and the chain 87.7 minutes. The release
+run took 46.7 minutes (commit 6f62f7d, ``runs/release.rst``).
 
 Wall-margin revision
 --------------------
 
-``make eco-src`` copies the frozen sources into ``build/eco/src`` and applies
-``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco-synth`` synthesizes the copy,
-``make eco-layout`` applies the change to a copy of the routed base database
-(``scripts/eco_patch.py``, ``flow/eco/``), ``make eco-gds`` merges its GDS, and
-``make eco-check`` runs the revision's frozen, equivalence, timing and routing
-checks. ``make eco-check-layout`` holds the revision's routed DEF to the
-floorplan, pin and chain items of the base, compares every memory's place and
-orientation with the base's routed DEF (``memory_frozen``, seen to fail on
-``tests/cases/memory_moved.sed``), and measures its clock tree and cell count. ``make eco-bench`` and ``make eco-trace-check`` run the testbench on the
-patched copy. The revision is described in ``doc/eco.rst``.
+``make eco-src`` copies the frozen sources into the revision's build folder
+(``build/eco/src``, or ``build/eco_133/src`` for the 133.3 MHz grade) and
+applies ``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco-synth`` synthesizes
+the copy, ``make eco-layout`` applies the change to a copy of the grade's
+routed base database (``scripts/eco_patch.py``, ``flow/eco/``), ``make
+eco-gds`` merges its GDS, and ``make eco-check`` runs the revision's frozen,
+equivalence, timing and routing checks. ``make eco-check-layout`` holds the
+revision's routed DEF to the floorplan, pin and chain items of the base,
+compares every memory's place and orientation with the base's routed DEF
+(``memory_frozen``, seen to fail on ``tests/cases/memory_moved.sed``), and
+measures its clock tree and cell count. ``make eco-bench`` and ``make
+eco-trace-check`` run the testbench on the patched copy. The revision is
+described in ``doc/eco.rst``.
