@@ -90,8 +90,16 @@ received), the record index and the expected and received words, and raises
 Running
 -------
 
-The runs are selected by ``+test=NAME``. The sign-off adds
-``+period_ns=8.5``. The testbench reads the case files relative to the
+The runs are selected by ``+test=NAME``. The sign-off adds ``+period_ns``
+with the period of ``clk_core`` from the level's design description, 8.5 ns
+from ``design.json`` for the released grade and 7.5 ns for the 133.3 MHz
+grade. The grade's description is ``build/ptk_133/design.json``, which
+``scripts/level_design.py`` writes from ``design.json`` and
+``constraints/period_ptk_133.sdc`` (``make LEVEL=ptk_133 level-design``), and
+each revision's description takes the period of its grade in the same way.
+The testbench itself is the same for every level, and so are its cases and its
+limits, which count ``clk_core`` cycles. The gate-level runs of sign-off use
+each level's own netlists. The testbench reads the case files relative to the
 project's root, so it is started from there. A run by hand, with the
 simulator, the kit's SRAM models and the clock gate model:
 
@@ -352,7 +360,8 @@ Results
 
 The runs were made on the RTL of commit 1e3bca9 with the simulator options
 listed above, four runs side by side, with ``+period_ns=8.5``. Times are the
-wall time of each run on the build machine.
+wall time of each run on the build machine. The runs at 7.5 ns belong to the
+133.3 MHz grade's sign-off and are not recorded on this page.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +455,8 @@ The reference trace ``tests/cases/workload/trace.txt`` lists the 142
 run by the testbench of commit fe29912, which adds the ``+trace`` print.
 ``make trace-check`` compares a run on the current RTL with it. A restructuring
 of the RTL must leave this trace as the RTL first handed to synthesis gives it.
+Both speed grades share the RTL, so the check is one of the RTL checks that
+``make signoff`` runs once for every level, with ``+period_ns=8.5``.
 
 The first synthesis in ``runs/synthesis.rst`` (commit cae0f9e, ``NUM_SLOTS`` =
 32) counted 11,311 flops, 2,201 of them in ``u_registration``. It was made with
