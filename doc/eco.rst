@@ -70,3 +70,9 @@ tree, the pins and the outline are those of the base, and
 cells may be added or moved, which the sign-off holds as a goal, and the
 memories' places and orientations are compared with the base's by ``make
 eco-check-layout``.
+
+The 133.3 MHz grade's revision (``ptk_133_eco``, in ``build/eco_133``) is made
+by the same scripted change on that grade's routed database, and
+``signoff/ptk_133_eco.toml`` holds it to the same frozen items, with the
+grade's limits. Its loop keeps the bound of half the period, 3.75 ns
+(:doc:`clocking`).

@@ -18,7 +18,8 @@ Ports
      - in
      -
      - south
-     - core clock, 117.6 MHz
+     - core clock, 117.6 MHz in the released grade ``ptk``, 133.3 MHz in
+       ``ptk_133``
    * - ``rst_core_n``
      - 1
      - in

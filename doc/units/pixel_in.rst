@@ -57,9 +57,10 @@ Ports
 Port timing
 -----------
 
-The front-end leaves 5.5 ns of the 8.5 ns cycle on both the inputs and
-``s_axis_tready``, so about 3 ns remain inside the block for wire, clock skew
-and setup. ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` and
+The front-end leaves 5.5 ns of the cycle on both the inputs and
+``s_axis_tready`` in both speed grades, so about 3 ns of the 8.5 ns cycle
+remain inside the block for wire, clock skew and setup in the released grade,
+and about 2 ns of the 7.5 ns cycle at 133.3 MHz. ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` and
 ``s_axis_tlast`` therefore go straight into four capture registers with no gate
 in front, and ``s_axis_tready`` is itself a register with no gate behind it.
 These five registers are placed at the west pins.

@@ -6,8 +6,8 @@ tracker's record register and the ``m_axis`` port. ``m_axis_tdata``,
 ``m_axis_tvalid`` and ``m_axis_tlast`` come straight from the output entry,
 and ``m_axis_tready`` drives only the load enables of the two entries and the
 next state of their valid bits. This keeps the port path inside the block to
-a few gates, within the 4.45 ns that the 3.8 ns port delays and the setup
-uncertainty leave.
+a few gates, within the time that the 3.8 ns port delays and the setup
+uncertainty leave, 4.45 ns in the released grade and 3.45 ns at 133.3 MHz.
 
 Ports
 -----

@@ -419,16 +419,17 @@ flops at 24 slots, and about 955 cells a slot between 24 and 32
      - 7.7 ns
      - 22 to 24
 
-Synthesis spends the slack of a path on area, so these depths follow the 8.5
-ns clock, not the least that the logic needs. The loop has only 0.16 ns to
-spare against half the period before placement. The constraints must
-therefore hold the loop to its own limit with a ``set_max_delay`` from
-``claimed`` and ``valid`` to ``claimed`` and ``valid``, which is a tighter
-bound, not an exception. In a trial with such a bound of 3.4 ns, which is not
-recorded in ``runs/``, the loop came out at 2.6 to 2.7 ns through 9 cells
-after the register (the figure estimated above), and the unit at 24,763
-cells. The bound of the design is 4.25 ns, and the loop's worst path meets it
-with +0.724 ns at sign-off (``runs/eco.rst``, run of commit cdc009d). The A2
-path is deep because the centroid, both absolute differences, their sum and
-the gate test lie in one cycle, with ``list_read_data`` arriving from the
-blob lists in the centre of the block.
+Synthesis spends the slack of a path on area, so these depths follow the 8.5 ns
+clock, not the least that the logic needs. The loop has only 0.16 ns to spare
+against half the period before placement. The constraints must therefore hold
+the loop to its own limit with a ``set_max_delay`` from ``claimed`` and
+``valid`` to ``claimed`` and ``valid``, which is a tighter bound, not an
+exception. In a trial with such a bound of 3.4 ns, which is not recorded in
+``runs/``, the loop came out at 2.6 to 2.7 ns through 9 cells after the
+register (the figure estimated above), and the unit at 24,763 cells. The bound
+of the design is half the period, 4.25 ns in the released grade and 3.75 ns at
+133.3 MHz. In the released grade the loop's worst path meets it with +0.724 ns
+at sign-off (``runs/eco.rst``, run of commit cdc009d). The A2 path is deep
+because the centroid, both absolute differences, their sum and the gate test
+lie in one cycle, with ``list_read_data`` arriving from the blob lists in the
+centre of the block.
