@@ -195,8 +195,8 @@ data it qualifies by more than a stage. The hold check is not meaningful on
 these paths.
 
 The bound of 8.0 ns from the reset pins does not follow the period and is the
-same in both grades. It only keeps the reset trees short, because every
-release is resynchronised, or comes straight from the pins in test mode.
+same in both grades. Every release is resynchronised, or comes straight from
+the pins in test mode, so the bound only keeps the reset trees short.
 
 The core-in-reset flag's first pair of flops falls asynchronously with the pin,
 so their output is a crossing even though both ends are clocked by
@@ -210,11 +210,12 @@ Association loop under OCV
 --------------------------
 
 The association loop (``u_tracker`` ``claimed`` and ``valid`` back to
-themselves) has a ``set_max_delay`` of half the core period, 4.25 ns in
-``ptk`` and 3.75 ns in ``ptk_133``. The bound counts from the launching edge, so the data arrival includes the launch clock
-latency and the required time the capture clock latency. The sign-off derates
-every cell and net by 5% (``constraints/electrical.sdc``): late (1.05) on the
-launch clock and the data, early (0.95) on the capture clock.
+themselves) has a ``set_max_delay`` of half the core period, 4.25 ns in ``ptk``
+and 3.75 ns in ``ptk_133``. The bound counts from the launching edge, so the
+data arrival includes the launch clock latency and the required time the
+capture clock latency. The sign-off derates every cell and net by 5%
+(``constraints/electrical.sdc``): late (1.05) on the launch clock and the data,
+early (0.95) on the capture clock.
 
 Both clock paths of a loop path run through the same buffers from the
 ``clk_core`` port down to the last tree cell that they share. That stretch is
@@ -289,23 +290,24 @@ the same run, ``runs/eco.rst``) would keep +0.030 ns. The grade keeps the bound
 at half the period so that the revision's term still fits, and its revision
 must close at 3.75 ns too.
 
-In the released layout the 48 loop registers lie within 95 by 144 um, under
-11 leaves. The routed database of that layout (``build/ptk/route.odb``, whose DEF the run read,
-summarised by ``make loop-tree``) splits them directly below ``clkbuf_3_5__f_clk_core``, the fourth buffer from
-the port: 34 registers sit under ``clkbuf_leaf_6_clk_core`` with ten buffers to
-each register, and 14 under ``clkbuf_leaf_7_clk_core`` with nine. These two are
-the first buffers of the two branches below the split and drive further
-buffers, so the 11 leaves that drive the registers lie below them, in spite of
-the names that the tree builder gave them. Of the 2,256
-ordered pairs of loop registers, 952 share only those four buffers, and the
-others share eight or more. The registers of one branch therefore share most of
-the tree, but the worst loop paths cross the split. Every loop path of the
-report that crosses it has the 0.080 ns credit, while ``claimed[1]`` to
-``claimed[7]`` (one leaf) gets 0.161 ns and ``valid[7]`` to ``valid[19]``
-(common down to ``clkbuf_8_17__f_clk_core``) gets 0.148 ns. The placement and
-tree figures of this paragraph were read by ``make loop-tree`` at commit
-ef72481, and again, the same, on the layout rebuilt from commit be9e45c. The
-output is kept in ``runs/routed.rst`` under "Loop registers in the tree".
+In the released layout the 48 loop registers lie within 95 by 144 um, under 11
+leaves. The routed database of that layout (``build/ptk/route.odb``, whose DEF
+the run read, summarised by ``make loop-tree``) splits them directly below
+``clkbuf_3_5__f_clk_core``, the fourth buffer from the port: 34 registers sit
+under ``clkbuf_leaf_6_clk_core`` with ten buffers to each register, and 14
+under ``clkbuf_leaf_7_clk_core`` with nine. These two are the first buffers of
+the two branches below the split and drive further buffers, so the 11 leaves
+that drive the registers lie below them, in spite of the names that the tree
+builder gave them. Of the 2,256 ordered pairs of loop registers, 952 share only
+those four buffers, and the others share eight or more. The registers of one
+branch therefore share most of the tree, but the worst loop paths cross the
+split. Every loop path of the report that crosses it has the 0.080 ns credit,
+while ``claimed[1]`` to ``claimed[7]`` (one leaf) gets 0.161 ns and
+``valid[7]`` to ``valid[19]`` (common down to ``clkbuf_8_17__f_clk_core``) gets
+0.148 ns. The placement and tree figures of this paragraph were read by ``make
+loop-tree`` at commit ef72481, and again, the same, on the layout rebuilt from
+commit be9e45c. The output is kept in ``runs/routed.rst`` under "Loop registers
+in the tree".
 
 On the worst path the launch latency exceeds the capture latency by 0.190 ns.
 Of this, 0.080 ns is credited, about 0.026 ns is the real difference between
@@ -334,11 +336,11 @@ chain may end on the first stage of a synchroniser.
 
 The ``shift`` mode of the sign-off constraints holds ``scan_mode`` at 1 and
 leaves ``scan_en`` free, with both clocks at 40 ns (25 MHz) and a 10 ns budget
-outside the block on every port, in both grades. One timing run therefore covers both shift
-(``scan_en`` high, chain paths) and capture (``scan_en`` low, functional paths
-at the tester's clock). The ``func`` mode holds both at 0. The layout's own
-constraints (``constraints/flow.sdc``) leave both free, so that repair sees
-every path of either mode.
+outside the block on every port, in both grades. One timing run therefore
+covers both shift (``scan_en`` high, chain paths) and capture (``scan_en`` low,
+functional paths at the tester's clock). The ``func`` mode holds both at 0. The
+layout's own constraints (``constraints/flow.sdc``) leave both free, so that
+repair sees every path of either mode.
 
 In ``func`` the scan ports are idle, but the core chains' ports still time as
 ``clk_core`` ports. Half the core period is left outside the block on

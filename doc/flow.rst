@@ -199,7 +199,8 @@ Constraints
    * - ``constraints/period_LEVEL.sdc``
      - the level's core period, ``core_period``
    * - ``constraints/LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_flow.sdc``
-     - the level's modes: its period file, then the shared file of the mode
+     - the level's modes, each of which sources the period file and then the
+       shared file of the mode
    * - ``constraints/clocks.sdc``
      - the functional clocks and their uncertainty, ``clk_core`` at the level's
        period
