@@ -421,10 +421,10 @@ Every path is timed at the slow corner (1.08 V, 125 C) with 5% derates on
 cells and nets, late and early, and 0.25 ns of setup uncertainty, in both
 grades. Port delays count from the mean clock arrival at the block's
 registers, so the time left inside the block is the period less the outside
-budget and the uncertainty. The outside budgets are the same in both grades,
-because the logic of the neighbouring blocks takes the same time at either
-clock, so the 133.3 MHz grade has 1.0 ns less inside on every ``clk_core``
-port.
+budget and the uncertainty. The outside budgets of the pixel and track ports
+are the same in both grades, because the logic of the neighbouring blocks
+takes the same time at either clock, so the 133.3 MHz grade has 1.0 ns less
+inside on those ports.
 
 .. list-table::
    :header-rows: 1
