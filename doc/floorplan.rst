@@ -162,9 +162,11 @@ grid and scan chains above, so that the chip can place either grade in the
 same place. Only the time changes. Its margins are derived from the
 slow-corner ``func`` report of the release 1.1 sign-off run (commit e863eea,
 ``runs/release.rst``), whose figures equal those of release 1.0, by taking the
-released layout to 7.5 ns. Every path then loses 1.0 ns, the port paths
-included, because the outside budgets stay. The loop loses 0.5 ns, because its
-bound is half the period.
+released layout to 7.5 ns. Every ``clk_core`` path then loses 1.0 ns, the
+paths of the pixel and track ports included, because their outside budgets
+stay. The loop and the scan ports in ``func`` lose 0.5 ns, because their
+bound and budget are half the period, and the ``clk_fabric`` paths keep their
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +255,8 @@ targets are set.
 Ports
 ~~~~~
 
-The port paths keep their outside budgets, so each loses the whole 1.0 ns.
+The pixel and track ports keep their outside budgets, so each of their paths
+loses the whole 1.0 ns.
 The inside time is 1.75 ns on the pixel port and 3.45 ns on the track port
 (:doc:`specification`). The released layout keeps +0.39 ns on
 ``s_axis_tuser``, the worst pixel input, +0.86 ns on ``s_axis_tready`` and
