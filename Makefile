@@ -94,6 +94,21 @@ include handoff.mk
 signoff-timing: $(BUILD)/ptk.gds
 	signoff run $(CONFIG) --only slack,electrical,clocks -j 8 --out build/signoff-timing/$(LEVEL)
 
+# worst slack of each path class, setup at the slow corner and hold at the fast one, on a sign-off run's layout and
+# parasitics (CLASSES_RUN, the whole run of the level by default) timed with the level's functional constraints
+CLASSES_RUN ?= build/signoff/$(LEVEL)
+CLASSES_OUT ?= $(CLASSES_RUN)/path_classes
+.PHONY: path-classes
+path-classes:
+	@test -f $(CLASSES_RUN)/layout/final.odb || (echo "FAIL path-classes: no sign-off layout in $(CLASSES_RUN)"; exit 1)
+	mkdir -p $(CLASSES_OUT)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CLASSES_RUN=$(CLASSES_RUN) CLASSES_SDC=$(LEVEL_SDC) CLASSES_CORNER=$$corner CLASSES_OUT=$(CLASSES_OUT)/$$corner.txt \
+	    $(EXTRACTION) flow/path_classes.tcl > $(CLASSES_OUT)/$$corner.log 2>&1 || { tail -5 $(CLASSES_OUT)/$$corner.log; exit 1; }; \
+	done
+	awk '$$2 == "max"' $(CLASSES_OUT)/slow_1p08V_125C.txt
+	awk '$$2 == "min"' $(CLASSES_OUT)/fast_1p32V_m40C.txt
+
 # the whole sign-off from a clean checkout: the checks of the RTL, which every level shares, then each level's chain side by side,
 # each in a make of its own with its log in build/signoff/LEVEL.log: the layout, the project's own checks on it, the sign-off command,
 # the wall-margin revision with its checks and sign-off, and last the hand-off views of both with their checks;
