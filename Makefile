@@ -35,7 +35,7 @@ all: gds
 $(BUILD)/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 $(BUILD)/floorplan.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
+	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
 $(BUILD)/place.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl
 $(BUILD)/cts.stamp: FORCE

@@ -24,7 +24,12 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal $signal_layers
 
 source flow/macros.tcl
-source flow/pins.tcl
+# a level that must fit the released level's place keeps its pins exactly, rather than placing them by its own netlist
+if {$pin_placement ne ""} {
+  source $pin_placement
+} else {
+  source flow/pins.tcl
+}
 source flow/scan_swap.tcl
 source flow/pdn.tcl
 

@@ -32,6 +32,8 @@ set list_channel 80.0
 set pin_hor_layer Metal3
 set pin_ver_layer Metal4
 set pin_edge_clearance 20.0
+# a place_pin script that fixes every signal pin (empty: pins placed by interface regions)
+set pin_placement ""
 
 # power grid
 set rail_width 0.44

@@ -3,6 +3,9 @@
 # the stages read the cell Liberty revision that sign-off reads, so that repair works on the paths that sign-off sees
 set cell_liberty_dir $platform/lib
 
+# the released level's signal pins, so that a chip can take either grade in the same place
+set pin_placement flow/pins_released.tcl
+
 # repair estimates wires as sign-off extracts them, so that the wire-heavy paths from the labeler to the tracker are not 0.12 ns short
 set estimate_signoff_wires 1
 
