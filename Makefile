@@ -28,7 +28,7 @@ export BUILD_DIR = $(BUILD)
 # own checks of the released grade in build/checks, of another grade in its build folder
 CHECKS ?= $(if $(filter ptk,$(LEVEL)),build/checks,$(BUILD)/checks)
 
-.PHONY: all synth floorplan place cts groute route gds handoff handoff-check handoff-check-failures signoff signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route gds handoff handoff-check handoff-check-failures signoff signoff-timing cells flow-ci check-flow check-floorplan check-layout check-layout-failures scan-shift-routed equivalence early eco-early picture clean-flow FORCE
 all: gds
 
 # stamps change only when the content of a stage's inputs changes
@@ -253,8 +253,21 @@ scan-shift-routed:
 equivalence: $(BUILD)/place.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(BUILD)/stages $(RTL_FILES)
 
+# early sign-off of the level on its placed layout, and of its revision, which CI does not place, on the synthesized netlist;
+# SIGNOFF PARTIAL is the best verdict of an early run, and any other fails the target
+EARLY_OUT := build/signoff-early
+define early-run
+	@mkdir -p $(EARLY_OUT)
+	signoff run $(1) --early $(2) -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)/$(3) > $(EARLY_OUT)/$(3).log 2>&1 || (cat $(EARLY_OUT)/$(3).log; exit 1)
+	@cat $(EARLY_OUT)/$(3).log
+	@grep -q "^SIGNOFF PARTIAL $(3) " $(EARLY_OUT)/$(3).log || (echo "FAIL early $(3): the verdict is not SIGNOFF PARTIAL"; exit 1)
+endef
+
 early: $(BUILD)/place.odb $(LEVEL_DESIGN)
-	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/signoff-early/$(LEVEL)
+	$(call early-run,$(CONFIG),$(BUILD)/place.def,$(LEVEL))
+
+eco-early: eco-synth
+	$(call early-run,$(ECO_CONFIG),$(ECO)/synth.v,$(LEVEL)_eco)
 
 flow-ci: check-flow check-floorplan equivalence
 
@@ -331,11 +344,11 @@ trace-history:
 
 # sign-off of the function on the RTL, and the project's test command
 signoff-function: level-design
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function/$(LEVEL)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-function/$(LEVEL)
 
 # the wall-margin revision's function on its patched copy
 signoff-eco-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff-eco-function/$(LEVEL)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco-function/$(LEVEL)
 
 test:
 	python3 scripts/test_all.py

@@ -16,6 +16,10 @@ STEPS = [
     ("scan shift through every chain of the placed netlist", ["make", "scan-shift"]),
     ("wall-margin revision: trace with the margin at 0", ["make", "eco-trace-check"]),
     ("wall-margin revision: sign-off lock, design and bench", ["make", "signoff-eco-function"]),
+    ("wall-margin revision: early sign-off on the synthesized netlist", ["make", "eco-early"]),
+    ("133.3 MHz grade: flow through global placement with its checks", ["make", "LEVEL=ptk_133", "flow-ci"]),
+    ("133.3 MHz grade: early sign-off on the placed layout", ["make", "LEVEL=ptk_133", "early"]),
+    ("133.3 MHz grade, wall-margin revision: early sign-off on the synthesized netlist", ["make", "LEVEL=ptk_133", "eco-early"]),
 ]
 
 
