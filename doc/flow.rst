@@ -183,7 +183,11 @@ Checks
    * - ``equivalence``
      - the placed netlist differs from the RTL with ``scan_en`` at 0
    * - ``early``
-     - ``signoff run --early`` on the placed DEF
+     - ``signoff run --early`` on the placed DEF ends with a verdict other
+       than ``SIGNOFF PARTIAL``
+   * - ``eco-early``
+     - the same for the wall-margin revision on its synthesized netlist
+       (``synth.v`` in its build folder)
 
 Both checks print every item with its key, one line each: ``PASS``, ``FAIL``,
 or ``OPEN`` for a failing item whose key stands in ``signoff/pending`` (rows
@@ -198,7 +202,7 @@ alone for one whose core chains differ by two flops
 (``tests/cases/scan_chains_def.py``).
 ``check-flow`` was seen to fail on an open supply grid. ``flow-ci`` runs
 ``check-flow``, ``check-floorplan`` and ``equivalence``, about a minute in all
-from a clean build folder.
+from a clean build folder. ``make test`` runs it for both grades.
 
 Routed layout checks
 --------------------
