@@ -29,12 +29,12 @@ $(1)/handoff/ptk.v: $(1)/handoff/layout.stamp
 	cp $(1)/route.v $$@
 $(1)/handoff/ptk.sdc: $(SDC_FILES) scripts/handoff_sdc.py
 	mkdir -p $(1)/handoff
-	python3 scripts/handoff_sdc.py constraints/func.sdc $$@
+	python3 scripts/handoff_sdc.py $(LEVEL_SDC) $$@
 
 # the timing model would count the port drivers into every arc of the clock ports
 $(1)/handoff/ptk_model.sdc: $(SDC_FILES) scripts/handoff_sdc.py
 	mkdir -p $(1)/handoff
-	python3 scripts/handoff_sdc.py constraints/func.sdc $$@ --drop set_driving_cell
+	python3 scripts/handoff_sdc.py $(LEVEL_SDC) $$@ --drop set_driving_cell
 
 $(1)/handoff/ptk.lef: $(1)/handoff/layout.stamp flow/handoff_abstract.tcl scripts/handoff_lef.py
 	HANDOFF_LAYOUT=$(1)/route.odb HANDOFF_DIR=$(1)/handoff THREADS=$(HANDOFF_THREADS) \
@@ -70,7 +70,7 @@ $(1)/handoff/readback/model_%.paths: $(1)/handoff/ptk_%.lib $(1)/handoff/ptk.lef
 handoff-check-$(2): handoff-check-failures-$(2) $(HANDOFF_CORNERS:%=$(1)/handoff/readback/flat_%.paths) $(HANDOFF_CORNERS:%=$(1)/handoff/readback/model_%.paths)
 	python3 scripts/check_handoff.py --def $(1)/route.def --lef $(1)/handoff/ptk.lef $(if $(3),--base-lef $(3)) \
 	  --liberty $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.lib) --spef $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.spef) \
-	  --netlist $(1)/handoff/ptk.v --sdc $(1)/handoff/ptk.sdc
+	  --netlist $(1)/handoff/ptk.v --sdc $(1)/handoff/ptk.sdc --committed-sdc $(LEVEL_SDC)
 	python3 scripts/handoff_readback.py pins --netlist $(1)/handoff/ptk.v --lef $(1)/handoff/ptk.lef --liberty $(HANDOFF_CORNERS:%=$(1)/handoff/ptk_%.lib)
 	python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(1)/handoff/readback/flat_$(corner).paths $(1)/handoff/readback/model_$(corner).paths)
@@ -104,8 +104,10 @@ handoff-check-failures-$(2): $(addprefix $(1)/handoff/,ptk.gds ptk.lef ptk.v ptk
 	! python3 scripts/check_handoff.py --def $(1)/route.def --netlist $(1)/handoff/bad/ptk.v > $(1)/handoff/bad/netlist.log
 	for key in netlist_ports netlist_cells; do grep -q "^FAIL $$$$key:" $(1)/handoff/bad/netlist.log || exit 1; done
 	sed -f tests/cases/handoff_bad_sdc.sed $(1)/handoff/ptk.sdc > $(1)/handoff/bad/ptk.sdc
-	! python3 scripts/check_handoff.py --def $(1)/route.def --sdc $(1)/handoff/bad/ptk.sdc > $(1)/handoff/bad/sdc.log
+	! python3 scripts/check_handoff.py --def $(1)/route.def --sdc $(1)/handoff/bad/ptk.sdc --committed-sdc $(LEVEL_SDC) > $(1)/handoff/bad/sdc.log
 	grep -q "^FAIL sdc_lines:" $(1)/handoff/bad/sdc.log
+	! python3 scripts/handoff_sdc.py tests/cases/handoff_unevaluated.sdc $(1)/handoff/bad/unevaluated.sdc > $(1)/handoff/bad/unevaluated.log
+	for key in sdc_variable sdc_expression; do grep -q "^FAIL $$$$key:" $(1)/handoff/bad/unevaluated.log || exit 1; done
 	sed -f tests/cases/handoff_bad_pins.sed $(1)/handoff/ptk_slow_1p08V_125C.lib > $(1)/handoff/bad/ptk_slow_1p08V_125C_pins.lib
 	! python3 scripts/handoff_readback.py pins --netlist $(1)/handoff/ptk.v --lef $(1)/handoff/ptk.lef \
 	  --liberty $(1)/handoff/bad/ptk_slow_1p08V_125C_pins.lib > $(1)/handoff/bad/readback_pins.log
@@ -127,9 +129,10 @@ handoff-check-failures-$(2): $(addprefix $(1)/handoff/,ptk.gds ptk.lef ptk.v ptk
 	! python3 scripts/handoff_readback.py compare --sdc $(1)/handoff/ptk.sdc --pair slow_1p08V_125C \
 	  $(1)/handoff/readback/flat_slow_1p08V_125C.paths $(1)/handoff/bad/model_empty.paths > $(1)/handoff/bad/readback_empty.log
 	grep -q "^FAIL readback_paths_slow_1p08V_125C:" $(1)/handoff/bad/readback_empty.log
-	@echo "view checks of $(1)/handoff seen to fail on tests/cases/handoff_bad_*.sed, the unopened abstract, a slow view in place of the fast one and the slow SPEF in place of the fast one$(if $(3), and a spoilt abstract against the base's)"
+	@echo "view checks of $(1)/handoff seen to fail on tests/cases/handoff_bad_*.sed, tests/cases/handoff_unevaluated.sdc, the unopened abstract, a slow view in place of the fast one and the slow SPEF in place of the fast one$(if $(3), and a spoilt abstract against the base's)"
 	@echo "read-back of $(1)/handoff seen to fail on tests/cases/handoff_bad_pins.sed, the spoilt abstract, tests/cases/handoff_bad_arc.py, tests/cases/handoff_driver_twice.py and a model side without paths"
 endef
 
 $(eval $(call handoff_level,$(BUILD),ptk,))
 $(eval $(call handoff_level,$(ECO),eco,$(BUILD)/handoff/ptk.lef))
+

@@ -298,7 +298,20 @@ read-back below and its failing cases take about 1.5. The files are listed in
    * - ``ptk.v``
      - a copy of ``route.v``
    * - ``ptk.sdc``
-     - ``scripts/handoff_sdc.py`` on ``constraints/func.sdc``
+     - ``scripts/handoff_sdc.py`` on the level's ``constraints/LEVEL_func.sdc``
+
+The constraints of a level take the core period from one setting
+(``set core_period`` in ``constraints/period_LEVEL.sdc``), from which the
+clock, the bridge's four crossing bounds and, at half the period, the
+association loop's bound and the scan ports' budget are derived. The hand-off
+file holds plain numbers. ``scripts/handoff_sdc.py`` writes every sourced
+project file in place, writes the value of each numeric ``set`` where it is
+read, and evaluates ``[expr {...}]`` of numbers and ``+ - * /``. It writes
+nothing and fails when a line still reads a variable that no earlier line of
+the written file sets, or keeps an ``expr``. A file that only sources others
+and sets numbers, such as ``constraints/ptk_func.sdc`` or a period file,
+contributes no comments. The released grade's ``ptk.sdc`` therefore holds
+8.5 ns and 4.25 ns where the 133.3 MHz grade's holds 7.5 ns and 3.75 ns.
 
 The abstract closes every layer in use over the whole die. On TopMetal1 the
 block has nothing but its supply straps, and a closed layer would cover those
@@ -370,8 +383,8 @@ passes:
      - module ``ptk`` with exactly the DEF's signal ports and directions, and
        exactly its placed instances and masters (fill included)
    * - ``sdc_lines``, ``sdc_clocks``
-     - the file equals the committed functional constraints with their sourced
-       project files in place, and creates both clocks
+     - the file equals what ``scripts/handoff_sdc.py`` writes from the level's
+       committed functional constraints, and creates both clocks
 
 The views are then read back at every corner. ``scripts/handoff_readback.py``
 writes a wrapper module ``ptk_wrapper`` that holds one instance ``u_ptk`` of

@@ -94,7 +94,8 @@ in the repository. The files and their content are the same for both sets.
      - the routed netlist, with scan, clock tree, repair buffers, antenna
        diodes and fill
    * - ``ptk.sdc``
-     - the functional constraints as committed, in one file
+     - the level's functional constraints as committed, in one file, with the
+       figures derived from the core period written as numbers
 
 The parasitics are those of the sign-off. Each corner is extracted with
 OpenRCX and the kit's nominal rules, with the technology LEF's resistance per

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Checks the hand-off views against the routed DEF and the committed constraints."""
 import argparse
+import os
 import re
 import sys
 
+from handoff_sdc import Unevaluated, written_lines
 from items import Items
 from liberty import liberty_groups, liberty_pins
 
@@ -191,22 +193,18 @@ def netlist_checks(items, path, ports, components):
 
 def sdc_checks(items, path, committed):
     written = [line.rstrip("\n") for line in open(path)]
-    expected = []
-
-    def walk(source):
-        for line in open(source):
-            found = re.match(r"^\s*source\s+(constraints/\S+)\s*$", line)
-            if found:
-                walk(found.group(1))
-            else:
-                expected.append(line.rstrip("\n"))
-    walk(committed)
-    first = next((number for number, (a, b) in enumerate(zip(expected, written), 1) if a != b), None)
-    same = written == expected
-    items.check("sdc_lines", same, f"{len(written)} lines, the committed {committed} with its sourced files in place" if same else
-                f"{len(written)} lines against {len(expected)}, first difference at line {first or min(len(written), len(expected)) + 1}")
-    created = set(re.findall(r"create_clock -name (\S+)", "\n".join(written)))
-    items.check("sdc_clocks", created >= set(CLOCKS), f"clocks {', '.join(sorted(created)) or 'none'}")
+    try:
+        expected = [line.rstrip("\n") for line in written_lines(committed)]
+    except Unevaluated as error:
+        items.check("sdc_lines", False, f"{committed} leaves {len(error.args[0])} value(s) unevaluated, first: {error.args[0][0][1]}")
+        expected = None
+    if expected is not None:
+        first = next((number for number, (a, b) in enumerate(zip(expected, written), 1) if a != b), None)
+        same = written == expected
+        items.check("sdc_lines", same, f"{len(written)} lines, the committed {committed} with its sourced files in place and its numbers evaluated"
+                    if same else f"{len(written)} lines against {len(expected)}, first difference at line {first or min(len(written), len(expected)) + 1}")
+    periods = dict(re.findall(r"create_clock -name (\S+) -period (\S+)", "\n".join(written)))
+    items.check("sdc_clocks", set(periods) >= set(CLOCKS), f"clocks {', '.join(f'{name} {periods[name]} ns' for name in sorted(periods)) or 'none'}")
 
 
 parser = argparse.ArgumentParser()
@@ -217,8 +215,11 @@ parser.add_argument("--liberty", nargs="*", default=[])
 parser.add_argument("--spef", nargs="*", default=[])
 parser.add_argument("--netlist")
 parser.add_argument("--sdc")
-parser.add_argument("--committed-sdc", default="constraints/func.sdc")
+parser.add_argument("--committed-sdc", default=f"constraints/{os.environ['LEVEL']}_func.sdc" if "LEVEL" in os.environ else None,
+                    help="the level's functional constraints, by default those of the level in LEVEL")
 args = parser.parse_args()
+if args.sdc and not args.committed_sdc:
+    sys.exit("check_handoff: --sdc needs --committed-sdc or LEVEL")
 
 die, ports, nets = read_def(args.def_file)
 components = dict(re.findall(r"^    - (\S+) (\S+)", open(args.def_file).read().split("\nCOMPONENTS ")[1].split("\nEND COMPONENTS")[0], re.M))
