@@ -136,3 +136,26 @@ endef
 $(eval $(call handoff_level,$(BUILD),ptk,))
 $(eval $(call handoff_level,$(ECO),eco,$(BUILD)/handoff/ptk.lef))
 
+# another grade takes the released grade's place in the chip, so its abstract keeps the released footprint and pins;
+# the released abstract is the one that make handoff writes for LEVEL=ptk
+RELEASED_LEF := build/ptk/handoff/ptk.lef
+
+.PHONY: handoff-grade
+ifeq ($(LEVEL),ptk)
+handoff-grade:
+	@echo "FAIL handoff-grade: LEVEL=ptk is the released grade; run make LEVEL=ptk_133 handoff-grade"; exit 1
+else
+handoff-grade: $(BUILD)/handoff/ptk.lef
+	@test -f $(RELEASED_LEF) || (echo "FAIL handoff-grade: no $(RELEASED_LEF); make handoff writes it"; exit 1)
+	python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/ptk.lef --grade-lef $(RELEASED_LEF)
+	mkdir -p $(BUILD)/handoff/bad
+	python3 tests/cases/handoff_moved_pin.py $(BUILD)/handoff/ptk.lef $(BUILD)/handoff/bad/ptk_moved_pin.lef
+	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/bad/ptk_moved_pin.lef \
+	  --grade-lef $(RELEASED_LEF) > $(BUILD)/handoff/bad/grade_moved_pin.log
+	grep -q "^FAIL lef_grade_pins: 1 of" $(BUILD)/handoff/bad/grade_moved_pin.log
+	sed -f tests/cases/handoff_bad_lef.sed $(BUILD)/handoff/ptk.lef > $(BUILD)/handoff/bad/ptk_grade.lef
+	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/bad/ptk_grade.lef \
+	  --grade-lef $(RELEASED_LEF) > $(BUILD)/handoff/bad/grade_bad_lef.log
+	for key in lef_grade_footprint lef_grade_pins; do grep -q "^FAIL $$key:" $(BUILD)/handoff/bad/grade_bad_lef.log || exit 1; done
+	@echo "abstract of $(BUILD) against $(RELEASED_LEF) seen to fail on tests/cases/handoff_moved_pin.py and tests/cases/handoff_bad_lef.sed"
+endif

@@ -379,12 +379,26 @@ passes:
        than the next faster one, its ``*C_UNIT`` counted
    * - ``lef_base``
      - the revision's abstract equals the base's line for line
+   * - ``lef_grade_footprint``, ``lef_grade_pins``
+     - ``make LEVEL=ptk_133 handoff-grade`` only: the grade's abstract has the
+       released grade's ``CLASS``, ``FOREIGN``, ``ORIGIN``, ``SIZE``,
+       ``SYMMETRY`` and ``SITE``, and the same pins with the same direction,
+       use, layers and rectangles
    * - ``netlist_ports``, ``netlist_cells``
      - module ``ptk`` with exactly the DEF's signal ports and directions, and
        exactly its placed instances and masters (fill included)
    * - ``sdc_lines``, ``sdc_clocks``
      - the file equals what ``scripts/handoff_sdc.py`` writes from the level's
        committed functional constraints, and creates both clocks
+
+Another grade of the block takes the released grade's place in the chip.
+``make LEVEL=ptk_133 handoff-grade`` compares the grade's abstract with
+``build/ptk/handoff/ptk.lef``, which ``make handoff`` writes, once the views of
+both grades exist. Obstructions and antenna figures belong to the routing
+inside the block and may differ. The comparison is seen to fail on a copy of
+the grade's abstract with ``s_axis_tvalid`` moved 0.84 um along its edge
+(``tests/cases/handoff_moved_pin.py``) and on the spoilt copy of
+``tests/cases/handoff_bad_lef.sed``.
 
 The views are then read back at every corner. ``scripts/handoff_readback.py``
 writes a wrapper module ``ptk_wrapper`` that holds one instance ``u_ptk`` of

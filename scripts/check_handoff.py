@@ -12,6 +12,7 @@ from liberty import liberty_groups, liberty_pins
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYER = "TopMetal1"
 CLOCKS = ("clk_core", "clk_fabric")
+FOOTPRINT = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
 
 
 def read_def(path):
@@ -34,11 +35,8 @@ def read_def(path):
     return die, ports, nets
 
 
-def lef_checks(items, lef_path, die, ports):
-    text = open(lef_path).read()
-    size = tuple(map(float, re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M).groups()))
-    items.check("lef_size", all(abs(a - b) < 0.001 for a, b in zip(size, die)), f"{size[0]} x {size[1]} um against the die's {die[0]} x {die[1]}")
-
+def lef_pins(text):
+    """{pin: (direction, use, [(layer, rectangle)])} of the abstract's macro."""
     pins = {}
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
         direction = re.search(r"DIRECTION (\w+)", pin.group(2)).group(1).lower()
@@ -47,6 +45,15 @@ def lef_checks(items, lef_path, die, ports):
                   for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT [^;]*;)+)", pin.group(2))
                   for rect in re.finditer(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects)]
         pins[pin.group(1)] = (direction, use, shapes)
+    return pins
+
+
+def lef_checks(items, lef_path, die, ports):
+    text = open(lef_path).read()
+    size = tuple(map(float, re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M).groups()))
+    items.check("lef_size", all(abs(a - b) < 0.001 for a, b in zip(size, die)), f"{size[0]} x {size[1]} um against the die's {die[0]} x {die[1]}")
+
+    pins = lef_pins(text)
     missing = sorted(set(ports) - set(pins))
     extra = sorted(set(pins) - set(ports))
     wrong = sorted(name for name in set(pins) & set(ports) if pins[name][0] != ports[name][0] or pins[name][1] != ports[name][1])
@@ -85,6 +92,46 @@ def lef_base_check(items, lef_path, base_path):
         first = min(len(lines), len(base)) + 1
     items.check("lef_base", first is None, f"{len(lines)} lines, equal to {base_path}" if first is None else
                 f"differs from {base_path} at line {first} of {len(lines)} against {len(base)}")
+
+
+def lef_footprint(text):
+    """The macro's statements ahead of its first pin that fix its place in a chip, with numbers read as numbers."""
+    header = re.search(r"^MACRO \S+\n(.*?)^  (?:PIN|OBS)\b", text, re.M | re.S)
+    footprint = {}
+    for line in (header.group(1) if header else "").splitlines():
+        words = line.replace(";", " ").split()
+        if words and words[0] in FOOTPRINT:
+            footprint[words[0]] = " ".join(str(float(word)) if re.fullmatch(r"-?\d+(?:\.\d*)?", word) else word for word in words[1:])
+    return footprint
+
+
+def lef_grade_check(items, lef_path, released_path):
+    """Another grade of the block takes the released grade's place in the chip, so footprint and pins must be the same;
+    obstructions and antenna figures belong to the routing inside and may differ."""
+    text, released = open(lef_path).read(), open(released_path).read()
+    footprint, released_footprint = lef_footprint(text), lef_footprint(released)
+    differ = [f"{keyword} {footprint.get(keyword, 'none')} against {released_footprint.get(keyword, 'none')}"
+              for keyword in FOOTPRINT if footprint.get(keyword) != released_footprint.get(keyword)]
+    items.check("lef_grade_footprint", "SIZE" in footprint and not differ,
+                f"{', '.join(f'{keyword} {footprint[keyword]}' for keyword in FOOTPRINT if keyword in footprint)}, as in {released_path}"
+                if not differ else f"differs from {released_path}: {'; '.join(differ)}")
+
+    pins, released_pins = lef_pins(text), lef_pins(released)
+    problems = [f"missing {name}" for name in sorted(set(released_pins) - set(pins))]
+    problems += [f"extra {name}" for name in sorted(set(pins) - set(released_pins))]
+    for name in sorted(set(pins) & set(released_pins)):
+        (direction, use, shapes), (released_direction, released_use, released_shapes) = pins[name], released_pins[name]
+        if (direction, use) != (released_direction, released_use):
+            problems.append(f"{name} {direction} {use} against {released_direction} {released_use}")
+        elif sorted(shapes) != sorted(released_shapes):
+            moved = sorted(set(shapes) - set(released_shapes)) or shapes
+            was = sorted(set(released_shapes) - set(shapes)) or released_shapes
+            problems.append(f"{name} {moved[0][0]} {' '.join(map(str, moved[0][1]))} against {was[0][0]} {' '.join(map(str, was[0][1]))}"
+                            + (f" ({len(shapes)} shapes against {len(released_shapes)})" if len(shapes) != len(released_shapes) else ""))
+    shape_count = sum(len(shapes) for _, _, shapes in pins.values())
+    items.check("lef_grade_pins", bool(pins) and not problems,
+                f"{len(pins)} pins with {shape_count} shapes equal to {released_path} in name, direction, use, layer and rectangle"
+                if not problems else f"{len(problems)} of {len(released_pins)} pins differ from {released_path}: {'; '.join(problems[:4])}")
 
 
 def clock_to_output(pins):
@@ -211,6 +258,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
 parser.add_argument("--lef")
 parser.add_argument("--base-lef", help="the base's abstract, which a revision's must equal")
+parser.add_argument("--grade-lef", help="the released grade's abstract, whose footprint and pins another grade's must keep")
 parser.add_argument("--liberty", nargs="*", default=[])
 parser.add_argument("--spef", nargs="*", default=[])
 parser.add_argument("--netlist")
@@ -229,6 +277,8 @@ if args.lef:
     lef_checks(items, args.lef, die, ports)
     if args.base_lef:
         lef_base_check(items, args.lef, args.base_lef)
+    if args.grade_lef:
+        lef_grade_check(items, args.lef, args.grade_lef)
 if args.liberty:
     liberty_checks(items, args.liberty, ports)
 if args.spef:
