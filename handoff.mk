@@ -140,6 +140,8 @@ $(eval $(call handoff_level,$(ECO),eco,$(BUILD)/handoff/ptk.lef))
 # the released abstract is the one that make handoff writes for LEVEL=ptk
 RELEASED_LEF := build/ptk/handoff/ptk.lef
 
+# the comparison is first seen to fail on a copy of the grade's abstract with one pin moved, against the unmoved one,
+# so that the move is the only difference whatever the grade's own state
 .PHONY: handoff-grade
 ifeq ($(LEVEL),ptk)
 handoff-grade:
@@ -147,15 +149,15 @@ handoff-grade:
 else
 handoff-grade: $(BUILD)/handoff/ptk.lef
 	@test -f $(RELEASED_LEF) || (echo "FAIL handoff-grade: no $(RELEASED_LEF); make handoff writes it"; exit 1)
-	python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/ptk.lef --grade-lef $(RELEASED_LEF)
 	mkdir -p $(BUILD)/handoff/bad
 	python3 tests/cases/handoff_moved_pin.py $(BUILD)/handoff/ptk.lef $(BUILD)/handoff/bad/ptk_moved_pin.lef
 	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/bad/ptk_moved_pin.lef \
-	  --grade-lef $(RELEASED_LEF) > $(BUILD)/handoff/bad/grade_moved_pin.log
-	grep -q "^FAIL lef_grade_pins: 1 of" $(BUILD)/handoff/bad/grade_moved_pin.log
+	  --grade-lef $(BUILD)/handoff/ptk.lef > $(BUILD)/handoff/bad/grade_moved_pin.log
+	grep "^FAIL lef_grade_pins: 1 of [0-9]* pins differ from $(BUILD)/handoff/ptk.lef: s_axis_tvalid " $(BUILD)/handoff/bad/grade_moved_pin.log
 	sed -f tests/cases/handoff_bad_lef.sed $(BUILD)/handoff/ptk.lef > $(BUILD)/handoff/bad/ptk_grade.lef
 	! python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/bad/ptk_grade.lef \
 	  --grade-lef $(RELEASED_LEF) > $(BUILD)/handoff/bad/grade_bad_lef.log
-	for key in lef_grade_footprint lef_grade_pins; do grep -q "^FAIL $$key:" $(BUILD)/handoff/bad/grade_bad_lef.log || exit 1; done
-	@echo "abstract of $(BUILD) against $(RELEASED_LEF) seen to fail on tests/cases/handoff_moved_pin.py and tests/cases/handoff_bad_lef.sed"
+	grep "^FAIL lef_grade_footprint: " $(BUILD)/handoff/bad/grade_bad_lef.log
+	@echo "comparison of abstracts seen to fail on tests/cases/handoff_moved_pin.py and tests/cases/handoff_bad_lef.sed"
+	python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/ptk.lef --grade-lef $(RELEASED_LEF)
 endif

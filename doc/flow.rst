@@ -395,10 +395,11 @@ Another grade of the block takes the released grade's place in the chip.
 ``make LEVEL=ptk_133 handoff-grade`` compares the grade's abstract with
 ``build/ptk/handoff/ptk.lef``, which ``make handoff`` writes, once the views of
 both grades exist. Obstructions and antenna figures belong to the routing
-inside the block and may differ. The comparison is seen to fail on a copy of
-the grade's abstract with ``s_axis_tvalid`` moved 0.84 um along its edge
-(``tests/cases/handoff_moved_pin.py``) and on the spoilt copy of
-``tests/cases/handoff_bad_lef.sed``.
+inside the block and may differ. Before the comparison, the target sees it
+fail on a copy of the grade's abstract with ``s_axis_tvalid`` moved 0.84 um
+along its edge (``tests/cases/handoff_moved_pin.py``), compared with the
+unmoved abstract so that the move is the only difference, and on the spoilt
+copy of ``tests/cases/handoff_bad_lef.sed`` against the released abstract.
 
 The views are then read back at every corner. ``scripts/handoff_readback.py``
 writes a wrapper module ``ptk_wrapper`` that holds one instance ``u_ptk`` of
