@@ -324,6 +324,100 @@ resistance (0.203 ns). Setup through the model is 48 ps pessimistic and hold
 view cannot carry the wire's resistance, so this stays as a weakness of the
 model. No other port differs by more than 7.4 ps.
 
+Levels
+------
+
+Each level's constraints now read one core period (``set core_period`` in
+``constraints/period_LEVEL.sdc``). ``make handoff`` writes ``ptk.sdc`` from
+the level's ``constraints/LEVEL_func.sdc``, with the period and its halves as
+numbers. At commit 8c2ea24, ``make handoff`` on the released layouts of both
+levels passed every item, and each was seen to fail on its spoilt input,
+``tests/cases/handoff_unevaluated.sdc`` included:
+
+.. code-block:: text
+
+   FAIL sdc_variable: line 2 reads $fabric_period, which no earlier line sets: set_max_delay $fabric_period -from ...
+   FAIL sdc_expression: line 3 keeps an expression that is not plain arithmetic: set_max_delay [expr {min(7.5, 8.0)}] -from ...
+
+The base's ``ptk.sdc`` carries the same 55 command lines as release 1.1's, and
+its abstract and three timing models are the same files byte for byte. The
+file is not byte-identical. Four comments differ, because the constraints'
+own comments now speak of the level's period: the clock and scan headings and
+the loop's reason name the core period, and ``crossings.sdc`` opens with one
+comment line and a blank line. The revision's views gave the figures of
+release 1.1 again (slow setup +0.5288 ns, fast hold +0.0604 ns).
+
+The first routed layout of the 133.3 MHz grade (``route.def`` with sha256
+``80b810e0df4c9f2a...``) was then given views with ``make LEVEL=ptk_133
+handoff-check-ptk``. Its revision had no layout, so its views were not made.
+Every view and read-back item passed, and every failing case failed. Its
+``ptk.sdc`` holds 7.5 ns for the clock and the four crossing bounds and
+3.75 ns for the scan ports and the loop bound, wherever the base's holds 8.5
+and 4.25 ns. The only other difference is the period in the crossings'
+opening comment. The read-back's bound on ``clk_core`` is 75.0 ps, which is 1%
+of 7.5 ns. The layout was not closed at the slow corner (-0.0147 ns of setup in
+the view's session), which the views report but do not judge.
+
+.. list-table:: Grade, model against flat timing (slack through the model minus flat slack)
+   :header-rows: 1
+
+   * - corner
+     - view setup / hold (ns)
+     - worst setup difference
+     - worst hold difference
+     - worst on ``clk_core``, setup / hold
+   * - slow
+     - -0.0147 / +0.1844
+     - -63.9 ps at ``scan_in[8]``
+     - +57.3 ps at ``scan_in[8]``
+     - -6.5 / -5.1 ps
+   * - typical
+     - +1.1719 / +0.0935
+     - -49.0 ps at ``scan_in[8]``
+     - +43.9 ps at ``scan_in[8]``
+     - -4.9 / -4.2 ps
+   * - fast
+     - +1.3832 / +0.0566
+     - -33.3 ps at ``scan_in[8]``
+     - +29.8 ps at ``scan_in[8]``
+     - -3.9 / -3.3 ps
+
+Each corner has 707 port paths (355 setup, 352 hold) on 178 ports, as in
+the base. ``scan_in[8]`` shows 0.2185 pF in the grade's slow model against
+0.2057 pF in the base's, and its difference grows with it. The bound on
+``clk_fabric`` stays 166.7 ps.
+
+The grade's abstract against the released one
+---------------------------------------------
+
+The grade must take the released grade's place in the chip.
+``make LEVEL=ptk_133 handoff-grade`` at commit 8c2ea24 compared the grade's
+abstract with ``build/ptk/handoff/ptk.lef``. The failing cases failed as
+intended, and the comparison failed:
+
+.. code-block:: text
+
+   FAIL lef_grade_pins: 1 of 191 pins differ from build/ptk_133/handoff/ptk.lef: s_axis_tvalid Metal3 0.0 801.26 0.72 801.46 against Metal3 0.0 800.42 0.72 800.62
+   FAIL lef_grade_footprint: differs from build/ptk/handoff/ptk.lef: SIZE 12426.88 BY 1530.9 against 2426.88 BY 1530.9
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   FAIL lef_grade_pins: 148 of 191 pins differ from build/ptk/handoff/ptk.lef: ahb_haddr[10] Metal4 1744.22 1530.18 1744.42 1530.9 against Metal4 1740.86 1530.18 1741.06 1530.9; ...
+
+The footprint and the supply pins are the released ones. Every pin keeps its
+edge and layer, but 82 of the 88 pins on the north edge (AHB-Lite with
+``clk_fabric`` and ``rst_fabric_n``) and 66 of the 67 on the east edge (track
+records) stand elsewhere on their edge, by 0.42 to 331.68 um (median
+14.16 um). The 32 pins on the west edge (pixel stream and scan) and
+``clk_core`` and ``rst_core_n`` on the south edge did not move. The cause is
+``flow/pins.tcl``, which gives each interface a region and lets
+``place_pins`` order the pins inside it by the netlist's connections. The
+grade's netlist differs, so the order does too. The grade's floorplan must
+place every pin where the released layout has it. Until it does, the grade's
+views cannot stand in for the released ones.
+
+Neither ``make signoff``, which ends with ``handoff-grade``, nor the grade's
+revision views were run. The grade's views were made from one layout only,
+and a later layout of the grade was not given views.
+
 Not checked
 -----------
 
