@@ -300,18 +300,19 @@ read-back below and its failing cases take about 1.5. The files are listed in
    * - ``ptk.sdc``
      - ``scripts/handoff_sdc.py`` on the level's ``constraints/LEVEL_func.sdc``
 
-The constraints of a level take the core period from one setting
-(``set core_period`` in ``constraints/period_LEVEL.sdc``), from which the
-clock, the bridge's four crossing bounds and, at half the period, the
-association loop's bound and the scan ports' budget are derived. The hand-off
-file holds plain numbers. ``scripts/handoff_sdc.py`` writes every sourced
-project file in place, writes the value of each numeric ``set`` where it is
-read, and evaluates ``[expr {...}]`` of numbers and ``+ - * /``. It writes
-nothing and fails when a line still reads a variable that no earlier line of
-the written file sets, or keeps an ``expr``. A file that only sources others
-and sets numbers, such as ``constraints/ptk_func.sdc`` or a period file,
-contributes no comments. The released grade's ``ptk.sdc`` therefore holds
-8.5 ns and 4.25 ns where the 133.3 MHz grade's holds 7.5 ns and 3.75 ns.
+The constraints of a level take the core period from one setting (``set
+core_period`` in ``constraints/period_LEVEL.sdc``), from which the clock, the
+bridge's four crossing bounds and, at half the period, the association loop's
+bound and the scan ports' budget are derived. The hand-off file holds plain
+numbers. ``scripts/handoff_sdc.py`` writes every sourced project file in place,
+writes the value of each numeric ``set`` wherever Tcl would substitute it (not
+inside braces, as in a pin name), and evaluates ``[expr {...}]`` of numbers and
+``+ - * /``. It writes nothing and fails when a line still reads a variable
+that no earlier line of the written file sets, or keeps an ``expr``. A file
+that only sources others and sets numbers, such as ``constraints/ptk_func.sdc``
+or a period file, contributes no comments. The released grade's ``ptk.sdc``
+therefore holds 8.5 ns and 4.25 ns where the 133.3 MHz grade's holds 7.5 ns and
+3.75 ns.
 
 The abstract closes every layer in use over the whole die. On TopMetal1 the
 block has nothing but its supply straps, and a closed layer would cover those

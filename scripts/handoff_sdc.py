@@ -43,6 +43,34 @@ def evaluate(match):
         return match.group(0)
 
 
+def outside_braces(line):
+    """Spans of LINE at brace depth 0, where Tcl substitutes variables."""
+    spans, depth, start = [], 0, 0
+    for index, character in enumerate(line):
+        if character == "{":
+            if depth == 0:
+                spans.append((start, index))
+            depth += 1
+        elif character == "}" and depth > 0:
+            depth -= 1
+            if depth == 0:
+                start = index + 1
+    if depth == 0:
+        spans.append((start, len(line)))
+    return spans
+
+
+def substitute(line, replace):
+    """LINE with REPLACE applied to every variable that Tcl would substitute; braces keep theirs, as in pin names."""
+    pieces, end = [], 0
+    for start, stop in outside_braces(line):
+        pieces.append(line[end:start])
+        pieces.append(VARIABLE.sub(replace, line[start:stop]))
+        end = stop
+    pieces.append(line[end:])
+    return "".join(pieces)
+
+
 def arranges_only(path):
     """True for a file that only sources others and sets numbers, such as a level's mode file or its period."""
     commands = [line for line in open(path) if line.strip() and not line.lstrip().startswith("#")]
@@ -53,6 +81,9 @@ def flatten(path, drop, numbers=None, lines=None):
     """Lines of PATH with its sourced files in place; numeric settings are taken into NUMBERS and written where read."""
     numbers = {} if numbers is None else numbers
     lines = [] if lines is None else lines
+
+    def number(name):
+        return numbers.get(name.group(1) or name.group(2), name.group(0))
 
     # a file that only arranges others has comments about the project's files, which the one written file does not need
     own_comments = not arranges_only(path)
@@ -68,8 +99,8 @@ def flatten(path, drop, numbers=None, lines=None):
         elif not own_comments and (not line.strip() or line.lstrip().startswith("#")):
             continue
         elif not any(line.lstrip().startswith(command) for command in drop):
-            line = VARIABLE.sub(lambda name: numbers.get(name.group(1) or name.group(2), name.group(0)), line)
-            lines.append(EXPRESSION.sub(evaluate, line))
+            line = EXPRESSION.sub(lambda found: evaluate(EXPRESSION.match(VARIABLE.sub(number, found.group(0)))), line)
+            lines.append(substitute(line, number))
     return lines
 
 
@@ -78,8 +109,8 @@ def unevaluated(lines):
     problems = []
     assigned = set()
     for number, line in enumerate(lines, 1):
-        for name in VARIABLE.finditer(line):
-            variable = name.group(1) or name.group(2)
+        read = [name.group(1) or name.group(2) for start, stop in outside_braces(line) for name in VARIABLE.finditer(line, start, stop)]
+        for variable in read:
             if variable not in assigned:
                 problems.append(("sdc_variable", f"line {number} reads ${variable}, which no earlier line sets: {line.strip()}"))
         if "[expr" in line:
