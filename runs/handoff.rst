@@ -330,7 +330,7 @@ Levels
 Each level's constraints now read one core period (``set core_period`` in
 ``constraints/period_LEVEL.sdc``). ``make handoff`` writes ``ptk.sdc`` from
 the level's ``constraints/LEVEL_func.sdc``, with the period and its halves as
-numbers. At commit 8c2ea24, ``make handoff`` on the released layouts of both
+numbers. At commit 338c605, ``make handoff`` on the released layouts of both
 levels passed every item, and each was seen to fail on its spoilt input,
 ``tests/cases/handoff_unevaluated.sdc`` included:
 
@@ -349,7 +349,8 @@ release 1.1 again (slow setup +0.5288 ns, fast hold +0.0604 ns).
 
 The first routed layout of the 133.3 MHz grade (``route.def`` with sha256
 ``80b810e0df4c9f2a...``) was then given views with ``make LEVEL=ptk_133
-handoff-check-ptk``. Its revision had no layout, so its views were not made.
+handoff-check-ptk`` at the same commit, in 1 min 11 s on four threads. Its
+revision had no layout, so its views were not made.
 Every view and read-back item passed, and every failing case failed. Its
 ``ptk.sdc`` holds 7.5 ns for the clock and the four crossing bounds and
 3.75 ns for the scan ports and the loop bound, wherever the base's holds 8.5
@@ -391,7 +392,7 @@ The grade's abstract against the released one
 ---------------------------------------------
 
 The grade must take the released grade's place in the chip.
-``make LEVEL=ptk_133 handoff-grade`` at commit 8c2ea24 compared the grade's
+``make LEVEL=ptk_133 handoff-grade`` at commit 338c605 compared the grade's
 abstract with ``build/ptk/handoff/ptk.lef``. The failing cases failed as
 intended, and the comparison failed:
 

@@ -19,4 +19,4 @@ signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean 
 handoff-readback,hand-off read-back,0.724,,0.060,,,,make handoff at 5219449: models of both levels read back under a wrapper at three corners; 707 port paths a corner within 48.0 ps of flat timing (scan_in[8]; bounds 85.0 and 166.7 ps); 3 min 52 s on four threads
 signoff-fifth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean clone of 4f2daf5 in 94.7 min: SIGNOFF PASS ptk (28 passed) and ptk_eco (29 passed; setup 0.530 ns) with lock not applicable outside the usual folder; figures equal to the fourth run; history run at every offset and the timing-model read-back pass
 release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of e863eea in 47.4 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check including the background mutant proof and both levels' hand-off views with their read-back pass; figures equal to release 1.0
-handoff-grade-first,hand-off views,-0.0147,,0.0566,,,,make LEVEL=ptk_133 handoff-check-ptk at 8c2ea24 on the grade's first routed layout: every view and read-back item passes (clk_core bound 75.0 ps; worst -63.9 ps at scan_in[8]); handoff-grade fails with 148 of 191 pins moved along their edges against the released abstract
+handoff-grade-first,hand-off views,-0.0147,,0.0566,,,,make LEVEL=ptk_133 handoff-check-ptk at 338c605 on the grade's first routed layout: every view and read-back item passes (clk_core bound 75.0 ps; worst -63.9 ps at scan_in[8]); handoff-grade fails with 148 of 191 pins moved along their edges against the released abstract
