@@ -442,8 +442,9 @@ wrapper's own driver.
        hold path
    * - ``readback_slack_CORNER``
      - every port path's slack through the model is within 10 ps or 1% of its
-       clock's period, whichever is larger, of the flat slack (85.0 ps on
-       ``clk_core``, 166.7 ps on ``clk_fabric``)
+       clock's period in ``ptk.sdc``, whichever is larger, of the flat slack
+       (85.0 ps on ``clk_core`` at 8.5 ns, 75.0 ps at 7.5 ns, and 166.7 ps on
+       ``clk_fabric``)
    * - ``readback_driver_CORNER``
      - for each clock, the median difference of its input and of its output
        paths, setup and hold, is below half the delay of the wrapper's driver
