@@ -399,7 +399,21 @@ read-back below and its failing cases take about 1.5. The files are listed in
    * - ``ptk.v``
      - a copy of ``route.v``
    * - ``ptk.sdc``
-     - ``scripts/handoff_sdc.py`` on the level's ``func`` constraints
+     - ``scripts/handoff_sdc.py`` on the level's ``constraints/LEVEL_func.sdc``
+
+The constraints of a level take the core period from one setting (``set
+core_period`` in ``constraints/period_LEVEL.sdc``), from which the clock, the
+bridge's four crossing bounds and, at half the period, the association loop's
+bound and the scan ports' budget are derived. The hand-off file holds plain
+numbers. ``scripts/handoff_sdc.py`` writes every sourced project file in place,
+writes the value of each numeric ``set`` wherever Tcl would substitute it (not
+inside braces, as in a pin name), and evaluates ``[expr {...}]`` of numbers and
+``+ - * /``. It writes nothing and fails when a line still reads a variable
+that no earlier line of the written file sets, or keeps an ``expr``. A file
+that only sources others and sets numbers, such as ``constraints/ptk_func.sdc``
+or a period file, contributes no comments. The released grade's ``ptk.sdc``
+therefore holds 8.5 ns and 4.25 ns where the 133.3 MHz grade's holds 7.5 ns and
+3.75 ns.
 
 The abstract closes every layer in use over the whole die. On TopMetal1 the
 block has nothing but its supply straps, and a closed layer would cover those
@@ -467,12 +481,27 @@ passes:
        than the next faster one, its ``*C_UNIT`` counted
    * - ``lef_base``
      - the revision's abstract equals the base's line for line
+   * - ``lef_grade_footprint``, ``lef_grade_pins``
+     - ``make LEVEL=ptk_133 handoff-grade`` only: the grade's abstract has the
+       released grade's ``CLASS``, ``FOREIGN``, ``ORIGIN``, ``SIZE``,
+       ``SYMMETRY`` and ``SITE``, and the same pins with the same direction,
+       use, layers and rectangles
    * - ``netlist_ports``, ``netlist_cells``
      - module ``ptk`` with exactly the DEF's signal ports and directions, and
        exactly its placed instances and masters (fill included)
    * - ``sdc_lines``, ``sdc_clocks``
-     - the file equals the committed functional constraints with their sourced
-       project files in place, and creates both clocks
+     - the file equals what ``scripts/handoff_sdc.py`` writes from the level's
+       committed functional constraints, and creates both clocks
+
+Another grade of the block takes the released grade's place in the chip.
+``make LEVEL=ptk_133 handoff-grade`` compares the grade's abstract with
+``build/ptk/handoff/ptk.lef``, which ``make handoff`` writes, once the views of
+both grades exist. Obstructions and antenna figures belong to the routing
+inside the block and may differ. Before the comparison, the target sees it
+fail on a copy of the grade's abstract with ``s_axis_tvalid`` moved 0.84 um
+along its edge (``tests/cases/handoff_moved_pin.py``), compared with the
+unmoved abstract so that the move is the only difference, and on the spoilt
+copy of ``tests/cases/handoff_bad_lef.sed`` against the released abstract.
 
 The views are then read back at every corner. ``scripts/handoff_readback.py``
 writes a wrapper module ``ptk_wrapper`` that holds one instance ``u_ptk`` of

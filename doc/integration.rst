@@ -135,8 +135,8 @@ files, with the content of its own layout.
      - the routed netlist, with scan, clock tree, repair buffers, antenna
        diodes and fill
    * - ``ptk.sdc``
-     - the grade's functional constraints as committed, in one file, with the
-       grade's core period
+     - the level's functional constraints as committed, in one file, with the
+       figures derived from the core period written as numbers
 
 The parasitics are those of the sign-off. Each corner is extracted with
 OpenRCX and the kit's nominal rules, with the technology LEF's resistance per
