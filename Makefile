@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 PDK_ROOT   ?= /opt/pdk
+comma      := ,
 PYTHON_EXE ?= python3
 
 # the level: ptk, the released grade at 117.6 MHz, or ptk_133, the 133.3 MHz grade (make LEVEL=ptk_133 ...);
@@ -212,12 +213,15 @@ check-floorplan: $(BUILD)/place.odb
 
 # checks of the routed layout as it stands in the build folder: floorplan and pins, clock tree, cell count
 LAYOUT_CHECKS ?= $(BUILD)/layout_checks
+# a level whose memories are clocked ahead on purpose has one more clock item, their lead over the registers
+MEMORY_LEAD   := $(if $(filter ptk,$(LEVEL)),,yes)
+CLOCK_ITEMS   := $(if $(MEMORY_LEAD),5,4)
 check-layout: check-layout-failures
 	status=0; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl || status=1; \
 	$(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks.log 2>&1 || { tail -20 $(LAYOUT_CHECKS)/clocks.log; status=1; }; \
 	grep "^clock:" $(LAYOUT_CHECKS)/clocks.log; \
-	python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks.log --expect 4 || status=1; \
+	python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks.log --expect $(CLOCK_ITEMS) || status=1; \
 	python3 scripts/cell_count.py $(BUILD)/synth.v --settings flow/settings.tcl || status=1; \
 	exit $$status
 
@@ -232,11 +236,14 @@ check-layout-failures:
 	for key in outline_die outline_frozen memory_rows pin_sides routing_layers; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/floorplan_bad.log || exit 1; done
 	rm $(LAYOUT_CHECKS)/route_bad.def
 	LAYOUT_EDIT=tests/cases/layout_late_leaf.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late.log; exit 1)
-	! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late.log --expect 4 > $(LAYOUT_CHECKS)/clocks_late_items.log
+	! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late.log --expect $(CLOCK_ITEMS) > $(LAYOUT_CHECKS)/clocks_late_items.log
 	for key in clock_skew_clk_core clock_insertion_clk_core clock_skew_clk_fabric clock_insertion_clk_fabric; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/clocks_late_items.log || exit 1; done
+	$(if $(MEMORY_LEAD),LAYOUT_EDIT=tests/cases/layout_late_memory.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late_memory.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late_memory.log; exit 1))
+	$(if $(MEMORY_LEAD),! python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks_late_memory.log --expect $(CLOCK_ITEMS) > $(LAYOUT_CHECKS)/clocks_late_memory_items.log)
+	$(if $(MEMORY_LEAD),grep -q "^FAIL memory_clock_lead_clk_core" $(LAYOUT_CHECKS)/clocks_late_memory_items.log)
 	! python3 scripts/cell_count.py tests/cases/cell_count_small.v --settings flow/settings.tcl --pending /dev/null > $(LAYOUT_CHECKS)/cell_count_small.log
 	grep -q "^FAIL cell_count: 3 cells" $(LAYOUT_CHECKS)/cell_count_small.log
-	@echo "layout checks seen to fail on tests/cases/layout_bad_def.sed, layout_late_leaf.tcl and cell_count_small.v"
+	@echo "layout checks seen to fail on tests/cases/layout_bad_def.sed, layout_late_leaf.tcl$(if $(MEMORY_LEAD),$(comma) layout_late_memory.tcl) and cell_count_small.v"
 
 # the revision's routed layout: floorplan, pins and chains as the base's, memories where the base has them, clock tree, cell count
 # the memory comparison must be seen to fail on a moved memory
@@ -256,7 +263,7 @@ eco-check-layout:
 	python3 scripts/check_floorplan.py --def $(ECO)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --base $(BUILD)/route.def || status=1; \
 	BUILD_DIR=$(ECO) $(LAYOUT) flow/layout_checks.tcl > $(ECO_CHECKS)/clocks.log 2>&1 || { tail -20 $(ECO_CHECKS)/clocks.log; status=1; }; \
 	grep "^clock:" $(ECO_CHECKS)/clocks.log; \
-	python3 scripts/check_items.py $(ECO_CHECKS)/clocks.log --expect 4 || status=1; \
+	python3 scripts/check_items.py $(ECO_CHECKS)/clocks.log --expect $(CLOCK_ITEMS) || status=1; \
 	python3 scripts/cell_count.py $(ECO)/synth.v --settings flow/settings.tcl || status=1; \
 	exit $$status
 

@@ -62,6 +62,16 @@ foreach clock_name {clk_core clk_fabric} {
     lassign [extremes $macros] first_macro last_macro
     puts [format "clock: %s memories at %.3f to %.3f ns, slow corner" $clock_name [lindex $first_macro 0] [lindex $last_macro 0]]
   }
+
+  # memories taken up the tree on purpose: each leads the registers' mean by no more than its advance and their spread
+  if {$memory_clock_advance ne "" && [llength $macros] > 0} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $late { lindex $entry 0 }]] / [llength $late]}]
+    set bound [expr {$memory_clock_advance + $max_skew}]
+    lassign [extremes [lmap entry $macros { list [expr {$mean - [lindex $entry 0]}] [lindex $entry 1] }]] least most
+    item memory_clock_lead_$clock_name [expr {[lindex $least 0] >= 0 && [lindex $most 0] <= $bound}] \
+      [format "slow corner: %d memory clock pins %.3f to %.3f ns ahead of the registers' mean %.3f ns, within 0 to %.2f (least %s, most %s)" \
+      [llength $macros] [lindex $least 0] [lindex $most 0] $mean $bound [lindex $least 1] [lindex $most 1]]
+  }
 }
 
 # for comparison only
