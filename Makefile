@@ -293,11 +293,13 @@ eco-early: eco-synth
 
 flow-ci: check-flow check-floorplan equivalence
 
-picture: runs/placed.png runs/routed.png
-runs/placed.png: $(BUILD)/place.odb flow/picture.tcl
-	$(PICTURE) flow/picture.tcl
-runs/routed.png: $(BUILD)/route.odb flow/picture.tcl
-	PICTURE_STAGE=route $(PICTURE) flow/picture.tcl
+# pictures of the level: runs/placed.png and runs/routed.png for the released grade, runs/LEVEL_placed.png and so on for another
+PICTURE_PREFIX := $(if $(filter ptk,$(LEVEL)),runs/,runs/$(LEVEL)_)
+picture: $(PICTURE_PREFIX)placed.png $(PICTURE_PREFIX)routed.png
+$(PICTURE_PREFIX)placed.png: $(BUILD)/place.odb flow/picture.tcl
+	PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl
+$(PICTURE_PREFIX)routed.png: $(BUILD)/route.odb flow/picture.tcl
+	PICTURE_STAGE=route PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

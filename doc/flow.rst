@@ -114,21 +114,52 @@ The released level's files are untouched by the grade.
 mode files and settings, so that the released layout rebuilds byte for byte as
 it was released and keeps its recorded figures.
 
-``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade. Its
-stages read the cell Liberty revision that sign-off reads, the flow platform's
-0.1.3, in place of the kit's 0.1.4 that the released grade's stages read, so
-that repair works on the paths that sign-off sees. The grade's further
-choices will be settings of the same file, each with one purpose:
+``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade, each a
+setting of ``flow/settings.tcl`` that the released level leaves at its default.
 
-- clock latency targets for the memories, which take each macro's clock pin
-  earlier than its capture registers so that the memory read fits 7.5 ns
-  (:doc:`floorplan`);
-- planned buffer trees for the core reset and ``scan_en``, in place of the
-  buffer chains that ``repair_design`` builds, so that the reset's release and
-  the scan enable reach their registers through a bounded number of levels;
-- placement settings that keep the association region compact and the
-  tracker's ``pre`` registers near the blob lists, for the A3 matrix and the
-  paths from the labeler to the tracker.
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - grade's value
+     - purpose
+   * - ``cell_liberty_dir``
+     - the flow platform's cell Liberty (revision 0.1.3)
+     - the stages read the revision that sign-off reads, in place of the kit's
+       0.1.4, so that repair works on the paths that sign-off sees
+   * - ``pin_placement``
+     - ``flow/pins_released.tcl``
+     - every signal pin where the released layout has it, so that the chip can
+       take either grade in the same place
+   * - ``estimate_signoff_wires``
+     - 1
+     - wire estimates with the technology LEF's resistance per cut and the
+       capacitance spread by corner as sign-off spreads the kit's rules (1.12
+       at the slow corner, 0.88 at the fast one), in ``flow/rc.tcl``
+   * - ``planned_trees``
+     - ``u_reset_core scan_en``
+     - planned buffer trees for the core reset and the scan enable
+   * - ``setup_margin``
+     - 0.15 ns
+     - repair at placement, after the clock tree and at global route aims past
+       zero, so that the revision's patch finds room on the paths from the
+       labeler to the tracker and on the association loop
+   * - ``memory_clock_advance``
+     - 0.15 ns
+     - each memory's clock pin is moved up its branch of the built tree to the
+       net whose arrival lies nearest 0.15 ns below its own, so that the memory
+       reads gain what the paths into the memories can pay (:doc:`floorplan`)
+   * - ``eco_place_rule``, ``eco_isolate_slack``
+     - ``median``, 0.3 ns
+     - the revision's new cells start at the median of the nets that they join,
+       and a base net that the patch loads feeds the new loads through a buffer
+       of its own where its setup slack falls under 0.3 ns (:doc:`eco`)
+
+``flow/pins_released.tcl`` is written by ``scripts/freeze_pins.py`` from the
+routed DEF of release 1.1 and says so in its first line. No placement region
+was needed for the A3 matrix or the paths from the labeler to the tracker: with
+sign-off's wires in the estimates and the margin in repair, both close by
+placement and sizing alone (``runs/grade_closure.rst``).
 
 Settings by stage
 -----------------

@@ -8,4 +8,4 @@ set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "p
 read_def $build_dir/$stage.def
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 5 runs/[expr {$stage eq "place" ? "placed" : "routed"}].png
+save_image -resolution 5 $::env(PICTURE_FILE)
