@@ -22,3 +22,14 @@ release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clon
 grade-repair-chains,route,0.10,0.00,0.07,,0,1999183,ptk_133 at a7f9664: core reset through up to 24 of 1218 repair buffers (5.45 ns at placement); scan_en through up to 23 of 2172 repeaters (5.82 ns); loop +0.285 routed
 grade-planned-trees,route,0.08,0.00,0.06,,0,2009262,ptk_133 at 162ffaa with planned trees: core reset 10 deep in 1005 buffers (3.24 ns at placement; slack +3.65 and +3.53 after the clock tree); scan_en 14 deep in 1563 (2.92 ns); loop +0.360 routed; ptk rebuilds byte-identical
 handoff-grade-first,hand-off views,-0.0147,,0.0566,,,,make LEVEL=ptk_133 handoff-check-ptk at 338c605 on the grade's first routed layout: every view and read-back item passes (clk_core bound 75.0 ps; worst -63.9 ps at scan_in[8]); handoff-grade fails with 148 of 191 pins moved along their edges against the released abstract
+grade-v0-period,sign-off timing,0.010,0.00,0.064,,0,2010726,ptk_133 at 28de861 with flow/levels/ptk_133.tcl cut to the period alone: slack and clocks pass; memory reads +0.010 (bank 3) and +0.059; loop +0.088
+grade-v1-liberty,sign-off timing,0.092,0.00,0.060,,0,1999183,ptk_133 at 28de861 cut after cell_liberty_dir: slack and clocks pass; loop +0.168
+grade-v2-wires,sign-off timing,0.053,0.00,-0.005,,0,2044519,ptk_133 at 28de861 cut after estimate_signoff_wires: hold fails from g_bank[0].held_mask[1] to A_BM[15] (2 endpoints 0.011 ns in all)
+grade-v3-trees,sign-off timing,0.006,0.00,0.008,,0,2059040,ptk_133 at 28de861 cut after planned_trees: slack and clocks pass; loop +0.006; reset release +3.883
+grade-v4-margin,sign-off timing,-0.057,-0.11,0.059,,0,2035406,ptk_133 at 28de861 cut after setup_margin: setup fails on the history read (2 endpoints); memory clock pins 0.10 to 0.19 ns behind their capture registers
+grade-v5-advance,sign-off timing,0.072,0.00,0.037,,0,2029933,ptk_133 at 28de861 as committed: memory reads +0.154 and +0.133; memory inputs +0.276; hold into memories +0.037; rebuilt with equal DEFs
+grade-e0-mean,sign-off timing,-0.458,-11.92,0.037,,0,2031334,ptk_133_eco on v5 with mean placement and no isolation: loop fails from claimed[21] to valid[8] (49 endpoints); eco_cells_touched 147
+grade-e1-median,sign-off timing,-0.144,-0.24,0.037,,0,2031334,ptk_133_eco on v5 with median placement and no isolation: list_a_capture[0] to pre[11] fails (4 endpoints); loop +0.072; eco_cells_touched 147
+grade-e2-isolate,sign-off timing,0.046,0.00,0.037,,0,2031385,ptk_133_eco on v5 as committed: 7 base nets isolated; slack clocks and frozen pass; eco_cells_touched 154
+grade-eco-first,eco,,,,,,,ptk_133_eco on the grade's first layout (a7f9664) with the patch script's mean placement: flow loop -1.298 ns through eco_cell_6 placed 385 um from the loop
+grade-eco-isolate-first,sign-off timing,-0.038,,0.060,,,,ptk_133_eco on the grade's first layout with median placement and 12 isolation buffers: read_select_2 to pre[19] fails (4 endpoints); eco_cells_touched 167; repair_timing -sequence buffer in place of isolation inserted 734 buffers and was dropped
