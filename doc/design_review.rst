@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Each
 finding below was checked against the plan and the plan was changed as the fix
-column says. A second review of the plan added the cases S1 to S5. Every row
+column says. A second review of the plan added the cases S1 to S5, and a review
+of the 133.3 MHz grade's plan the cases G1 to G5. Every row
 names the testbench run (``+test=NAME`` in ``design.json``), the check or the
 flow run that covers it, and says what none of them shows. The status of each
 run is in :doc:`verification` and in the README.
@@ -156,3 +157,79 @@ run is in :doc:`verification` and in the README.
      - Only a complete frame loads a new offset. After an abort the previous
        offset is kept and the profiles are cleared at the next start of frame.
      - ``malformed`` (abort before the meniscus row, then a normal frame)
+   * - G1
+     - The Liberty switch and the planned reset and scan-enable trees edit flow
+       files that every level shares. The released level then rebuilds with
+       other repairs, its routed DEF moves, ``make release`` no longer
+       reproduces +0.724 and +0.060 ns, and the revision starts from another
+       base.
+     - high
+     - The grade's choices are settings of its level (``flow/levels/ptk_133.tcl``,
+       ``constraints/period_ptk_133.sdc``). The released level keeps its
+       settings, and a level's stamps leave out the other level's files.
+     - ``make gds eco-gds`` at commit ac0f1cb rebuilt ``synth.v``, every DEF
+       and ``route.v`` of ``ptk`` and ``ptk_eco`` byte-identical to release
+       1.1's. The sixth whole ``make signoff`` (``runs/signoff.rst``) recorded
+       the released levels' rows of ``runs/signoff.csv`` unchanged, and
+       ``make release`` compared all four levels with them (``record``,
+       ``runs/release.rst``).
+   * - G2
+     - 8.5 ns stands written in the clock constraints, in four crossing bounds
+       whose reason is one core period, in the loop bound and in the scan
+       ports' budget, so placement would see the A3 matrix at +0.77 ns where
+       sign-off sees -0.23 ns, and each written reason would be false at
+       7.5 ns.
+     - medium
+     - One period setting per level (``constraints/period_LEVEL.sdc``). The
+       clock, the four crossing bounds, the loop bound and the scan ports'
+       budget derive from it, and synthesis, placement and the clock tree read
+       it through the level's constraints. The crossing reasons are restated
+       for 7.5 ns in :doc:`clocking`.
+     - the ``sdc``, ``exceptions`` and ``slack`` checks of ``ptk_133`` in the
+       sixth whole run; the grade's hand-off ``ptk.sdc`` holds 7.5 ns wherever
+       the released one holds 8.5 ns and 3.75 ns wherever it holds 4.25 ns,
+       and ``scripts/handoff_sdc.py`` fails on a variable or an expression
+       that it cannot write as a number (``runs/handoff.rst``). The flow's
+       loop lines report the 3.750 ns bound at every stage.
+   * - G3
+     - The clock-tree check holds register arrivals within 0.20 ns. Delaying
+       an A3 capture register breaks it, and advancing the distance registers
+       breaks their own input from ``read_select_2``.
+     - medium
+     - Placement and sizing first. A group clocked apart on purpose is named
+       with its own bound, and port registers stay within the port skew limit.
+     - no register is skewed on purpose: with the period alone the A3 matrix
+       and ``read_select_2`` to ``pre`` closed at +0.644 and +0.320 ns
+       (``runs/grade_closure.rst``). The memories, clocked ahead on purpose,
+       are held by ``memory_clock_lead_clk_core`` of ``make check-layout`` to
+       0 to 0.35 ns ahead of the registers' mean (0.101 to 0.207 ns in the
+       sixth run), a check seen to fail with three delay cells before the
+       history memory. The registers spread over 0.156 ns, and sign-off's
+       ``clocks`` check of port registers passes.
+   * - G4
+     - Scaling the port budgets with the period takes time from the
+       neighbours, whose memory read, defect correction and decision logic do
+       not get faster, and the chip would see different budgets for either
+       grade in the same place.
+     - medium
+     - The pixel port keeps 5.5 ns and the track port 3.8 ns.
+     - the ``slack`` check of ``ptk_133`` against the budgets of
+       ``signoff/ptk_133.limits.toml`` in the sixth whole run: worst pixel
+       input +0.431 ns (``s_axis_tlast``), ``s_axis_tready`` +0.887 ns,
+       ``m_axis_tready`` +1.162 ns and the track outputs +2.572 ns
+       (``make LEVEL=ptk_133 path-classes``).
+   * - G5
+     - "+0.12 ns with no skew" on the memory read ignores the derate on the
+       separate branches of the macro's and the register's clocks, so a tree
+       balanced for equal nominal arrival leaves the reads at about zero.
+     - low
+     - Each memory's clock pin moves about 0.15 ns nominal up its branch,
+       paid from the paths into the memory, and hold into and out of every
+       memory is checked at the fast corner after it (:doc:`floorplan`).
+     - path classes before and after the advance (``runs/grade_closure.rst``,
+       variants v4 and v5: history read -0.057 to +0.133 ns, bank read +0.029
+       to +0.154 ns, paths into the memories +0.839 to +0.276 ns); in the
+       sixth whole run the reads keep +0.160 and +0.212 ns, the paths into the
+       memories +0.958 ns, and fast-corner hold into and out of the memories
+       +0.026 and +1.720 ns, which sign-off's ``slack`` check judges with
+       every other hold path.

@@ -241,17 +241,29 @@ Pessimism Removal, section 7, "Does CRPR make my design optimistic?"). A tree
 balanced for equal nominal arrival therefore cannot close the read at 7.5 ns.
 
 The remedy is to take each macro's clock pin earlier in the tree than its
-capture registers, by a latency target in the grade's clock tree stage. The
-macro's branch is
-derated late in the read's check, so an advance of 0.15 ns nominal gains
-about 0.16 ns and brings the worst read from -0.06 ns to about +0.1 ns. Each
-macro's target is sized from its own derated branch latencies with the credit
-recomputed. The advance is paid by the paths into the macro, whose capture
-clock is then earlier. They lose about 0.14 ns (0.95 x 0.15 ns) of the
-+0.48 ns that the released layout leaves them at 7.5 ns, which leaves about
-+0.34 ns. Hold into the macro gains about as much as the read, and hold out
-of it loses about as much, so both are checked at the fast corner once the
-targets are set.
+capture registers. After the tree is built, the grade's clock tree stage moves
+each memory clock pin up its own branch, to the tree net whose nominal arrival
+lies nearest 0.15 ns below the pin's own (``memory_clock_advance``), and a leaf
+buffer left without loads is removed. The macro's branch is derated late in the
+read's check, so an advance of 0.15 ns nominal gains about 0.16 ns. The advance
+is paid by the paths into the macro, whose capture clock is then earlier. They
+lose about 0.14 ns (0.95 x 0.15 ns) of the +0.48 ns that the released layout
+leaves them at 7.5 ns. Hold into the macro gains about as much as the read,
+and hold out of it loses about as much, so both are checked at the fast corner
+once the pins have moved.
+
+The memories' clock pins do not count in the registers' spread, but they are a
+group clocked ahead on purpose, so the clock-tree check holds them to a bound
+of their own (``memory_clock_lead_clk_core`` in ``make check-layout``). Each
+must lead the mean arrival of the ``clk_core`` registers by no less than zero
+and no more than the advance plus the registers' spread, 0.15 + 0.20 =
+0.35 ns. In the sixth whole sign-off run (``runs/signoff.rst``) the nine clock
+pins lead by 0.101 to 0.207 ns, and the memory reads keep +0.160 ns (bank 1)
+and +0.212 ns (history) at the slow corner. The paths into the memories keep
++0.958 ns, hold into them +0.026 ns and hold out of them +1.720 ns at the
+fast corner (``make LEVEL=ptk_133 path-classes`` on that run). Without the
+advance, the same settings left the history read at -0.057 ns
+(``runs/grade_closure.rst``, variant v4).
 
 Ports
 ~~~~~
@@ -272,23 +284,21 @@ Association paths
 
 The A3 matrix (-0.23 ns) and the path from the labeler's ``read_select_2`` to
 the tracker's ``pre`` registers (-0.17 ns) miss 7.5 ns on the released
-layout.
-The matrix rule of 90% of the period gives 6.75 ns at placement. Both are
-closed by placement and sizing. The association region is made compact, so
-that the distance registers, the comparators and the masks lie close
-together, and the ``pre`` registers are placed toward the blob lists, where
-``read_select_2`` and the list capture lie.
+layout, which was synthesized, placed and repaired for 8.5 ns. Once synthesis,
+placement and repair work at 7.5 ns, both close by placement and sizing alone,
+at +0.644 and +0.320 ns with the period as the grade's only setting
+(``runs/grade_closure.rst``, variant v0), and at +0.914 and +0.716 ns in the
+sixth whole sign-off run. No placement region and no register skewed on
+purpose was needed.
 
-Clock skew is no remedy here. The clock-tree check holds the ``clk_core``
-registers' arrival within 0.20 ns (``clk_core_max_skew``), and the released
-tree spread them over 0.163 ns when the tree bound of 0.08 ns was adopted
-(``runs/layout_checks.rst``). Delaying the A3 capture registers by the
-0.23 ns that the matrix lacks would break that bound. Advancing the distance
+Clock skew would be no remedy here. The clock-tree check holds the
+``clk_core`` registers' arrival within 0.20 ns (``clk_core_max_skew``), and
+the released tree spread them over 0.163 ns when the tree bound of 0.08 ns was
+adopted (``runs/layout_checks.rst``). Delaying the A3 capture registers by the
+0.23 ns that the matrix lacked would break that bound. Advancing the distance
 registers instead would take the time from their own input from
-``read_select_2``, which keeps only +0.08 ns at 7.5 ns. The memories' clock
-pins do not count in the register spread, so their latency targets leave the
-bound as it is. Any register group that the grade skews on purpose must be
-named in its settings with its own bound, derived here.
+``read_select_2``, which keeps only +0.08 ns on the released layout at 7.5 ns.
+The grade's registers spread over 0.156 ns.
 
 The loop keeps its bound of half the period (3.75 ns), the provision for the
 wall-margin term. The released layout leaves +0.22 ns against it, and the

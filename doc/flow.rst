@@ -157,9 +157,15 @@ setting of ``flow/settings.tcl`` that the released level leaves at its default.
 
 ``flow/pins_released.tcl`` is written by ``scripts/freeze_pins.py`` from the
 routed DEF of release 1.1 and says so in its first line. No placement region
-was needed for the A3 matrix or the paths from the labeler to the tracker: with
-sign-off's wires in the estimates and the margin in repair, both close by
-placement and sizing alone (``runs/grade_closure.rst``).
+was needed for the A3 matrix or the paths from the labeler to the tracker.
+Once synthesis, placement and repair work at 7.5 ns, both close by placement
+and sizing alone, at +0.644 and +0.320 ns with the period as the only setting
+(``runs/grade_closure.rst``). Of the settings above, the planned trees (the
+reset's release from +1.30 to +3.88 ns) and the memory clock advance (the
+memory reads from -0.057 to +0.133 ns at the worst) move the grade's figures by
+more than the spread of about 0.1 ns between runs. The revision needs its two
+settings and the margin on the paths from the labeler to the tracker that the
+estimates give (``runs/grade_revision.rst``).
 
 Settings by stage
 -----------------
