@@ -288,7 +288,11 @@ the released layout the worst loop path would keep +0.224 ns against the
 grade's 3.75 ns, and the wall-margin revision's worst loop path (+0.530 ns in
 the same run, ``runs/eco.rst``) would keep +0.030 ns. The grade keeps the bound
 at half the period so that the revision's term still fits, and its revision
-must close at 3.75 ns too.
+must close at 3.75 ns too. In the sixth whole sign-off run (commit 737f744,
+``runs/signoff.rst``) the grade's worst loop path keeps +0.235 ns
+(``claimed[5]`` to ``claimed[19]``) and its revision's +0.189 ns
+(``claimed[12]`` to ``valid[2]``), by ``make LEVEL=ptk_133 path-classes`` on
+each run.
 
 In the released layout the 48 loop registers lie within 95 by 144 um, under 11
 leaves. The routed database of that layout (``build/ptk/route.odb``, whose DEF

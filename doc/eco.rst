@@ -75,4 +75,13 @@ The 133.3 MHz grade's revision (``ptk_133_eco``, in ``build/eco_133``) is made
 by the same scripted change on that grade's routed database, and
 ``signoff/ptk_133_eco.toml`` holds it to the same frozen items, with the
 grade's limits. Its loop keeps the bound of half the period, 3.75 ns
-(:doc:`clocking`).
+(:doc:`clocking`). Two settings of that grade change how the patch is laid
+in, while the released grade's revision keeps the script's defaults. Each new
+cell starts at the median of the nets that it joins, each net counted once at
+the centre of its other pins, rather than at the mean of the pins, which drew
+a gate of the loop 385 um toward the wall-margin registers. Each base net that
+the patch loads and whose setup slack is under 0.3 ns feeds the new loads
+through a ``sg13g2_buf_1`` of its own, so that the paths from the labeler to
+the tracker keep their time (``runs/grade_revision.rst``). In the sixth whole
+sign-off run seven nets took such a buffer, 154 cells were added and 12
+moved, and the revision kept +0.160 ns of setup and +0.189 ns on its loop.

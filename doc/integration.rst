@@ -97,7 +97,8 @@ grid, since their drops add. The block's own share, with ideal supplies at its
 pins, is 0.072% of the supply for the released grade in the release run
 (sign-off ``ir``, commit 6f62f7d, ``runs/release.rst``). The drop follows the
 power, which grows with the clock, so the 133.3 MHz grade has a share of its
-own from its sign-off run.
+own, 0.082% at 50.18 mW in the sixth whole sign-off run (commit 737f744,
+``runs/signoff.rst``).
 
 Hand-off views
 --------------
@@ -260,6 +261,26 @@ released grade gave the same figures:
      - 355 / 352
      - -28.5 ps
      - +25.3 ps
+
+In the sixth whole sign-off run (commit 737f744, ``runs/signoff.rst``) the
+133.3 MHz grade's models, base and revision alike, read back as follows, again
+worst on ``scan_in[8]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst setup difference
+     - worst hold difference
+   * - slow
+     - -66.5 ps
+     - +59.7 ps
+   * - typical
+     - -50.9 ps
+     - +45.6 ps
+   * - fast
+     - -34.9 ps
+     - +31.3 ps
 
 Each difference is the slack through the model minus the flat slack, and the
 worst one is on ``scan_in[8]`` at every corner. Every other port agrees within

@@ -104,7 +104,10 @@ that estimate. The sign-off ceiling of 62,000 cells is unchanged.
 Since the third whole sign-off run (commit bdd4a1a) synthesis keeps 70
 registers of the tracker for the wall-margin revision. The cell count check
 gives 43,087 cells for the base and 42,919 for the revision in the release run
-(commit 6f62f7d, ``runs/release.rst``), both within the 10%.
+(commit 6f62f7d, ``runs/release.rst``), both within the 10%. The 133.3 MHz
+grade, synthesized at 7.5 ns, gives 43,443 cells for the base and 43,765 for
+the revision in the sixth whole sign-off run (commit 737f744,
+``runs/signoff.rst``).
 
 Coordinates
 -----------

@@ -360,8 +360,11 @@ Results
 
 The runs were made on the RTL of commit 1e3bca9 with the simulator options
 listed above, four runs side by side, with ``+period_ns=8.5``. Times are the
-wall time of each run on the build machine. The runs at 7.5 ns belong to the
-133.3 MHz grade's sign-off and are not recorded on this page.
+wall time of each run on the build machine. At 7.5 ns the same runs form the
+133.3 MHz grade's ``bench`` check. In the sixth whole sign-off run (commit
+737f744, ``runs/signoff.rst``) they passed with the same figures, 16,384
+cycles a frame and records 68 cycles after the last pixel, in 19.1 s for the
+grade and 23.4 s for its revision.
 
 .. list-table::
    :header-rows: 1

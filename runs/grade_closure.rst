@@ -346,3 +346,61 @@ agree with the path classes wherever both report the same path.
 
 The layouts ran on eight threads, sign-off on six jobs, and the path classes on
 one thread each. At most two of these ran at a time.
+
+Final layout
+------------
+
+After these variants the grade took the released level's signal pins
+(``pin_placement``, commit ea178a1), since ``flow/pins.tcl`` orders pins by
+the netlist's connections and had moved 148 of 191 of them along their edges
+(``runs/handoff.rst``). With the pins fixed, the placement differs from v5's.
+The sixth whole ``make signoff`` (commit 737f744, ``runs/signoff.rst``) built
+this layout, byte for byte equal to a build of the same settings in the
+working folder, and ``make LEVEL=ptk_133 path-classes`` on its sign-off run
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack (ns)
+     - worst path
+   * - bank read
+     - +0.160
+     - bank 1's ``A_DOUT[9]`` to ``captured_word[9]``
+   * - history read
+     - +0.212
+     - ``A_DOUT[21]`` to ``read_capture[21]``
+   * - A3 matrix
+     - +0.914
+     - ``distance[5][6]`` to ``load_slot[15]``
+   * - labeler to tracker
+     - +0.716
+     - ``read_select_2`` to ``pre[16]``
+   * - association loop (3.75 ns)
+     - +0.235
+     - ``claimed[5]`` to ``claimed[19]``
+   * - memory inputs
+     - +0.958
+     - ``queue_head[2]`` to blob list B's ``A_MEN``
+   * - core reset release
+     - +4.003
+     - ``u_reset_core.stage2`` to ``held_word[2]`` (recovery)
+   * - pixel inputs
+     - +0.431
+     - ``s_axis_tlast`` to ``capture_last``
+   * - ``s_axis_tready``
+     - +0.887
+     - its register to the pin
+   * - ``m_axis_tready``
+     - +1.162
+     - the pin to ``skid_data[43]``
+   * - track outputs
+     - +2.572
+     - ``m_axis_tdata[4]``
+   * - hold into the memories, fast corner
+     - +0.026
+     - ``record_buffer[55]`` to the history's ``A_DIN[23]``
+   * - hold out of the memories, fast corner
+     - +1.720
+     - blob list A's ``A_DOUT[0]`` to ``list_a_capture[0]``

@@ -1,10 +1,12 @@
 Whole sign-off runs
 ===================
 
-Five whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
+Six whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
 block at ``NUM_SLOTS`` = 24, both modes (``func`` and ``shift``) at the slow,
-typical and fast corners, with 8 cores. The fourth was part of one ``make
-signoff`` from a clean checkout, which judged the wall-margin revision too.
+typical and fast corners, with 8 cores. The fourth and later runs were each
+part of one ``make signoff`` from a clean checkout, which judged the wall-margin
+revision too, and the sixth judged the 133.3 MHz grade and its revision
+beside them.
 
 First run
 ---------
@@ -281,8 +283,110 @@ two survivors of the table in ``doc/verification.rst``), and 30 of 30 and 19
 of 20 on the revision, whose draw is taken from its own RTL. Coverage stayed
 at 98.7% of lines and 96.8% of branches on both levels.
 
+Sixth run, all four levels
+--------------------------
+
+The sixth ``make signoff`` ran in a new clone of commit 737f744 under the
+project's usual parent folder, with ``build/`` empty, in 77 minutes (02:50 to
+04:07 UTC), eight jobs a level and the two grades' chains side by side, with
+other jobs on the machine. After the prerequisites and the checks of the RTL
+(model, trace, trace history, mutant proofs), each chain built its grade,
+ran the grade's own checks, signed it off with ``--record``, made and checked
+the revision, signed it off, and built and read back the hand-off views of
+both. Last, ``make LEVEL=ptk_133 handoff-grade`` compared the grade's abstract
+with the released one.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS readback_slack_slow_1p08V_125C: setup worst -66.5 ps at scan_in[8] (rise data, clk_fabric); hold worst +59.7 ps at scan_in[8] (rise data, clk_fabric); bounds clk_core 75.0 ps, clk_fabric 166.7 ps
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The released levels' routed DEFs are byte for byte those of release 1.1, and
+their figures equal the recorded ones, so their rows of ``runs/signoff.csv``
+did not change. The run added the rows of ``ptk_133`` and ``ptk_133_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+   * - setup slack, ``func`` slow (ns)
+     - +0.724
+     - +0.530
+     - +0.160
+     - +0.160
+   * - hold slack, ``func`` fast (ns)
+     - +0.060
+     - +0.060
+     - +0.026
+     - +0.026
+   * - ``shift`` setup / hold (ns)
+     - +2.250 / +0.083
+     - +2.125 / +0.083
+     - +2.878 / +0.084
+     - +2.934 / +0.084
+   * - power on the workload (mW)
+     - 45.11
+     - 45.11
+     - 50.18
+     - 50.19
+   * - static IR drop
+     - 0.072%
+     - 0.072%
+     - 0.082%
+     - 0.082%
+   * - cells without buffers and ties (all cells)
+     - 43,087 (46,293)
+     - 42,919 (46,282)
+     - 43,443 (46,334)
+     - 43,765 (46,611)
+   * - routed utilization
+     - 55.2%
+     - 55.3%
+     - 55.9%
+     - 55.9%
+   * - clock latency, skew (ns)
+     - 1.644, 0.144
+     - 1.645, 0.144
+     - 1.815, 0.144
+     - 1.815, 0.143
+   * - cells added / moved / removed
+     -
+     - 141 / 8 / 18
+     -
+     - 154 / 12 / 20
+   * - mutants, control draw
+     - 100%, 90%
+     - 100%, 95%
+     - 100%, 90%
+     - 100%, 95%
+   * - bench: cycles a frame, record latency
+     - 16,384, 68
+     - 16,384, 68
+     - 16,384, 68
+     - 16,384, 68
+
+Every level had 0 DRC markers and passed LVS. The grade's bench ran at 7.5 ns
+(``+period_ns`` from ``build/ptk_133/design.json``) and took 19.1 s, the same
+cycles as the released grade. The revision's patch isolated seven base nets
+(``eco_isolate_slack``), and its worst association loop path keeps +0.189 ns
+against 3.75 ns, the grade's own +0.235 ns (``make LEVEL=ptk_133
+path-classes`` on each run). The hand-off read-back of the grade stays within
+its 75.0 ps bound, and ``scan_in[8]`` is its worst port, as in the released
+grade (-66.5 and +59.7 ps at the slow corner, against -48.0 and +42.7 ps).
+
 Signed off
 ----------
 
-Both levels pass the sign-off command and every own check, with no row in
-``signoff/pending``. The wall-margin revision is recorded in ``runs/eco.rst``.
+All four levels pass the sign-off command and every own check, with no row in
+``tb/pending``. The wall-margin revisions are recorded in ``runs/eco.rst`` and
+``runs/grade_revision.rst``, and the grade's closure in
+``runs/grade_closure.rst``.
