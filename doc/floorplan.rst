@@ -160,7 +160,9 @@ Margins at 133.3 MHz
 
 The 133.3 MHz grade (``ptk_133``) uses the outline, memory rows, pins, power
 grid and scan chains above, so that the chip can place either grade in the
-same place. Only the time changes. Its margins are derived from the
+same place. Its signal pins are not placed by the interface regions above,
+which order pins by the netlist's connections, but fixed where the released
+layout has them (``flow/pins_released.tcl``). Only the time changes. Its margins are derived from the
 slow-corner ``func`` report of the release 1.1 sign-off run (commit e863eea,
 ``runs/release.rst``), whose figures equal those of release 1.0, by taking the
 released layout to 7.5 ns. Every ``clk_core`` path then loses 1.0 ns, the
@@ -303,4 +305,5 @@ The grade's registers spread over 0.156 ns.
 The loop keeps its bound of half the period (3.75 ns), the provision for the
 wall-margin term. The released layout leaves +0.22 ns against it, and the
 revision's loop path +0.03 ns (:doc:`clocking`), so the grade's revision must
-close at 3.75 ns as well.
+close at 3.75 ns as well. In the sixth whole sign-off run the grade keeps
++0.235 ns on its loop and the revision +0.189 ns.
