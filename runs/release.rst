@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 794fb83. It adds the 133.3 MHz grade ``ptk_133`` and its
+wall-margin revision ``ptk_133_eco`` to the released grade and its revision,
+whose layouts and figures are those of releases 1.0 and 1.1. It was made by one
+``make release`` in a new clone of that commit, under the project's usual
+parent folder so that the ``lock`` check compared the locked files, with
+``build/`` empty, in 44.0 minutes (04:09 to 04:53 UTC). The target checked
+its prerequisites, ran the checks of the RTL, and then ran the chains of both
+grades side by side, eight jobs each, with other jobs on the machine: each
+grade's layout and own checks, ``signoff run --release`` with the ``record``
+check comparing the run with ``runs/signoff.csv``, the revision with its own
+checks and its ``--release`` run, and the hand-off views of both with their
+read-back. Last, the grade's abstract was compared with the released one.
+Every step passed.
+
+The sixth whole ``make signoff`` (commit 737f744, ``runs/signoff.rst``)
+recorded the grade's figures first. The commits between it and the release
+change only documents, run records and the grade's pictures.
+
+.. code-block:: text
+
+   prerequisites: all found
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ptk_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptk_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The check lines of the four runs are in ``runs/release_1.2_verdicts.txt``.
+The figures equal the sixth run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+   * - setup / hold slack, ``func`` (ns)
+     - +0.724 / +0.060
+     - +0.530 / +0.060
+     - +0.160 / +0.026
+     - +0.160 / +0.026
+   * - ``shift`` setup / hold (ns)
+     - +2.250 / +0.083
+     - +2.125 / +0.083
+     - +2.878 / +0.084
+     - +2.934 / +0.084
+   * - power, IR drop
+     - 45.11 mW, 0.072%
+     - 45.11 mW, 0.072%
+     - 50.18 mW, 0.082%
+     - 50.19 mW, 0.082%
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+Every own check passed on each level: the model's self-tests, the trace and
+its history, the mutant proofs, the placed flow with equivalence, floorplan
+and layout checks with the memories' lead on the grade, scan shift on the
+placed and routed netlists, the four-state check, and the revisions' trace,
+layout and scan checks. The hand-off views of all four levels were built,
+checked and read back within their bounds (75.0 ps on ``clk_core`` for the
+grade, worst -66.5 ps at ``scan_in[8]``).
+
 Release 1.1
 -----------
 

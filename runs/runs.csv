@@ -34,3 +34,4 @@ grade-e2-isolate,sign-off timing,0.046,0.00,0.037,,0,2031385,ptk_133_eco on v5 a
 grade-eco-first,eco,,,,,,,ptk_133_eco on the grade's first layout (a7f9664) with the patch script's mean placement: flow loop -1.298 ns through eco_cell_6 placed 385 um from the loop
 grade-eco-isolate-first,sign-off timing,-0.038,,0.060,,,,ptk_133_eco on the grade's first layout with median placement and 12 isolation buffers: read_select_2 to pre[19] fails (4 endpoints); eco_cells_touched 167; repair_timing -sequence buffer in place of isolation inserted 734 buffers and was dropped
 signoff-sixth,sign-off,0.160,0.00,0.026,0,0,,make signoff from a clean clone of 737f744 in 77 min with both grades' chains side by side: SIGNOFF PASS ptk (29) ptk_eco (30) ptk_133 (29; setup +0.160 hold +0.026) and ptk_133_eco (30; 166 cells added or moved; loop +0.189); released levels' DEFs and figures unchanged; grade's abstract equal to the released one in footprint and pins
+release-1.2,sign-off,0.160,0.00,0.026,0,0,,make release from a clean clone of 794fb83 in 44.0 min: SIGNOFF PASS ptk (30) ptk_eco (31) ptk_133 (30) and ptk_133_eco (31) under --release with record compared; every own check and the hand-off views of all four levels pass; the grade's abstract equals the released one in footprint and pins
