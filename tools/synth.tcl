@@ -22,6 +22,21 @@ foreach macro $macros {
 set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
   sg13g2_dlygate* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
+# a netlist mapped onto the spare types alone (SYNTH_CELL_TYPES: cell families such as nand2 or a21oi), from which a
+# metal-only revision takes its patch: every other logic cell of the library is not used
+if {[info exists ::env(SYNTH_CELL_TYPES)] && $::env(SYNTH_CELL_TYPES) ne ""} {
+  set liberty [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set barred {}
+  foreach {- name family} [regexp -all -inline {cell\s*\(\s*"?(sg13g2_([a-z0-9]+?)(?:_[0-9]+)?)"?\s*\)} [read $liberty]] {
+    if {$family ni $::env(SYNTH_CELL_TYPES) && ![regexp {^(dfrbp|dfrbpq|sdfrbp|sdfrbpq|tiehi|tielo|lgcp|slgcp)$} $family]} {
+      lappend barred $name
+    }
+  }
+  close $liberty
+  set_dont_use $barred
+  puts "synthesis: mapped onto [join $::env(SYNTH_CELL_TYPES) {, }]; [llength $barred] cells barred"
+}
+
 # registers stay as the RTL names them
 set_register_policy keep
 set_keep_registers
