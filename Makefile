@@ -38,7 +38,7 @@ $(BUILD)/synth.stamp: FORCE
 $(BUILD)/floorplan.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
 $(BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl
 $(BUILD)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/cts.tcl flow/loop.tcl
 $(BUILD)/groute.stamp: FORCE

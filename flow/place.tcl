@@ -6,8 +6,11 @@ source flow/loop.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# a first placement gives the chain order
+# a first placement gives the chain order, and the places of the spare groups where the level has them
 global_placement -density $placement_density
+if {[info exists spare_masters]} {
+  source flow/spares.tcl
+}
 source flow/scan_stitch.tcl
 
 # timing-driven placement with the chains in, then trees for scan enable, resets and wide nets

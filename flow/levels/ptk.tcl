@@ -1,2 +1,39 @@
-# level ptk, the released grade at 117.6 MHz: the settings of flow/settings.tcl as they stand, so that its layout
-# and its revision rebuild as released
+# level ptk, the released grade at 117.6 MHz: its own choices over flow/settings.tcl
+
+# the stages read the cell Liberty revision that sign-off reads, as the 133.3 MHz grade's do
+set cell_liberty_dir $platform/lib
+
+# the signal pins as released, so that the abstract keeps its footprint and pins
+set pin_placement flow/pins_released.tcl
+
+# spare cells for a metal-only revision (flow/spares.tcl); each type is the cell that a small change maps onto
+set spare_masters {
+  inv sg13g2_inv_1 buf sg13g2_buf_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+  xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 nand2b sg13g2_nand2b_1 nor2b sg13g2_nor2b_1
+  flop sg13g2_sdfrbpq_1 diode sg13g2_antennanp
+}
+# the synthesis families of those types, onto which the revision's patch is mapped
+set spare_types {inv buf nand2 nor2 a21oi o21ai xor2 xnor2 mux2 nand2b nor2b}
+# groups on a grid of this pitch in um, x and y, from half a pitch inside the core, and over the tracker region on one
+# of its own from half a pitch inside the region
+set spare_pitch {150 150}
+set spare_tracker_pitch {140 140}
+# the tracker region: the box of these registers as first placed, between the quantiles given, widened by the margin in um
+set spare_region_registers u_tracker.*
+set spare_region_quantile 0.01
+set spare_region_margin 50
+# content of a group: type and count; a list of types rotates over the groups, and N/M puts N in every M-th group
+# over the tracker region, the wall-margin patch's mapped types doubled (doc/floorplan.rst derives the counts)
+set spare_tracker_group {a21oi 2 o21ai 2 nor2 2 nand2 2 inv 1 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1}
+# elsewhere lighter
+set spare_other_group {inv 1 nand2 1 nor2 1 a21oi 1 o21ai 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/2 diode 1/2}
+# loop spares beside the drivers of the two association-loop nets that the wall-margin patch gates (scripts/eco_patch.py
+# reports them as rewired): the new-track condition and the slots' claim term, as synthesized from the frozen RTL
+set spare_loop_spares {_030108_ {nand2b nor2b} _010710_ {nor2b nand2b}}
+set spare_loop_distance 20
+# a group's rows are at most this wide, in um
+set spare_group_width 30
+# no group within this distance of the core's edge, where the pin corridors run, in um
+set spare_edge_clearance 40
+set spare_tie_fanout 6
+set spare_max_cells 1300
