@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers
 
 # a first placement gives the chain order, and the places of the spare groups where the level has them
 global_placement -density $placement_density
-if {[info exists spare_masters]} {
+# SPARE_CELLS=0 builds the level without them, to measure what they cost
+if {[info exists spare_masters] && !([info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "0")} {
   source flow/spares.tcl
 }
 source flow/scan_stitch.tcl
