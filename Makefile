@@ -267,6 +267,31 @@ eco-check-layout:
 	python3 scripts/cell_count.py $(ECO)/synth.v --settings flow/settings.tcl || status=1; \
 	exit $$status
 
+# spares of a level whose flow settings list them (spare_masters): the count of the routed layout against the listing
+# and the ceiling, with the layout's checks
+LEVEL_SPARES     := $(shell grep -l '^set spare_masters' flow/levels/$(LEVEL).tcl)
+SPARE_CHECKS     ?= $(BUILD)/spare_checks
+SPARE_SETTINGS   := flow/levels/$(LEVEL).tcl
+.PHONY: spare-count
+ifneq ($(LEVEL_SPARES),)
+layout-checks: spare-count
+endif
+
+# the count must be seen to fail on a DEF with a spare removed, one moved, one free and an unlisted one, under a ceiling of 1000
+spare-count:
+	@test -f $(BUILD)/route.def -a -f $(BUILD)/spares.tsv -a -f $(BUILD)/synth.v || \
+	  (echo "FAIL spare-count: no routed layout with its spare listing in $(BUILD)"; exit 1)
+	mkdir -p $(SPARE_CHECKS)
+	sed -f tests/cases/spares_bad_def.sed $(BUILD)/route.def > $(SPARE_CHECKS)/route_bad.def
+	sed 's/^set spare_max_cells .*/set spare_max_cells 1000/' $(SPARE_SETTINGS) > $(SPARE_CHECKS)/low_ceiling.tcl
+	! python3 scripts/spare_count.py --def $(SPARE_CHECKS)/route_bad.def --spares $(BUILD)/spares.tsv --netlist $(BUILD)/synth.v \
+	  --settings $(SPARE_CHECKS)/low_ceiling.tcl --pending /dev/null > $(SPARE_CHECKS)/count_bad.log
+	for key in spare_missing spare_moved spare_fixed spare_unlisted spare_total; do \
+	  grep -q "^FAIL $$key" $(SPARE_CHECKS)/count_bad.log || { echo "FAIL spare-count: $$key not seen to fail"; exit 1; }; done
+	rm $(SPARE_CHECKS)/route_bad.def
+	@echo "spare count seen to fail on tests/cases/spares_bad_def.sed under a ceiling of 1000"
+	python3 scripts/spare_count.py --def $(BUILD)/route.def --spares $(BUILD)/spares.tsv --netlist $(BUILD)/synth.v --settings $(SPARE_SETTINGS)
+
 # scan shift through every chain of the routed netlist, against the chains that placement stitched
 scan-shift-routed:
 	@test -f $(BUILD)/route.v || (echo "FAIL scan-shift-routed: no routed netlist in $(BUILD)"; exit 1)
