@@ -268,13 +268,15 @@ eco-check-layout:
 	exit $$status
 
 # spares of a level whose flow settings list them (spare_masters): the count of the routed layout against the listing
-# and the ceiling, with the layout's checks
+# and the ceiling with the layout's checks, and the revision's size and reserve with the revision's checks
 LEVEL_SPARES     := $(shell grep -l '^set spare_masters' flow/levels/$(LEVEL).tcl)
 SPARE_CHECKS     ?= $(BUILD)/spare_checks
+ECO_SPARE_CHECKS ?= $(ECO)/spare_checks
 SPARE_SETTINGS   := flow/levels/$(LEVEL).tcl
-.PHONY: spare-count
+.PHONY: spare-count eco-spare-check
 ifneq ($(LEVEL_SPARES),)
 layout-checks: spare-count
+eco-own-checks: eco-spare-check
 endif
 
 # the count must be seen to fail on a DEF with a spare removed, one moved, one free and an unlisted one, under a ceiling of 1000
@@ -291,6 +293,26 @@ spare-count:
 	rm $(SPARE_CHECKS)/route_bad.def
 	@echo "spare count seen to fail on tests/cases/spares_bad_def.sed under a ceiling of 1000"
 	python3 scripts/spare_count.py --def $(BUILD)/route.def --spares $(BUILD)/spares.tsv --netlist $(BUILD)/synth.v --settings $(SPARE_SETTINGS)
+
+# the revision against the base; seen to fail on a revision that takes 60 % of the tracker region's NAND2 spares and on
+# one of 30 spares and 280 rewired cells
+ECO_SPARE_ARGS = --base $(BUILD)/route.def --spares $(BUILD)/spares.tsv
+eco-spare-check:
+	@test -f $(ECO)/route.def -a -f $(BUILD)/route.def -a -f $(BUILD)/spares.tsv || \
+	  (echo "FAIL eco-spare-check: no routed revision in $(ECO) or base with its spare listing in $(BUILD)"; exit 1)
+	mkdir -p $(ECO_SPARE_CHECKS)
+	python3 tests/cases/spare_revision_def.py $(ECO_SPARE_ARGS) --use nand2:tracker:60% --rewire 10 --output $(ECO_SPARE_CHECKS)/tracker_nand2.def
+	! python3 scripts/eco_spares_check.py $(ECO_SPARE_ARGS) --revision $(ECO_SPARE_CHECKS)/tracker_nand2.def --settings $(SPARE_SETTINGS) \
+	  --pending /dev/null > $(ECO_SPARE_CHECKS)/tracker_nand2.log
+	grep -q "^FAIL eco_reserve_tracker_nand2:" $(ECO_SPARE_CHECKS)/tracker_nand2.log
+	grep -q "^PASS eco_reserve_nand2:" $(ECO_SPARE_CHECKS)/tracker_nand2.log
+	python3 tests/cases/spare_revision_def.py $(ECO_SPARE_ARGS) --use inv:other:20 --use nand2:other:10 --rewire 280 --output $(ECO_SPARE_CHECKS)/large.def
+	! python3 scripts/eco_spares_check.py $(ECO_SPARE_ARGS) --revision $(ECO_SPARE_CHECKS)/large.def --settings $(SPARE_SETTINGS) \
+	  --pending /dev/null > $(ECO_SPARE_CHECKS)/large.log
+	grep -q "^FAIL eco_change_size: 30 spares used and 280 other cells rewired" $(ECO_SPARE_CHECKS)/large.log
+	rm $(ECO_SPARE_CHECKS)/tracker_nand2.def $(ECO_SPARE_CHECKS)/large.def
+	@echo "revision spare check seen to fail on 60 % of the tracker region's NAND2 spares used and on 310 cells changed"
+	python3 scripts/eco_spares_check.py $(ECO_SPARE_ARGS) --revision $(ECO)/route.def --settings $(SPARE_SETTINGS)
 
 # scan shift through every chain of the routed netlist, against the chains that placement stitched
 scan-shift-routed:
