@@ -273,7 +273,7 @@ LEVEL_SPARES     := $(shell grep -l '^set spare_masters' flow/levels/$(LEVEL).tc
 SPARE_CHECKS     ?= $(BUILD)/spare_checks
 ECO_SPARE_CHECKS ?= $(ECO)/spare_checks
 SPARE_SETTINGS   := flow/levels/$(LEVEL).tcl
-.PHONY: spare-count eco-spare-check
+.PHONY: spare-count eco-spare-check picture-spares
 ifneq ($(LEVEL_SPARES),)
 layout-checks: spare-count
 eco-own-checks: eco-spare-check
@@ -313,6 +313,10 @@ eco-spare-check:
 	rm $(ECO_SPARE_CHECKS)/tracker_nand2.def $(ECO_SPARE_CHECKS)/large.def
 	@echo "revision spare check seen to fail on 60 % of the tracker region's NAND2 spares used and on 310 cells changed"
 	python3 scripts/eco_spares_check.py $(ECO_SPARE_ARGS) --revision $(ECO)/route.def --settings $(SPARE_SETTINGS)
+
+# the base with its spare groups marked, from the placed DEF
+picture-spares: $(BUILD)/place.odb scripts/picture_spares.py
+	python3 scripts/picture_spares.py --def $(BUILD)/place.def --spares $(BUILD)/spares.tsv --output runs/spares.png
 
 # scan shift through every chain of the routed netlist, against the chains that placement stitched
 scan-shift-routed:
