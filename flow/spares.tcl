@@ -292,6 +292,9 @@ foreach inst [$block getInsts] {
 puts "spares: $total spare cells and $ties tie cells"
 if {$total > $spare_max_cells} { error "spares: $total spare cells, over $spare_max_cells" }
 
+# supply pins of the new cells
+global_connect
+
 # the list of spares, which the revision's patch and the spare checks read
 set listing [open $build_dir/spares.tsv w]
 puts $listing [format "# tracker region %.2f %.2f %.2f %.2f um" {*}[lmap v $region {um $v}]]
