@@ -35,3 +35,9 @@ grade-eco-first,eco,,,,,,,ptk_133_eco on the grade's first layout (a7f9664) with
 grade-eco-isolate-first,sign-off timing,-0.038,,0.060,,,,ptk_133_eco on the grade's first layout with median placement and 12 isolation buffers: read_select_2 to pre[19] fails (4 endpoints); eco_cells_touched 167; repair_timing -sequence buffer in place of isolation inserted 734 buffers and was dropped
 signoff-sixth,sign-off,0.160,0.00,0.026,0,0,,make signoff from a clean clone of 737f744 in 77 min with both grades' chains side by side: SIGNOFF PASS ptk (29) ptk_eco (30) ptk_133 (29; setup +0.160 hold +0.026) and ptk_133_eco (30; 166 cells added or moved; loop +0.189); released levels' DEFs and figures unchanged; grade's abstract equal to the released one in footprint and pins
 release-1.2,sign-off,0.160,0.00,0.026,0,0,,make release from a clean clone of 794fb83 in 44.0 min: SIGNOFF PASS ptk (30) ptk_eco (31) ptk_133 (30) and ptk_133_eco (31) under --release with record compared; every own check and the hand-off views of all four levels pass; the grade's abstract equals the released one in footprint and pins
+base-liberty-nospares,sign-off timing,0.551,0.00,0.069,,,,ptk at 56e5058 with SPARE_CELLS=0: sign-off's cell Liberty and released pins; 44.04 mW
+base-spares-first,sign-off timing,0.783,0.00,0.007,,,,ptk at 56e5058 with spares: hold into bank 0's A_BM[62] at the fast corner +0.007 ns; equiv rtl structure antenna clocks pass
+base-spares-hold015,sign-off timing,0.952,0.00,0.055,,,,ptk with spares and hold_margin 0.15: 2533 hold cells against 857; dropped
+base-spares-estimates,sign-off timing,0.757,0.00,0.001,,,,ptk with spares and estimate_signoff_wires: hold +0.001 ns; dropped
+base-nospares,sign-off timing,0.559,0.00,0.088,,,1119900,ptk at 8f2670a with SPARE_CELLS=0 and the memories' hold uncertainty in the layout constraints: 43.91 mW; IR 0.050%; 57530 placed cells
+base-spares,sign-off timing,0.901,0.00,0.076,,,1142900,ptk at 8f2670a with 1221 spares and 439 tie cells: 45.17 mW; IR 0.086%; 59707 placed cells; 884 hold cells

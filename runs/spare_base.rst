@@ -1,0 +1,146 @@
+Spare cells in the released grade's base
+========================================
+
+Release 1.3 gives the 117.6 MHz base ``ptk`` spare cells, so that its
+wall-margin revision can be made with metal and via masks alone. The same
+release makes the base's layout stages read the cell Liberty revision that
+sign-off reads (0.1.3 in the platform, where the stages of 1.2 read the kit's
+0.1.4), and fixes its signal pins from ``flow/pins_released.tcl``. The runs
+below separate what each change cost. All are sign-off runs with
+``--only placement,slack,electrical,clocks,power,ir`` on layouts built from
+the same synthesized netlist (byte-equal to release 1.2's) with eight threads.
+Path classes come from ``make path-classes`` on each run.
+
+Runs
+----
+
+``SPARE_CELLS=0 make BUILD=build/ptk_nosp gds`` builds the base with the
+spare groups left out and every other setting as committed. The first such run
+(commit 56e5058) still had the released hold margin everywhere. The spare
+layout then left hold into bank 0's mask input ``A_BM[62]`` at +0.007 ns at the
+fast corner. The memory's hold requirement there is 0.365 ns, and the path
+lost about 0.1 ns between the global route's estimate (+0.10 ns) and the
+extracted wires. Two remedies were tried on the spare layout:
+
+* a hold margin of 0.15 ns for every endpoint gave +0.055 ns, but 2,533 hold
+  cells where 857 had served, because thousands of scan hops sit between 0.10
+  and 0.15 ns;
+* sign-off's wire estimates in repair (``estimate_signoff_wires``, as the
+  133.3 MHz grade uses) left +0.001 ns and were dropped.
+
+``constraints/ptk_flow.sdc`` now sets a hold uncertainty of 0.1 ns at the
+memories' clock pins for the layout stages only, in place of the clocks' 0.05.
+Repair then keeps room on the memories' inputs alone. The spare layout gave
++0.076 ns with 884 hold cells (commit 8bd2794 and on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+     - IR
+     - placed cells
+   * - release 1.2 (Liberty 0.1.4, no spares)
+     - +0.724
+     - +0.060
+     - 45.11
+     - 0.072%
+     - 58,284
+   * - Liberty 0.1.3, released pins, no spares (56e5058)
+     - +0.551
+     - +0.069
+     - 44.04
+     - 
+     - 
+   * - the same with the memories' hold uncertainty (8f2670a)
+     - +0.559
+     - +0.088
+     - 43.91
+     - 0.050%
+     - 57,530
+   * - with spares, released hold margin (56e5058)
+     - +0.783
+     - +0.007
+     - 
+     - 
+     - 
+   * - with spares and the memories' hold uncertainty (8f2670a)
+     - +0.901
+     - +0.076
+     - 45.17
+     - 0.086%
+     - 59,707
+
+Path classes, setup at the slow corner and hold at the fast one, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - no spares (8f2670a)
+     - spares (8f2670a)
+   * - bank read
+     - +1.067
+     - +1.033
+   * - history read
+     - +1.125
+     - +1.006
+   * - A3 matrix
+     - +0.843
+     - +0.901
+   * - labeler to tracker
+     - +1.033
+     - +0.993
+   * - association loop
+     - +0.559
+     - +0.967
+   * - memory inputs
+     - +1.322
+     - +1.086
+   * - core reset release
+     - +2.660
+     - +2.540
+   * - pixel inputs
+     - +1.432
+     - +1.577
+   * - hold into memories
+     - +0.092
+     - +0.089
+   * - hold out of memories
+     - +1.794
+     - +1.751
+   * - worst hold
+     - +0.088
+     - +0.076
+
+Cost
+----
+
+Setup and the path classes move by up to 0.4 ns either way between the two
+layouts. That is the spread of placement, not a cost of the spares: the
+worst class changes from the association loop to the A3 matrix, and the loop
+itself gains 0.41 ns. The Liberty revision costs 0.17 ns of worst setup on the
+first pair (+0.724 ns to +0.551 ns), within the same spread. The spares
+themselves cost power and cells. Their 78 flops and the clock-tree buffers
+that serve them add 0.85 mW of clock power (12.30 to 13.14 mW), and the
+whole block draws 45.17 mW, 2.9% above the base without them. The 1,221
+spares and 439 tie cells add 1,660 cells, and repair differs by a few hundred.
+The placed count stays 2,293 under the ceiling of 62,000. IR drop rises from
+0.050% to 0.086% of the supply, against 3%.
+
+The first placement's tracker region (``spare_region_registers``, quantiles
+0.01 and 0.99 widened by 50 um) spans 1,438 to 2,360 um in x and 445 to
+1,202 um in y. It holds 31 logic-rich groups on a 140 um pitch, and 94 lighter
+groups stand on a 150 um pitch elsewhere. The four loop spares stand 1.4 um
+from the drivers of ``_030108_`` and ``_010710_`` as first placed.
+``make spare-count`` gives the count by type (``doc/floorplan.rst``).
+
+Not run here
+------------
+
+These runs did not include ``drc``, ``lvs``, ``routing`` or the function
+checks. An earlier partial run on the spare layout of 56e5058 passed
+``equiv``, ``rtl``, ``structure``, ``antenna`` and ``clocks``. The whole
+sign-off of the final base is in ``runs/signoff.rst``.
