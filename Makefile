@@ -113,7 +113,7 @@ path-classes:
 # the whole sign-off from a clean checkout: the checks of the RTL, which every level shares, then each level's chain side by side,
 # each in a make of its own with its log in build/signoff/LEVEL.log: the layout, the project's own checks on it, the sign-off command,
 # the wall-margin revision with its checks and sign-off, and last the hand-off views of both with their checks;
-# after both chains the grade's abstract is compared with the released grade's
+# after both chains the base's abstract is compared with release 1.2's, and the grade's with the base's
 # make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
@@ -122,6 +122,7 @@ signoff:
 	$(MAKE) prerequisites
 	$(MAKE) rtl-checks
 	$(MAKE) -j $(words $(LEVELS)) $(LEVELS:%=signoff-chain-%)
+	$(MAKE) LEVEL=ptk handoff-grade
 	$(MAKE) LEVEL=ptk_133 handoff-grade
 
 signoff-chain-%:

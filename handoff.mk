@@ -136,17 +136,14 @@ endef
 $(eval $(call handoff_level,$(BUILD),ptk,))
 $(eval $(call handoff_level,$(ECO),eco,$(BUILD)/handoff/ptk.lef))
 
-# another grade takes the released grade's place in the chip, so its abstract keeps the released footprint and pins;
-# the released abstract is the one that make handoff writes for LEVEL=ptk
-RELEASED_LEF := build/ptk/handoff/ptk.lef
+# a base with spares and another grade take the released grade's place in the chip, so their abstracts keep the
+# released footprint and pins: the base is compared with release 1.2's (flow/abstract_released.lef, written by
+# scripts/freeze_abstract.py), another grade with the base's own abstract that make handoff writes
+RELEASED_LEF := $(if $(filter ptk,$(LEVEL)),flow/abstract_released.lef,build/ptk/handoff/ptk.lef)
 
-# the comparison is first seen to fail on a copy of the grade's abstract with one pin moved, against the unmoved one,
-# so that the move is the only difference whatever the grade's own state
+# the comparison is first seen to fail on a copy of the abstract with one pin moved, against the unmoved one,
+# so that the move is the only difference whatever the level's own state
 .PHONY: handoff-grade
-ifeq ($(LEVEL),ptk)
-handoff-grade:
-	@echo "FAIL handoff-grade: LEVEL=ptk is the released grade; run make LEVEL=ptk_133 handoff-grade"; exit 1
-else
 handoff-grade: $(BUILD)/handoff/ptk.lef
 	@test -f $(RELEASED_LEF) || (echo "FAIL handoff-grade: no $(RELEASED_LEF); make handoff writes it"; exit 1)
 	mkdir -p $(BUILD)/handoff/bad
@@ -160,4 +157,3 @@ handoff-grade: $(BUILD)/handoff/ptk.lef
 	grep "^FAIL lef_grade_footprint: " $(BUILD)/handoff/bad/grade_bad_lef.log
 	@echo "comparison of abstracts seen to fail on tests/cases/handoff_moved_pin.py and tests/cases/handoff_bad_lef.sed"
 	python3 scripts/check_handoff.py --def $(BUILD)/route.def --lef $(BUILD)/handoff/ptk.lef --grade-lef $(RELEASED_LEF)
-endif
