@@ -166,11 +166,17 @@ proc next_name {group type} {
   dict incr ::numbers $key
   return $name
 }
-# makes a group of spares at x y, or returns 0 where it does not fit
-proc make_group {group types x y} {
+# makes a group of spares at x y, or returns 0 where it does not fit; a group given a box must lie inside it whole
+proc make_group {group types x y {within {}}} {
   set ties [expr {int(ceil([tied_pins $types] / double($::spare_tie_fanout)))}]
   set places [layout_group [concat $types [lrepeat $ties tie]] $x $y]
   if {![fits $places]} { return 0 }
+  if {$within ne ""} {
+    foreach place $places {
+      lassign $place type px py width
+      if {![inside [list $px $py [expr {$px + $width}] [expr {$py + $::row_height}]] $within]} { return 0 }
+    }
+  }
   set tie_nets {}
   set tie_uses {}
   set held {}
@@ -257,10 +263,11 @@ set tracker_groups 0
 set other_groups 0
 set skipped 0
 lassign [lmap v $spare_tracker_pitch {dbu $v}] pitch_x pitch_y
-for {set gy [expr {[lindex $region 1] + $pitch_y / 2}]} {$gy < [lindex $region 3]} {incr gy $pitch_y} {
-  for {set gx [expr {[lindex $region 0] + $pitch_x / 2}]} {$gx < [lindex $region 2]} {incr gx $pitch_x} {
+set inset [dbu $spare_region_inset]
+for {set gy [expr {[lindex $region 1] + $inset}]} {$gy < [lindex $region 3]} {incr gy $pitch_y} {
+  for {set gx [expr {[lindex $region 0] + $inset}]} {$gx < [lindex $region 2]} {incr gx $pitch_x} {
     lassign [snap $gx $gy] px py
-    if {[make_group [format t%02d $tracker_groups] [group_cells $spare_tracker_group $tracker_groups] $px $py]} {
+    if {[make_group [format t%02d $tracker_groups] [group_cells $spare_tracker_group $tracker_groups] $px $py $region]} {
       incr tracker_groups
     } else {
       incr skipped

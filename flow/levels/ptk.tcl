@@ -15,18 +15,19 @@ set spare_masters {
 # the synthesis families of those types, onto which the revision's patch is mapped
 set spare_types {inv buf nand2 nor2 a21oi o21ai xor2 xnor2 mux2 nand2b nor2b}
 # groups on a grid of this pitch in um, x and y, from half a pitch inside the core, and over the tracker region on one
-# of its own from half a pitch inside the region
+# of its own from the inset inside the region, with every group whole inside it
 set spare_pitch {150 150}
-set spare_tracker_pitch {140 140}
+set spare_tracker_pitch {150 140}
+set spare_region_inset 10
 # the tracker region: the box of these registers as first placed, between the quantiles given, widened by the margin in um
 set spare_region_registers u_tracker.*
 set spare_region_quantile 0.01
 set spare_region_margin 50
 # content of a group: type and count; a list of types rotates over the groups, and N/M puts N in every M-th group
 # over the tracker region, the wall-margin patch's mapped types doubled (doc/floorplan.rst derives the counts)
-set spare_tracker_group {a21oi 2 o21ai 2 nor2 2 nand2 2 inv 1 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1}
+set spare_tracker_group {a21oi 3 o21ai 2 nor2 2 nand2 2 inv 2 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1}
 # elsewhere lighter
-set spare_other_group {inv 1 nand2 1 nor2 1 a21oi 1 o21ai 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/2 diode 1/2}
+set spare_other_group {inv 1 nand2 1 nor2 1 a21oi 1 o21ai 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/3 diode 1/3}
 # loop spares beside the drivers of the two association-loop nets that the wall-margin patch gates (scripts/eco_patch.py
 # reports them as rewired): the new-track condition and the slots' claim term, as synthesized from the frozen RTL
 set spare_loop_spares {_030108_ {nand2b nor2b} _010710_ {nor2b nand2b}}
