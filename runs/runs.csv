@@ -41,3 +41,4 @@ base-spares-hold015,sign-off timing,0.952,0.00,0.055,,,,ptk with spares and hold
 base-spares-estimates,sign-off timing,0.757,0.00,0.001,,,,ptk with spares and estimate_signoff_wires: hold +0.001 ns; dropped
 base-nospares,sign-off timing,0.559,0.00,0.088,,,1119900,ptk at 8f2670a with SPARE_CELLS=0 and the memories' hold uncertainty in the layout constraints: 43.91 mW; IR 0.050%; 57530 placed cells
 base-spares,sign-off timing,0.901,0.00,0.076,,,1142900,ptk at 8f2670a with 1221 spares and 439 tie cells: 45.17 mW; IR 0.086%; 59707 placed cells; 884 hold cells
+base-spares-final,sign-off timing,0.688,0.00,0.063,,,1140700,ptk at 4234edb with 1287 spares (33 tracker groups and 94 others) and 482 tie cells: 44.36 mW; IR 0.043%; 59728 placed cells; core reset recovery +1.042 ns

@@ -66,12 +66,18 @@ Repair then keeps room on the memories' inputs alone. The spare layout gave
      - 
      - 
      - 
-   * - with spares and the memories' hold uncertainty (8f2670a)
+   * - with 1,221 spares and the memories' hold uncertainty (8f2670a)
      - +0.901
      - +0.076
      - 45.17
      - 0.086%
      - 59,707
+   * - with 1,287 spares, final grid and content (4234edb)
+     - +0.688
+     - +0.063
+     - 44.36
+     - 0.043%
+     - 59,728
 
 Path classes, setup at the slow corner and hold at the fast one, in ns:
 
@@ -80,62 +86,80 @@ Path classes, setup at the slow corner and hold at the fast one, in ns:
 
    * - class
      - no spares (8f2670a)
-     - spares (8f2670a)
+     - 1,221 spares (8f2670a)
+     - 1,287 spares (4234edb)
    * - bank read
      - +1.067
      - +1.033
+     - +1.118
    * - history read
      - +1.125
      - +1.006
+     - +1.137
    * - A3 matrix
      - +0.843
      - +0.901
+     - +0.688
    * - labeler to tracker
      - +1.033
      - +0.993
+     - +0.831
    * - association loop
      - +0.559
      - +0.967
+     - +0.721
    * - memory inputs
      - +1.322
      - +1.086
+     - +1.497
    * - core reset release
      - +2.660
      - +2.540
+     - +1.042
    * - pixel inputs
      - +1.432
      - +1.577
+     - +1.459
    * - hold into memories
      - +0.092
      - +0.089
+     - +0.097
    * - hold out of memories
      - +1.794
      - +1.751
+     - +1.766
    * - worst hold
      - +0.088
      - +0.076
+     - +0.063
 
 Cost
 ----
 
-Setup and the path classes move by up to 0.4 ns either way between the two
-layouts. That is the spread of placement, not a cost of the spares: the
-worst class changes from the association loop to the A3 matrix, and the loop
-itself gains 0.41 ns. The Liberty revision costs 0.17 ns of worst setup on the
-first pair (+0.724 ns to +0.551 ns), within the same spread. The spares
-themselves cost power and cells. Their 78 flops and the clock-tree buffers
-that serve them add 0.85 mW of clock power (12.30 to 13.14 mW), and the
-whole block draws 45.17 mW, 2.9% above the base without them. The 1,221
-spares and 439 tie cells add 1,660 cells, and repair differs by a few hundred.
-The placed count stays 2,293 under the ceiling of 62,000. IR drop rises from
-0.050% to 0.086% of the supply, against 3%.
+Setup and the path classes move by up to 0.4 ns either way between these
+layouts. That is the spread of placement rather than a cost of the spares:
+the worst class moves between the association loop and the A3 matrix, and the
+loop gains 0.16 to 0.41 ns with spares. The Liberty revision costs 0.17 ns of
+worst setup on the first pair (+0.724 ns to +0.551 ns), within the same
+spread. The core reset's recovery margin falls from +2.66 to +1.04 ns with the
+final spares, whose 65 flops take the core reset too. The spares themselves
+cost cells and a little power. The final 1,287 spares and 482 tie cells add
+1,769 cells, and the placed count of 59,728 stays 2,272 under the ceiling of
+62,000. The whole block draws 44.36 mW against 43.91 mW without spares (1.0%),
+of which clock power is 12.43 against 12.30 mW. The first grid, with 78
+flops, drew 45.17 mW. IR drop stays under 0.09% of the supply, against 3%.
 
 The first placement's tracker region (``spare_region_registers``, quantiles
 0.01 and 0.99 widened by 50 um) spans 1,438 to 2,360 um in x and 445 to
-1,202 um in y. It holds 31 logic-rich groups on a 140 um pitch, and 94 lighter
-groups stand on a 150 um pitch elsewhere. The four loop spares stand 1.4 um
-from the drivers of ``_030108_`` and ``_010710_`` as first placed.
-``make spare-count`` gives the count by type (``doc/floorplan.rst``).
+1,202 um in y. The final grid holds 33 logic-rich groups on a 150 by 140 um
+pitch inside it and 94 lighter groups on a 150 um pitch elsewhere. The first
+grid (8f2670a) left the tracker's share of AOI21 and NOR2 spares at just
+twice the patch's use, and some of its groups stood partly outside the region,
+so the final one keeps every tracker group whole inside the region, gives it
+three AOI21 and two inverters, and puts a flop and a diode in every third
+group elsewhere. The four loop spares stand 1.4 um from the drivers of
+``_030108_`` and ``_010710_`` as first placed. ``make spare-count`` gives the
+count by type (``doc/floorplan.rst``).
 
 Not run here
 ------------
