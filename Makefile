@@ -425,9 +425,36 @@ eco-synth: eco-src
 $(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
 	$(SYNTHESIS) $(ECO) $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
 
-# the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again
+# the released grade's revision is metal-only: its patch is mapped onto the spare types and laid onto the base's spares
+METAL_ONLY   := $(filter ptk,$(LEVEL))
+SPARE_TYPES   = $(shell sed -n 's/^set spare_types {\(.*\)}/\1/p' flow/levels/$(LEVEL).tcl)
+SPARE_NETLIST := $(ECO)/synth_spares.v
+SPARE_PATCH   = python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(SPARE_NETLIST) --lef $(ECO_LEF) \
+                --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
+                --scan-flops sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --spares $(BUILD)/spares.tsv \
+                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_c*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_c*'
+METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
+
+$(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(LEVEL).tcl
+	@test -n "$(SPARE_TYPES)" || (echo "FAIL eco: no spare_types in flow/levels/$(LEVEL).tcl"; exit 1)
+	mkdir -p $(ECO)/spares
+	SYNTH_CELL_TYPES="$(SPARE_TYPES)" $(SYNTHESIS) $(ECO)/spares $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/spares/synth.log 2>&1 || (tail -20 $(ECO)/spares/synth.log; exit 1)
+	cp $(ECO)/spares/synth.v $@
+
+# the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again;
+# for a metal-only revision every new gate is a spare, rewired in place
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory $(ECO)/route.odb
+ifneq ($(METAL_ONLY),)
+$(ECO)/route.odb: $(ECO_NETLIST) $(SPARE_NETLIST) $(BUILD)/route.odb $(BUILD)/spares.tsv $(METAL_FLOW)
+	mkdir -p $(ECO)/patch
+	$(SPARE_PATCH) --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt --used $(ECO)/patch/spares_used.tsv
+	cp $(BUILD)/route.odb $(ECO)/base.odb
+	BUILD_DIR=$(ECO) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/eco_metal.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+	python3 scripts/eco_layers.py $(BUILD)/route.def $(ECO)/route.def > $(ECO)/patch/layers.txt
+	cat $(ECO)/patch/layers.txt
+	grep "^eco:\|^loop:" $(ECO)/eco.log
+else
 $(ECO)/route.odb: $(ECO_NETLIST) $(BUILD)/route.odb $(ECO_FLOW)
 	mkdir -p $(ECO)/patch
 	python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(ECO_NETLIST) --lef $(ECO_LEF) \
@@ -436,6 +463,7 @@ $(ECO)/route.odb: $(ECO_NETLIST) $(BUILD)/route.odb $(ECO_FLOW)
 	  --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt
 	cp $(BUILD)/route.odb $(ECO)/base.odb
 	BUILD_DIR=$(ECO) $(LAYOUT) flow/eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+endif
 
 eco-gds: eco-layout
 	$(MAKE) --no-print-directory $(ECO)/ptk.gds

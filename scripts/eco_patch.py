@@ -373,10 +373,12 @@ def read_smt_functions(path):
 class Miter:
     """Proves two nets equal with an SMT solver, over the leaves that both netlists share."""
 
-    def __init__(self, functions, solver="z3", seconds=60):
+    def __init__(self, functions, solver="z3", seconds=60, aliases=None):
         self.functions = functions
         self.solver = solver
         self.seconds = seconds
+        # leaves of the base that stand for leaves of the revision, such as a spare flop for a new register
+        self.aliases = aliases or {}
 
     def cone(self, netlist, net, prefix, lines, names, leaves, override):
         if (prefix, net) in names:
@@ -392,6 +394,7 @@ class Miter:
         driver = netlist.driver(net)
         key = Signatures.leaf(netlist, *driver) if driver else ("undriven", net)
         if key is not None:
+            key = self.aliases.get(key, key)
             if key[0] == "const":
                 return "true" if key[1] else "false"
             if key not in leaves:
@@ -460,8 +463,16 @@ def net_levels(netlist):
     return levels
 
 
+# in spare mode an AND or OR gate is no spare type: the source is inverted by a spare inverter, so that the loop net
+# still passes one gate, and(net, source) = nor2b(B_N=net, A=!source), or(net, source) = nand2b(A_N=net, B=!source)
+SPARE_PATCHES = {
+    "and": ("sg13g2_nor2b_1", "B_N", "A", "Y"),
+    "or": ("sg13g2_nand2b_1", "A_N", "B", "Y"),
+}
+
+
 def rewire(base, new, signatures, values, new_values, new_support, added, changed, connect, new_net, fresh, edits,
-           new_gates, location, where, report, depth, miter):
+           new_gates, location, where, report, depth, miter, roles=None, spare_mode=False):
     """Gates a base net with a new register's output where every register that the net reaches needs that output,
     and the values under the random leaves agree at every input reached. The equivalence check proves the result."""
     expected = {}
@@ -476,8 +487,8 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
         if direction == "OUTPUT" and not port.startswith("scan_out"):
             expected[("PIN", port)] = port
     sources = {}
-    for inst in added:
-        q_net = base.pin_net.get((inst, "Q"))
+    inverted = {}
+    for inst, q_net in added.items():
         if q_net is not None:
             values[q_net] = signatures.leaf_value(("cell", inst, "Q"))
             sources[q_net] = ("cell", inst, "Q")
@@ -577,18 +588,36 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
             break
         mended, net, source, kind, updated, reached_sinks = best
         master, base_pin, source_pin, out_pin, _ = PATCHES[kind]
+        driver = base.driver(net)
+        near = where(driver[0]) if driver and driver[0] != "PIN" else (0, 0)
+        source_net = source
+        if spare_mode and kind in SPARE_PATCHES:
+            master, base_pin, source_pin, out_pin = SPARE_PATCHES[kind]
+            if source not in inverted:
+                inverter = fresh("cell")
+                base.master[inverter] = "sg13g2_inv_1"
+                edits.append(("inst", inverter, "sg13g2_inv_1"))
+                new_gates.append(inverter)
+                roles[inverter] = "inverter"
+                location[inverter] = near
+                inverted[source] = new_net(fresh("net"))
+                values[inverted[source]] = ~values[source] & signatures.mask
+                connect(inverter, "Y", inverted[source])
+                connect(inverter, "A", source)
+            source_net = inverted[source]
         name = fresh("cell")
         base.master[name] = master
         edits.append(("inst", name, master))
         new_gates.append(name)
-        driver = base.driver(net)
-        location[name] = where(driver[0]) if driver and driver[0] != "PIN" else (0, 0)
+        if roles is not None:
+            roles[name] = "loop"
+        location[name] = near
         output = new_net(fresh("net"))
         for inst, pin in base.loads(net):
             connect(inst, pin, output)
         connect(name, out_pin, output)
         connect(name, base_pin, net)
-        connect(name, source_pin, source)
+        connect(name, source_pin, source_net)
         for key, value in updated.items():
             values[output if key == net else key] = value
         for sink in reached_sinks:
@@ -612,6 +641,13 @@ def main():
     parser.add_argument("--core-chains", type=int, default=8, help="chains 0 to N-1 take the new flops and stay within one flop")
     parser.add_argument("--rewire", action="store_true", help="gate existing nets before rebuilding cones")
     parser.add_argument("--rewire-depth", type=int, default=10, help="gates back from a changed input to search")
+    parser.add_argument("--spares", help="list of the base's spare cells: the patch rewires spares and adds no cell")
+    parser.add_argument("--flop-near", nargs="*", default=[], metavar="REGISTER=ANCHORS",
+                        help="a new register takes the free spare flop nearest to these registers (comma-separated patterns)")
+    parser.add_argument("--read-word", default="u_bridge.*", help="registers whose cones are the read word")
+    parser.add_argument("--group-bonus", type=float, default=25.0,
+                        help="um that a spare in a group already used by the same role counts nearer")
+    parser.add_argument("--used", help="table of the spares used, in spare mode")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -628,9 +664,14 @@ def main():
     twins = dict(zip(args.scan_flops[0::2], args.scan_flops[1::2]))
     report = []
 
+    spares = read_spares(args.spares, base) if args.spares else {}
+    spare_mode = bool(spares)
+
+    # a spare's tie net or output is never taken for a signal of the revision
     by_number = collections.defaultdict(list)
     for net, number in base_numbers.items():
-        if base.driver(net) is not None:
+        driver = base.driver(net)
+        if driver is not None and driver[0] not in spares:
             by_number[number].append(net)
     new_driver = {}
     for net, number in new_numbers.items():
@@ -708,7 +749,8 @@ def main():
     # new registers first, as scan flops, so that cones can read them
     location = {}
     new_gates = []
-    for inst in added:
+    roles = {}
+    for inst in added if not spare_mode else []:
         master = twins.get(new.master[inst], new.master[inst])
         base.master[inst] = master
         edits.append(("inst", inst, master))
@@ -842,12 +884,47 @@ def main():
                 connect(name, input_pin, resolve(input_net, near))
         return output
 
+    # spare mode: each new register is a free spare flop near its anchors, whose output (already on its scan chain)
+    # stands for the register's output
+    flop_of = {}
+    if spare_mode:
+        free_flops = sorted(name for name, spare in spares.items() if spare["type"] == "flop")
+        rules = [rule.partition("=")[::2] for rule in args.flop_near]
+
+        def rule_of(inst):
+            return next((index for index, (pattern, _) in enumerate(rules) if fnmatch.fnmatchcase(inst, pattern)), len(rules))
+
+        # registers of the first rule choose first
+        for inst in sorted(added, key=lambda inst: (rule_of(inst), inst)):
+            anchors = rules[rule_of(inst)][1].split(",") if rule_of(inst) < len(rules) else []
+            points = [base.place[other] for other in base.place if base.is_sequential(other) and other not in spares
+                      and any(fnmatch.fnmatchcase(other, anchor) for anchor in anchors)]
+            if not points:
+                sys.exit(f"FAIL eco: no anchor register for {inst} (--flop-near)")
+            target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if not free_flops:
+                sys.exit(f"FAIL eco: no free spare flop for {inst}")
+            spare = min(free_flops, key=lambda name: distance(spares[name]["place"], target))
+            free_flops.remove(spare)
+            flop_of[inst] = spare
+            location[inst] = spares[spare]["place"]
+            for pin in ("Q", "Q_N"):
+                net = new.pin_net.get((inst, pin))
+                if net is not None and new.net_pins[net] - {(inst, pin)}:
+                    if pin == "Q_N":
+                        sys.exit(f"FAIL eco: {inst} reads Q_N, which the spare flop lacks")
+                    created[net] = base.pin_net[(spare, "Q")]
+            report.append(f"  flop {inst} is spare {spare} ({spares[spare]['group']}, {spares[spare]['region']}), "
+                          f"{distance(spares[spare]['place'], target) / 1000:.1f} um from its anchors")
+    added_q = {inst: base.pin_net.get((flop_of.get(inst, inst), "Q")) for inst in added}
+    aliases = {("cell", spare, "Q"): ("cell", inst, "Q") for inst, spare in flop_of.items()}
+
     # rewiring: a base net whose every load wants it gated by a new register's output takes one gate, so only the
     # inputs that this cannot mend get their cones rebuilt
     if args.rewire:
-        unmended = rewire(base, new, signatures, base_numbers, new_numbers, new_support, added, changed, connect,
+        unmended = rewire(base, new, signatures, base_numbers, new_numbers, new_support, added_q, changed, connect,
                           new_net, fresh, edits, new_gates, location, where, report, args.rewire_depth,
-                          Miter(read_smt_functions(args.liberty)))
+                          Miter(read_smt_functions(args.liberty), aliases=aliases), roles, spare_mode)
         changed = [(inst, pin) for inst, pin in changed if (inst, pin) in unmended
                    or base_numbers[base.pin_net[(inst, pin)]] != new_numbers[new.pin_net[(inst, pin)]]]
 
@@ -858,6 +935,8 @@ def main():
         before = len(new_gates)
         target = resolve(new.pin_net[(inst, pin)], near)
         report.append(f"  cone of {inst} {pin}: {len(new_gates) - before} new gates")
+        for gate in new_gates[before:]:
+            roles.setdefault(gate, "read word" if fnmatch.fnmatchcase(inst, args.read_word) else "comparison")
         old = base.pin_net.get((inst, pin))
         if old != target:
             old_nets.add(old)
@@ -869,7 +948,58 @@ def main():
     chain_of = {flop: index for index, chain in enumerate(chains) for flop in chain}
     if len(chains) <= args.core_chains:
         sys.exit(f"FAIL eco: {len(chains)} scan chains traced in the base, fewer than {args.core_chains} core chains and one more")
-    for inst in added:
+    for inst in added if spare_mode else []:
+        spare = flop_of[inst]
+        near = where(inst)
+        q_net = base.pin_net[(spare, "Q")]
+        for pin in ("CLK", "RESET_B"):
+            net = new.pin_net.get((inst, pin))
+            if net is None or (spare, pin) not in base.pin_net:
+                sys.exit(f"FAIL eco: {inst} or its spare {spare} has no {pin} net")
+        # a spare flop whose reset is not the register's takes the register's reset net, so that it resets to the
+        # RTL's value; no clock pin moves
+        reset = new.pin_net[(inst, "RESET_B")]
+        if new_numbers[reset] != base_numbers[base.pin_net[(spare, "RESET_B")]]:
+            before = len(new_gates)
+            connect(spare, "RESET_B", resolve(reset, near))
+            for gate_name in new_gates[before:]:
+                roles.setdefault(gate_name, "reset")
+            report.append(f"  flop {inst}: {spare} RESET_B moves to {base.pin_net[(spare, 'RESET_B')]}, the register's reset")
+        # the RTL's clock gate becomes a hold mux, X = S ? data : Q with S the gate's enable, on the spare's own clock
+        clock_net = new.pin_net[(inst, "CLK")]
+        driver = new.driver(clock_net)
+        while driver and driver[0] != "PIN" and TRANSPARENT.match(new.master[driver[0]]):
+            driver = new.driver(new.inputs(driver[0])["A"])
+        gate = driver[0] if driver and driver[0] != "PIN" and new.is_clock_gate(driver[0]) else None
+        root = new.pin_net[(gate, "CLK")] if gate else clock_net
+        if new_numbers[root] != base_numbers[base.pin_net[(spare, "CLK")]]:
+            sys.exit(f"FAIL eco: {inst} is clocked by another clock than its spare {spare}")
+        before = len(new_gates)
+        data = resolve(new.pin_net[(inst, "D")], near)
+        for gate_name in new_gates[before:]:
+            roles.setdefault(gate_name, "comparison")
+        if gate is None:
+            connect(spare, "D", data)
+            report.append(f"  flop {inst}: {spare} D takes the data directly, its clock is ungated")
+            continue
+        before = len(new_gates)
+        enable = resolve(new.pin_net[(gate, "GATE")], near)
+        mux = fresh("cell")
+        base.master[mux] = "sg13g2_mux2_1"
+        location[mux] = near
+        edits.append(("inst", mux, "sg13g2_mux2_1"))
+        new_gates.append(mux)
+        for gate_name in new_gates[before:]:
+            roles.setdefault(gate_name, "enable")
+        held = new_net(fresh("net"))
+        connect(mux, "A0", q_net)
+        connect(mux, "A1", data)
+        connect(mux, "S", enable)
+        connect(mux, "X", held)
+        connect(spare, "D", held)
+        report.append(f"  flop {inst}: {spare} D holds through {mux} on the enable of {gate}")
+
+    for inst in added if not spare_mode else []:
         near = where(inst)
         for pin, net in sorted(new.inputs(inst).items()):
             if net is None or pin == "CLK":
@@ -948,8 +1078,9 @@ def main():
         report.append(f"  flop {inst} on clock net {leaf}, scan chain {index} after {neighbour}, before {successor[0]}")
 
     # sweep: gates and buffers whose outputs drive nothing, repeated until none is left
+    # a metal-only change keeps every cell: gates that now drive nothing stay as they are
     swept = []
-    pending = sorted(n for n in old_nets if n)
+    pending = sorted(n for n in old_nets if n) if not spare_mode else []
     while pending:
         net = pending.pop(0)
         if net is None or base.loads(net):
@@ -972,6 +1103,10 @@ def main():
                 edits.append(("dead_net", base.disconnect(inst, p)))
         swept.append(inst)
         edits.append(("destroy", inst))
+
+    if spare_mode:
+        finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits, touched, report, lef_pins)
+        return
 
     # places of the new gates: the mean of what they connect to, a few rounds
     movable = set(new_gates) | set(added)
@@ -1002,6 +1137,191 @@ def main():
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     print(f"eco: {len(changed)} changed inputs, {len(added)} flops and {len(new_gates)} gates added, {len(swept)} cells swept")
+
+
+def read_spares(path, base):
+    spares = {}
+    for line in open(path):
+        if line.startswith("#") or line.startswith("name\t"):
+            continue
+        name, kind, master, group, region = line.split("\t")[:5]
+        if name not in base.place:
+            sys.exit(f"FAIL eco: spare {name} of {path} is not in the base")
+        spares[name] = {"type": kind, "master": master, "group": group, "region": region, "place": base.place[name]}
+    if not spares:
+        sys.exit(f"FAIL eco: no spares listed in {path}")
+    return spares
+
+
+def family(master):
+    return DRIVE.sub("", master)[len("sg13g2_"):]
+
+
+# roles in the order in which they take spares: the loop's gates first, beside the loop
+ROLE_ORDER = ("loop", "inverter", "enable", "reset", "comparison", "read word")
+
+
+def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits, touched, report, lef_pins):
+    """Gives every new gate a free spare of its type and turns the edits into rewiring of those spares."""
+    free = collections.defaultdict(list)
+    for name, spare in sorted(spares.items()):
+        if spare["type"] in ("flop", "diode"):
+            continue
+        output = [pin for pin, kind in lef_pins[spare["master"]].items() if kind == "OUTPUT"]
+        if any((name, pin) in base.pin_net for pin in output):
+            continue
+        free[spare["type"]].append(name)
+    gates = set(new_gates)
+    level = {}
+
+    def gate_level(gate):
+        if gate not in level:
+            level[gate] = 0
+            inputs = [base.driver(net) for net in base.inputs(gate).values() if net]
+            level[gate] = 1 + max([gate_level(d[0]) for d in inputs if d and d[0] in gates] or [0])
+        return level[gate]
+
+    for gate in new_gates:
+        gate_level(gate)
+    order = sorted(new_gates, key=lambda g: (ROLE_ORDER.index(roles.get(g, "comparison")), level[g], new_gates.index(g)))
+    needed = collections.Counter((roles.get(g, "comparison"), family(base.master[g])) for g in new_gates)
+    report.append("patch gates by role and type: " + ", ".join(f"{role} {kind} {count}" for (role, kind), count in sorted(needed.items())))
+    print(report[-1], file=sys.stderr)
+    spare_of = {}
+    groups_used = collections.defaultdict(set)
+
+    def centre(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def placed_neighbours(gate):
+        """Places of the base cells and spare flops that the gate connects to, and its patch gates as placed so far."""
+        fixed, patch = [], []
+        for pin in lef_pins[base.master[gate]]:
+            net = base.pin_net.get((gate, pin))
+            if net is None:
+                continue
+            pins = base.net_pins[net]
+            for other, other_pin in pins:
+                if other in (gate, "PIN"):
+                    continue
+                if other in gates:
+                    if other in spare_of:
+                        patch.append((level[other], base.direction(other, other_pin) == "OUTPUT",
+                                      spares[spare_of[other]]["place"]))
+                    continue
+                if len(pins) > 12 and base.direction(other, other_pin) != "OUTPUT":
+                    continue
+                if other in base.place:
+                    fixed.append(base.place[other])
+        return fixed, patch
+
+    # each role keeps to the groups nearest the centre of what it connects to, as many as its gates need of every type
+    allowed = {}
+    group_places = collections.defaultdict(list)
+    for name in (n for names in free.values() for n in names):
+        group_places[spares[name]["group"]].append(spares[name]["place"])
+    for role in set(roles.get(g, "comparison") for g in new_gates) - {"loop"}:
+        members = [g for g in new_gates if roles.get(g, "comparison") == role]
+        points = [p for g in members for p in placed_neighbours(g)[0]]
+        if not points:
+            continue
+        home = centre(points)
+        need = collections.Counter(family(base.master[g]) for g in members)
+        have = collections.Counter()
+        chosen = set()
+        for group in sorted(group_places, key=lambda g: distance(centre(group_places[g]), home)):
+            if group == "loop" or all(have[kind] >= count for kind, count in need.items()):
+                continue
+            chosen.add(group)
+            have.update(spares[n]["type"] for n in (n for names in free.values() for n in names) if spares[n]["group"] == group)
+        allowed[role] = chosen
+        report.append(f"role {role}: {len(chosen)} groups nearest {home[0] / 1000:.0f} {home[1] / 1000:.0f} um hold its types")
+
+    for gate in order:
+        kind = family(base.master[gate])
+        role = roles.get(gate, "comparison")
+        fixed, patch = placed_neighbours(gate)
+        inputs = [p for p in patch if p[1]]
+        if inputs:
+            # beside the deepest of its placed inputs, so that the slowest chain stays in one group where it can
+            target = max(inputs, key=lambda p: p[0])[2]
+        elif fixed or patch:
+            target = centre(fixed + [p[2] for p in patch])
+        else:
+            target = location.get(gate, (0, 0))
+        candidates = [name for name in free[kind] if (spares[name]["group"] == "loop") == (role == "loop")
+                      and (role not in allowed or spares[name]["group"] in allowed[role])]
+        if not candidates:
+            candidates = [name for name in free[kind] if (spares[name]["group"] == "loop") == (role == "loop")]
+        if not candidates:
+            sys.exit(f"FAIL eco: no free spare {kind} for {gate} ({role})")
+        bonus = args.group_bonus * 1000
+
+        def cost(name):
+            return distance(spares[name]["place"], target) - (bonus if spares[name]["group"] in groups_used[role] else 0)
+
+        spare = min(candidates, key=cost)
+        free[kind].remove(spare)
+        spare_of[gate] = spare
+        groups_used[role].add(spares[spare]["group"])
+
+    # the spares' tie connections go first, then the patch's edits with each gate's spare in its place
+    renamed = []
+    for gate in new_gates:
+        spare = spare_of[gate]
+        for pin in base.inputs(spare):
+            tie = base.pin_net.get((spare, pin))
+            if tie is not None:
+                renamed.append(("disconnect", spare, pin))
+                touched.add(tie)
+                base.disconnect(spare, pin)
+    for edit in edits:
+        if edit[0] == "inst":
+            continue
+        if edit[0] in ("connect", "disconnect") and edit[1] in spare_of:
+            edit = (edit[0], spare_of[edit[1]]) + edit[2:]
+        renamed.append(edit)
+    for gate in new_gates:
+        for pin in list(lef_pins[base.master[gate]]):
+            net = base.disconnect(gate, pin)
+            if net is not None:
+                base.connect(spare_of[gate], pin, net)
+        del base.master[gate]
+        open_pins = [pin for pin, net in base.inputs(spare_of[gate]).items() if net is None]
+        if open_pins:
+            sys.exit(f"FAIL eco: spare {spare_of[gate]} would leave {', '.join(open_pins)} open")
+    used = sorted(spare_of.values()) + sorted(flop_of.values())
+    write_tcl(args.tcl, renamed, {}, set(), sorted(n for n in touched if n), cells=used)
+    with open(args.tcl, "a") as out:
+        out.write("set eco_flops {" + " ".join(f"{brace(inst)} {brace(spare)}" for inst, spare in sorted(flop_of.items())) + "}\n")
+
+    # base cells whose pins the patch moves
+    rewired = sorted({edit[1] for edit in renamed if edit[0] in ("connect", "disconnect")
+                      and edit[1] not in spares and edit[1] != "PIN"})
+    role_of = {spare_of[gate]: roles.get(gate, "comparison") for gate in new_gates}
+    role_of.update({spare: "flop" for spare in flop_of.values()})
+    rows = [(name, spares[name]["type"], role_of[name], spares[name]["group"], spares[name]["region"]) for name in used]
+    report.append(f"spares used: {len(rows)}")
+    for field, title in ((1, "type"), (2, "role"), (4, "region")):
+        counts = collections.Counter(row[field] for row in rows)
+        report.append(f"spares by {title}: " + ", ".join(f"{key} {count}" for key, count in sorted(counts.items())))
+    report.append(f"spare groups used: {len({row[3] for row in rows})}")
+    report.extend(f"  spare {name} {kind} {role} {group} {region}" for name, kind, role, group, region in rows)
+    report.append(f"base cells rewired: {len(rewired)}")
+    report.extend(f"  rewired cell {inst}" for inst in rewired)
+    report.append(f"nets touched: {len(touched)}")
+    report.append("cells added: 0")
+    report.append("cells swept: 0")
+    for index, chain in enumerate(scan_chains(base)):
+        report.append(f"scan: chain {index}, {len(chain)} flops, from {chain[0]} to {chain[-1]}")
+    with open(args.report, "w") as out:
+        out.write("\n".join(report) + "\n")
+    if args.used:
+        with open(args.used, "w") as out:
+            out.write("name\ttype\trole\tgroup\tregion\n")
+            out.writelines("\t".join(row) + "\n" for row in rows)
+    print(f"eco: {len(new_gates)} gates and {len(flop_of)} flops on spares, {len(rewired)} base cells rewired, "
+          f"{len(touched)} nets touched")
 
 
 def scan_chains(netlist):
@@ -1054,7 +1374,7 @@ def brace(name):
     return "{" + name + "}"
 
 
-def write_tcl(path, edits, location, movable, touched):
+def write_tcl(path, edits, location, movable, touched, cells=None):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set dbu [$block getDbUnitsPerMicron]", ""]
     for edit in edits:
         kind = edit[0]
@@ -1080,7 +1400,7 @@ def write_tcl(path, edits, location, movable, touched):
         x, y = location.get(inst, (0, 0))
         lines.append(f"eco_place {brace(inst)} {int(x)} {int(y)}")
     lines.append("")
-    lines.append("set eco_cells {" + " ".join(brace(inst) for inst in sorted(movable)) + "}")
+    lines.append("set eco_cells {" + " ".join(brace(inst) for inst in sorted(movable if cells is None else cells)) + "}")
     lines.append("set eco_nets {" + " ".join(brace(net) for net in touched) + "}")
     open(path, "w").write("\n".join(lines) + "\n")
 
