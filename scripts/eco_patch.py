@@ -648,6 +648,7 @@ def main():
     parser.add_argument("--group-bonus", type=float, default=25.0,
                         help="um that a spare in a group already used by the same role counts nearer")
     parser.add_argument("--used", help="table of the spares used, in spare mode")
+    parser.add_argument("--anneal-moves", type=int, default=200000, help="swaps tried to shorten the patch's chains")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -1161,6 +1162,117 @@ def family(master):
 ROLE_ORDER = ("loop", "inverter", "enable", "reset", "comparison", "read word")
 
 
+# delay of a spare gate in ns: a fixed part and its output wire, for the assignment's own estimate
+STAGE_DELAY = 0.2
+WIRE_DELAY = 0.004 / 1000
+
+
+def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves):
+    """Swaps the patch's gates between spares of their type so that the latest estimated arrival, and then the wire,
+    falls. Each gate's delay grows with the span of the net that it drives, so chains of gates draw together."""
+    movable = [g for g in gates if roles.get(g) != "loop"]
+    if not movable or moves <= 0:
+        return
+    nets = {}
+    driver_of = {}
+    for gate in gates:
+        for pin, kind in lef_pins[base.master[gate]].items():
+            net = base.pin_net.get((gate, pin))
+            if net is None or net in nets:
+                continue
+            pins = base.net_pins[net]
+            fixed, members = [], []
+            for other, other_pin in pins:
+                if other == "PIN":
+                    continue
+                if other in gates:
+                    members.append(other)
+                    if base.direction(other, other_pin) == "OUTPUT":
+                        driver_of[net] = other
+                elif other in base.place and (len(pins) <= 12 or base.direction(other, other_pin) == "OUTPUT"):
+                    fixed.append(base.place[other])
+            nets[net] = (fixed, members)
+    output_net = {}
+    input_nets = collections.defaultdict(list)
+    for net, (_, members) in nets.items():
+        for gate in members:
+            if driver_of.get(net) == gate:
+                output_net[gate] = net
+            else:
+                input_nets[gate].append(net)
+    gate_nets = collections.defaultdict(set)
+    for net, (_, members) in nets.items():
+        for gate in members:
+            gate_nets[gate].add(net)
+    order = sorted(gates, key=lambda g: level[g])
+    place = {g: spares[spare_of[g]]["place"] for g in gates}
+
+    def span(net):
+        fixed, members = nets[net]
+        xs = [p[0] for p in fixed] + [place[g][0] for g in members]
+        ys = [p[1] for p in fixed] + [place[g][1] for g in members]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    spans = {net: span(net) for net in nets}
+
+    def cost():
+        arrival = {}
+        for gate in order:
+            start = max([arrival.get(driver_of.get(net), 0.0) for net in input_nets[gate]] or [0.0])
+            out = output_net.get(gate)
+            arrival[gate] = start + STAGE_DELAY + (WIRE_DELAY * spans[out] if out else 0.0)
+        return max(arrival.values()) + 0.05 * WIRE_DELAY * sum(spans.values())
+
+    holder = {spare: gate for gate, spare in spare_of.items()}
+    pool = collections.defaultdict(list)
+    for name, spare in spares.items():
+        if spare["group"] != "loop" and spare["type"] not in ("flop", "diode") and (name in free[spare["type"]] or
+                                                                                    holder.get(name) in movable):
+            pool[spare["type"]].append(name)
+    nearest = {}
+    generator = random.Random(1)
+    current = cost()
+    start_cost = current
+    temperature = 0.3
+    for step in range(moves):
+        gate = generator.choice(movable)
+        kind = family(base.master[gate])
+        here = spare_of[gate]
+        if here not in nearest:
+            nearest[here] = sorted(pool[kind], key=lambda n: distance(spares[n]["place"], spares[here]["place"]))[1:25]
+        if not nearest[here]:
+            continue
+        there = generator.choice(nearest[here])
+        other = holder.get(there)
+        if other is not None and other not in movable:
+            continue
+        touched = set(gate_nets[gate]) | (gate_nets[other] if other else set())
+        saved = {net: spans[net] for net in touched}
+        place[gate] = spares[there]["place"]
+        if other:
+            place[other] = spares[here]["place"]
+        for net in touched:
+            spans[net] = span(net)
+        trial = cost()
+        if trial <= current or generator.random() < math.exp((current - trial) / temperature):
+            current = trial
+            spare_of[gate], holder[there] = there, gate
+            if other:
+                spare_of[other], holder[here] = here, other
+            else:
+                del holder[here]
+                free[kind].remove(there)
+                free[kind].append(here)
+        else:
+            place[gate] = spares[here]["place"]
+            if other:
+                place[other] = spares[there]["place"]
+            spans.update(saved)
+        temperature = 0.3 * (0.002 / 0.3) ** (step / moves)
+    report.append(f"assignment: estimated latest arrival and wire {start_cost:.2f} before swaps, {current:.2f} after {moves}")
+    print(report[-1], file=sys.stderr)
+
+
 def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits, touched, report, lef_pins):
     """Gives every new gate a free spare of its type and turns the edits into rewiring of those spares."""
     free = collections.defaultdict(list)
@@ -1264,6 +1376,8 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         free[kind].remove(spare)
         spare_of[gate] = spare
         groups_used[role].add(spares[spare]["group"])
+
+    improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, args.anneal_moves)
 
     # the spares' tie connections go first, then the patch's edits with each gate's spare in its place
     renamed = []

@@ -6,12 +6,12 @@ synth = "build/eco/synth.v"
 def = "build/eco/route.def"
 gds = "build/eco/ptk.gds"
 
-# the revision is a patch on the routed base: memories, clock tree and pins stay where they are
+# the revision is metal-only: it rewires spare cells of the routed base, so cells, places, fill, pins and the clock tree
+# stay as they are
 [frozen]
 start = "build/ptk/route.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.wall_margin*", "u_tracker.blob_near_wall*"]
-reason = "the revision's five new flops join existing leaves of the tree as sinks (four under the control registers' gate, the near-wall flag under the A2 registers' gate); no tree cell is added or moved"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the wall-margin rule must be taken on the base's masks with new metal and via masks alone; its gates and flops are spares of the base, which keep their clock pins"
 
 # the revision may add or move at most 300 cells of the routed base
 [[goal]]
