@@ -175,6 +175,7 @@ layout-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) check-layout
+	$(if $(METAL_ONLY),$(MAKE) spare-trial)
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-routed
 	$(MAKE) xcheck
@@ -440,6 +441,35 @@ $(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(
 	mkdir -p $(ECO)/spares
 	SYNTH_CELL_TYPES="$(SPARE_TYPES)" $(SYNTHESIS) $(ECO)/spares $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/spares/synth.log 2>&1 || (tail -20 $(ECO)/spares/synth.log; exit 1)
 	cp $(ECO)/spares/synth.v $@
+
+# trial assignment of the revision's patch onto the routed base's spares, as a check of the base: estimated setup slack
+# of the loop and of the near-wall comparison, and the spares left of each type; it must be seen to fail when a type
+# has no spare left
+SPARE_TRIAL := $(BUILD)/spare_trial
+TRIAL_FIGURES := "^trial: loop slack -\?[0-9]" "^trial: comparison slack -\?[0-9]"
+.PHONY: spare-trial
+spare-trial: eco-src
+	@test -f $(BUILD)/route.odb -a -f $(BUILD)/spares.tsv || (echo "FAIL spare-trial: no routed base with spares in $(BUILD)"; exit 1)
+	$(MAKE) --no-print-directory $(SPARE_NETLIST)
+	mkdir -p $(SPARE_TRIAL)
+	grep -v "	a21oi	" $(BUILD)/spares.tsv > $(SPARE_TRIAL)/spares_no_a21oi.tsv
+	! $(subst --spares $(BUILD)/spares.tsv,--spares $(SPARE_TRIAL)/spares_no_a21oi.tsv,$(SPARE_PATCH)) --anneal-moves 0 \
+	  --tcl $(SPARE_TRIAL)/no_a21oi.tcl --report $(SPARE_TRIAL)/no_a21oi.txt > $(SPARE_TRIAL)/no_a21oi.log 2>&1
+	grep -q "^FAIL eco: no free spare a21oi" $(SPARE_TRIAL)/no_a21oi.log
+	@echo "spare trial seen to fail on a base without a21oi spares"
+	$(SPARE_PATCH) --tcl $(SPARE_TRIAL)/edits.tcl --report $(SPARE_TRIAL)/report.txt --used $(SPARE_TRIAL)/spares_used.tsv > $(SPARE_TRIAL)/patch.log 2>&1 || \
+	  (cat $(SPARE_TRIAL)/patch.log; echo "FAIL spare-trial: the patch does not fit the spares"; exit 1)
+	cp $(BUILD)/route.odb $(SPARE_TRIAL)/base.odb
+	BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || \
+	  (tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: the trial session failed"; exit 1)
+	rm $(SPARE_TRIAL)/base.odb
+	for figure in $(TRIAL_FIGURES); do grep -q "$$figure" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure $$figure"; exit 1; }; done
+	for type in $$(awk -F'\t' 'NR > 2 {print $$2}' $(BUILD)/spares.tsv | sort -u); do \
+	  for where in overall "in the tracker region"; do \
+	    grep -q "^trial: spares left $$type [0-9]* of [0-9]* $$where" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure of $$type spares left $$where"; exit 1; }; \
+	  done; \
+	done
+	grep "^trial:" $(SPARE_TRIAL)/trial.log
 
 # the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again;
 # for a metal-only revision every new gate is a spare, rewired in place

@@ -574,8 +574,9 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
                 updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
                 if not all(result == new_values[expected[sink]] for sink, result in reached.items()):
                     continue
-                sink = min(reached_sinks)
-                if miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])}):
+                # every input that the gate reaches is proved, since the values can agree on all but rare states
+                if all(miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])})
+                       for sink in sorted(reached_sinks)):
                     best = (len(reached_sinks), net, source, kind, updated, reached_sinks)
                     break
                 refused.append(f"{kind} on {net}")
@@ -648,6 +649,8 @@ def main():
     parser.add_argument("--group-bonus", type=float, default=25.0,
                         help="um that a spare in a group already used by the same role counts nearer")
     parser.add_argument("--used", help="table of the spares used, in spare mode")
+    parser.add_argument("--isolate-distance", type=float, default=150.0,
+                        help="um from a base net's driver to its new loads beyond which a spare buffer feeds them")
     parser.add_argument("--anneal-moves", type=int, default=200000, help="swaps tried to shorten the patch's chains")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
     parser.add_argument("--report", required=True)
@@ -1159,7 +1162,7 @@ def family(master):
 
 
 # roles in the order in which they take spares: the loop's gates first, beside the loop
-ROLE_ORDER = ("loop", "inverter", "enable", "reset", "comparison", "read word")
+ROLE_ORDER = ("loop", "inverter", "enable", "reset", "comparison", "read word", "isolation")
 
 
 # delay of a spare gate in ns: a fixed part and its output wire, for the assignment's own estimate
@@ -1378,6 +1381,44 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         groups_used[role].add(spares[spare]["group"])
 
     improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, args.anneal_moves)
+
+    # a register enable whose hold muxes stand far from its driver feeds them through a spare buffer beside them, so
+    # that the long new wire breaks neither the slew limit nor the base's own paths on that net
+    isolated = 0
+    enables = [g for g in new_gates if roles.get(g) == "enable"]
+    for net in sorted({base.pin_net[(g, "S")] for g in enables if (g, "S") in base.pin_net}):
+        driver = base.driver(net)
+        if driver is None or driver[0] == "PIN" or driver[0] in gates or driver[0] not in base.place:
+            continue
+        loads = [(g, p) for g, p in base.loads(net) if g in gates]
+        points = [spares[spare_of[g]]["place"] for g, _ in loads]
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        if distance(middle, base.place[driver[0]]) < args.isolate_distance * 1000:
+            continue
+        if not free["buf"]:
+            sys.exit(f"FAIL eco: no free spare buf to isolate {net}")
+        buffer = min(free["buf"], key=lambda name: distance(spares[name]["place"], middle))
+        free["buf"].remove(buffer)
+        name = f"eco_isolate_{isolated}"
+        gate = f"eco_isolate_cell_{isolated}"
+        isolated += 1
+        edits.insert(0, ("net", name))
+        touched.add(name)
+        for load, pin in loads:
+            base.disconnect(load, pin)
+            base.connect(load, pin, name)
+        edits[:] = [("connect", e[1], e[2], name) if e[0] == "connect" and (e[1], e[2]) in loads and e[3] == net else e
+                    for e in edits]
+        base.master[gate] = "sg13g2_buf_1"
+        base.connect(gate, "A", net)
+        base.connect(gate, "X", name)
+        edits.extend([("connect", gate, "A", net), ("connect", gate, "X", name)])
+        new_gates.append(gate)
+        spare_of[gate] = buffer
+        roles[gate] = "isolation"
+        report.append(f"  isolated {net}: {len(loads)} new loads {distance(middle, base.place[driver[0]]) / 1000:.0f} um "
+                      f"from its driver take spare {buffer}")
+    report.append(f"base nets isolated: {isolated}")
 
     # the spares' tie connections go first, then the patch's edits with each gate's spare in its place
     renamed = []
