@@ -574,9 +574,11 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
                 updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
                 if not all(result == new_values[expected[sink]] for sink, result in reached.items()):
                     continue
-                # every input that the gate reaches is proved, since the values can agree on all but rare states
+                # in spare mode every input that the gate reaches is proved, since the values can agree on all but
+                # rare states; the all-layer revisions keep the proof of one input, with which they were released
+                proved = sorted(reached_sinks) if spare_mode else [min(reached_sinks)]
                 if all(miter.equal(base, base.pin_net[sink], new, expected[sink], {net: (source, PATCH_TERMS[kind])})
-                       for sink in sorted(reached_sinks)):
+                       for sink in proved):
                     best = (len(reached_sinks), net, source, kind, updated, reached_sinks)
                     break
                 refused.append(f"{kind} on {net}")
@@ -1173,6 +1175,8 @@ WIRE_DELAY = 0.004 / 1000
 def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves):
     """Swaps the patch's gates between spares of their type so that the latest estimated arrival, and then the wire,
     falls. Each gate's delay grows with the span of the net that it drives, so chains of gates draw together."""
+    # gates in the patch's own order, so that the swaps repeat from run to run
+    gates = [g for g in spare_of if g in gates]
     movable = [g for g in gates if roles.get(g) != "loop"]
     if not movable or moves <= 0:
         return
@@ -1335,7 +1339,7 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
     group_places = collections.defaultdict(list)
     for name in (n for names in free.values() for n in names):
         group_places[spares[name]["group"]].append(spares[name]["place"])
-    for role in set(roles.get(g, "comparison") for g in new_gates) - {"loop"}:
+    for role in sorted(set(roles.get(g, "comparison") for g in new_gates) - {"loop"}):
         members = [g for g in new_gates if roles.get(g, "comparison") == role]
         points = [p for g in members for p in placed_neighbours(g)[0]]
         if not points:
