@@ -428,13 +428,19 @@ $(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
 
 # the released grade's revision is metal-only: its patch is mapped onto the spare types and laid onto the base's spares
 METAL_ONLY   := $(filter ptk,$(LEVEL))
+SPARE_SEED   ?= 1
 SPARE_TYPES   = $(shell sed -n 's/^set spare_types {\(.*\)}/\1/p' flow/levels/$(LEVEL).tcl)
 SPARE_NETLIST := $(ECO)/synth_spares.v
 SPARE_PATCH   = python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(SPARE_NETLIST) --lef $(ECO_LEF) \
                 --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
                 --scan-flops sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --spares $(BUILD)/spares.tsv \
-                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_c*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_c*'
-METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
+                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_c*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_c*' \
+                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED)
+METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/spare_edits.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
+
+# setup slack of every net of the routed base, which tells the spare assignment how late each input of the patch comes
+$(BUILD)/base_slack.tsv: $(BUILD)/route.odb flow/eco/base_slack.tcl
+	SLACK_FILE=$@ $(LAYOUT) flow/eco/base_slack.tcl > $(BUILD)/base_slack.log 2>&1 || (tail -20 $(BUILD)/base_slack.log; exit 1)
 
 $(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(LEVEL).tcl
 	@test -n "$(SPARE_TYPES)" || (echo "FAIL eco: no spare_types in flow/levels/$(LEVEL).tcl"; exit 1)
@@ -450,7 +456,7 @@ TRIAL_FIGURES := "^trial: loop slack -\?[0-9]" "^trial: comparison slack -\?[0-9
 .PHONY: spare-trial
 spare-trial: eco-src
 	@test -f $(BUILD)/route.odb -a -f $(BUILD)/spares.tsv || (echo "FAIL spare-trial: no routed base with spares in $(BUILD)"; exit 1)
-	$(MAKE) --no-print-directory $(SPARE_NETLIST)
+	$(MAKE) --no-print-directory $(SPARE_NETLIST) $(BUILD)/base_slack.tsv
 	mkdir -p $(SPARE_TRIAL)
 	grep -v "	a21oi	" $(BUILD)/spares.tsv > $(SPARE_TRIAL)/spares_no_a21oi.tsv
 	! $(subst --spares $(BUILD)/spares.tsv,--spares $(SPARE_TRIAL)/spares_no_a21oi.tsv,$(SPARE_PATCH)) --anneal-moves 0 \
@@ -476,7 +482,7 @@ spare-trial: eco-src
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory $(ECO)/route.odb
 ifneq ($(METAL_ONLY),)
-$(ECO)/route.odb: $(ECO_NETLIST) $(SPARE_NETLIST) $(BUILD)/route.odb $(BUILD)/spares.tsv $(METAL_FLOW)
+$(ECO)/route.odb: $(ECO_NETLIST) $(SPARE_NETLIST) $(BUILD)/route.odb $(BUILD)/spares.tsv $(BUILD)/base_slack.tsv $(METAL_FLOW)
 	mkdir -p $(ECO)/patch
 	$(SPARE_PATCH) --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt --used $(ECO)/patch/spares_used.tsv
 	cp $(BUILD)/route.odb $(ECO)/base.odb

@@ -653,6 +653,12 @@ def main():
     parser.add_argument("--used", help="table of the spares used, in spare mode")
     parser.add_argument("--isolate-distance", type=float, default=150.0,
                         help="um from a base net's driver to its new loads beyond which a spare buffer feeds them")
+    parser.add_argument("--base-slack", help="setup slack of the base's nets (net, ns), for the assignment's estimate")
+    parser.add_argument("--isolate-slack", type=float, default=0.0,
+                        help="ns of base slack under which a base net's distant new loads take a spare buffer")
+    parser.add_argument("--isolate-reach", type=float, default=60.0,
+                        help="um from such a net's driver to its farthest new load beyond which the buffer is used")
+    parser.add_argument("--anneal-seed", type=int, default=1, help="seed of the swaps")
     parser.add_argument("--anneal-moves", type=int, default=200000, help="swaps tried to shorten the patch's chains")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
     parser.add_argument("--report", required=True)
@@ -1170,9 +1176,14 @@ ROLE_ORDER = ("loop", "inverter", "enable", "reset", "comparison", "read word", 
 # delay of a spare gate in ns: a fixed part and its output wire, for the assignment's own estimate
 STAGE_DELAY = 0.2
 WIRE_DELAY = 0.004 / 1000
+CLOCK_TO_OUTPUT = 0.9
+WIRE_WEIGHT = 0.05
+# where a base net's own loads need it, in ns from the launching edge: the period less uncertainty and setup
+REQUIRED = 7.9
+BASE_STAGE_DELAY = 0.35
 
 
-def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves):
+def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves, slacks, seed=1):
     """Swaps the patch's gates between spares of their type so that the latest estimated arrival, and then the wire,
     falls. Each gate's delay grows with the span of the net that it drives, so chains of gates draw together."""
     # gates in the patch's own order, so that the swaps repeat from run to run
@@ -1214,6 +1225,20 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
     order = sorted(gates, key=lambda g: level[g])
     place = {g: spares[spare_of[g]]["place"] for g in gates}
 
+    # a base net arrives as late as the base's own setup slack at its driver says, so that inputs that come late from
+    # other units weigh more than those straight from registers; without a slack, after a stage for each gate between
+    depth = net_levels(base) if slacks else {}
+    base_arrival = {}
+    for net in nets:
+        if net in driver_of:
+            continue
+        if not slacks:
+            base_arrival[net] = 0.0
+        elif net in slacks:
+            base_arrival[net] = max(CLOCK_TO_OUTPUT, REQUIRED - slacks[net])
+        else:
+            base_arrival[net] = CLOCK_TO_OUTPUT + BASE_STAGE_DELAY * depth.get(net, 0)
+
     def span(net):
         fixed, members = nets[net]
         xs = [p[0] for p in fixed] + [place[g][0] for g in members]
@@ -1221,14 +1246,18 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     spans = {net: span(net) for net in nets}
+    # the latest arrival is judged on the patch's logic alone: a loop gate or a hold mux reads base nets whose slack
+    # is set by other loads, which would fix the maximum where no swap can move it
+    judged = [g for g in gates if roles.get(g) in ("comparison", "read word", "inverter")] if slacks else gates
 
     def cost():
         arrival = {}
         for gate in order:
-            start = max([arrival.get(driver_of.get(net), 0.0) for net in input_nets[gate]] or [0.0])
+            start = max([arrival[driver_of[net]] if net in driver_of else base_arrival[net] for net in input_nets[gate]]
+                        or [0.0])
             out = output_net.get(gate)
             arrival[gate] = start + STAGE_DELAY + (WIRE_DELAY * spans[out] if out else 0.0)
-        return max(arrival.values()) + 0.05 * WIRE_DELAY * sum(spans.values())
+        return max(arrival[g] for g in judged) + WIRE_WEIGHT * WIRE_DELAY * sum(spans.values())
 
     holder = {spare: gate for gate, spare in spare_of.items()}
     pool = collections.defaultdict(list)
@@ -1237,7 +1266,7 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
                                                                                     holder.get(name) in movable):
             pool[spare["type"]].append(name)
     nearest = {}
-    generator = random.Random(1)
+    generator = random.Random(seed)
     current = cost()
     start_cost = current
     temperature = 0.3
@@ -1384,24 +1413,41 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         spare_of[gate] = spare
         groups_used[role].add(spares[spare]["group"])
 
-    improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, args.anneal_moves)
+    slacks = {}
+    if args.base_slack:
+        for line in open(args.base_slack):
+            net, slack = line.rstrip("\n").split("\t")
+            slacks[net] = float(slack)
+    improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, args.anneal_moves, slacks,
+                       args.anneal_seed)
 
     # a register enable whose hold muxes stand far from its driver feeds them through a spare buffer beside them, so
     # that the long new wire breaks neither the slew limit nor the base's own paths on that net
+    # a base net of little slack whose new loads stand apart from its driver feeds them through a spare buffer beside
+    # the driver, so that the base's path on that net sees one short load
     isolated = 0
     enables = [g for g in new_gates if roles.get(g) == "enable"]
-    for net in sorted({base.pin_net[(g, "S")] for g in enables if (g, "S") in base.pin_net}):
+    enable_nets = {base.pin_net[(g, "S")] for g in enables if (g, "S") in base.pin_net}
+    read_nets = {base.pin_net[(g, p)] for g in gates for p in base.inputs(g) if (g, p) in base.pin_net}
+    tight_nets = {net for net in read_nets if slacks.get(net, math.inf) < args.isolate_slack}
+    for net in sorted(enable_nets | tight_nets):
         driver = base.driver(net)
         if driver is None or driver[0] == "PIN" or driver[0] in gates or driver[0] not in base.place:
             continue
         loads = [(g, p) for g, p in base.loads(net) if g in gates]
         points = [spares[spare_of[g]]["place"] for g, _ in loads]
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        if distance(middle, base.place[driver[0]]) < args.isolate_distance * 1000:
-            continue
+        if net in enable_nets:
+            if distance(middle, base.place[driver[0]]) < args.isolate_distance * 1000:
+                continue
+            near = middle
+        else:
+            if max(distance(p, base.place[driver[0]]) for p in points) < args.isolate_reach * 1000:
+                continue
+            near = base.place[driver[0]]
         if not free["buf"]:
             sys.exit(f"FAIL eco: no free spare buf to isolate {net}")
-        buffer = min(free["buf"], key=lambda name: distance(spares[name]["place"], middle))
+        buffer = min(free["buf"], key=lambda name: distance(spares[name]["place"], near))
         free["buf"].remove(buffer)
         name = f"eco_isolate_{isolated}"
         gate = f"eco_isolate_cell_{isolated}"
