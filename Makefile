@@ -176,6 +176,7 @@ layout-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) check-layout
+	$(if $(METAL_ONLY),$(MAKE) spare-trial)
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-routed
 	$(MAKE) xcheck
@@ -477,9 +478,71 @@ eco-synth: eco-src
 $(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
 	$(SYNTHESIS) $(ECO) $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
 
-# the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again
+# the released grade's revision is metal-only: its patch is mapped onto the spare types and laid onto the base's spares
+METAL_ONLY   := $(filter ptk,$(LEVEL))
+SPARE_SEED   ?= 1
+SPARE_TYPES   = $(shell sed -n 's/^set spare_types {\(.*\)}/\1/p' flow/levels/$(LEVEL).tcl)
+SPARE_NETLIST := $(ECO)/synth_spares.v
+SPARE_PATCH   = python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(SPARE_NETLIST) --lef $(ECO_LEF) \
+                --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
+                --scan-flops sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --spares $(BUILD)/spares.tsv \
+                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_c*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_c*' \
+                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED)
+METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/spare_edits.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
+
+# setup slack of every net of the routed base, which tells the spare assignment how late each input of the patch comes
+$(BUILD)/base_slack.tsv: $(BUILD)/route.odb flow/eco/base_slack.tcl
+	SLACK_FILE=$@ $(LAYOUT) flow/eco/base_slack.tcl > $(BUILD)/base_slack.log 2>&1 || (tail -20 $(BUILD)/base_slack.log; exit 1)
+
+$(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(LEVEL).tcl
+	@test -n "$(SPARE_TYPES)" || (echo "FAIL eco: no spare_types in flow/levels/$(LEVEL).tcl"; exit 1)
+	mkdir -p $(ECO)/spares
+	SYNTH_CELL_TYPES="$(SPARE_TYPES)" $(SYNTHESIS) $(ECO)/spares $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/spares/synth.log 2>&1 || (tail -20 $(ECO)/spares/synth.log; exit 1)
+	cp $(ECO)/spares/synth.v $@
+
+# trial assignment of the revision's patch onto the routed base's spares, as a check of the base: estimated setup slack
+# of the loop and of the near-wall comparison, and the spares left of each type; it must be seen to fail when a type
+# has no spare left
+SPARE_TRIAL := $(BUILD)/spare_trial
+TRIAL_FIGURES := "^trial: loop slack -\?[0-9]" "^trial: comparison slack -\?[0-9]"
+.PHONY: spare-trial
+spare-trial: eco-src
+	@test -f $(BUILD)/route.odb -a -f $(BUILD)/spares.tsv || (echo "FAIL spare-trial: no routed base with spares in $(BUILD)"; exit 1)
+	$(MAKE) --no-print-directory $(SPARE_NETLIST) $(BUILD)/base_slack.tsv
+	mkdir -p $(SPARE_TRIAL)
+	grep -v "	a21oi	" $(BUILD)/spares.tsv > $(SPARE_TRIAL)/spares_no_a21oi.tsv
+	! $(subst --spares $(BUILD)/spares.tsv,--spares $(SPARE_TRIAL)/spares_no_a21oi.tsv,$(SPARE_PATCH)) --anneal-moves 0 \
+	  --tcl $(SPARE_TRIAL)/no_a21oi.tcl --report $(SPARE_TRIAL)/no_a21oi.txt > $(SPARE_TRIAL)/no_a21oi.log 2>&1
+	grep -q "^FAIL eco: no free spare a21oi" $(SPARE_TRIAL)/no_a21oi.log
+	@echo "spare trial seen to fail on a base without a21oi spares"
+	$(SPARE_PATCH) --tcl $(SPARE_TRIAL)/edits.tcl --report $(SPARE_TRIAL)/report.txt --used $(SPARE_TRIAL)/spares_used.tsv > $(SPARE_TRIAL)/patch.log 2>&1 || \
+	  (cat $(SPARE_TRIAL)/patch.log; echo "FAIL spare-trial: the patch does not fit the spares"; exit 1)
+	cp $(BUILD)/route.odb $(SPARE_TRIAL)/base.odb
+	BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || \
+	  (tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: the trial session failed"; exit 1)
+	rm $(SPARE_TRIAL)/base.odb
+	for figure in $(TRIAL_FIGURES); do grep -q "$$figure" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure $$figure"; exit 1; }; done
+	for type in $$(awk -F'\t' 'NR > 2 {print $$2}' $(BUILD)/spares.tsv | sort -u); do \
+	  for where in overall "in the tracker region"; do \
+	    grep -q "^trial: spares left $$type [0-9]* of [0-9]* $$where" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure of $$type spares left $$where"; exit 1; }; \
+	  done; \
+	done
+	grep "^trial:" $(SPARE_TRIAL)/trial.log
+
+# the patch: changed cones of the revision's netlist copied into the routed base, then placed and routed again;
+# for a metal-only revision every new gate is a spare, rewired in place
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory $(ECO)/route.odb
+ifneq ($(METAL_ONLY),)
+$(ECO)/route.odb: $(ECO_NETLIST) $(SPARE_NETLIST) $(BUILD)/route.odb $(BUILD)/spares.tsv $(BUILD)/base_slack.tsv $(METAL_FLOW)
+	mkdir -p $(ECO)/patch
+	$(SPARE_PATCH) --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt --used $(ECO)/patch/spares_used.tsv
+	cp $(BUILD)/route.odb $(ECO)/base.odb
+	BUILD_DIR=$(ECO) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/eco_metal.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+	python3 scripts/eco_layers.py $(BUILD)/route.def $(ECO)/route.def > $(ECO)/patch/layers.txt
+	cat $(ECO)/patch/layers.txt
+	grep "^eco:\|^loop:" $(ECO)/eco.log
+else
 $(ECO)/route.odb: $(ECO_NETLIST) $(BUILD)/route.odb $(ECO_FLOW)
 	mkdir -p $(ECO)/patch
 	python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(ECO_NETLIST) --lef $(ECO_LEF) \
@@ -488,6 +551,7 @@ $(ECO)/route.odb: $(ECO_NETLIST) $(BUILD)/route.odb $(ECO_FLOW)
 	  --tcl $(ECO)/patch/edits.tcl --report $(ECO)/patch/report.txt
 	cp $(BUILD)/route.odb $(ECO)/base.odb
 	BUILD_DIR=$(ECO) $(LAYOUT) flow/eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+endif
 
 eco-gds: eco-layout
 	$(MAKE) --no-print-directory $(ECO)/ptk.gds
