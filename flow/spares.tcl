@@ -94,22 +94,27 @@ proc inputs_of {master} {
   return $pins
 }
 
-# nets that a spare flop takes: the core clock's root, the core reset (the reset net of most clk_core registers) and scan enable
+# nets that a spare flop takes: the core clock's root, the core reset and scan enable; the core reset is the reset net
+# of most registers, leaving out the tie cells that hold the reset pins of registers without one
 set clock_net [[$block findBTerm clk_core] getNet]
 set resets [dict create]
-foreach iterm [$clock_net getITerms] {
-  set reset [[$iterm getInst] findITerm RESET_B]
-  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} { dict incr resets [[$reset getNet] getName] }
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$reset getNet] eq "NULL"} continue
+  set driver [[$reset getNet] getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+  dict incr resets [[$reset getNet] getName]
 }
 set reset_net ""
 set most 0
 dict for {name count} $resets {
   if {$count > $most} { set most $count; set reset_net $name }
 }
-if {$reset_net eq ""} { error "spares: no core reset found on the registers of clk_core" }
+if {$reset_net eq ""} { error "spares: no reset net found on the registers" }
 set reset_net [$block findNet $reset_net]
+set reset_driver [[$reset_net getFirstOutput] getInst]
 set scan_enable [[$block findBTerm scan_en] getNet]
-puts "spares: flops on [$clock_net getName], reset [$reset_net getName] ($most registers of clk_core), scan enable [$scan_enable getName]"
+puts "spares: flops on [$clock_net getName], reset [$reset_net getName] from [$reset_driver getName] ($most registers), scan enable [$scan_enable getName]"
 
 # a group's tie cells follow its spares; each drives at most spare_tie_fanout pins, so that no tie net breaks the fanout limit
 set tie_master [$db findMaster $tie_low_cell]
