@@ -486,8 +486,8 @@ SPARE_NETLIST := $(ECO)/synth_spares.v
 SPARE_PATCH   = python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(SPARE_NETLIST) --lef $(ECO_LEF) \
                 --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
                 --scan-flops sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --spares $(BUILD)/spares.tsv \
-                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_c*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_c*' \
-                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED)
+                --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_cmin*,u_tracker.blob_cmax*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_cmin*,u_tracker.blob_cmax*' \
+                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED) --isolate-slack 1.5
 METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/spare_edits.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
 
 # setup slack of every net of the routed base, which tells the spare assignment how late each input of the patch comes

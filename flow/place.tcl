@@ -16,6 +16,12 @@ source flow/scan_stitch.tcl
 
 # timing-driven placement with the chains in, then trees for scan enable, resets and wide nets
 global_placement -timing_driven -density $placement_density
+if {[info procs finish_spares] ne ""} {
+  if {[info exists spare_tap_spares]} {
+    place_tap_spares
+  }
+  finish_spares
+}
 
 # a buffer at every port that switches, which repairs then keep
 buffer_ports

@@ -292,29 +292,80 @@ for {set gy [expr {[$core yMin] + $pitch_y / 2}]} {$gy < [$core yMax]} {incr gy 
   }
 }
 puts "spares: $tracker_groups groups over the tracker region, $other_groups elsewhere, $skipped grid points in a keep-out"
-set total 0
-foreach type [lsort [dict keys $counts]] {
-  puts "spares: [dict get $counts $type] $type"
-  incr total [dict get $counts $type]
-}
-set ties 0
-foreach inst [$block getInsts] {
-  if {[string match spare_*_tie_* [$inst getName]]} { incr ties }
-}
-puts "spares: $total spare cells and $ties tie cells"
-if {$total > $spare_max_cells} { error "spares: $total spare cells, over $spare_max_cells" }
 
-# supply pins of the new cells
+# tap spares beside registers whose inputs a change is likely to read, placed once timing-driven placement has put
+# those registers where they stay: a base net of little slack then feeds the change's distant loads through one of
+# them, and the change's first gates stand beside the net's driver
+proc place_tap_spares {} {
+  global block spare_tap_spares spare_tap_distance spare_tap_width spare_group_width row_height site_width
+  set group_width $spare_group_width
+  set spare_group_width $spare_tap_width
+  foreach {patterns types} $spare_tap_spares {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm CLK] eq "NULL"} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+          break
+        }
+      }
+    }
+    if {[llength $xs] == 0} { error "spares: no register matches $patterns" }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set candidates {}
+    set reach [dbu $spare_tap_distance]
+    for {set oy [expr {-$reach}]} {$oy <= $reach} {incr oy $row_height} {
+      for {set ox [expr {-$reach}]} {$ox <= $reach} {incr ox [expr {4 * $site_width}]} {
+        lappend candidates [list [expr {hypot($ox, $oy)}] $ox $oy]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate d ox oy
+      lassign [snap [expr {$cx + $ox}] [expr {$cy + $oy}]] px py
+      if {[make_group tap [group_cells $types 0] $px $py]} {
+        set placed 1
+        puts [format "spares: tap spares %s beside %d registers of %s, %.1f um from their centre" $types [llength $xs] $patterns [um $d]]
+        break
+      }
+    }
+    if {!$placed} { error "spares: no room for tap spares within $spare_tap_distance um of $patterns" }
+  }
+  set spare_group_width $group_width
+}
+
+# counts, supply pins and the list of spares, which the revision's patch and the spare checks read
+proc finish_spares {} {
+  global block build_dir counts spare_insts region spare_max_cells
+  set total 0
+  foreach type [lsort [dict keys $counts]] {
+    puts "spares: [dict get $counts $type] $type"
+    incr total [dict get $counts $type]
+  }
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_tie_* [$inst getName]]} { incr ties }
+  }
+  puts "spares: $total spare cells and $ties tie cells"
+  if {$total > $spare_max_cells} { error "spares: $total spare cells, over $spare_max_cells" }
+  global_connect
+
+  set listing [open $build_dir/spares.tsv w]
+  puts $listing [format "# tracker region %.2f %.2f %.2f %.2f um" {*}[lmap v $region {um $v}]]
+  puts $listing "name\ttype\tmaster\tgroup\tregion\tx_um\ty_um"
+  foreach inst $spare_insts {
+    regexp {^spare_([a-z]+[0-9]*)_([a-z0-9]+)_[0-9]+$} [$inst getName] - group type
+    lassign [$inst getLocation] x y
+    set where [expr {[inside [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $region] ? "tracker" : "other"}]
+    puts $listing [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f" [$inst getName] $type [[$inst getMaster] getName] $group $where [um $x] [um $y]]
+  }
+  close $listing
+}
+
+# the grid's and the loop's spares are in place before the chains are stitched; the tap spares follow placement
 global_connect
-
-# the list of spares, which the revision's patch and the spare checks read
-set listing [open $build_dir/spares.tsv w]
-puts $listing [format "# tracker region %.2f %.2f %.2f %.2f um" {*}[lmap v $region {um $v}]]
-puts $listing "name\ttype\tmaster\tgroup\tregion\tx_um\ty_um"
-foreach inst $spare_insts {
-  regexp {^spare_([a-z]+[0-9]*)_([a-z0-9]+)_[0-9]+$} [$inst getName] - group type
-  lassign [$inst getLocation] x y
-  set where [expr {[inside [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $region] ? "tracker" : "other"}]
-  puts $listing [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f" [$inst getName] $type [[$inst getMaster] getName] $group $where [um $x] [um $y]]
-}
-close $listing

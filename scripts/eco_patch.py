@@ -1183,7 +1183,8 @@ REQUIRED = 7.9
 BASE_STAGE_DELAY = 0.35
 
 
-def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves, slacks, seed=1):
+def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, moves, slacks, seed=1,
+                       arrivals=None):
     """Swaps the patch's gates between spares of their type so that the latest estimated arrival, and then the wire,
     falls. Each gate's delay grows with the span of the net that it drives, so chains of gates draw together."""
     # gates in the patch's own order, so that the swaps repeat from run to run
@@ -1227,6 +1228,7 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
 
     # a base net arrives as late as the base's own setup slack at its driver says, so that inputs that come late from
     # other units weigh more than those straight from registers; without a slack, after a stage for each gate between
+    arrivals = arrivals or {}
     depth = net_levels(base) if slacks else {}
     base_arrival = {}
     for net in nets:
@@ -1234,6 +1236,8 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
             continue
         if not slacks:
             base_arrival[net] = 0.0
+        elif net in arrivals:
+            base_arrival[net] = arrivals[net]
         elif net in slacks:
             base_arrival[net] = max(CLOCK_TO_OUTPUT, REQUIRED - slacks[net])
         else:
@@ -1246,18 +1250,27 @@ def improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pi
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     spans = {net: span(net) for net in nets}
-    # the latest arrival is judged on the patch's logic alone: a loop gate or a hold mux reads base nets whose slack
-    # is set by other loads, which would fix the maximum where no swap can move it
-    judged = [g for g in gates if roles.get(g) in ("comparison", "read word", "inverter")] if slacks else gates
+    # the latest arrival is judged on the patch's logic alone: a loop gate reads base nets whose slack is set by other
+    # loads, which would fix the maximum where no swap can move it; with the base's own arrivals a hold mux is judged
+    # too, since it ends the comparison's path at the flag's flop
+    judged_roles = ("comparison", "read word", "inverter") + (("enable",) if arrivals else ())
+    judged = [g for g in gates if roles.get(g) in judged_roles] if slacks else gates
 
     def cost():
         arrival = {}
         for gate in order:
-            start = max([arrival[driver_of[net]] if net in driver_of else base_arrival[net] for net in input_nets[gate]]
-                        or [0.0])
+            # a base net's new loads lengthen its wire, so a far tap arrives later
+            start = max([arrival[driver_of[net]] if net in driver_of else base_arrival[net] + WIRE_DELAY * spans[net]
+                         for net in input_nets[gate]] or [0.0])
             out = output_net.get(gate)
             arrival[gate] = start + STAGE_DELAY + (WIRE_DELAY * spans[out] if out else 0.0)
-        return max(arrival[g] for g in judged) + WIRE_WEIGHT * WIRE_DELAY * sum(spans.values())
+        # the latest arrival of each role counts on its own, so that the comparison's chain still draws together
+        # where the read word or a hold mux ends later
+        latest = {}
+        for g in judged:
+            role = roles.get(g, "comparison")
+            latest[role] = max(latest.get(role, 0.0), arrival[g])
+        return sum(latest.values()) + WIRE_WEIGHT * WIRE_DELAY * sum(spans.values())
 
     holder = {spare: gate for gate, spare in spare_of.items()}
     pool = collections.defaultdict(list)
@@ -1385,12 +1398,42 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         allowed[role] = chosen
         report.append(f"role {role}: {len(chosen)} groups nearest {home[0] / 1000:.0f} {home[1] / 1000:.0f} um hold its types")
 
+    # a first place for every gate: the mean of the cells that it connects to, the other gates' first places included,
+    # a few rounds, so that the patch's logic gathers between its registers and the base nets that it reads
+    mean_place = {}
+    for gate in new_gates:
+        fixed = []
+        for pin in lef_pins[base.master[gate]]:
+            net = base.pin_net.get((gate, pin))
+            if net is None or len(base.net_pins[net]) > 12:
+                continue
+            fixed.extend(base.place[other] for other, _ in base.net_pins[net] if other not in gates and other in base.place)
+        mean_place[gate] = centre(fixed) if fixed else location.get(gate, (0, 0))
+    for _ in range(30):
+        for gate in new_gates:
+            points = []
+            for pin in lef_pins[base.master[gate]]:
+                net = base.pin_net.get((gate, pin))
+                if net is None:
+                    continue
+                for other, _ in base.net_pins[net]:
+                    if other in (gate, "PIN"):
+                        continue
+                    if other in gates:
+                        points.append(mean_place[other])
+                    elif other in base.place and len(base.net_pins[net]) <= 12:
+                        points.append(base.place[other])
+            if points:
+                mean_place[gate] = centre(points)
+
     for gate in order:
         kind = family(base.master[gate])
         role = roles.get(gate, "comparison")
         fixed, patch = placed_neighbours(gate)
         inputs = [p for p in patch if p[1]]
-        if inputs:
+        if role in ("comparison", "read word"):
+            target = mean_place[gate]
+        elif inputs:
             # beside the deepest of its placed inputs, so that the slowest chain stays in one group where it can
             target = max(inputs, key=lambda p: p[0])[2]
         elif fixed or patch:
@@ -1414,12 +1457,15 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         groups_used[role].add(spares[spare]["group"])
 
     slacks = {}
+    arrivals = {}
     if args.base_slack:
         for line in open(args.base_slack):
-            net, slack = line.rstrip("\n").split("\t")
-            slacks[net] = float(slack)
+            fields = line.rstrip("\n").split("\t")
+            slacks[fields[0]] = float(fields[1])
+            if len(fields) > 2:
+                arrivals[fields[0]] = float(fields[2])
     improve_assignment(base, spares, spare_of, free, roles, level, gates, lef_pins, report, args.anneal_moves, slacks,
-                       args.anneal_seed)
+                       args.anneal_seed, arrivals)
 
     # a register enable whose hold muxes stand far from its driver feeds them through a spare buffer beside them, so
     # that the long new wire breaks neither the slew limit nor the base's own paths on that net
@@ -1428,7 +1474,9 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
     isolated = 0
     enables = [g for g in new_gates if roles.get(g) == "enable"]
     enable_nets = {base.pin_net[(g, "S")] for g in enables if (g, "S") in base.pin_net}
-    read_nets = {base.pin_net[(g, p)] for g in gates for p in base.inputs(g) if (g, p) in base.pin_net}
+    # a loop gate stands beside its net's driver already, and a buffer there would lengthen the loop
+    read_nets = {base.pin_net[(g, p)] for g in gates for p in base.inputs(g)
+                 if (g, p) in base.pin_net and roles.get(g) != "loop"}
     tight_nets = {net for net in read_nets if slacks.get(net, math.inf) < args.isolate_slack}
     for net in sorted(enable_nets | tight_nets):
         driver = base.driver(net)

@@ -25,13 +25,19 @@ set spare_region_quantile 0.01
 set spare_region_margin 50
 # content of a group: type and count; a list of types rotates over the groups, and N/M puts N in every M-th group
 # over the tracker region, the wall-margin patch's mapped types doubled (doc/floorplan.rst derives the counts)
-set spare_tracker_group {a21oi 3 o21ai 2 nor2 2 nand2 2 inv 2 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1}
+set spare_tracker_group {a21oi 3 o21ai 2 nor2 2 nand2 2 inv 2 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1/3}
 # elsewhere lighter
-set spare_other_group {inv 1 nand2 1 nor2 1 a21oi 1 o21ai 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/3 diode 1/3}
+set spare_other_group {inv 1 {nand2 nor2} 1 {a21oi o21ai} 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/4 diode 1/4}
 # loop spares beside the drivers of the two association-loop nets that the wall-margin patch gates (scripts/eco_patch.py
 # reports them as rewired): the new-track condition and the slots' claim term, as synthesized from the frozen RTL
 set spare_loop_spares {_030108_ {nand2b nor2b} _010710_ {nor2b nand2b}}
 set spare_loop_distance 20
+# a tap cluster beside the A2 registers, whose inputs (the blob list's entry) the near-wall comparison reads from nets
+# of weak drivers on the paths into the tracker's pre registers: the comparison's mapped types with a fifth to spare,
+# so that its twelve levels stay within the cluster rather than hop between grid groups
+set spare_tap_spares {{u_tracker.blob_cmin* u_tracker.blob_cmax*} {a21oi 34 o21ai 28 nor2 32 nand2 30 inv 14 xnor2 8 xor2 3 nand2b 4 nor2b 3 buf 4}}
+set spare_tap_distance 100
+set spare_tap_width 60
 # a group's rows are at most this wide, in um
 set spare_group_width 30
 # no group within this distance of the core's edge, where the pin corridors run, in um
