@@ -144,16 +144,142 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
 builds the buffer trees of ``scan_en`` and the resets, except where the level
 plans them (``ptk_133``, see the flow page).
 
-The design holds 10,405 ``clk_core`` flops (10,410 in the wall-margin
-revision), so the core chains hold 1,300 and 1,301 flops (1,301 and 1,302 in the
-revision). The plan allows at most 1,350 flops a chain, which loads in 54 us at
+The design holds 10,405 ``clk_core`` flops. The released grade's base adds 65
+spare flops (see below), so its core chains hold 1,308 and 1,309 flops, and its
+metal-only revision keeps them as they are. The 133.3 MHz grade has no spares,
+and its all-layer revision adds five flops, so its chains hold 1,300 and 1,301
+flops (1,301 and 1,302 in the revision). The plan allows at most 1,350 flops a chain, which loads in 54 us at
 the 25 MHz shift clock, with the eight core chains within one flop of each
 other. More chains would need scan ports beyond the nine that are frozen with
 the pins. The floorplan check holds exactly this on the placed and the routed
 DEF, and is seen to fail on a core chain of 1,351 flops and on core chains two
-flops apart (DEFs written by ``tests/cases/scan_chains_def.py``). The revision's
-new flops are stitched into the shortest core chains, one to a chain, so its
-chains keep the same balance.
+flops apart (DEFs written by ``tests/cases/scan_chains_def.py``). The
+133.3 MHz grade's revision stitches its new flops into the shortest core
+chains, one to a chain, so its chains keep the same balance.
+
+Spare cells
+-----------
+
+The released grade's base (``ptk``) carries spare cells, so that its
+wall-margin revision can be made on the same base layers with new metal and via
+masks alone (:doc:`eco`). They are of the types that small functional changes
+map onto: inverters, buffers, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, MUX2,
+NAND2 and NOR2 with one inverted input, the design's reset scan flop
+(``sg13g2_sdfrbpq_1``) and the antenna diode.
+
+``flow/spares.tcl`` places them after the first global placement and before
+the scan chains are stitched. Every spare is fixed, so the timing-driven
+placement and legalization work around it, and the chain stitch takes the spare
+flops by location. Gate inputs are tied low by the group's own tie cells, at
+most six pins to a tie, and outputs are left open. Gates, diodes, tie cells
+and tie nets are ``dont_touch``, so repair neither removes nor uses them. The
+flops are not, because a ``dont_touch`` flop stops the tree builder. They are
+clocked from the ``clk_core`` root, so the tree puts them on ungated leaves,
+take the core reset and ``scan_en``, and have D tied low. Spares are named
+``spare_GROUP_TYPE_N`` and listed in ``build/ptk/spares.tsv``.
+
+The groups stand on two regular grids, none in a memory halo, in the channel
+between the blob lists or within 40 um of the core's edge, where the pin
+corridors run. The tracker region is the box of the tracker's registers as
+first placed, between the 1% and 99% quantiles, widened by 50 um. Its groups
+stand on a 150 by 140 um grid from 10 um inside the region, each group whole
+inside it. The other groups stand on a 150 um grid over the rest of the core.
+A group's cells form rows of at most 30 um, its tie cells at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - content
+     - count
+   * - tracker
+     - 3 AOI21, 2 OAI21, 2 NOR2, 2 NAND2, 2 INV, XNOR2, one of XOR2, NAND2B and
+       NOR2B in turn, MUX2, BUF, flop, diode
+     - 33
+   * - other
+     - INV, NAND2, NOR2, AOI21, OAI21, BUF or MUX2 in turn, one of XNOR2, XOR2,
+       NAND2B and NOR2B in turn, a flop and a diode in every third group
+     - 94
+   * - loop
+     - NAND2B and NOR2B beside each of the two loop nets' drivers
+     - 2
+
+The tracker content is derived from the wall-margin patch mapped onto these
+types. Mapped on release 1.2's base, the patch holds 163 gates and five flops,
+and 138 of the gates fall in the tracker region: 32 AOI21, 29 NOR2, 25 OAI21,
+24 NAND2, 13 INV, 6 XNOR2, 3 NOR2B, 2 XOR2, 2 NAND2B and one OR2, which the
+revision builds from a NAND2B and an inverter. The revision must leave half of
+every type free in the region, so the region holds at least twice each figure,
+with room for the patch to shift. The rest of the patch, the read word, lies
+near the control registers and the bridge.
+
+The loop spares stand beside the drivers of ``_030108_`` and ``_010710_``,
+the two association-loop nets that the revision gates with the near-wall flag,
+as first placed (1.4 um away). The loop pays about 2.9 ps for every micrometre
+that its gate stands from the driver, so a spare 20 um away costs about 60 ps,
+and a grid spare could cost over 0.3 ns.
+
+``make spare-count`` counts the spares of the routed base by type and region,
+checks that every listed spare is present, fixed and in place, and holds the
+total to ``spare_max_cells`` (1,300). The planned-size check counts the
+synthesized netlist, which has no spares. In the final whole sign-off run the
+base held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - all
+     - tracker region
+   * - INV
+     - 160
+     - 66
+   * - BUF
+     - 80
+     - 33
+   * - NAND2
+     - 160
+     - 66
+   * - NOR2
+     - 160
+     - 69
+   * - AOI21
+     - 193
+     - 102
+   * - OAI21
+     - 160
+     - 69
+   * - XOR2
+     - 35
+     - 12
+   * - XNOR2
+     - 57
+     - 33
+   * - MUX2
+     - 80
+     - 36
+   * - NAND2B
+     - 36
+     - 13
+   * - NOR2B
+     - 36
+     - 15
+   * - flop
+     - 65
+     - 33
+   * - diode
+     - 65
+     - 34
+   * - total
+     - 1,287
+     - 581
+
+The 1,287 spares are 2.99% of the 43,087 logic cells, and 482 tie cells serve
+them. Their cost in power and timing is in ``runs/spare_base.rst``.
+``runs/spares.png`` shows the placed base with the tracker region (red box),
+its groups (red), the other groups (blue) and the loop spares (green).
+
+.. image:: ../runs/spares.png
 
 Margins at 133.3 MHz
 --------------------

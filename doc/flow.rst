@@ -108,11 +108,49 @@ description of the 133.3 MHz grade is ``design.json`` with the period of
 ``clk_core`` set to 7.5 ns, written by ``scripts/level_design.py`` from the
 level's period file (``make LEVEL=ptk_133 level-design``).
 
-The released level's files are untouched by the grade.
-``flow/levels/ptk.tcl`` sets nothing, ``constraints/period_ptk.sdc`` holds
-8.5 ns, and the stamps of a level leave out the other level's period file,
-mode files and settings, so that the released layout rebuilds byte for byte as
-it was released and keeps its recorded figures.
+The stamps of a level leave out the other level's period file, mode files and
+settings, so that a change to one level leaves the other's layout as it was.
+The 133.3 MHz grade rebuilds byte for byte as released in 1.2.
+
+Since release 1.3, ``flow/levels/ptk.tcl`` gives the released level three
+choices of its own. Its stages read the flow platform's cell Liberty
+(revision 0.1.3), which sign-off reads, and its signal pins come from
+``flow/pins_released.tcl``, as the grade's do. It also carries spare cells
+for a metal-only revision, placed by ``flow/spares.tcl`` with the settings
+below (:doc:`floorplan`). ``SPARE_CELLS=0`` builds it without them, to measure
+what they cost (``runs/spare_base.rst``). Its layout constraints
+(``constraints/ptk_flow.sdc``) set a hold uncertainty of 0.1 ns at the
+memories' clock pins, in place of the clocks' 0.05 ns, because hold into the
+background banks' mask inputs lost about 0.1 ns between the global route's
+estimate and the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - purpose
+   * - ``spare_masters``, ``spare_types``
+     - 13 types
+     - the cell of each spare type, and the synthesis families onto which the
+       revision's patch is mapped
+   * - ``spare_pitch``, ``spare_tracker_pitch``, ``spare_region_inset``
+     - 150 um, 150 by 140 um, 10 um
+     - the two grids of groups
+   * - ``spare_region_registers``, ``spare_region_quantile``,
+       ``spare_region_margin``
+     - ``u_tracker.*``, 0.01, 50 um
+     - the tracker region, from its registers as first placed
+   * - ``spare_tracker_group``, ``spare_other_group``
+     - 17 and about 8 cells
+     - the content of each group
+   * - ``spare_loop_spares``, ``spare_loop_distance``
+     - two loop nets, 20 um
+     - NAND2B and NOR2B beside each loop net's driver
+   * - ``spare_group_width``, ``spare_edge_clearance``, ``spare_tie_fanout``,
+       ``spare_max_cells``
+     - 30 um, 40 um, 6, 1,300
+     - rows of a group, the pin corridors, pins to a tie cell, the ceiling
 
 ``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade, each a
 setting of ``flow/settings.tcl`` that the released level leaves at its default.
