@@ -144,8 +144,8 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``repair_design`` then
 builds the buffer trees of ``scan_en`` and the resets, except where the level
 plans them (``ptk_133``, see the flow page).
 
-The design holds 10,405 ``clk_core`` flops. The released grade's base adds 65
-spare flops (see below), so its core chains hold 1,308 and 1,309 flops, and its
+The design holds 10,405 ``clk_core`` flops. The released grade's base adds 57
+spare flops (see below), so its core chains hold 1,307 and 1,308 flops, and its
 metal-only revision keeps them as they are. The 133.3 MHz grade has no spares,
 and its all-layer revision adds five flops, so its chains hold 1,300 and 1,301
 flops (1,301 and 1,302 in the revision). The plan allows at most 1,350 flops a chain, which loads in 54 us at
@@ -186,6 +186,18 @@ stand on a 150 by 140 um grid from 10 um inside the region, each group whole
 inside it. The other groups stand on a 150 um grid over the rest of the core.
 A group's cells form rows of at most 30 um, its tie cells at the end.
 
+Two kinds of spares stand where the wall-margin change is expected rather
+than on the grids. The loop spares stand beside the drivers of ``_030108_``
+and ``_010710_``, the two association-loop nets that the revision gates with
+the near-wall flag, as first placed (1.4 um away). The loop pays about 2.9 ps
+for every micrometre that its gate stands from the driver, so a grid spare
+could cost over 0.3 ns. The tap cluster stands beside the A2 registers
+(``blob_cmin``, ``blob_cmax``), placed once timing-driven placement has put
+them where they stay, because it holds no flop and so need not join the
+chains. The near-wall comparison reads the blob list's entry from nets of weak
+drivers beside those registers, and its twelve levels must end in the flag's
+flop within the cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -194,36 +206,44 @@ A group's cells form rows of at most 30 um, its tie cells at the end.
      - count
    * - tracker
      - 3 AOI21, 2 OAI21, 2 NOR2, 2 NAND2, 2 INV, XNOR2, one of XOR2, NAND2B and
-       NOR2B in turn, MUX2, BUF, flop, diode
+       NOR2B in turn, MUX2, BUF, flop, and a diode in every third group
      - 33
    * - other
-     - INV, NAND2, NOR2, AOI21, OAI21, BUF or MUX2 in turn, one of XNOR2, XOR2,
-       NAND2B and NOR2B in turn, a flop and a diode in every third group
+     - INV, NAND2 or NOR2, AOI21 or OAI21, BUF or MUX2, one of XNOR2, XOR2,
+       NAND2B and NOR2B in turn, and a flop and a diode in every fourth group
      - 94
    * - loop
      - NAND2B and NOR2B beside each of the two loop nets' drivers
      - 2
+   * - tap
+     - 34 AOI21, 28 OAI21, 32 NOR2, 30 NAND2, 14 INV, 8 XNOR2, 3 XOR2,
+       4 NAND2B, 3 NOR2B, 4 BUF, in rows of 60 um
+     - 1
 
-The tracker content is derived from the wall-margin patch mapped onto these
-types. Mapped on release 1.2's base, the patch holds 163 gates and five flops,
-and 138 of the gates fall in the tracker region: 32 AOI21, 29 NOR2, 25 OAI21,
-24 NAND2, 13 INV, 6 XNOR2, 3 NOR2B, 2 XOR2, 2 NAND2B and one OR2, which the
-revision builds from a NAND2B and an inverter. The revision must leave half of
-every type free in the region, so the region holds at least twice each figure,
-with room for the patch to shift. The rest of the patch, the read word, lies
-near the control registers and the bridge.
+The tracker and tap content is derived from the wall-margin patch mapped onto
+these types. Mapped on the spare base, the patch holds 126 gates of near-wall
+comparison (29 AOI21, 27 NOR2, 25 NAND2, 24 OAI21, 10 INV, 6 XNOR2, 3 NAND2B
+and 2 XOR2), 35 of read word, two loop gates, five hold multiplexers and five
+flops. The tap cluster holds the comparison's types with about a fifth to
+spare. The tracker groups hold, in the region, at least twice the patch's
+other use of each type, so that the revision leaves half of every type free
+there. The read word lies near the control registers and the bridge, which
+the other groups serve.
 
-The loop spares stand beside the drivers of ``_030108_`` and ``_010710_``,
-the two association-loop nets that the revision gates with the near-wall flag,
-as first placed (1.4 um away). The loop pays about 2.9 ps for every micrometre
-that its gate stands from the driver, so a spare 20 um away costs about 60 ps,
-and a grid spare could cost over 0.3 ns.
+The comparison first took grid spares only. Its gates then spread over
+eleven groups up to 600 um apart, each hop cost 0.3 to 1.1 ns on a weak spare
+driving a long wire, and the taps on the entry nets slowed the base's paths
+into the tracker's ``pre`` registers by about 1 ns. Sign-off setup of the
+revision ranged from -0.29 to +0.17 ns over the assignments tried. With the
+tap cluster the comparison keeps +3.3 ns in the layout flow's own timing
+(``runs/spare_base.rst``).
 
 ``make spare-count`` counts the spares of the routed base by type and region,
 checks that every listed spare is present, fixed and in place, and holds the
 total to ``spare_max_cells`` (1,300). The planned-size check counts the
-synthesized netlist, which has no spares. In the final whole sign-off run the
-base held:
+synthesized netlist, which has no spares. At commit a5af795 (``make spare-count`` on the routed base) the base held the
+following spares. The tap cluster's origin lies just west of the tracker
+region's box, so its cells count as other.
 
 .. list-table::
    :header-rows: 1
@@ -232,49 +252,49 @@ base held:
      - all
      - tracker region
    * - INV
-     - 160
+     - 174
      - 66
    * - BUF
-     - 80
+     - 84
      - 33
    * - NAND2
-     - 160
+     - 143
      - 66
    * - NOR2
-     - 160
-     - 69
+     - 145
+     - 66
    * - AOI21
-     - 193
-     - 102
+     - 180
+     - 99
    * - OAI21
-     - 160
+     - 141
      - 69
    * - XOR2
-     - 35
+     - 38
      - 12
    * - XNOR2
-     - 57
+     - 65
      - 33
    * - MUX2
      - 80
      - 36
    * - NAND2B
-     - 36
+     - 40
      - 13
    * - NOR2B
-     - 36
+     - 39
      - 15
    * - flop
-     - 65
+     - 57
      - 33
    * - diode
-     - 65
-     - 34
+     - 35
+     - 11
    * - total
-     - 1,287
-     - 581
+     - 1,221
+     - 552
 
-The 1,287 spares are 2.99% of the 43,087 logic cells, and 482 tie cells serve
+The 1,221 spares are 2.83% of the 43,087 logic cells, and 449 tie cells serve
 them. Their cost in power and timing is in ``runs/spare_base.rst``.
 ``runs/spares.png`` shows the placed base with the tracker region (red box),
 its groups (red), the other groups (blue) and the loop spares (green).
