@@ -5,4 +5,4 @@ s/^\( *- u_background\.g_bank\\\[0\\\]\.u_bank\.u_macro RM_IHPSG13_1P_512x64_c2_
 # one pixel pin moved to the north edge
 /^ *- s_axis_tdata\[0\] + NET/,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 400000 1530540 )/
 # one signal wire lifted to TopMetal1
-/^ *- s_axis_tdata\[0\] ( PIN/,/;$/s/ROUTED Metal3/ROUTED TopMetal1/
+/^ *- s_axis_tdata\[0\] ( PIN/,/;$/s/ROUTED Metal[1-5]/ROUTED TopMetal1/
