@@ -44,7 +44,7 @@ $(BUILD)/cts.stamp: FORCE
 $(BUILD)/groute.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/groute.tcl flow/loop.tcl
 $(BUILD)/route.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/route.tcl flow/loop.tcl
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/route.tcl flow/loop.tcl $(ROUTED_CLOCK_HOOK)
 
 # synthesis
 synth: $(BUILD)/synth.v

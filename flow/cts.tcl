@@ -51,7 +51,11 @@ foreach entry [lrange [lsort -integer -index 0 $neighbours] 0 [expr {$eco_leaf_s
 cap_leaves u_tracker_a2 $a2_leaf
 
 # trees for clk_core and clk_fabric, skew bounded so that it is not spent on timing
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set cts_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {$cts_max_diameter ne ""} {
+  lappend cts_options -sink_clustering_max_diameter $cts_max_diameter
+}
+clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree

@@ -10,6 +10,15 @@ set_routing_layers -signal $signal_layers
 # detailed route on the global route's guides
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
+# where the level asks for it, the routed clock tree is evened out within routed_clock_skew by the layout tool's own hook,
+# rerouted and extracted, before fill; a level that asks for it without the hook stops here
+if {$routed_clock_skew ne ""} {
+  if {![info exists ::env(ROUTED_CLOCK_HOOK)] || ![file exists $::env(ROUTED_CLOCK_HOOK)]} {
+    error "routed_clock_skew is set to $routed_clock_skew but ROUTED_CLOCK_HOOK names no file"
+  }
+  source $::env(ROUTED_CLOCK_HOOK)
+}
+
 # plain fill, since decap cells break the kit's Metal1 spacing
 filler_placement $fill_cells
 global_connect

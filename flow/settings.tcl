@@ -74,6 +74,10 @@ set cts_cluster_size 8
 # routing adds about 0.1 ns to the built skew, so the bound leaves that room under the routed target below
 set cts_max_skew 0.08
 set cts_leaf_buffer sg13g2_buf_4
+# largest span of a leaf's sinks in um (empty: the tree builder's own)
+set cts_max_diameter ""
+# the routed tree evened out once more within this skew in ns, by the layout hook ROUTED_CLOCK_HOOK (empty: not at all)
+set routed_clock_skew ""
 # leaves left with room for the flops of the wall-margin revision
 set eco_leaf_size 6
 set eco_leaf_gates {u_regs.u_ctrl_gate u_regs.u_detect_gate u_regs.u_window_gate}

@@ -6,6 +6,12 @@ set cell_liberty_dir $platform/lib
 # the signal pins as released, so that the abstract keeps its footprint and pins
 set pin_placement flow/pins_released.tcl
 
+# clock tree: with the spare flops the builder's own tree spread the routed clk_core registers over 0.208 ns against
+# 0.20, with the latest at 1.998 ns against 2.0; leaves of at most 60 um keep their wires short, which took 0.34 ns
+# off the insertion, and the routed tree evened out within 0.1 ns brings the spread to 0.162 ns (runs/clock_tree.rst)
+set cts_max_diameter 60
+set routed_clock_skew 0.1
+
 # spare cells for a metal-only revision (flow/spares.tcl); each type is the cell that a small change maps onto
 set spare_masters {
   inv sg13g2_inv_1 buf sg13g2_buf_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
