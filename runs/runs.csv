@@ -42,3 +42,7 @@ base-spares-estimates,sign-off timing,0.757,0.00,0.001,,,,ptk with spares and es
 base-nospares,sign-off timing,0.559,0.00,0.088,,,1119900,ptk at 8f2670a with SPARE_CELLS=0 and the memories' hold uncertainty in the layout constraints: 43.91 mW; IR 0.050%; 57530 placed cells
 base-spares,sign-off timing,0.901,0.00,0.076,,,1142900,ptk at 8f2670a with 1221 spares and 439 tie cells: 45.17 mW; IR 0.086%; 59707 placed cells; 884 hold cells
 base-spares-final,sign-off timing,0.688,0.00,0.063,,,1140700,ptk at 4234edb with 1287 spares (33 tracker groups and 94 others) and 482 tie cells: 44.36 mW; IR 0.043%; 59728 placed cells; core reset recovery +1.042 ns
+clock-tree-e0,route,0.74,0.00,0.05,,,,ptk at 2049ea9: clk_core registers spread 0.208 ns (bound 0.20); latest 1.998 ns
+clock-tree-e2,route,1.00,0.00,0.08,,,,leaves of at most 60 um: spread 0.201 ns; latest 1.659 ns; dropped
+clock-tree-e4,route,0.70,0.00,0.03,,,,routed tree evened out within 0.1 ns: spread 0.144 ns; latest 2.137 ns over 2.0; dropped
+clock-tree-e8,route,0.96,0.00,0.03,,,,leaves of at most 60 um and the routed tree evened out before fill: spread 0.162 ns; latest 1.733 ns; kept (sign-off slack alone +0.822/+0.050)
