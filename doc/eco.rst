@@ -85,3 +85,205 @@ through a ``sg13g2_buf_1`` of its own, so that the paths from the labeler to
 the tracker keep their time (``runs/grade_revision.rst``). In the sixth whole
 sign-off run seven nets took such a buffer, 154 cells were added and 12
 moved, and the revision kept +0.160 ns of setup and +0.189 ns on its loop.
+
+Metal-only revision of the released grade
+-----------------------------------------
+
+From release 1.3 the released grade's base ``ptk`` carries spare cells
+(:doc:`floorplan`, Spare cells), and its revision ``ptk_eco`` is made again
+as a change of metal and via layers alone: no cell is added, removed, moved or
+resized, fill included, and only the wiring of Metal1 to Metal5 and Via1 to
+Via4 changes. If the wall-margin rule is accepted after the base masks are
+made, the revision is built on those masks. The 133.3 MHz grade keeps its
+all-layer revision of release 1.2 above.
+
+The revision is a scripted change of the routed base (``make eco-gds``,
+``flow/eco/eco_metal.tcl``):
+
+1. The patched RTL is synthesized as before, and synthesized once more onto
+   the spare types alone (``build/eco/synth_spares.v``), so that every gate of
+   the patch is one of the types that the groups hold.
+2. ``scripts/eco_patch.py --spares`` finds the registers whose next state
+   differs from the base's, takes their changed fan-in cones from the
+   spare-mapped netlist and assigns each gate to a free spare of its type:
+   the loop's gates first, to the loop spares beside the new-track
+   condition's driver; then the near-wall comparison, within as few groups as
+   possible and starting from the tap cluster beside the A2 registers; then
+   the read word. Each gate starts from the mean place of the pins that it
+   joins, and the cost of a choice is the latest arrival at its inputs, read
+   from the base's own extracted timing (``flow/eco/base_slack.tcl``), plus
+   the wire to the spare. A base net whose slack is under 1.5 ns feeds
+   distant new loads through a spare buffer of its own, so that its base
+   paths keep their time.
+3. The margin bits and the near-wall flag take spare flops near the A2
+   registers. Each stays on its own ungated ``clk_core`` leaf, where the base
+   put it, and takes its register's enable through a spare MUX2 that holds
+   the flop's output, in place of the RTL's clock gate. The equivalence check
+   proves the revision's netlist against its RTL with those enables. No clock
+   pin moves, so the clock tree is the base's, and the sign-off's
+   ``[frozen]`` table holds it with no exception.
+4. The edits are connections alone (``flow/eco/spare_edits.tcl`` and the
+   patch's ``edits.tcl``): a spare's tied inputs are freed and joined to the
+   patch's nets, its output joined to its load. The touched nets lose their
+   wires and are routed again. Antennas are met by the router's layer choice,
+   with the groups' spare diodes in reserve, and hold by spare buffers only.
+   The script ends by comparing every cell's master, place and orientation
+   with the base's and stops on any difference.
+
+``signoff/ptk_eco.toml``'s ``[frozen]`` table keeps the base layers, the pins
+and their order, the outline and the clock tree. Since a metal-only revision
+adds and moves no cell, the sign-off's goal of at most 300 cells always holds
+there. The project's own check ``make eco-spare-check``
+(``scripts/eco_spares_check.py``) therefore counts the spares used plus the
+base cells rewired against 300, and fails when fewer than half of the spares
+of any type are left free, overall or in the tracker region. It is seen to
+fail on a revision that takes 60% of the tracker region's NAND2 spares, and on
+one of 30 spares and 280 rewired cells. ``scripts/eco_layers.py`` compares the
+revision's routed DEF with the base's layer by layer and lists the layers
+that differ: the masks that the revision needs.
+
+The spare-mapped patch, as assigned at commit 9356558 (layout flow in
+``build/eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - spares
+   * - near-wall comparison
+     - 126: AOI21 29, NOR2 27, NAND2 25, OAI21 24, INV 10, XNOR2 6,
+       NAND2B 3, XOR2 2
+   * - read word of the margin bits
+     - 35: AOI21 10, INV 8, OAI21 8, NAND2 3, NOR2B 3, NOR2 2, BUF 1
+   * - association loop
+     - 2 NAND2B (loop spares)
+   * - enables of the new flops
+     - 5 MUX2
+   * - new flops
+     - 5 spare flops
+   * - other
+     - 1 INV, 3 BUF feeding distant loads of base nets
+   * - total
+     - 177 spares and 7 base cells rewired (184, at most 300), 339 nets
+       routed again
+
+Spares used and left, by type, from ``make eco-spare-check`` on that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - used
+     - free
+     - of
+     - used in the tracker region
+     - free there
+     - of
+   * - INV
+     - 19
+     - 155
+     - 174
+     - 3
+     - 63
+     - 66
+   * - BUF
+     - 4
+     - 80
+     - 84
+     - 2
+     - 31
+     - 33
+   * - NAND2
+     - 28
+     - 115
+     - 143
+     - 0
+     - 66
+     - 66
+   * - NOR2
+     - 29
+     - 116
+     - 145
+     - 0
+     - 66
+     - 66
+   * - AOI21
+     - 39
+     - 141
+     - 180
+     - 4
+     - 95
+     - 99
+   * - OAI21
+     - 32
+     - 109
+     - 141
+     - 4
+     - 65
+     - 69
+   * - XOR2
+     - 2
+     - 36
+     - 38
+     - 0
+     - 12
+     - 12
+   * - XNOR2
+     - 6
+     - 59
+     - 65
+     - 0
+     - 33
+     - 33
+   * - MUX2
+     - 5
+     - 75
+     - 80
+     - 5
+     - 31
+     - 36
+   * - NAND2B
+     - 5
+     - 35
+     - 40
+     - 2
+     - 11
+     - 13
+   * - NOR2B
+     - 3
+     - 36
+     - 39
+     - 1
+     - 14
+     - 15
+   * - flop
+     - 5
+     - 52
+     - 57
+     - 4
+     - 29
+     - 33
+   * - diode
+     - 0
+     - 35
+     - 35
+     - 0
+     - 11
+     - 11
+   * - total
+     - 177
+     - 1,044
+     - 1,221
+     - 25
+     - 527
+     - 552
+
+The tap cluster beside the A2 registers stands outside the tracker region's
+grid, so the comparison's gates, which it holds, count as used outside the
+region. No spare diode and no hold buffer was needed.
+
+Masks: ``scripts/eco_layers.py`` finds wiring changed on Metal1 (343 nets),
+Via1 (342), Metal2 (352), Via2 (339), Metal3 (342), Via3 (225), Metal4 (225),
+Via4 (143) and Metal5 (143), and no other layer. The revision therefore needs
+new masks for Metal1 to Metal5 and Via1 to Via4, and takes every other mask
+from the base.

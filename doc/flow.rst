@@ -112,7 +112,7 @@ The stamps of a level leave out the other level's period file, mode files and
 settings, so that a change to one level leaves the other's layout as it was.
 The 133.3 MHz grade rebuilds byte for byte as released in 1.2.
 
-Since release 1.3, ``flow/levels/ptk.tcl`` gives the released level three
+Since release 1.3, ``flow/levels/ptk.tcl`` gives the released level four
 choices of its own. Its stages read the flow platform's cell Liberty
 (revision 0.1.3), which sign-off reads, and its signal pins come from
 ``flow/pins_released.tcl``, as the grade's do. It also carries spare cells
@@ -122,7 +122,8 @@ what they cost (``runs/spare_base.rst``). Its layout constraints
 (``constraints/ptk_flow.sdc``) set a hold uncertainty of 0.1 ns at the
 memories' clock pins, in place of the clocks' 0.05 ns, because hold into the
 background banks' mask inputs lost about 0.1 ns between the global route's
-estimate and the extracted wires.
+estimate and the extracted wires. Its clock tree has short leaves and is
+evened out once more after detailed routing (Clock tree, below).
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,12 @@ estimate and the extracted wires.
        ``spare_max_cells``
      - 30 um, 40 um, 6, 1,300
      - rows of a group, the pin corridors, pins to a tie cell, the ceiling
+   * - ``cts_max_diameter``
+     - 60 um
+     - largest span of a leaf's sinks, so that leaf wires stay short
+   * - ``routed_clock_skew``
+     - 0.1 ns
+     - the routed tree evened out within this skew before fill
 
 ``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade, each a
 setting of ``flow/settings.tcl`` that the released level leaves at its default.
@@ -258,7 +265,18 @@ with at most eight sinks a cluster, because Liberty's fanout limit of 8 binds
 clock nets on IHP, and with a skew bound of 0.08 ns so that skew is not spent
 on timing. Routing adds about 0.1 ns of skew to the built tree (with a bound of
 0.15 ns the registers spread 0.119 ns after the tree and 0.238 ns after
-routing), so the bound leaves that room under the routed target of 0.2 ns. After the tree ``clock_tree_built`` is set and the SDC is read again,
+routing), so the bound leaves that room under the routed target of 0.2 ns.
+In the released level's spare base that room did not suffice: the registers
+spread 0.208 ns once routed, and the latest arrived at 1.998 ns against 2.0
+(``runs/clock_tree.rst``). That level therefore builds leaves of at most
+60 um (``cts_max_diameter``), which took a third of a nanosecond off the
+insertion, and after detailed routing evens out the routed tree within
+0.1 ns (``routed_clock_skew``): the layout tool's own repair of a routed tree,
+which resizes and moves clock cells, reroutes the nets that it touched and
+extracts, and undoes a round that worsens slack. That step is the layout hook
+``ROUTED_CLOCK_HOOK`` named in ``tools/``, and ``flow/route.tcl`` stops if a
+level asks for it and the hook is missing. The routed spread is then 0.162 ns
+and the latest arrival 1.733 ns. After the tree ``clock_tree_built`` is set and the SDC is read again,
 so that the port budgets count from the mean clock arrival. Repair then fixes
 design rules, setup and hold, with a hold margin of 0.1 ns for the memories'
 inputs, and the placement is legalized.
@@ -436,6 +454,47 @@ fail:
 ``scan-shift-routed`` runs ``scan-shift`` with ``NETLIST`` set to the routed
 netlist and the placement log as the stitch record. The routed chains hold the
 hold repair's delay cells, which the trace passes like buffers.
+
+Spare checks
+~~~~~~~~~~~~
+
+A level whose settings list spares (``spare_masters``, so ``ptk`` alone) has
+three more own checks, each run by ``make layout-checks`` or ``make
+eco-own-checks`` and each seen to fail on a bad input first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it judges
+     - seen to fail on
+   * - ``spare-count`` (``scripts/spare_count.py``)
+     - every spare of ``spares.tsv`` in the routed DEF, fixed, with its
+       master and at its place; no spare in the DEF that the listing lacks;
+       the total at most ``spare_max_cells``; prints the count by type and
+       region, and the share of the logic cells
+     - ``tests/cases/spares_bad_def.sed`` (a spare removed, one moved, one
+       free and one unlisted) under a ceiling of 1,000
+   * - ``spare-trial`` (``flow/eco/spare_trial.tcl``)
+     - the wall-margin patch assigned onto the placed base's spares as the
+       revision would assign it; prints the estimated setup slack of the loop
+       and of the near-wall comparison, and the spares left of each type,
+       overall and in the tracker region, and fails if a figure is missing or
+       the patch does not fit
+     - a spare listing without AOI21
+   * - ``eco-spare-check`` (``scripts/eco_spares_check.py``)
+     - the revision against the base: spares used plus base cells rewired at
+       most 300, and at least half of every spare type free, overall and in
+       the tracker region
+     - a revision that takes 60% of the tracker region's NAND2 spares
+       (``tests/cases/spare_revision_def.py``), and one of 30 spares and 280
+       rewired cells
+
+``make picture-spares`` draws ``runs/spares.png`` from the placed DEF and the
+listing. ``make LEVEL=ptk handoff-grade`` compares the base's abstract with
+release 1.2's (``flow/abstract_released.lef``, made from that release's
+abstract by ``scripts/freeze_abstract.py``) in footprint and pins, as
+``make LEVEL=ptk_133 handoff-grade`` compares the grade's with the base's.
 
 Every layout run takes its thread count from ``THREADS`` (default 8).
 

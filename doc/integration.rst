@@ -41,6 +41,37 @@ copies.
      - ``build/ptk_133/handoff``
      - ``build/eco_133/handoff``
 
+Spare cells and a revision by metal masks
+-----------------------------------------
+
+From release 1.3 the released grade's base ``ptk`` carries 1,221 spare cells
+in fixed groups with their own tie cells (:doc:`floorplan`, Spare cells), and
+its wall-margin revision ``ptk_eco`` rewires spares alone (:doc:`eco`). For the
+chip this means:
+
+- The base GDS of release 1.3 differs from release 1.2's in every layer: the
+  spares, their ties and their diodes stand among the cells, the layout
+  stages read the sign-off's cell Liberty revision, and the clock tree and
+  repair are built anew. Its abstract does not differ: ``make LEVEL=ptk
+  handoff-grade`` compares the base's ``ptk.lef`` with release 1.2's
+  (``flow/abstract_released.lef``) in footprint and pins, and ``make signoff``
+  runs that comparison. The chip's floorplan, its routing to the block's pins
+  and its power connection stay as they were; the block's GDS, netlist,
+  parasitics and timing models are new.
+- The revision differs from the base in the wiring of Metal1 to Metal5 and
+  Via1 to Via4 alone. Every cell, fill included, stands as in the base, the
+  power grid's special wires and TopMetal1 and TopMetal2 are the base's, and
+  the pins, outline and clock tree are frozen against it. If the wall-margin
+  rule is accepted after the chip's masks are made, the revision needs new
+  masks for those nine layers only, over the base's front end.
+- Only ``ptk`` carries spares. The 133.3 MHz grade, ``ptk_133`` and
+  ``ptk_133_eco``, is release 1.2's byte for byte, and its revision adds and
+  moves cells, so it needs new base layers. A chip that may take the rule
+  after its masks are made must therefore carry ``ptk`` in both places, one
+  copy for each camera head, both at 117.6 MHz. A chip that takes
+  ``ptk_133`` for the faster head can take the rule in that copy only with a
+  new set of base masks.
+
 Clocks and resets
 -----------------
 
@@ -177,9 +208,10 @@ revisions (in the run of cdc009d, +0.7242 and +0.0604 ns against sign-off's
 
 The base and revision sets of a grade differ where the revision changed the
 design. The revision implements ``wall_margin`` in ``CTRL[15:12]``
-(:doc:`eco`), so its netlist, GDS, parasitics and timing models are its own. It
-adds 141 cells to the base and removes 18 (``runs/eco.rst``, run of commit
-cdc009d). Its SPEF files held 58,856 nets against the base's 58,733 in the
+(:doc:`eco`), so its netlist, GDS, parasitics and timing models are its own.
+In release 1.2 the released grade's revision added 141 cells to the base and
+removed 18 (``runs/eco.rst``, run of commit cdc009d); from release 1.3 it adds
+and removes none, and rewires 177 spares and 7 base cells instead. Its SPEF files held 58,856 nets against the base's 58,733 in the
 views of commit e5659e2, made from its first layout (``runs/handoff.rst``). The
 outline, the pins and the supply straps are unchanged. ``make handoff``
 compares the revision's abstract with the base's line for line (``lef_base``),
