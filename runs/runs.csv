@@ -46,3 +46,5 @@ clock-tree-e0,route,0.74,0.00,0.05,,,,ptk at 2049ea9: clk_core registers spread 
 clock-tree-e2,route,1.00,0.00,0.08,,,,leaves of at most 60 um: spread 0.201 ns; latest 1.659 ns; dropped
 clock-tree-e4,route,0.70,0.00,0.03,,,,routed tree evened out within 0.1 ns: spread 0.144 ns; latest 2.137 ns over 2.0; dropped
 clock-tree-e8,route,0.96,0.00,0.03,,,,leaves of at most 60 um and the routed tree evened out before fill: spread 0.162 ns; latest 1.733 ns; kept (sign-off slack alone +0.822/+0.050)
+base-nospares-final,sign-off timing,0.691,0.00,0.072,,,1123812,ptk at 9356558 with SPARE_CELLS=0 and the short clock leaves: 43.43 mW; IR 0.054%; 60285 placed cells
+base-spares-signoff,sign-off,0.822,0.00,0.050,,0,1135466,ptk whole sign-off from a clean clone of 5bc835b: SIGNOFF PASS; 43.70 mW; IR 0.061%; 61113 placed cells

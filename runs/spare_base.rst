@@ -161,10 +161,108 @@ group elsewhere. The four loop spares stand 1.4 um from the drivers of
 ``_030108_`` and ``_010710_`` as first placed. ``make spare-count`` gives the
 count by type (``doc/floorplan.rst``).
 
+Final base, with the short clock leaves (9356558)
+------------------------------------------------
+
+The clock-tree settings of ``runs/clock_tree.rst`` (leaves of at most 60 um,
+the routed tree evened out within 0.1 ns) changed every layout after the
+table above, so the pair was measured once more with them. The base with
+spares is the whole sign-off run of a clean clone of commit 5bc835b, whose
+layout inputs equal 9356558's (``runs/signoff.rst``). The base without spares
+is ``SPARE_CELLS=0 make BUILD=build/ptk_nosp gds`` at 9356558 with
+``signoff run --only placement,slack,electrical,clocks,power,ir``; both passed
+every check run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no spares
+     - 1,221 spares and 449 tie cells
+   * - setup, slow corner (ns)
+     - +0.691
+     - +0.822
+   * - hold, fast corner (ns)
+     - +0.072
+     - +0.050
+   * - power on the workload (mW)
+     - 43.43
+     - 43.70
+   * - of it clock power (mW)
+     - 11.84
+     - 11.83
+   * - IR drop, worst rail
+     - 0.054%
+     - 0.061%
+   * - placed cells (fill aside)
+     - 60,285
+     - 61,113
+   * - cell area (um2)
+     - 1,123,812
+     - 1,135,466
+
+Path classes (``make path-classes`` on each run), setup at the slow corner
+and hold at the fast one, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - no spares
+     - spares
+   * - bank read
+     - +0.987
+     - +0.989
+   * - history read
+     - +1.056
+     - +1.019
+   * - A3 matrix
+     - +0.691
+     - +0.910
+   * - labeler to tracker
+     - +1.086
+     - +1.080
+   * - association loop
+     - +0.725
+     - +0.822
+   * - memory inputs
+     - +1.057
+     - +1.255
+   * - core reset release
+     - +2.790
+     - +2.971
+   * - pixel inputs
+     - +1.805
+     - +1.376
+   * - pixel ready
+     - +1.851
+     - +1.829
+   * - track ready
+     - +2.029
+     - +1.711
+   * - track outputs
+     - +3.705
+     - +3.664
+   * - hold into memories
+     - +0.072
+     - +0.050
+   * - hold out of memories
+     - +1.775
+     - +1.785
+
+With the short leaves the spares cost 0.27 mW (0.6%) and 828 placed cells,
+and no class loses more than the placement's spread of about 0.4 ns: the
+worst setup path is the A3 matrix without spares and the association loop
+with them, both above +0.69 ns. Against release 1.2 (+0.724 ns, +0.060 ns,
+45.11 mW) the final base keeps 0.098 ns more setup, 0.010 ns less hold and
+draws 1.41 mW less. Hold into the history memory's data input, +0.050 ns, is
+the worst hold path; the layout constraints' 0.1 ns of hold uncertainty at the
+memories' clock pins keeps it positive.
+
 Not run here
 ------------
 
-These runs did not include ``drc``, ``lvs``, ``routing`` or the function
-checks. An earlier partial run on the spare layout of 56e5058 passed
+The partial runs above did not include ``drc``, ``lvs``, ``routing`` or the
+function checks. An earlier partial run on the spare layout of 56e5058 passed
 ``equiv``, ``rtl``, ``structure``, ``antenna`` and ``clocks``. The whole
 sign-off of the final base is in ``runs/signoff.rst``.
