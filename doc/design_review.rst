@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started. Each
 finding below was checked against the plan and the plan was changed as the fix
 column says. A second review of the plan added the cases S1 to S5, and a review
-of the 133.3 MHz grade's plan the cases G1 to G5. Every row
+of the 133.3 MHz grade's plan the cases G1 to G5, and a review of the plan for
+spare cells and a metal-only revision the cases M1 to M5. Every row
 names the testbench run (``+test=NAME`` in ``design.json``), the check or the
 flow run that covers it, and says what none of them shows. The status of each
 run is in :doc:`verification` and in the README.
@@ -233,3 +234,73 @@ run is in :doc:`verification` and in the README.
        memories +0.958 ns, and fast-corner hold into and out of the memories
        +0.026 and +1.720 ns, which sign-off's ``slack`` check judges with
        every other hold path.
+   * - M1
+     - The chip may carry ``ptk_133`` for the faster head, which gets no
+       spares, so a rule accepted after masks needs new base layers there.
+       Spares on a grid would not close the grade's loop either, and the
+       loop pays about 2.9 ps for every micrometre that its gate stands from
+       the new-track condition's driver.
+     - high
+     - Only ``ptk`` carries spares, and the integration page says that a
+       chip that may take the rule after its masks carries ``ptk`` in both
+       places. Four loop spares (NAND2B and NOR2B beside each of the two loop
+       nets' drivers) stand 1.4 um from those drivers as first placed.
+     - :doc:`integration` (Spare cells and a revision by metal masks);
+       ``make spare-count`` (4 loop spares); the revision's loop in ``make
+       path-classes`` on its sign-off run, +0.818 ns against the 4.25 ns
+       bound, and sign-off's ``slack`` check of ``ptk_eco`` (setup
+       +0.798 ns), both in the whole run of 5bc835b
+       (``runs/signoff.rst``). The grade's own revision is not changed and
+       not covered here.
+   * - M2
+     - With an even mix of 870 spares the tracker region keeps 1 to 5 NAND2
+       after the patch against a reserve of half, and the comparison's 12
+       levels hop between groups at about 0.38 ns a hop.
+     - medium
+     - Up to 1,300 spares (1,221 placed, 2.83% of the logic cells); tracker
+       groups of the patch's mapped types, doubled over the region; lighter
+       groups elsewhere; a tap cluster of the comparison's types beside the
+       A2 registers; a trial assignment on the placed base.
+     - ``make spare-trial`` on the base (loop +0.902 ns, comparison
+       +3.173 ns estimated; spares left by type overall and in the region);
+       ``make eco-spare-check`` on the revision (every type at least half
+       free, the least being MUX2 in the region, 31 of 36, and NAND2 overall,
+       115 of 143); sign-off ``slack`` of ``ptk_eco``, setup +0.798 ns,
+       in the whole run of 5bc835b. The grid-only assignments that the tap
+       cluster replaced are described in :doc:`floorplan` (Spare cells).
+   * - M3
+     - All five revision flops are gated in the RTL, so every clock pin would
+       move onto a gated leaf, where a full leaf breaks the fanout limit and
+       no tree cell may be added.
+     - medium
+     - Spare flops stay on their own ungated ``clk_core`` leaves, take the
+       core reset in the base, and take their registers' enables through
+       spare MUX2s; no clock pin moves.
+     - sign-off of ``ptk_eco`` in the whole run of 5bc835b: ``frozen``
+       (base layers, pins, pin order, outline and clock tree, no exception),
+       ``equiv``, ``electrical`` and hold at the fast corner (+0.050 ns);
+       the scan shift of the revision's routed netlist through all nine
+       chains (``make eco-own-checks``).
+   * - M4
+     - In a metal-only revision the sign-off's added and moved cells are both
+       zero, so its 300-cell goal always holds and the reserve is only
+       reported.
+     - low
+     - A project check counts spares used plus base cells rewired against
+       300 and fails on any spare type under half free, overall and in the
+       tracker region.
+     - ``make eco-spare-check`` (``scripts/eco_spares_check.py``): 177
+       spares and 7 base cells, 184 in all, and every type at least half free
+       on the revision of 5bc835b; seen to fail on 60% of the region's NAND2
+       spares used and on 30 spares with 280 rewired cells.
+   * - M5
+     - Groups created after the chains are stitched leave their flops on no
+       chain, and groups created earlier and left free lose the grid.
+     - low
+     - Groups are placed as fixed cells after the first global placement and
+       before the chains are stitched.
+     - ``make check-layout`` and ``check-floorplan`` on the base of 5bc835b
+       (``scan_unchained`` 0, core chains of 1,307 to 1,308 flops with the
+       57 spare flops); ``make spare-count`` (every spare fixed and at its
+       listed place); the scan shift of the base's routed netlist through
+       all nine chains; ``runs/spares.png``.

@@ -1,12 +1,12 @@
 Whole sign-off runs
 ===================
 
-Six whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
+Seven whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
 block at ``NUM_SLOTS`` = 24, both modes (``func`` and ``shift``) at the slow,
 typical and fast corners, with 8 cores. The fourth and later runs were each
 part of one ``make signoff`` from a clean checkout, which judged the wall-margin
-revision too, and the sixth judged the 133.3 MHz grade and its revision
-beside them.
+revision too, and the sixth and seventh judged the 133.3 MHz grade and its
+revision beside them.
 
 First run
 ---------
@@ -382,6 +382,95 @@ against 3.75 ns, the grade's own +0.235 ns (``make LEVEL=ptk_133
 path-classes`` on each run). The hand-off read-back of the grade stays within
 its 75.0 ps bound, and ``scan_in[8]`` is its worst port, as in the released
 grade (-66.5 and +59.7 ps at the slow corner, against -48.0 and +42.7 ps).
+
+Seventh run, release 1.3's spare base and metal-only revision
+--------------------------------------------------------------
+
+The seventh ``make signoff`` ran in a new clone of commit 5bc835b, with
+``build/`` empty, in 108 minutes (16:14 to 18:02 UTC), eight jobs a level and
+the two grades' chains side by side, with the test command's CI run and
+partial sign-off runs on the machine. The released grade's base ``ptk`` now
+carries 1,221 spare cells, and its revision ``ptk_eco`` is the metal-only
+change of ``doc/eco.rst``. After both chains, ``make LEVEL=ptk
+handoff-grade`` compared the base's abstract with release 1.2's and ``make
+LEVEL=ptk_133 handoff-grade`` the grade's with the base's.
+
+An earlier attempt at febbd24 stopped in the base's own clock-tree check
+(spread 0.208 ns against 0.20), before its sign-off; ``runs/clock_tree.rst``
+records the fix.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in flow/abstract_released.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS readback_slack_slow_1p08V_125C: setup worst -38.3 ps at scan_in[8] (fall data, clk_fabric); hold worst +34.0 ps at scan_in[8] (fall data, clk_fabric); bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+
+The ``[frozen]`` check of ``ptk_eco`` found 0 changes in ``base_layers``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with no exception, and
+``eco_cells_touched`` is 0. The grade's figures equal its recorded ones, so
+its rows of ``runs/signoff.csv`` did not change; the run replaced the rows of
+``ptk`` and ``ptk_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+   * - setup slack, ``func`` slow (ns)
+     - +0.822
+     - +0.798
+   * - hold slack, ``func`` fast (ns)
+     - +0.050
+     - +0.050
+   * - ``shift`` setup slow / hold fast (ns)
+     - +2.641 / +0.073
+     - +1.817 / +0.073
+   * - association loop, against 4.25 ns (ns)
+     - +0.822
+     - +0.818
+   * - power on the workload (mW)
+     - 43.70
+     - 43.70
+   * - static IR drop
+     - 0.061%
+     - 0.061%
+   * - cells without buffers and ties (synthesized, all cells)
+     - 43,087 (46,293)
+     - 42,919 (46,282)
+   * - placed cells, routed utilization
+     - 61,113, 55.5%
+     - 61,113, 55.5%
+   * - clock latency and skew, sign-off's ``clocks`` (ns)
+     - 1.687, 0.174
+     - 1.687, 0.174
+   * - cells added / moved / removed
+     -
+     - 0 / 0 / 0 (177 spares and 7 base cells rewired)
+   * - mutants, control draw
+     - 100%, 90%
+     - 100%, 95%
+   * - bench: cycles a frame, record latency
+     - 16,384, 68
+     - 16,384, 68
+
+Every level had 0 DRC markers and passed LVS. The revision's synthesized
+netlist is the all-layer revision's (42,919 logic cells), while its placed
+netlist is the base's with spares rewired, so its placed count equals the
+base's. The worst setup path of the revision runs from the labeler's blob
+list into the tracker's ``pre`` registers (+0.798 ns). No spare stands on
+that path, and in the base it is not the worst (the base's worst is the loop,
++0.822 ns); the wires and loads that the patch adds beside it are the likely
+cause of the loss, which was not traced further. The association loop keeps
++0.818 ns (``make path-classes`` on the run). The worst hold paths are the history memory's
+data input at the fast corner (+0.050 ns) in both, and in ``shift`` a scan
+hop from ``scan_in[3]`` into a spare flop (+0.073 ns). The hand-off views of
+both levels read back within their bound of 85 ps on ``clk_core``;
+``scan_in[8]`` is again the worst port.
 
 Signed off
 ----------
