@@ -287,3 +287,54 @@ Via1 (342), Metal2 (352), Via2 (339), Metal3 (342), Via3 (225), Metal4 (225),
 Via4 (143) and Metal5 (143), and no other layer. The revision therefore needs
 new masks for Metal1 to Metal5 and Via1 to Via4, and takes every other mask
 from the base.
+
+Both revisions of the released grade side by side: the all-layer revision of
+release 1.2 on the base without spares (whole run of cdc009d,
+``runs/eco.rst``), and the metal-only revision of release 1.3 on the spare
+base (seventh whole run, clean clone of 5bc835b, ``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - all-layer revision, 1.2
+     - metal-only revision, 1.3
+   * - cells added / moved / removed / resized (sign-off ``frozen``)
+     - 141 / 8 / 18 / 0
+     - 0 / 0 / 0 / 0
+   * - spares used, base cells rewired (``make eco-spare-check``)
+     - none in the base
+     - 177, 7 (184 of 300)
+   * - nets routed again (sign-off ``frozen``)
+     - 401
+     - 356
+   * - masks that differ from the base
+     - all
+     - Metal1 to Metal5, Via1 to Via4
+   * - ``[frozen]`` items
+     - base layers not held; pins, pin order, outline, clock tree
+     - base layers, pins, pin order, outline, clock tree, no exception
+   * - setup slack ``func``, slow corner (ns)
+     - +0.530 (base +0.724)
+     - +0.798 (base +0.822)
+   * - hold slack ``func``, fast corner (ns)
+     - +0.060
+     - +0.050
+   * - association loop against 4.25 ns (ns)
+     - +0.515 (flow's extraction)
+     - +0.818 (``make path-classes`` on the sign-off run)
+   * - near-wall comparison into the flag's flop (ns)
+     - not recorded
+     - +3.06 (the revision's layout flow)
+   * - ``shift`` setup, slow corner (ns)
+     - +2.125
+     - +1.817
+   * - power on the workload (mW)
+     - 45.11
+     - 43.70
+
+The metal-only revision loses 0.024 ns of setup against its base, where the
+all-layer revision lost 0.194 ns. Its loop gate is a loop spare 1.4 um from
+the new-track condition's driver, and the comparison runs through the tap
+cluster beside the A2 registers, so neither crosses the die. The 356 nets
+routed again are the patch's 339 and nets that the router moved aside.
