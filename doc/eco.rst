@@ -336,5 +336,7 @@ base (seventh whole run, clean clone of 5bc835b, ``runs/signoff.rst``).
 The metal-only revision loses 0.024 ns of setup against its base, where the
 all-layer revision lost 0.194 ns. Its loop gate is a loop spare 1.4 um from
 the new-track condition's driver, and the comparison runs through the tap
-cluster beside the A2 registers, so neither crosses the die. The 356 nets
-routed again are the patch's 339 and nets that the router moved aside.
+cluster beside the A2 registers, so neither crosses the die. Sign-off counts
+356 nets routed again, against the 339 that the patch touched; the other 17
+are nets whose wires changed although the patch did not touch them, which was
+not traced further.
