@@ -55,6 +55,10 @@ are, so ``make`` still rebuilds the base revision.
 Layout
 ------
 
+This section describes the all-layer revision: the released grade's up to
+release 1.2, and the 133.3 MHz grade's. From release 1.3 the released grade's
+revision is the metal-only one of the section after it.
+
 The revision is a scripted change of the routed base database, not a new
 layout (``make eco-gds``; ``runs/eco.rst``). The revision's RTL is synthesized,
 the registers whose next state differs are found, their fan-in cones are

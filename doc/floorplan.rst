@@ -241,7 +241,8 @@ tap cluster the comparison keeps +3.3 ns in the layout flow's own timing
 ``make spare-count`` counts the spares of the routed base by type and region,
 checks that every listed spare is present, fixed and in place, and holds the
 total to ``spare_max_cells`` (1,300). The planned-size check counts the
-synthesized netlist, which has no spares. At commit a5af795 (``make spare-count`` on the routed base) the base held the
+synthesized netlist, which has no spares. At commit a5af795, and again in the seventh whole sign-off run (clean clone of
+5bc835b, ``runs/signoff.rst``), ``make spare-count`` on the routed base counted the
 following spares. The tap cluster's origin lies just west of the tracker
 region's box, so its cells count as other.
 

@@ -1014,6 +1014,14 @@ chains hold 1,300 and 1,301 flops and chain 8 (``clk_fabric``) 88, 10,493
 flops in all, and the revision's core chains 1,301 and 1,302. Every chain of
 both routed netlists shifts, and both four-state checks pass.
 
+From release 1.3 the released grade's base carries 57 spare flops, which
+the chains take by location. In the seventh whole sign-off run (clean clone
+of 5bc835b, ``runs/signoff.rst``) its core chains hold 1,307 and 1,308 flops
+and chain 8 88, 10,550 scan flops in all. The metal-only revision keeps the
+base's chains, its five new flops being spare flops already on them, and
+every chain of the base's and the revision's routed netlists shifts (``SCAN
+PASS: 9 chains shifted``); both four-state checks pass.
+
 Wall-margin revision
 --------------------
 
