@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 324a172. It gives the released grade's base ``ptk``
+1,221 spare cells and makes its wall-margin revision ``ptk_eco`` again as a
+change of metal and via layers alone that rewires spares; the base's stages
+read sign-off's cell Liberty, keep the released pins and abstract, and build
+the clock tree with short leaves evened out once routed. The 133.3 MHz grade
+``ptk_133`` and its revision ``ptk_133_eco`` are those of release 1.2: their
+synthesized netlists, placed and routed DEFs and routed netlists, rebuilt in
+this release, equal release 1.2's byte for byte (compared by hash with a
+build of 794fb83 for ``ptk_133``; ``ptk_133_eco`` through its recorded
+figures).
+
+It was made by one ``make release`` in a new clone of that commit, under the
+project's usual parent folder so that the ``lock`` check compared the locked
+files, with ``build/`` empty, in 66.1 minutes (18:03 to 19:09 UTC). The
+target checked its prerequisites, ran the checks of the RTL, and then ran the
+chains of both grades side by side, eight jobs each: each grade's layout and
+own checks (for ``ptk`` also the spare count and the trial assignment), its
+``signoff run --release`` with the ``record`` check comparing the run with
+``runs/signoff.csv``, the revision with its own checks (for ``ptk_eco`` also
+the spare reserve check) and its ``--release`` run, and the hand-off views of
+both with their read-back. Last, the base's abstract was compared with release
+1.2's and the grade's with the base's. Every step passed.
+
+The seventh whole ``make signoff`` (clean clone of 5bc835b,
+``runs/signoff.rst``) recorded the figures of ``ptk`` and ``ptk_eco`` first,
+and commit 324a172 committed them. The commits between 5bc835b and 324a172
+change only documents, run records and pictures.
+
+.. code-block:: text
+
+   prerequisites: all found
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ptk_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptk_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in flow/abstract_released.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The check lines of the four runs are in ``runs/release_1.3_verdicts.txt``.
+The figures equal the seventh run's, and the routed DEFs of ``ptk`` and
+``ptk_eco`` equal that run's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+   * - setup / hold slack, ``func`` (ns)
+     - +0.822 / +0.050
+     - +0.798 / +0.050
+     - +0.160 / +0.026
+     - +0.160 / +0.026
+   * - ``shift`` setup / hold (ns)
+     - +2.641 / +0.073
+     - +1.817 / +0.073
+     - +2.878 / +0.084
+     - +2.934 / +0.084
+   * - power, IR drop
+     - 43.70 mW, 0.061%
+     - 43.70 mW, 0.061%
+     - 50.18 mW, 0.082%
+     - 50.19 mW, 0.082%
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+     - 0, pass
+   * - cells added / moved in the revision, or spares and base cells rewired
+     -
+     - 0 / 0; 177 spares and 7 base cells
+     -
+     - 154 / 12
+
+Every own check passed on each level: the model's self-tests, the trace and
+its history, the mutant proofs, the placed flow with equivalence, floorplan
+and layout checks (the clock tree of ``ptk`` at a spread of 0.162 ns and a
+latest arrival of 1.733 ns), the spare count and trial assignment of
+``ptk``, scan shift on the placed and routed netlists, the four-state check,
+and the revisions' trace, layout, spare reserve and scan checks. The hand-off
+views of all four levels were built, checked and read back within their
+bounds (85.0 ps on ``clk_core`` for the released grade, worst -38.3 ps at
+``scan_in[8]``; 75.0 ps for the grade, worst -66.5 ps).
+
 Release 1.2
 -----------
 
