@@ -763,7 +763,10 @@ committed figures. No own check may leave an item open, and the open list
 ``runs/signoff.rst``), made before the levels were introduced, the released
 grade's layout took about a minute, its own checks about nine, the two
 sign-off runs 42.7 and 37.3 minutes and the chain 87.7 minutes. The release
-run took 46.7 minutes (commit 6f62f7d, ``runs/release.rst``).
+run took 46.7 minutes (commit 6f62f7d, ``runs/release.rst``). In the seventh
+whole run (clean clone of 5bc835b) both grades' chains with the spare base
+took 108 minutes beside other runs, and the release of 1.3 took 66.1 minutes
+(commit 324a172).
 
 Wall-margin revision
 --------------------

@@ -48,3 +48,6 @@ clock-tree-e4,route,0.70,0.00,0.03,,,,routed tree evened out within 0.1 ns: spre
 clock-tree-e8,route,0.96,0.00,0.03,,,,leaves of at most 60 um and the routed tree evened out before fill: spread 0.162 ns; latest 1.733 ns; kept (sign-off slack alone +0.822/+0.050)
 base-nospares-final,sign-off timing,0.691,0.00,0.072,,,1123812,ptk at 9356558 with SPARE_CELLS=0 and the short clock leaves: 43.43 mW; IR 0.054%; 60285 placed cells
 base-spares-signoff,sign-off,0.822,0.00,0.050,,0,1135466,ptk whole sign-off from a clean clone of 5bc835b: SIGNOFF PASS; 43.70 mW; IR 0.061%; 61113 placed cells
+eco-metal-signoff,sign-off,0.798,0.00,0.050,,0,1135466,ptk_eco whole sign-off from a clean clone of 5bc835b: SIGNOFF PASS; metal-only; 177 spares and 7 base cells rewired; 356 nets routed again; frozen base_layers and clock_tree unchanged; loop +0.818
+signoff-attempt-febbd24,own checks,,,,,,,make signoff of febbd24 stopped in the base's clock-tree check (spread 0.208 ns against 0.20) before sign-off
+release-1.3,sign-off,0.822,0.00,0.050,,0,1135466,make release of 324a172 from a new clone: all four levels SIGNOFF PASS under --release with record compared; 66.1 minutes
