@@ -561,3 +561,24 @@ $(ECO)/ptk.gds: $(ECO)/route.odb scripts/gds_merge.py
 # the patched layout against its start and the revision's netlist, without the bench and the decks
 eco-check: eco-gds
 	signoff run $(ECO_CONFIG) --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial/$(LEVEL)
+
+# power breakdown of a sign-off power run, with change counts from a probe bound into the workload bench
+POWER_RUN   ?=
+POWER_RTL   ?= rtl
+POWER       ?= build/power
+POWER_RTL_FILES = $(foreach file,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(POWER_RTL)/$(notdir $(file)))
+
+.PHONY: power-breakdown power-breakdown-check
+power-breakdown:
+	@test -n "$(POWER_RUN)" || { echo "FAIL power-breakdown: give POWER_RUN=<sign-off run folder>"; exit 1; }
+	mkdir -p $(POWER)
+	python3 scripts/power_breakdown.py $(POWER_RUN) --groups tests/power/groups.tsv --probe $(POWER)/probe.sv
+	$(BENCH_BUILD) --build-jobs 4 --top-module ptk_tb -Mdir $(POWER)/obj -o Vptk_power $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv \
+	  $(POWER_RTL_FILES) tb/ptk_tb.sv $(POWER)/probe.sv > $(POWER)/build.log 2>&1 || (tail -20 $(POWER)/build.log; exit 1)
+	$(POWER)/obj/Vptk_power +test=workload +period_ns=8.5 +power_counts=$(POWER)/counts.tsv > $(POWER)/run.log 2>&1 || (tail -20 $(POWER)/run.log; exit 1)
+	grep -q "^BENCH PASS" $(POWER)/run.log
+	python3 scripts/power_breakdown.py $(POWER_RUN) --groups tests/power/groups.tsv --counts $(POWER)/counts.tsv \
+	  --rst $(POWER)/breakdown.rst --tsv $(POWER)/breakdown.tsv
+
+power-breakdown-check:
+	python3 -m pytest -q tests/power
