@@ -96,11 +96,11 @@ power follow the named rows.
 ====  ==================================  =====  =====  =======  =======  =======  =============  ================================
 row   group                               flops  mW     leaf mW  clocked  changed  entry changed  clock
 ====  ==================================  =====  =====  =======  =======  =======  =============  ================================
-R1    run queue op                        64     0.307  0.088    1.0000   0.0002   0.0000         clk_core
-R2    run queue end                       32     0.154  0.043    1.0000   0.0001   0.0000         clk_core
-R3    run queue target                    256    1.194  0.352    1.0000   0.0021   0.0001         clk_core
-R4    run queue source                    256    1.190  0.341    1.0000   0.0019   0.0001         clk_core
-R5    run queue blob                      1376   5.942  1.810    1.0000   0.0029   0.0001         clk_core
+R1    run queue op                        64     0.307  0.088    1.0000   1.9e-04  5.8e-06        clk_core
+R2    run queue end                       32     0.154  0.043    1.0000   1.0e-04  3.2e-06        clk_core
+R3    run queue target                    256    1.194  0.352    1.0000   0.0021   7.0e-05        clk_core
+R4    run queue source                    256    1.190  0.341    1.0000   0.0019   5.9e-05        clk_core
+R5    run queue blob                      1376   5.942  1.810    1.0000   0.0029   9.2e-05        clk_core
 R6.0  line buffer group 0                 128    0.646  0.116    0.9960   0.0775   0.0100         u_labeler.g_line_group[0].u_gate
 R6.1  line buffer group 1                 128    0.645  0.116    0.9960   0.0774   0.0100         u_labeler.g_line_group[1].u_gate
 R6.2  line buffer group 2                 128    0.645  0.119    0.9960   0.0774   0.0100         u_labeler.g_line_group[2].u_gate
@@ -111,35 +111,35 @@ R6.6  line buffer group 6                 128    0.645  0.114    0.9960   0.0774
 R6.7  line buffer group 7                 136    0.685  0.123    0.9960   0.0812   0.0100         u_labeler.g_line_group[7].u_gate
 R7    list_a_capture                      44     0.189  0.053    1.0000   0.0022   0.0022         clk_core
 R8    list_b_capture                      44     0.187  0.054    1.0000   0.0012   0.0012         clk_core
-R9    table_capture                       2      0.008  0.003    1.0000   0.0003   0.0003         clk_core
+R9    table_capture                       2      0.008  0.003    1.0000   3.2e-04  3.2e-04        clk_core
 R10   engine stage 1                      63     0.281  0.082    1.0000   0.0065   0.0051         clk_core
 R11   engine stage 2                      63     0.281  0.080    1.0000   0.0065   0.0051         clk_core
 R12   last_write_blob                     43     0.182  0.052    1.0000   0.0030   0.0030         clk_core
-R13   carry_blob                          43     0.194  0.052    1.0000   0.0000   0.0000         clk_core
+R13   carry_blob                          43     0.194  0.052    1.0000   2.3e-05  2.3e-05        clk_core
 R14   pending_blob                        43     0.179  0.055    1.0000   0.0050   0.0050         clk_core
 R15   output skid buffer                  65     0.328  0.082    1.0000   0.0000   0.0000         clk_core
-R16   output register                     65     0.308  0.080    1.0000   0.0005   0.0005         clk_core
+R16   output register                     65     0.308  0.080    1.0000   5.4e-04  5.3e-04        clk_core
 R17   spare flops                         57     0.288  0.151    1.0000                           clk_core
 R18   u_registration.g_column.sum         1920   2.170  0.015    0.0078   0.9960   0.0078         128 gates
 R19   u_background.delay_line             232    1.203  0.297    1.0000   0.9961   0.9960         clk_core
-R20   u_tracker.record_data               64     0.303  0.088    1.0000   0.0005   0.0005         clk_core
+R20   u_tracker.record_data               64     0.303  0.088    1.0000   5.4e-04  5.4e-04        clk_core
 R21   u_background.update_beat            46     0.248  0.058    1.0000   0.9960   0.9960         clk_core
 R22   u_background.request_beat           46     0.244  0.061    1.0000   0.9960   0.9960         clk_core
 R23   u_background.select_beat            46     0.242  0.060    1.0000   0.9960   0.9960         clk_core
 R24   u_background.access_beat            46     0.238  0.059    1.0000   0.9960   0.9960         clk_core
 R25   u_background.step_beat              46     0.235  0.058    1.0000   0.9960   0.9960         clk_core
-R26   u_history.read_capture              32     0.162  0.044    1.0000   0.0000   0.0000         clk_core
-R27   u_tracker.pre                       24     0.121  0.048    1.0000   0.0005   0.0005         clk_core
-R28   u_tracker.sweep_select              24     0.121  0.031    1.0000   0.0005   0.0005         clk_core
-R29   u_tracker.claimed                   24     0.121  0.031    1.0000   0.0008   0.0008         clk_core
-R30   u_tracker.load_slot                 24     0.121  0.027    1.0000   0.0005   0.0005         clk_core
-R31   u_tracker.pending                   24     0.121  0.029    1.0000   0.0005   0.0005         clk_core
+R26   u_history.read_capture              32     0.162  0.044    1.0000   7.6e-06  7.6e-06        clk_core
+R27   u_tracker.pre                       24     0.121  0.048    1.0000   4.6e-04  4.6e-04        clk_core
+R28   u_tracker.sweep_select              24     0.121  0.031    1.0000   5.3e-04  5.3e-04        clk_core
+R29   u_tracker.claimed                   24     0.121  0.031    1.0000   7.9e-04  7.9e-04        clk_core
+R30   u_tracker.load_slot                 24     0.121  0.027    1.0000   5.1e-04  5.1e-04        clk_core
+R31   u_tracker.pending                   24     0.121  0.029    1.0000   4.8e-04  4.8e-04        clk_core
 R32   u_background.g_assembly_byte.level  64     0.112  0.008    0.1229   0.7852   0.0982         8 gates
-R33   u_tracker.valid                     24     0.107  0.031    1.0000   0.0001   0.0001         clk_core
+R33   u_tracker.valid                     24     0.107  0.031    1.0000   7.6e-05  7.6e-05        clk_core
 R34   u_pixel_in.skid_entry               20     0.104  0.026    1.0000   0.0000   0.0000         clk_core
 R35   u_registration.row_sum              15     0.094  0.020    1.0000   0.9960   0.9960         clk_core
 R36   u_registration.column_read          15     0.086  0.023    1.0000   0.9590   0.9590         clk_core
-R37   u_tracker.frame_number              16     0.076  0.021    1.0000   0.0001   0.0001         clk_core
+R37   u_tracker.frame_number              16     0.076  0.021    1.0000   6.1e-05  6.1e-05        clk_core
 ====  ==================================  =====  =====  =======  =======  =======  =============  ================================
 
 The 1068 groups hold 10550 flops and 26.488 mW. Named rows come first, then the 20 largest of the other 274 registers. Clocked is the share of cycles in which the flops' clock pins rise (flop-weighted), changed the share in which any bit of the row changes, and entry changed the same share for each of the row's groups (its entries), weighted by flops. Leaf mW is the power of the clock leaves that drive the flops, shared out over each leaf's sinks.
@@ -167,13 +167,13 @@ Over the eight memories the idle enable cycles draw 0.446 mW, and the power chec
 
 The probe also counted the events that the planned enables use:
 
-===============  ======  ======
+===============  ======  =======
 event            cycles  share
-===============  ======  ======
+===============  ======  =======
 beat             262144  0.9960
 push             774     0.0029
-union            6       0.0000
-head conversion  19      0.0001
+union            6       2.3e-05
+head conversion  19      7.2e-05
 read_issue       777     0.0030
 s1_valid         777     0.0030
 s2_valid         777     0.0030
@@ -181,7 +181,7 @@ run_end          1316    0.0050
 list_a access    1090    0.0041
 list_b access    586     0.0022
 table read       777     0.0030
-===============  ======  ======
+===============  ======  =======
 
 Over 263191 clock cycles of the probe run.
 
@@ -273,7 +273,7 @@ shared out over each leaf's sinks and scaled by the same ratio.
      - 0.077 at most (half of the 0.138 mW in combinational cells above the
        smallest drive and of the 0.016 mW leakage), under 0.1 mW, so not made
 
-P1 to P5 add up to 19.37 mW against the 5.2 mW that the plan needs, so the
+P1 to P5 add up to 19.37 mW, against at least 5.2 mW to be planned, so the
 goal of 39.3 mW holds even if the register and leaf savings reach only a
 quarter of their estimates. The estimates take a gated flop that holds as
 drawing nothing, leave out the new enables' logic, the gates' own clock pins

@@ -468,7 +468,11 @@ def mw(value):
 
 
 def share(value):
-    return "" if value is None else f"{value:.4f}"
+    if value is None:
+        return ""
+    if value == 0 or value >= 0.001:
+        return f"{value:.4f}"
+    return f"{value:.1e}"
 
 
 def heading(title, mark="-"):
