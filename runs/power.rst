@@ -274,12 +274,13 @@ shared out over each leaf's sinks and scaled by the same ratio.
        smallest drive and of the 0.016 mW leakage), under 0.1 mW, so not made
 
 P1 to P5 add up to 19.37 mW, against at least 5.2 mW to be planned, so the
-goal of 39.3 mW holds even if the register and leaf savings reach only a
-quarter of their estimates. The estimates take a gated flop that holds as
-drawing nothing, leave out the new enables' logic, the gates' own clock pins
-on the leaves and the rebuilt tree, and rest on one layout, whereas layouts of
-one netlist have spread by 0.8 mW. Each change is judged on the
-per-instance power of its routed layout, regrouped with the same table.
+goal of 39.3 mW holds even if the register and leaf savings reach only a third
+of their estimates (6.75 mW with P4's 0.446 mW). The estimates take a gated
+flop that holds as drawing nothing, leave out the new enables' logic, the
+gates' own clock pins on the leaves and the rebuilt tree, and rest on one
+layout, whereas layouts of one netlist have spread by 0.8 mW. Each change is
+judged on the per-instance power of its routed layout, regrouped with the same
+table.
 
 Not checked
 ~~~~~~~~~~~
