@@ -231,7 +231,7 @@ shared out over each leaf's sinks and scaled by the same ratio.
      - rows
      - new clocked share
      - expected saving (mW)
-   * - P1
+   * - C1
      - Run queue behind per-entry gates (``ptk_clock_gate``, ``scan_en`` as test
        enable). An entry's end, source and blob (52 bits) are clocked on its
        push, its op and target (10 bits) on its push, on a union and on a head
@@ -239,13 +239,13 @@ shared out over each leaf's sinks and scaled by the same ratio.
      - R1 to R5
      - 0.0001 (774 pushes over 32 entries, 6 unions, 19 conversions)
      - 8.665 (7.225 for end, source and blob, 1.440 for op and target)
-   * - P2
+   * - C2
      - Label line buffer held in place with a write pointer, entries in groups
        of 8 behind 16 gates, a group clocked on a write into it or on a union.
      - R6.0 to R6.7
      - 0.0623 (262,144 beats over 16 groups, 6 unions)
      - 4.855
-   * - P3
+   * - C3
      - Labeler pipeline and captures behind gates: ``s1_*`` on ``read_issue``,
        ``s2_*`` on ``s1_valid``, ``last_write_blob`` and ``carry_blob`` on
        ``s2_valid``, ``list_a_capture`` and ``list_b_capture`` in the cycle
@@ -254,28 +254,28 @@ shared out over each leaf's sinks and scaled by the same ratio.
      - R7, R8, R10 to R14
      - 0.0022 to 0.0050
      - 1.478 (0.278, 0.278, 0.373, 0.187, 0.185, 0.177)
-   * - P4
+   * - C4
      - Memories' read and write enables held low while the memory enable is
        low.
      - M1 to M4
      -
      - 0.446 (idle enable cycles' clock energy; the power check's product of
        duties gives 2.693)
-   * - P5
-     - Clock tree: the leaf buffers that the flops of P1 to P3 no longer load.
+   * - C5
+     - Clock tree: the leaf buffers that the flops of C1 to C3 no longer load.
      - leaf mW of R1 to R8, R10 to R14
-     - as P1 to P3
-     - 3.928 (2.632 for P1, 0.870 for P2, 0.426 for P3)
-   * - P6
+     - as C1 to C3
+     - 3.928 (2.632 for C1, 0.870 for C2, 0.426 for C3)
+   * - C6
      - Power recovery by sizing in repair.
      - K5 to K16, leakage
      -
      - 0.077 at most (half of the 0.138 mW in combinational cells above the
        smallest drive and of the 0.016 mW leakage), under 0.1 mW, so not made
 
-P1 to P5 add up to 19.37 mW, against at least 5.2 mW to be planned, so the
+C1 to C5 add up to 19.37 mW, against at least 5.2 mW to be planned, so the
 goal of 39.3 mW holds even if the register and leaf savings reach only a third
-of their estimates (6.75 mW with P4's 0.446 mW). The estimates take a gated
+of their estimates (6.75 mW with C4's 0.446 mW). The estimates take a gated
 flop that holds as drawing nothing, leave out the new enables' logic, the
 gates' own clock pins on the leaves and the rebuilt tree, and rest on one
 layout, whereas layouts of one netlist have spread by 0.8 mW. Each change is
@@ -285,7 +285,7 @@ table.
 Not checked
 ~~~~~~~~~~~
 
-The product-of-duties figure for P4 is the script's reading of the macro
+The product-of-duties figure for C4 is the script's reading of the macro
 views, not a power run with the changed activity. The used reads of M1 and M4
 count every captured read, as the RTL takes them. Combinational cells carry
 no unit in their names, so they are given the unit of the nearest register,
