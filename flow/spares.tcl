@@ -315,22 +315,35 @@ proc place_tap_spares {} {
       }
     }
     if {[llength $xs] == 0} { error "spares: no register matches $patterns" }
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set candidates {}
+    # where the registers stand on both sides of a memory their centre can lie inside its keep-out, so the places are
+    # ranked by their summed distance to the registers, within reach of any of them
     set reach [dbu $spare_tap_distance]
-    for {set oy [expr {-$reach}]} {$oy <= $reach} {incr oy $row_height} {
-      for {set ox [expr {-$reach}]} {$ox <= $reach} {incr ox [expr {4 * $site_width}]} {
-        lappend candidates [list [expr {hypot($ox, $oy)}] $ox $oy]
+    set step [expr {4 * $site_width}]
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+    set candidates {}
+    for {set py $y0} {$py <= $y1} {incr py $row_height} {
+      for {set px $x0} {$px <= $x1} {incr px $step} {
+        set total 0.0
+        set nearest Inf
+        foreach x $xs y $ys {
+          set d [expr {hypot($px - $x, $py - $y)}]
+          set total [expr {$total + $d}]
+          if {$d < $nearest} { set nearest $d }
+        }
+        if {$nearest <= $reach} { lappend candidates [list $total $nearest $px $py] }
       }
     }
     set placed 0
     foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate d ox oy
-      lassign [snap [expr {$cx + $ox}] [expr {$cy + $oy}]] px py
+      lassign $candidate total nearest cx cy
+      lassign [snap $cx $cy] px py
       if {[make_group tap [group_cells $types 0] $px $py]} {
         set placed 1
-        puts [format "spares: tap spares %s beside %d registers of %s, %.1f um from their centre" $types [llength $xs] $patterns [um $d]]
+        puts [format "spares: tap spares %s beside %d registers of %s, %.1f um from the nearest, %.1f um from them on average" \
+          $types [llength $xs] $patterns [um $nearest] [expr {[um $total] / [llength $xs]}]]
         break
       }
     }
