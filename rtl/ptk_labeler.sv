@@ -542,15 +542,41 @@ module ptk_labeler (
     end
   end
 
-  // queue entries are datapath; every target follows the unions
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (push && (queue_tail == 5'(index))) begin
+  // queue entries are datapath behind a gate each: the payload loads on its push, the op and target also on a
+  // union, which renames matching targets, and at the head, where an op converts
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
+    logic push_here;
+    logic convert_here;
+    logic payload_clk;
+    logic state_clk;
+
+    assign push_here = push & (queue_tail == 5'(index));
+    assign convert_here = (convert_carry | convert_end) & (queue_head == 5'(index));
+
+    ptk_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    ptk_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (push_here | union_now | convert_here),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      queue_end[index] <= push_end;
+      queue_source[index] <= push_source;
+      queue_blob[index] <= push_blob;
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (push_here) begin
         queue_op[index] <= push_op;
-        queue_end[index] <= push_end;
         queue_target[index] <= push_target;
-        queue_source[index] <= push_source;
-        queue_blob[index] <= push_blob;
       end else begin
         queue_target[index] <= replaced(queue_target[index], union_now, absorbed, survivor);
         if (convert_carry && (queue_head == 5'(index))) begin
