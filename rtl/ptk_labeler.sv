@@ -131,8 +131,9 @@ module ptk_labeler (
   end
 
   // line buffer and run state
-  logic [7:0]  line_label [128];
   logic [7:0]  line_behind;
+  logic [7:0]  line_above;
+  logic [7:0]  line_above_right;
 
   logic        run_active;
   logic        run_dropped;
@@ -161,8 +162,8 @@ module ptk_labeler (
   assign first_col = (in_col == 7'd0);
   assign last_col = (in_col == 7'd127);
   assign above_left = (first_row | first_col) ? 8'd0 : line_behind;
-  assign above = first_row ? 8'd0 : line_label[127];
-  assign above_right = (first_row | last_col) ? 8'd0 : line_label[126];
+  assign above = first_row ? 8'd0 : line_above;
+  assign above_right = (first_row | last_col) ? 8'd0 : line_above_right;
 
   logic        beat;
   logic        continuing;
@@ -237,38 +238,59 @@ module ptk_labeler (
     return (hit & (label == from)) ? to : label;
   endfunction
 
-  // label line buffer, 128 entries behind eight clock gates
-  logic [7:0] gated_line_clk;
+  // label line buffer, held in place: the entry at line_pointer is written each beat, and the two labels of the row
+  // above that the next pixels read are kept in registers, so that the entry mux stays off the union logic
+  logic [6:0] line_pointer;
+  logic [7:0] line_entry [128];
+  logic [7:0] line_ahead;
+  logic [15:0] gated_line_clk;
+  logic gated_near_clk;
 
-  for (genvar group = 0; group < 8; group++) begin : g_line_group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_pointer <= '0;
+    end else if (beat) begin
+      line_pointer <= line_pointer + 7'd1;
+    end
+  end
+
+  assign line_ahead = line_entry[line_pointer + 7'd2];
+
+  for (genvar group = 0; group < 16; group++) begin : g_line_group
     ptk_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat),
+      .enable      ((beat & (line_pointer[6:3] == 4'(group))) | union_now),
       .test_enable (scan_en),
       .gated_clk   (gated_line_clk[group])
     );
 
-    for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-      localparam int INDEX = group * 16 + slot;
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      localparam int INDEX = group * 8 + slot;
       logic [7:0] stored;
-      logic [7:0] shifted_in;
-
-      if (INDEX == 0) begin : g_first
-        assign shifted_in = pixel_label;
-      end else begin : g_next
-        assign shifted_in = replaced(line_label[INDEX - 1], union_now, absorbed, survivor);
-      end
 
       always_ff @(posedge gated_line_clk[group]) begin
-        stored <= shifted_in;
+        if (beat && (line_pointer == 7'(INDEX))) begin
+          stored <= pixel_label;
+        end else begin
+          stored <= replaced(stored, union_now, absorbed, survivor);
+        end
       end
 
-      assign line_label[INDEX] = stored;
+      assign line_entry[INDEX] = stored;
     end
   end
 
-  always_ff @(posedge gated_line_clk[7]) begin
-    line_behind <= replaced(line_label[127], union_now, absorbed, survivor);
+  ptk_clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (beat),
+    .test_enable (scan_en),
+    .gated_clk   (gated_near_clk)
+  );
+
+  always_ff @(posedge gated_near_clk) begin
+    line_behind <= replaced(line_above, union_now, absorbed, survivor);
+    line_above <= replaced(line_above_right, union_now, absorbed, survivor);
+    line_above_right <= replaced(line_ahead, union_now, absorbed, survivor);
   end
 
   // run end and combination with the pending run
