@@ -344,7 +344,6 @@ module ptk_labeler (
       run_area <= '0;
       pending_valid <= 1'b0;
       pending_label <= '0;
-      pending_blob <= BLOB_EMPTY;
       label_count <= '0;
       frame_overflow <= 1'b0;
       final_push <= 1'b0;
@@ -370,7 +369,6 @@ module ptk_labeler (
       end else if (run_end) begin
         pending_valid <= 1'b1;
         pending_label <= end_label;
-        pending_blob <= (pending_valid & ~push_pending) ? combine(pending_blob, end_blob) : end_blob;
       end else begin
         pending_label <= pending_label_now;
       end
@@ -401,6 +399,24 @@ module ptk_labeler (
         final_line_error <= in_line_error;
         final_stray <= in_stray;
       end
+    end
+  end
+
+  // the pending run's box loads only at a run's end
+  logic pending_clk;
+
+  ptk_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (run_end & ~final_push & ~restart),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_blob <= BLOB_EMPTY;
+    end else begin
+      pending_blob <= (pending_valid & ~push_pending) ? combine(pending_blob, end_blob) : end_blob;
     end
   end
 
@@ -637,13 +653,40 @@ module ptk_labeler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage loads only behind a valid operation, and a list capture only after its memory was accessed
+  logic s1_clk;
+  logic s2_clk;
+  logic list_a_accessed;
+  logic list_b_accessed;
+  logic list_a_capture_clk;
+  logic list_b_capture_clk;
+  logic list_a_enable;
+  logic list_b_enable;
+
+  ptk_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  ptk_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_kind <= issue_kind;
     s1_label <= issue_label_addr;
     s1_survivor <= head_target;
     s1_forward <= forward_new;
     s1_list <= engine_parity;
     s1_blob <= head_blob;
+  end
+
+  always_ff @(posedge s2_clk) begin
     s2_kind <= s1_kind;
     s2_label <= s1_label;
     s2_survivor <= s1_survivor;
@@ -652,9 +695,39 @@ module ptk_labeler (
     s2_blob <= s1_blob;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_a_accessed <= 1'b0;
+      list_b_accessed <= 1'b0;
+    end else begin
+      list_a_accessed <= list_a_enable;
+      list_b_accessed <= list_b_enable;
+    end
+  end
+
+  ptk_clock_gate u_list_a_capture_gate (
+    .clk         (clk),
+    .enable      (list_a_accessed),
+    .test_enable (scan_en),
+    .gated_clk   (list_a_capture_clk)
+  );
+
+  ptk_clock_gate u_list_b_capture_gate (
+    .clk         (clk),
+    .enable      (list_b_accessed),
+    .test_enable (scan_en),
+    .gated_clk   (list_b_capture_clk)
+  );
+
+  always_ff @(posedge list_a_capture_clk) begin
     list_a_capture <= list_a_read;
+  end
+
+  always_ff @(posedge list_b_capture_clk) begin
     list_b_capture <= list_b_read;
+  end
+
+  always_ff @(posedge clk) begin
     table_capture <= table_read;
   end
 
@@ -683,13 +756,29 @@ module ptk_labeler (
     write_word = (s2_kind == OP_ABSORB) ? ABSORBED_WORD : entry_word(write_blob);
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      last_write_blob <= write_blob;
-      if (s2_kind == OP_ABSORB) begin
-        carry_blob <= base_blob;
-      end
-    end
+  logic write_clk;
+  logic carry_clk;
+
+  ptk_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  ptk_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (s2_valid & (s2_kind == OP_ABSORB)),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    last_write_blob <= write_blob;
+  end
+
+  always_ff @(posedge carry_clk) begin
+    carry_blob <= base_blob;
   end
 
   // equivalence table word: [7:0] survivor at absorption, [8] entry written, [9] list of the frame, [10] absorbed
@@ -767,11 +856,13 @@ module ptk_labeler (
   assign engine_write_a = s2_valid & ~s2_list;
   assign engine_write_b = s2_valid & s2_list;
   assign engine_addr = s2_valid ? s2_label : issue_label_addr;
+  assign list_a_enable = tracker_a | engine_read_a | engine_write_a;
+  assign list_b_enable = tracker_b | engine_read_b | engine_write_b;
 
   ptk_sram_1p_256x48 u_list_a (
     .clk        (clk),
     .scan_mode  (scan_mode),
-    .enable     (tracker_a | engine_read_a | engine_write_a),
+    .enable     (list_a_enable),
     .write      (engine_write_a),
     .addr       (engine_write_a | engine_read_a ? engine_addr : list_read_addr),
     .write_data (write_word),
@@ -782,7 +873,7 @@ module ptk_labeler (
   ptk_sram_1p_256x48 u_list_b (
     .clk        (clk),
     .scan_mode  (scan_mode),
-    .enable     (tracker_b | engine_read_b | engine_write_b),
+    .enable     (list_b_enable),
     .write      (engine_write_b),
     .addr       (engine_write_b | engine_read_b ? engine_addr : list_read_addr),
     .write_data (write_word),
