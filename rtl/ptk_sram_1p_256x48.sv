@@ -9,7 +9,7 @@ module ptk_sram_1p_256x48 (
   output logic [47:0] read_data
 );
 
-  // memory enable held off in test so that scan capture leaves the contents alone
+  // memory enable held off in test so that scan capture leaves the contents alone; read and write enables follow it
   logic memory_enable;
 
   assign memory_enable = enable & ~scan_mode;
@@ -17,8 +17,8 @@ module ptk_sram_1p_256x48 (
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (memory_enable & write),
+    .A_REN       (memory_enable & ~write),
     .A_ADDR      (addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -9,7 +9,7 @@ module ptk_sram_2p_256x16 (
   input  logic [15:0] write_data
 );
 
-  // port A reads, port B writes; both held off in test
+  // port A reads, port B writes; both held off in test, and each port's enable held low while it is idle
   logic read_memory_enable;
   logic write_memory_enable;
   logic [15:0] unused_write_port_data;
@@ -21,7 +21,7 @@ module ptk_sram_2p_256x16 (
     .A_CLK       (clk),
     .A_MEN       (read_memory_enable),
     .A_WEN       (1'b0),
-    .A_REN       (1'b1),
+    .A_REN       (read_memory_enable),
     .A_ADDR      (read_addr),
     .A_DIN       ('0),
     .A_DLY       (1'b1),
@@ -37,7 +37,7 @@ module ptk_sram_2p_256x16 (
     .A_BIST_BM   ('0),
     .B_CLK       (clk),
     .B_MEN       (write_memory_enable),
-    .B_WEN       (1'b1),
+    .B_WEN       (write_memory_enable),
     .B_REN       (1'b0),
     .B_ADDR      (write_addr),
     .B_DIN       (write_data),
