@@ -42,7 +42,9 @@ set spare_loop_distance 20
 # of weak drivers on the paths into the tracker's pre registers: the comparison's mapped types with a fifth to spare,
 # so that its twelve levels stay within the cluster rather than hop between grid groups
 set spare_tap_spares {{u_tracker.blob_cmin* u_tracker.blob_cmax*} {a21oi 34 o21ai 28 nor2 32 nand2 30 inv 14 xnor2 8 xor2 3 nand2b 4 nor2b 3 buf 4}}
-set spare_tap_distance 100
+# the A2 registers can be placed in the channel between the two blob-list memories, whose keep-out reaches 180 um above
+# and below the channel's middle; 200 um still costs the comparison under 0.6 ns at 2.9 ps/um against its 3 ns of slack
+set spare_tap_distance 200
 set spare_tap_width 60
 # a group's rows are at most this wide, in um
 set spare_group_width 30
