@@ -37,8 +37,10 @@ $(BUILD)/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 $(BUILD)/floorplan.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
-$(BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl
+# the released grade's spare stage also reads the loop nets found on the netlists
+LOOP_NETS  := $(if $(filter ptk,$(LEVEL)),$(BUILD)/loop_nets.tcl)
+$(BUILD)/place.stamp: FORCE $(LOOP_NETS)
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl $(LOOP_NETS)
 $(BUILD)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/cts.tcl flow/loop.tcl
 $(BUILD)/groute.stamp: FORCE
@@ -499,6 +501,19 @@ $(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(
 	mkdir -p $(ECO)/spares
 	SYNTH_CELL_TYPES="$(SPARE_TYPES)" $(SYNTHESIS) $(ECO)/spares $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/spares/synth.log 2>&1 || (tail -20 $(ECO)/spares/synth.log; exit 1)
 	cp $(ECO)/spares/synth.v $@
+
+# the loop nets that the spare stage places the loop spares beside, for each role of spare_loop_registers the one net that
+# the patch's rewiring gates to mend those registers' D inputs, found on the base's netlist against the revision's; the
+# lookup must be seen to fail on a revision without the patch
+LOOP_NETS_ARGS = --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --settings flow/levels/$(LEVEL).tcl
+$(BUILD)/loop_nets.tcl: $(BUILD)/synth.v $(ECO)/synth.v flow/levels/$(LEVEL).tcl scripts/loop_nets.py scripts/eco_patch.py
+	python3 scripts/loop_nets.py --base $(BUILD)/synth.v --revision $(ECO)/synth.v $(LOOP_NETS_ARGS) --output $@.new > $(BUILD)/loop_nets.log 2>&1 || \
+	  (cat $(BUILD)/loop_nets.log; exit 1)
+	grep "^loop nets:" $(BUILD)/loop_nets.log
+	! python3 scripts/loop_nets.py --base $(BUILD)/synth.v --revision $(BUILD)/synth.v $(LOOP_NETS_ARGS) --output $(BUILD)/loop_nets_unpatched.tcl > $(BUILD)/loop_nets_unpatched.log 2>&1
+	grep -q "^FAIL loop nets: 0 nets mended" $(BUILD)/loop_nets_unpatched.log
+	@echo "loop net lookup seen to fail on the base's netlist as its own revision: $$(grep '^FAIL' $(BUILD)/loop_nets_unpatched.log)"
+	mv $@.new $@
 
 # trial assignment of the revision's patch onto the routed base's spares, as a check of the base: estimated setup slack
 # of the loop and of the near-wall comparison, and the spares left of each type; it must be seen to fail when a type

@@ -233,12 +233,16 @@ proc snap {x y} {
   list [expr {$x0 + int(($x - $x0) / $::site_width) * $::site_width}] [expr {$y0 + int(($y - $y0) / $::row_height) * $::row_height}]
 }
 
-# loop spares first, beside the drivers of the association loop's nets that the revision gates, as globally placed
-foreach {net_name types} $spare_loop_spares {
+# loop spares first, beside the drivers of the association loop's nets that the revision gates, as globally placed;
+# the nets of each role come from the lookup on this netlist against the revision's (scripts/loop_nets.py)
+source $build_dir/loop_nets.tcl
+foreach {role types} $spare_loop_spares {
+  if {![dict exists $spare_loop_nets $role]} { error "spares: no loop net of the role $role in $build_dir/loop_nets.tcl" }
+  set net_name [dict get $spare_loop_nets $role]
   set net [$block findNet $net_name]
-  if {$net eq "NULL"} { error "spares: the loop net $net_name is not in the netlist" }
+  if {$net eq "NULL"} { error "spares: the loop net $net_name ($role) is not in the netlist" }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { error "spares: the loop net $net_name has no driver" }
+  if {$driver eq "NULL"} { error "spares: the loop net $net_name ($role) has no driver" }
   lassign [[$driver getInst] getLocation] dx dy
   # the nearest place to the driver where the spares fit, within spare_loop_distance
   set candidates {}
@@ -254,11 +258,11 @@ foreach {net_name types} $spare_loop_spares {
     lassign [snap [expr {$dx + $ox}] [expr {$dy + $oy}]] px py
     if {[make_group loop $types $px $py]} {
       set placed 1
-      puts [format "spares: loop spares %s beside %s, the driver of %s, %.1f um away" $types [[$driver getInst] getName] $net_name [um $d]]
+      puts [format "spares: loop spares %s beside %s, the driver of %s (%s), %.1f um away" $types [[$driver getInst] getName] $net_name $role [um $d]]
       break
     }
   }
-  if {!$placed} { error "spares: no room for loop spares within $spare_loop_distance um of the driver of $net_name" }
+  if {!$placed} { error "spares: no room for loop spares within $spare_loop_distance um of the driver of $net_name ($role)" }
 }
 
 

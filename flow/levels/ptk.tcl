@@ -34,9 +34,14 @@ set spare_region_margin 50
 set spare_tracker_group {a21oi 3 o21ai 2 nor2 2 nand2 2 inv 2 xnor2 1 {xor2 nand2b nor2b} 1 mux2 1 buf 1 flop 1 diode 1/3}
 # elsewhere lighter
 set spare_other_group {inv 1 {nand2 nor2} 1 {a21oi o21ai} 1 {buf mux2} 1 {xnor2 xor2 nand2b nor2b} 1 flop 1/4 diode 1/4}
-# loop spares beside the drivers of the two association-loop nets that the wall-margin patch gates (scripts/eco_patch.py
-# reports them as rewired): the new-track condition and the slots' claim term, as synthesized from the frozen RTL
-set spare_loop_spares {_030108_ {nand2b nor2b} _010710_ {nor2b nand2b}}
+# loop spares beside the drivers of the association-loop nets that the wall-margin patch gates; synthesis builds the
+# new-track condition twice, once into the slots' state and once into the load registers, and the patch gates one net
+# in each, so scripts/loop_nets.py finds each role's net again on every netlist by the registers whose D inputs it mends
+set spare_loop_registers {
+  load {u_tracker.load_slot* u_tracker.load_new* u_tracker.slots_full*}
+  state {u_tracker.valid* u_tracker.claimed*}
+}
+set spare_loop_spares {load {nand2b nor2b} state {nor2b nand2b}}
 set spare_loop_distance 20
 # a tap cluster beside the A2 registers, whose inputs (the blob list's entry) the near-wall comparison reads from nets
 # of weak drivers on the paths into the tracker's pre registers: the comparison's mapped types with a fifth to spare,
