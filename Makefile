@@ -516,10 +516,11 @@ $(BUILD)/loop_nets.tcl: $(BUILD)/synth.v $(ECO)/synth.v flow/levels/$(LEVEL).tcl
 	mv $@.new $@
 
 # trial assignment of the revision's patch onto the routed base's spares, as a check of the base: estimated setup slack
-# of the loop and of the near-wall comparison, and the spares left of each type; it must be seen to fail when a type
-# has no spare left
+# of the loop against spare_trial_loop_floor and of the near-wall comparison, the distance of each loop spare group from
+# the driver of the loop net that it takes, at most spare_loop_distance, and the spares left of each type; it must be
+# seen to fail when a type has no spare left, on a loop floor of 10 ns and on loop spares listed 50 um east
 SPARE_TRIAL := $(BUILD)/spare_trial
-TRIAL_FIGURES := "^trial: loop slack -\?[0-9]" "^trial: comparison slack -\?[0-9]"
+TRIAL_FIGURES := "^trial: loop slack -\?[0-9.]* ns, floor [0-9]" "^trial: comparison slack -\?[0-9]" "^trial: loop spares .* um from its driver"
 .PHONY: spare-trial
 spare-trial: eco-src
 	@test -f $(BUILD)/route.odb -a -f $(BUILD)/spares.tsv || (echo "FAIL spare-trial: no routed base with spares in $(BUILD)"; exit 1)
@@ -533,8 +534,15 @@ spare-trial: eco-src
 	$(SPARE_PATCH) --tcl $(SPARE_TRIAL)/edits.tcl --report $(SPARE_TRIAL)/report.txt --used $(SPARE_TRIAL)/spares_used.tsv > $(SPARE_TRIAL)/patch.log 2>&1 || \
 	  (cat $(SPARE_TRIAL)/patch.log; echo "FAIL spare-trial: the patch does not fit the spares"; exit 1)
 	cp $(BUILD)/route.odb $(SPARE_TRIAL)/base.odb
+	awk -F'\t' -v OFS='\t' '$$4 == "loop" {$$6 = sprintf("%.2f", $$6 + 50)} {print}' $(BUILD)/spares.tsv > $(SPARE_TRIAL)/spares_loop_shifted.tsv
+	! BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(SPARE_TRIAL)/spares_loop_shifted.tsv TRIAL_LOOP_FLOOR=10 $(LAYOUT) flow/eco/spare_trial.tcl \
+	  > $(SPARE_TRIAL)/trial_bad.log 2>&1
+	grep -q "^FAIL trial: loop slack .* under the floor of 10.000 ns" $(SPARE_TRIAL)/trial_bad.log
+	grep -q "^FAIL trial: loop spares .* over [0-9.]* um" $(SPARE_TRIAL)/trial_bad.log
+	@echo "spare trial seen to fail on a loop floor of 10 ns and on loop spares listed 50 um east:"
+	@grep "^FAIL" $(SPARE_TRIAL)/trial_bad.log
 	BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || \
-	  (tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: the trial session failed"; exit 1)
+	  (grep "^trial:\|^FAIL" $(SPARE_TRIAL)/trial.log || tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: see $(SPARE_TRIAL)/trial.log"; exit 1)
 	rm $(SPARE_TRIAL)/base.odb
 	for figure in $(TRIAL_FIGURES); do grep -q "$$figure" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure $$figure"; exit 1; }; done
 	for type in $$(awk -F'\t' 'NR > 2 {print $$2}' $(BUILD)/spares.tsv | sort -u); do \

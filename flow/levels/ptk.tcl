@@ -43,6 +43,9 @@ set spare_loop_registers {
 }
 set spare_loop_spares {load {nand2b nor2b} state {nor2b nand2b}}
 set spare_loop_distance 20
+# least setup slack of the association loop in the trial assignment, in ns: the wall-margin term cost the loop 0.004 ns
+# in 1.3's metal-only revision and 0.21 ns in 1.2's all-layer one, and on the base's masks a loop that misses cannot be mended
+set spare_trial_loop_floor 0.3
 # a tap cluster beside the A2 registers, whose inputs (the blob list's entry) the near-wall comparison reads from nets
 # of weak drivers on the paths into the tracker's pre registers: the comparison's mapped types with a fifth to spare,
 # so that its twelve levels stay within the cluster rather than hop between grid groups
