@@ -292,6 +292,61 @@ Via4 (143) and Metal5 (143), and no other layer. The revision therefore needs
 new masks for Metal1 to Metal5 and Via1 to Via4, and takes every other mask
 from the base.
 
+Loop spares
+~~~~~~~~~~~
+
+The patch gates two nets of the association loop with the near-wall flag,
+because synthesis builds the new-track condition twice: once into the D
+inputs of ``valid`` and ``claimed`` and once into the load registers
+(``load_slot``, ``load_new``, ``slots_full``). The loop spares are placed
+beside the drivers of these nets as first placed, and the nets are found on
+each netlist by function (:doc:`flow`, Levels). Timing-driven placement moves
+the drivers afterwards, and on the routed base the patch can gate another net
+of the same condition. The trial assignment (``make spare-trial``) therefore
+checks two figures of the base:
+
+- the estimated setup slack of the loop after the patch must be at least
+  0.3 ns (``spare_trial_loop_floor``), because the wall-margin term cost the
+  loop 0.21 ns in the all-layer revision of 1.2, and a loop that misses cannot
+  be mended on the base's masks;
+- each loop spare group must stand within 20 um (``spare_loop_distance``) of
+  the driver of the loop net that the patch gates on it, or of the nearest
+  such driver if it takes none, at about 2.9 ps of loop delay per micrometre.
+
+Release 1.3's base was rebuilt at commit df99679 with the loop nets that its
+settings named (``_030108_``, ``_010710_``), and its placed and routed DEFs
+equal the released ones byte for byte. The trial fails it, because the
+group that takes ``_030108_`` stands 85.1 um from its driver ``_065687_``.
+Each group stood 1.4 um from its driver after the first global placement,
+and each loop gate takes the nearest free NAND2B, whichever group holds it.
+With the nets that the lookup finds, the base of commit df99679 passes
+(``make LEVEL=ptk route spare-trial``, ``THREADS=4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 base, rebuilt
+     - base at df99679
+   * - loop nets beside whose drivers the groups stand
+     - ``_010710_``, ``_030108_``
+     - ``_009681_``, ``_030108_``
+   * - loop nets that the trial gates
+     - ``_010711_``, ``_030108_``
+     - ``_009680_``, ``_030108_``
+   * - group that takes the ``state`` net, from its driver (um)
+     - 6.9
+     - 11.7
+   * - group that takes the ``load`` net, from its driver (um)
+     - 85.1 (fails)
+     - 15.4
+   * - loop slack in the trial, floor 0.3 ns (ns)
+     - +0.902
+     - +0.640
+
+The record of these runs, with the revision and the sign-off slack of the new
+base, is ``runs/loop_spares.rst``.
+
 Both revisions of the released grade side by side: the all-layer revision of
 release 1.2 on the base without spares (whole run of cdc009d,
 ``runs/eco.rst``), and the metal-only revision of release 1.3 on the spare
@@ -338,9 +393,9 @@ base (seventh whole run, clean clone of 5bc835b, ``runs/signoff.rst``).
      - 43.70
 
 The metal-only revision loses 0.024 ns of setup against its base, where the
-all-layer revision lost 0.194 ns. Its loop gate is a loop spare 1.4 um from
-the new-track condition's driver, and the comparison runs through the tap
-cluster beside the A2 registers, so neither crosses the die. Sign-off counts
-356 nets routed again, against the 339 that the patch touched; the other 17
-are nets whose wires changed although the patch did not touch them, which was
-not traced further.
+all-layer revision lost 0.194 ns. Its loop gates are the two loop spares, one
+6.9 um from the driver of the net that it gates and the other 85.1 um (Loop
+spares, above), and the comparison runs through the tap cluster beside the A2
+registers. Sign-off counts 356 nets routed again, against the 339 that the
+patch touched; the other 17 are nets whose wires changed although the patch
+did not touch them, which was not traced further.

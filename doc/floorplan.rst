@@ -187,9 +187,12 @@ inside it. The other groups stand on a 150 um grid over the rest of the core.
 A group's cells form rows of at most 30 um, its tie cells at the end.
 
 Two kinds of spares stand where the wall-margin change is expected rather
-than on the grids. The loop spares stand beside the drivers of ``_030108_``
-and ``_010710_``, the two association-loop nets that the revision gates with
-the near-wall flag, as first placed (1.4 um away). The loop pays about 2.9 ps
+than on the grids. The loop spares stand beside the drivers of the two
+association-loop nets that the revision gates with the near-wall flag, as
+first placed (1.4 um away). The nets are found on each netlist by the
+registers whose D inputs they mend (:doc:`flow`, Levels), and the trial
+assignment holds each group within 20 um of the driver that the patch gates
+on the routed base (:doc:`eco`, Loop spares). The loop pays about 2.9 ps
 for every micrometre that its gate stands from the driver, so a grid spare
 could cost over 0.3 ns. The tap cluster stands beside the A2 registers
 (``blob_cmin``, ``blob_cmax``), placed once timing-driven placement has put

@@ -145,9 +145,14 @@ evened out once more after detailed routing (Clock tree, below).
    * - ``spare_tracker_group``, ``spare_other_group``
      - 17 and about 8 cells
      - the content of each group
-   * - ``spare_loop_spares``, ``spare_loop_distance``
-     - two loop nets, 20 um
-     - NAND2B and NOR2B beside each loop net's driver
+   * - ``spare_loop_registers``, ``spare_loop_spares``,
+       ``spare_loop_distance``
+     - two roles, 20 um
+     - the registers whose D inputs each loop net mends, and NAND2B and NOR2B
+       beside each loop net's driver
+   * - ``spare_trial_loop_floor``
+     - 0.3 ns
+     - least loop slack in the trial assignment (Spare checks, below)
    * - ``spare_group_width``, ``spare_edge_clearance``, ``spare_tie_fanout``,
        ``spare_max_cells``
      - 30 um, 40 um, 6, 1,300
@@ -158,6 +163,24 @@ evened out once more after detailed routing (Clock tree, below).
    * - ``routed_clock_skew``
      - 0.1 ns
      - the routed tree evened out within this skew before fill
+
+The loop spares stand beside the drivers of the association-loop nets that
+the wall-margin patch gates, and these nets are found on every new netlist by
+function, because synthesis renumbers its nets whenever the RTL changes.
+Before the place stage, ``make`` runs ``scripts/loop_nets.py`` on the base's
+synthesized netlist against the revision's (``make eco-synth``). The script
+finds the register inputs whose function the revision changes and runs the
+patch's own rewiring (``scripts/eco_patch.py``), with each gate proved by the
+solver on every input that it reaches. Each gated net is then named by the
+registers whose D inputs it mends. Synthesis builds the new-track condition
+twice, so there are two roles in ``spare_loop_registers``: ``state`` (the D
+inputs of ``valid`` and ``claimed``) and ``load`` (``load_slot``,
+``load_new`` and ``slots_full``). The lookup fails unless each role gets
+exactly one net, and it is seen to fail on the base's netlist taken as its own
+revision. It writes ``build/ptk/loop_nets.tcl``, which ``flow/spares.tcl``
+reads and the place stage's stamp holds. On the netlist of release 1.3 it
+finds ``_009681_`` (``state``) and ``_030108_`` (``load``) at commit
+df99679.
 
 ``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade, each a
 setting of ``flow/settings.tcl`` that the released level leaves at its default.
@@ -480,8 +503,12 @@ eco-own-checks`` and each seen to fail on a bad input first.
        revision would assign it; prints the estimated setup slack of the loop
        and of the near-wall comparison, and the spares left of each type,
        overall and in the tracker region, and fails if a figure is missing or
-       the patch does not fit
-     - a spare listing without AOI21
+       the patch does not fit; fails if the loop's slack is under
+       ``spare_trial_loop_floor``, or if a loop spare group stands farther
+       than ``spare_loop_distance`` from the driver of the loop net that the
+       patch gates on it (from the nearest such driver if it takes none)
+     - a spare listing without AOI21; a floor of 10 ns with the loop spares
+       listed 50 um east
    * - ``eco-spare-check`` (``scripts/eco_spares_check.py``)
      - the revision against the base: spares used plus base cells rewired at
        most 300, and at least half of every spare type free, overall and in

@@ -51,3 +51,5 @@ base-spares-signoff,sign-off,0.822,0.00,0.050,,0,1135466,ptk whole sign-off from
 eco-metal-signoff,sign-off,0.798,0.00,0.050,,0,1135466,ptk_eco whole sign-off from a clean clone of 5bc835b: SIGNOFF PASS; metal-only; 177 spares and 7 base cells rewired; 356 nets routed again; frozen base_layers and clock_tree unchanged; loop +0.818
 signoff-attempt-febbd24,own checks,,,,,,,make signoff of febbd24 stopped in the base's clock-tree check (spread 0.208 ns against 0.20) before sign-off
 release-1.3,sign-off,0.822,0.00,0.050,,0,1135466,make release of 324a172 from a new clone: all four levels SIGNOFF PASS under --release with record compared; 66.1 minutes
+loop-spares-1.3-names-df99679,route,0.963,0.00,0.03,,,,ptk at df99679 with the loop nets of 1.3 written by hand: place.def and route.def equal release 1.3's; spare-trial fails (group taking _030108_ 85.1 um from its driver); trial loop +0.902; flow's estimates
+loop-spares-df99679,sign-off timing,0.285,0.00,0.052,,,,ptk at df99679 with the loop nets found (_009681_ and _030108_): spare-trial passes (11.7 and 15.4 um; loop +0.640 against 0.3); revision 183 spares and 7 cells rewired; signoff --only slack; runs/loop_spares.rst
