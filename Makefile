@@ -37,8 +37,10 @@ $(BUILD)/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 $(BUILD)/floorplan.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
-$(BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl
+# the released grade's spare stage also reads the loop nets found on the netlists
+LOOP_NETS  := $(if $(filter ptk,$(LEVEL)),$(BUILD)/loop_nets.tcl)
+$(BUILD)/place.stamp: FORCE $(LOOP_NETS)
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl $(LOOP_NETS)
 $(BUILD)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/cts.tcl flow/loop.tcl
 $(BUILD)/groute.stamp: FORCE
@@ -500,11 +502,25 @@ $(SPARE_NETLIST): $(ECO)/design.json tools/synth.tcl $(SDC_FILES) flow/levels/$(
 	SYNTH_CELL_TYPES="$(SPARE_TYPES)" $(SYNTHESIS) $(ECO)/spares $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/spares/synth.log 2>&1 || (tail -20 $(ECO)/spares/synth.log; exit 1)
 	cp $(ECO)/spares/synth.v $@
 
+# the loop nets that the spare stage places the loop spares beside, for each role of spare_loop_registers the one net that
+# the patch's rewiring gates to mend those registers' D inputs, found on the base's netlist against the revision's; the
+# lookup must be seen to fail on a revision without the patch
+LOOP_NETS_ARGS = --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --settings flow/levels/$(LEVEL).tcl
+$(BUILD)/loop_nets.tcl: $(BUILD)/synth.v $(ECO)/synth.v flow/levels/$(LEVEL).tcl scripts/loop_nets.py scripts/eco_patch.py
+	python3 scripts/loop_nets.py --base $(BUILD)/synth.v --revision $(ECO)/synth.v $(LOOP_NETS_ARGS) --output $@.new > $(BUILD)/loop_nets.log 2>&1 || \
+	  (cat $(BUILD)/loop_nets.log; exit 1)
+	grep "^loop nets:" $(BUILD)/loop_nets.log
+	! python3 scripts/loop_nets.py --base $(BUILD)/synth.v --revision $(BUILD)/synth.v $(LOOP_NETS_ARGS) --output $(BUILD)/loop_nets_unpatched.tcl > $(BUILD)/loop_nets_unpatched.log 2>&1
+	grep -q "^FAIL loop nets: 0 nets mended" $(BUILD)/loop_nets_unpatched.log
+	@echo "loop net lookup seen to fail on the base's netlist as its own revision: $$(grep '^FAIL' $(BUILD)/loop_nets_unpatched.log)"
+	mv $@.new $@
+
 # trial assignment of the revision's patch onto the routed base's spares, as a check of the base: estimated setup slack
-# of the loop and of the near-wall comparison, and the spares left of each type; it must be seen to fail when a type
-# has no spare left
+# of the loop against spare_trial_loop_floor and of the near-wall comparison, the distance of each loop spare group from
+# the driver of the loop net that it takes, at most spare_loop_distance, and the spares left of each type; it must be
+# seen to fail when a type has no spare left, on a loop floor of 10 ns and on loop spares listed 50 um east
 SPARE_TRIAL := $(BUILD)/spare_trial
-TRIAL_FIGURES := "^trial: loop slack -\?[0-9]" "^trial: comparison slack -\?[0-9]"
+TRIAL_FIGURES := "^trial: loop slack -\?[0-9.]* ns, floor [0-9]" "^trial: comparison slack -\?[0-9]" "^trial: loop spares .* um from its driver"
 .PHONY: spare-trial
 spare-trial: eco-src
 	@test -f $(BUILD)/route.odb -a -f $(BUILD)/spares.tsv || (echo "FAIL spare-trial: no routed base with spares in $(BUILD)"; exit 1)
@@ -518,8 +534,15 @@ spare-trial: eco-src
 	$(SPARE_PATCH) --tcl $(SPARE_TRIAL)/edits.tcl --report $(SPARE_TRIAL)/report.txt --used $(SPARE_TRIAL)/spares_used.tsv > $(SPARE_TRIAL)/patch.log 2>&1 || \
 	  (cat $(SPARE_TRIAL)/patch.log; echo "FAIL spare-trial: the patch does not fit the spares"; exit 1)
 	cp $(BUILD)/route.odb $(SPARE_TRIAL)/base.odb
+	awk -F'\t' -v OFS='\t' '$$4 == "loop" {$$6 = sprintf("%.2f", $$6 + 50)} {print}' $(BUILD)/spares.tsv > $(SPARE_TRIAL)/spares_loop_shifted.tsv
+	! BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(SPARE_TRIAL)/spares_loop_shifted.tsv TRIAL_LOOP_FLOOR=10 $(LAYOUT) flow/eco/spare_trial.tcl \
+	  > $(SPARE_TRIAL)/trial_bad.log 2>&1
+	grep -q "^FAIL trial: loop slack .* under the floor of 10.000 ns" $(SPARE_TRIAL)/trial_bad.log
+	grep -q "^FAIL trial: loop spares .* over [0-9.]* um" $(SPARE_TRIAL)/trial_bad.log
+	@echo "spare trial seen to fail on a loop floor of 10 ns and on loop spares listed 50 um east:"
+	@grep "^FAIL" $(SPARE_TRIAL)/trial_bad.log
 	BUILD_DIR=$(SPARE_TRIAL) SPARES_FILE=$(BUILD)/spares.tsv $(LAYOUT) flow/eco/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || \
-	  (tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: the trial session failed"; exit 1)
+	  (grep "^trial:\|^FAIL" $(SPARE_TRIAL)/trial.log || tail -20 $(SPARE_TRIAL)/trial.log; echo "FAIL spare-trial: see $(SPARE_TRIAL)/trial.log"; exit 1)
 	rm $(SPARE_TRIAL)/base.odb
 	for figure in $(TRIAL_FIGURES); do grep -q "$$figure" $(SPARE_TRIAL)/trial.log || { echo "FAIL spare-trial: no figure $$figure"; exit 1; }; done
 	for type in $$(awk -F'\t' 'NR > 2 {print $$2}' $(BUILD)/spares.tsv | sort -u); do \
