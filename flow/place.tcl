@@ -17,6 +17,7 @@ source flow/scan_stitch.tcl
 # timing-driven placement with the chains in, then trees for scan enable, resets and wide nets
 global_placement -timing_driven -density $placement_density
 if {[info procs finish_spares] ne ""} {
+  place_loop_spares
   if {[info exists spare_tap_spares]} {
     place_tap_spares
   }

@@ -233,36 +233,42 @@ proc snap {x y} {
   list [expr {$x0 + int(($x - $x0) / $::site_width) * $::site_width}] [expr {$y0 + int(($y - $y0) / $::row_height) * $::row_height}]
 }
 
-# loop spares first, beside the drivers of the association loop's nets that the revision gates, as globally placed;
-# the nets of each role come from the lookup on this netlist against the revision's (scripts/loop_nets.py)
+# the nets of each loop role come from the lookup on this netlist against the revision's (scripts/loop_nets.py)
 source $build_dir/loop_nets.tcl
-foreach {role types} $spare_loop_spares {
-  if {![dict exists $spare_loop_nets $role]} { error "spares: no loop net of the role $role in $build_dir/loop_nets.tcl" }
-  set net_name [dict get $spare_loop_nets $role]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} { error "spares: the loop net $net_name ($role) is not in the netlist" }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { error "spares: the loop net $net_name ($role) has no driver" }
-  lassign [[$driver getInst] getLocation] dx dy
-  # the nearest place to the driver where the spares fit, within spare_loop_distance
-  set candidates {}
-  set reach [dbu $spare_loop_distance]
-  for {set oy [expr {-$reach}]} {$oy <= $reach} {incr oy $row_height} {
-    for {set ox [expr {-$reach}]} {$ox <= $reach} {incr ox [expr {4 * $site_width}]} {
-      lappend candidates [list [expr {hypot($ox, $oy)}] $ox $oy]
+
+# loop spares beside the drivers of the association loop's nets that the revision gates; they are placed once
+# timing-driven placement has put those drivers where they stay, since after the first placement the drivers moved
+# up to 53 um away from groups made beside them
+proc place_loop_spares {} {
+  global block spare_loop_spares spare_loop_nets spare_loop_distance row_height site_width build_dir
+  foreach {role types} $spare_loop_spares {
+    if {![dict exists $spare_loop_nets $role]} { error "spares: no loop net of the role $role in $build_dir/loop_nets.tcl" }
+    set net_name [dict get $spare_loop_nets $role]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "spares: the loop net $net_name ($role) is not in the netlist" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "spares: the loop net $net_name ($role) has no driver" }
+    lassign [[$driver getInst] getLocation] dx dy
+    # the nearest place to the driver where the spares fit, within spare_loop_distance
+    set candidates {}
+    set reach [dbu $spare_loop_distance]
+    for {set oy [expr {-$reach}]} {$oy <= $reach} {incr oy $row_height} {
+      for {set ox [expr {-$reach}]} {$ox <= $reach} {incr ox [expr {4 * $site_width}]} {
+        lappend candidates [list [expr {hypot($ox, $oy)}] $ox $oy]
+      }
     }
-  }
-  set placed 0
-  foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate d ox oy
-    lassign [snap [expr {$dx + $ox}] [expr {$dy + $oy}]] px py
-    if {[make_group loop $types $px $py]} {
-      set placed 1
-      puts [format "spares: loop spares %s beside %s, the driver of %s (%s), %.1f um away" $types [[$driver getInst] getName] $net_name $role [um $d]]
-      break
+    set placed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate d ox oy
+      lassign [snap [expr {$dx + $ox}] [expr {$dy + $oy}]] px py
+      if {[make_group loop $types $px $py]} {
+        set placed 1
+        puts [format "spares: loop spares %s beside %s, the driver of %s (%s), %.1f um away" $types [[$driver getInst] getName] $net_name $role [um $d]]
+        break
+      }
     }
+    if {!$placed} { error "spares: no room for loop spares within $spare_loop_distance um of the driver of $net_name ($role)" }
   }
-  if {!$placed} { error "spares: no room for loop spares within $spare_loop_distance um of the driver of $net_name ($role)" }
 }
 
 
@@ -384,5 +390,5 @@ proc finish_spares {} {
   close $listing
 }
 
-# the grid's and the loop's spares are in place before the chains are stitched; the tap spares follow placement
+# the grid's spares are in place before the chains are stitched; the loop and tap spares follow placement
 global_connect
