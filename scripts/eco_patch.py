@@ -472,7 +472,7 @@ SPARE_PATCHES = {
 
 
 def rewire(base, new, signatures, values, new_values, new_support, added, changed, connect, new_net, fresh, edits,
-           new_gates, location, where, report, depth, miter, roles=None, spare_mode=False):
+           new_gates, location, where, report, depth, miter, roles=None, spare_mode=False, loop_places=()):
     """Gates a base net with a new register's output where every register that the net reaches needs that output,
     and the values under the random leaves agree at every input reached. The equivalence check proves the result."""
     expected = {}
@@ -559,16 +559,23 @@ def rewire(base, new, signatures, values, new_values, new_support, added, change
             driver = base.driver(net)
             if driver and not is_leaf(driver[0]):
                 frontier.extend((n, distance_back + 1) for n in base.inputs(driver[0]).values() if n)
-        # the nets that mend the most inputs first; the first whose gate is proved equal wins
+        # the nets that mend the most inputs first, of those the one whose driver stands nearest a loop spare; the
+        # first whose gate is proved equal wins
+        def loop_distance(net):
+            driver = base.driver(net)
+            if not loop_places or driver is None or driver[0] == "PIN":
+                return 0.0
+            return min(distance(where(driver[0]), place) for place in loop_places)
+
         ranked = []
         for net in candidates:
             reached_sinks = reach(net)
             for source in sources:
                 if reached_sinks and all(source in missing.get(sink, ()) for sink in reached_sinks):
-                    ranked.append((-len(reached_sinks), -candidates[net], net, source))
+                    ranked.append((-len(reached_sinks), loop_distance(net), -candidates[net], net, source))
         best = None
         refused = []
-        for _, _, net, source in sorted(ranked):
+        for _, _, _, net, source in sorted(ranked):
             reached_sinks = reach(net)
             for kind, (_, _, _, _, operation) in PATCHES.items():
                 updated, reached = propagate(net, operation(values[net], values[source], signatures.mask))
@@ -936,7 +943,8 @@ def main():
     if args.rewire:
         unmended = rewire(base, new, signatures, base_numbers, new_numbers, new_support, added_q, changed, connect,
                           new_net, fresh, edits, new_gates, location, where, report, args.rewire_depth,
-                          Miter(read_smt_functions(args.liberty), aliases=aliases), roles, spare_mode)
+                          Miter(read_smt_functions(args.liberty), aliases=aliases), roles, spare_mode,
+                          [spare["place"] for spare in spares.values() if spare["group"] == "loop"])
         changed = [(inst, pin) for inst, pin in changed if (inst, pin) in unmended
                    or base_numbers[base.pin_net[(inst, pin)]] != new_numbers[new.pin_net[(inst, pin)]]]
 
@@ -1431,8 +1439,13 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         role = roles.get(gate, "comparison")
         fixed, patch = placed_neighbours(gate)
         inputs = [p for p in patch if p[1]]
+        base_drivers = [base.place[d[0]] for d in (base.driver(net) for net in base.inputs(gate).values() if net)
+                        if d and d[0] not in gates and d[0] not in spares and d[0] in base.place]
         if role in ("comparison", "read word"):
             target = mean_place[gate]
+        elif role == "loop" and base_drivers:
+            # a loop gate takes the loop spares beside the driver of the base net that it reads
+            target = base_drivers[0]
         elif inputs:
             # beside the deepest of its placed inputs, so that the slowest chain stays in one group where it can
             target = max(inputs, key=lambda p: p[0])[2]
@@ -1449,7 +1462,8 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         bonus = args.group_bonus * 1000
 
         def cost(name):
-            return distance(spares[name]["place"], target) - (bonus if spares[name]["group"] in groups_used[role] else 0)
+            held = role != "loop" and spares[name]["group"] in groups_used[role]
+            return distance(spares[name]["place"], target) - (bonus if held else 0)
 
         spare = min(candidates, key=cost)
         free[kind].remove(spare)
