@@ -90,6 +90,64 @@ units are:
 In the wall-margin revision the CTRL gate also clocks the four margin flops,
 on two of its leaves (``runs/eco.rst``, run of commit cdc009d).
 
+The labeler's gates hold its datapath registers in every cycle in which they
+would load their own value or a value that nothing reads (:doc:`units/labeler`).
+Each runs on ``clk_core``. The share is that of the workload's cycles in which
+the enable is high, as the power breakdown's probe counted it on the RTL of
+cb36b2d (263,191 cycles, ``runs/power.rst``, "Breakdown of the new base").
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - flops
+     - enable
+     - share
+   * - ``u_labeler.g_queue[*].u_payload_gate``, 32 gates
+     - 52 each
+     - push into the entry
+     - 9.1e-05 to 9.5e-05
+   * - ``u_labeler.g_queue[*].u_state_gate``, 32 gates
+     - 10 each
+     - push into the entry, union, or conversion of the entry at the head
+     - 1.1e-04 to 1.3e-04
+   * - ``u_labeler.g_line_group[*].u_gate``, 16 gates
+     - 64 each
+     - beat that writes into the group, or union
+     - 0.0623
+   * - ``u_labeler.u_near_gate``
+     - 24
+     - beat
+     - 0.9960
+   * - ``u_labeler.u_s1_gate``
+     - 63
+     - ``read_issue``
+     - 0.0030
+   * - ``u_labeler.u_s2_gate``
+     - 63
+     - ``s1_valid``
+     - 0.0030
+   * - ``u_labeler.u_write_gate``
+     - 43
+     - ``s2_valid``
+     - 0.0030
+   * - ``u_labeler.u_carry_gate``
+     - 43
+     - ``s2_valid`` with an absorb in stage 2
+     - 2.3e-05
+   * - ``u_labeler.u_list_a_capture_gate``
+     - 44
+     - ``list_a_accessed``, list A enabled in the previous cycle
+     - 0.0041
+   * - ``u_labeler.u_list_b_capture_gate``
+     - 44
+     - ``list_b_accessed``, list B enabled in the previous cycle
+     - 0.0022
+   * - ``u_labeler.u_pending_gate``
+     - 43
+     - ``run_end``, without ``final_push`` or ``restart``
+     - 0.0050
+
 Resets
 ------
 
