@@ -14,14 +14,54 @@ the frame that the engine is working on.
 Front end
 ---------
 
-The F beat is registered on entry. The previous row is held in a 128-entry
-shift register of 8-bit labels that moves one place on every beat, so that
-entry 127 holds the pixel above the current one, entry 126 the pixel above
-and to the right, and one further register the pixel above and to the left.
-The entry at the head is the label of the pixel to the left. Row 0, column 0
-and column 127 mask the neighbours that lie outside the frame. The shift
-register sits behind eight clock gates of 16 entries (128 flops) each, enabled
-by a beat.
+The F beat is registered on entry. The previous row is held in a line buffer
+of 128 entries of 8-bit labels, which stay in place. The 7-bit write pointer
+``line_pointer`` advances on every beat, and each beat writes the pixel's label
+into the entry at the pointer, so an entry is overwritten 128 beats after it
+was written. The three neighbours in the row above are registers, loaded on
+every beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - neighbour of the next pixel
+     - loaded from
+   * - ``line_above_right``
+     - above and to the right
+     - entry ``line_pointer + 2``
+   * - ``line_above``
+     - above
+     - ``line_above_right``
+   * - ``line_behind``
+     - above and to the left
+     - ``line_above``
+
+The entry multiplexer therefore feeds only ``line_above_right``, and the
+labeling and union logic reads registers. The label of the pixel to the left is
+the run's label. Row 0, column 0 and column 127 mask the neighbours that lie
+outside the frame.
+
+The entries stand in 16 groups of 8 (``g_line_group[G].g_slot[S].stored``,
+entry 8G + S), each behind a clock gate that opens on a beat whose pointer
+lies in the group (``line_pointer[6:3]`` = G) or on a union. In a clocked
+cycle the entry at the pointer takes the pixel's label, and every other entry
+of the group takes its own label renamed by the union, if any. The line buffer
+holds the same labels as the 128-entry shift register of release 1.3, which
+moved one place on every beat. With ``line_pointer`` = p, the shift register's
+entries map onto the new state as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift register entry
+     - new state
+   * - k = 0 to 125
+     - entry (p - 1 - k) mod 128
+   * - 126 (above and to the right)
+     - ``line_above_right``
+   * - 127 (above)
+     - ``line_above``
 
 A pixel continues the run on its left when that run is labeled, and then joins
 its label with the label above and to the right. Otherwise it starts a run,
@@ -32,11 +72,13 @@ next label. After label 255 the run is dropped: its pixels take label 0 up to
 the run's end, join nothing, and set the frame's overflow flag.
 
 A union keeps the lower label. In the cycle of the union the absorbed label is
-replaced by the survivor in every line buffer entry, the upper left register,
-the run registers, the pending run and every run queue entry, so every label
-that the front end reads is a current root. Two unions never fall on
-neighbouring beats, because the pixels above two neighbouring pixels that are
-both labeled belong to one run.
+replaced by the survivor in every line buffer entry, the three neighbour
+registers, the run registers, the pending run and every run queue entry, so
+every label that the front end reads is a current root (row R2 of
+:doc:`../design_review`). Every line buffer group and every queue entry's op
+and target are clocked in a union cycle for this reason. Two unions never fall
+on neighbouring beats, because the pixels above two neighbouring pixels that
+are both labeled belong to one run.
 
 A run accumulates its columns, row and area in registers. At its end (the
 first background beat after it, or column 127) it is compared with the pending
@@ -51,9 +93,11 @@ of the next frame pushes nothing.
 Run queue
 ---------
 
-The queue holds 32 entries in flops. Only the target label follows unions, and
-the absorbed label of an absorb entry never does, since it is not a root any
-more.
+The queue holds 32 entries of 62 flops. Only the target label follows unions,
+and the absorbed label of an absorb entry never does, since it is not a root
+any more. Each entry has two clock gates. Its payload (end mark, absorbed label
+and box, 52 flops) loads only on its push. Its op and target (10 flops) load on
+its push, on a union and when the entry converts at the head of the queue.
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +245,103 @@ The handoff queue holds two frames with their list, label count, overflow,
 abort, line error and stray flags and the wall columns. An aborted frame is
 labeled and handed off like any other.
 
+Clock gates
+-----------
+
+The queue entries, the line buffer, the engine stages, the written, carried and
+pending boxes and the list captures sit behind ``ptk_clock_gate`` instances
+with ``scan_en`` as the test enable. ``table_capture`` (2 flops) loads on every
+cycle. A gate is open only in the cycles in which its registers may take a new
+value. In every other cycle the registers would load their own value, or a
+value that nothing reads, so holding them changes no output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - gate
+     - loaded when
+     - held otherwise, because
+   * - ``queue_end``, ``queue_source``, ``queue_blob`` of entry I
+     - 52
+     - ``g_queue[I].u_payload_gate``
+     - push into entry I
+     - they are written only by a push
+   * - ``queue_op``, ``queue_target`` of entry I
+     - 10
+     - ``g_queue[I].u_state_gate``
+     - push into entry I, union, or conversion of entry I at the head
+     - the target changes only by a union and the op only at the head
+   * - line buffer entries of group G
+     - 64
+     - ``g_line_group[G].u_gate``
+     - beat with ``line_pointer[6:3]`` = G, or union
+     - an entry is written only at the pointer and renamed only by a union
+   * - ``line_behind``, ``line_above``, ``line_above_right``
+     - 24
+     - ``u_near_gate``
+     - beat
+     - they move with the pixel stream, and a union always falls on a beat
+   * - ``s1_*``
+     - 63
+     - ``u_s1_gate``
+     - ``read_issue``
+     - they are read only while ``s1_valid``, which follows ``read_issue``
+   * - ``s2_*``
+     - 63
+     - ``u_s2_gate``
+     - ``s1_valid``
+     - they are read only while ``s2_valid``
+   * - ``last_write_blob``
+     - 43
+     - ``u_write_gate``
+     - ``s2_valid``
+     - unchanged from release 1.3, where an enable held it
+   * - ``carry_blob``
+     - 43
+     - ``u_carry_gate``
+     - ``s2_valid`` with an absorb in stage 2
+     - unchanged from release 1.3
+   * - ``list_a_capture``, ``list_b_capture``
+     - 44 each
+     - ``u_list_a_capture_gate``, ``u_list_b_capture_gate``
+     - the cycle after the list's memory enable was high
+       (``list_a_accessed``, ``list_b_accessed``)
+     - a macro's read data change only after an edge at which it is enabled
+   * - ``pending_blob``
+     - 43
+     - ``u_pending_gate``
+     - ``run_end``, without ``final_push`` or ``restart``
+     - unchanged from release 1.3
+
+The list captures therefore still take the word read at edge 0 at edge 1.
+``list_a_accessed`` and ``list_b_accessed`` are registered copies of the two
+memory enables, so the capture gates' enables come straight from flops. The
+stage 2 data also drive the lists' write data, which therefore change less
+often than in release 1.3 but are used only in a write. The share of workload
+cycles in which each gate opens is given in :doc:`../clocking`.
+
 Reset and restart
 -----------------
 
 ``rst_n`` and ``restart`` clear the input registers, run state, pending run,
 label count, queue pointers, work count, throttle, engine pipeline valid bits,
-table initialization count, engine list and the handoff queue. The line buffer,
-queue entries, capture registers and pipeline data have no reset. Row 0 masks
-the line buffer until each entry is written, and no queue entry or pipeline
-stage is used before it is written.
+table initialization count, engine list and the handoff queue. ``rst_n`` alone
+also clears ``line_pointer`` and the two list access flags, and sets
+``pending_blob`` to the empty box. The line buffer entries, the neighbour
+registers, queue entries, capture registers and pipeline data have no reset.
+
+Only the distance between a write and a read of the line buffer matters, never
+the pointer's value, so ``restart`` leaves the pointer running. It is reset so
+that the group gates' enables and the write select are known from the first
+beat in four-state simulation, and the access flags for the same reason at the
+capture gates. Row 0 masks the line buffer and the neighbour registers, and
+every label that row 1 reads was written during the 128 beats of row 0,
+whatever the pointer's value. No queue entry is read before its push, and a
+union that renames an entry outside the queue changes nothing that is read. A
+capture register or pipeline stage is read only in the cycles after it was
+loaded.
 
 Verification
 ------------
@@ -241,10 +373,11 @@ repository, and no record of these runs is in ``runs/``.
    * - random expensive patterns in the last 4 to 40 rows
      - match, largest queue 10 entries, drain at most 8 cycles
 
-Synthesis of the unit alone at the slow corner, with the macros' Liberty
-last, gave the cell count below. It is an estimate of synthesis only. The
-count of the whole design by unit at ``NUM_SLOTS`` = 24 gives the labeler
-17,814 cells and 3,533 flops (``runs/synthesis.rst``).
+Synthesis of the unit alone at the slow corner, with the macros' Liberty last,
+gave the cell count below, before the clock gates of the power changes. It is
+an estimate of synthesis only. The count of the whole design by unit at
+``NUM_SLOTS`` = 24 gives the labeler 17,814 cells and 3,533 flops
+(``runs/synthesis.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +393,13 @@ count of the whole design by unit at ``NUM_SLOTS`` = 24 gives the labeler
    * - macros
      - two 256x48 lists, one 256x16 table
 
+The routed netlist of cb36b2d holds 3,586 labeler flops and 88 labeler clock
+gates (``runs/power.rst``, "Breakdown of the new base"), against 3,561 and 8 in
+release 1.3's.
+
 In the whole design the project testbench, the gate-level runs and the scan
-shift passed in the release run (commit 6f62f7d, ``runs/release.rst``). No
-formal proof of the drain bound was run.
+shift passed in the release run (commit 6f62f7d, ``runs/release.rst``). On the
+RTL of cb36b2d, with the clock gates, the testbench's eleven cases passed in
+``make bench`` and the workload's 142 records matched the reference trace in
+``make trace-check``. Gate-level and scan runs of that RTL are not covered
+here. No formal proof of the drain bound was run.
