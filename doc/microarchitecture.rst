@@ -32,8 +32,9 @@ unit are in its own page under ``units/``.
      - pixel delay, banks 0 to 3 (``ptk_sram_1p_512x64``)
    * - ``u_labeler``
      - ``ptk_labeler``
-     - line buffer, run queue, equivalence table (``ptk_sram_2p_256x16``),
-       blob lists A and B (``ptk_sram_1p_256x48``)
+     - line buffer (128 entries and a write pointer), run queue (32 entries),
+       equivalence table (``ptk_sram_2p_256x16``), blob lists A and B
+       (``ptk_sram_1p_256x48``)
    * - ``u_tracker``
      - ``ptk_tracker``
      - ``NUM_SLOTS`` slots
@@ -52,6 +53,93 @@ is written from 0 to 1. On ``restart`` every datapath unit returns to its state
 after reset, in one cycle, and the background then clears its banks while it
 holds ``clearing`` high. Each unit that has a clock gate uses ``scan_en`` as its
 test enable, and each memory wrapper takes ``scan_mode``.
+
+Clock gating
+------------
+
+Registers that hold in most cycles sit behind ``ptk_clock_gate`` instances
+(``sg13g2_slgcp_1``), with ``scan_en`` as the test enable, and each gate has
+at least eight flops behind it. A gate's enable is high in every cycle in which
+one of its registers can take a new value. In the other cycles the registers
+would reload their own value or one that nothing reads, so the gating changes
+no output on any cycle. The gates of the control units and the share of
+cycles in which the labeler's open are listed in :doc:`clocking`.
+
+The labeler's registers hold under the conditions below. The reason for each
+is given in :doc:`units/labeler`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - hold while
+   * - run queue entry: end mark, absorbed label, box
+     - no push into the entry
+   * - run queue entry: op, target
+     - no push into the entry, no union, no conversion of the entry at the head
+   * - line buffer, one group of 8 entries
+     - no beat with the write pointer in the group, no union
+   * - ``line_behind``, ``line_above``, ``line_above_right``
+     - no beat
+   * - engine stage 1 (``s1_*``)
+     - no ``read_issue``
+   * - engine stage 2 (``s2_*``)
+     - no ``s1_valid``
+   * - ``last_write_blob``
+     - no ``s2_valid``
+   * - ``carry_blob``
+     - no absorb in stage 2
+   * - ``list_a_capture``, ``list_b_capture``
+     - the list's memory enable was low in the previous cycle
+   * - ``pending_blob``
+     - no run end, or a cycle of ``final_push`` or ``restart``
+
+The power changes after release 1.3 touched only the labeler and the memory
+wrappers, so no register of the association loop has a new gate or enable.
+
+Memory wrappers
+---------------
+
+Each memory sits in a wrapper, which holds the memory enable low in test
+(``scan_mode``), so that scan capture leaves the contents alone. The read and
+write enables are held low while the memory enable is low. The macros ignore
+them in those cycles, but the energy of their clock pin depends on them, and
+in release 1.3 the background banks' write enable stood high in every cycle
+without a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - memories
+     - memory enable
+     - read enable
+     - write enable
+   * - ``ptk_sram_1p_512x64``
+     - background banks 0 to 3
+     - ``enable`` and not ``scan_mode``
+     - memory enable and not ``write``
+     - memory enable and ``write``
+   * - ``ptk_sram_1p_256x48``
+     - blob lists A and B
+     - as above
+     - as above
+     - as above
+   * - ``ptk_sram_1p_512x32``
+     - history
+     - as above
+     - as above
+     - as above
+   * - ``ptk_sram_2p_256x16``, port A
+     - equivalence table, reads
+     - ``read_enable`` and not ``scan_mode``
+     - port A's memory enable
+     - low
+   * - ``ptk_sram_2p_256x16``, port B
+     - equivalence table, writes
+     - ``write_enable`` and not ``scan_mode``
+     - low
+     - port B's memory enable
 
 Streams between units
 ---------------------
