@@ -561,3 +561,31 @@ $(ECO)/ptk.gds: $(ECO)/route.odb scripts/gds_merge.py
 # the patched layout against its start and the revision's netlist, without the bench and the decks
 eco-check: eco-gds
 	signoff run $(ECO_CONFIG) --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial/$(LEVEL)
+
+# lockstep comparison of the working RTL with release 1.3 (tests/lockstep/reference), every output in every cycle;
+# it must be seen to fail on a copy of the working RTL whose merged blob box keeps the larger left column
+LOCKSTEP         ?= build/lockstep
+LOCKSTEP_BENCH   := tb/models/sg13g2_slgcp_1.sv $(sort $(wildcard tests/lockstep/reference/*.sv)) tests/lockstep/ptk_lockstep_tb.sv
+LOCKSTEP_CHANGED := $(LOCKSTEP)/changed
+LOCKSTEP_CHANGE  := s/result\.col_min = (second\.col_min < first\.col_min)/result.col_min = (second.col_min > first.col_min)/
+
+.PHONY: lockstep lockstep-fails
+$(LOCKSTEP)/obj/Vptk_lockstep_tb: $(LOCKSTEP_BENCH) $(RTL_FILES)
+	mkdir -p $(LOCKSTEP)
+	$(BENCH_BUILD) --top-module ptk_lockstep_tb -Mdir $(LOCKSTEP)/obj -o Vptk_lockstep_tb $(SRAM_MODELS) $(LOCKSTEP_BENCH) $(RTL_FILES) > $(LOCKSTEP)/build.log 2>&1 || (tail -20 $(LOCKSTEP)/build.log; exit 1)
+
+lockstep: $(LOCKSTEP)/obj/Vptk_lockstep_tb
+	python3 scripts/lockstep_runs.py $< tests/lockstep/runs.txt $(LOCKSTEP)/runs --jobs 4
+	$(MAKE) --no-print-directory lockstep-fails
+
+lockstep-fails:
+	rm -rf $(LOCKSTEP_CHANGED)
+	mkdir -p $(LOCKSTEP_CHANGED)/rtl
+	cp $(RTL_FILES) $(LOCKSTEP_CHANGED)/rtl/
+	sed -i '$(LOCKSTEP_CHANGE)' $(LOCKSTEP_CHANGED)/rtl/ptk_labeler.sv
+	! cmp -s rtl/ptk_labeler.sv $(LOCKSTEP_CHANGED)/rtl/ptk_labeler.sv || (echo "FAIL lockstep-fails: the change matches no line of rtl/ptk_labeler.sv"; exit 1)
+	$(BENCH_BUILD) --top-module ptk_lockstep_tb -Mdir $(LOCKSTEP_CHANGED)/obj -o Vptk_lockstep_tb $(SRAM_MODELS) $(LOCKSTEP_BENCH) \
+	  $(addprefix $(LOCKSTEP_CHANGED)/,$(RTL_FILES)) > $(LOCKSTEP_CHANGED)/build.log 2>&1 || (tail -20 $(LOCKSTEP_CHANGED)/build.log; exit 1)
+	! $(LOCKSTEP_CHANGED)/obj/Vptk_lockstep_tb +run=workload > $(LOCKSTEP_CHANGED)/workload.log 2>&1
+	grep -q "^BENCH FAIL workload: [0-9]* mismatches, first at .* port [a-z_]*: release 1.3 [0-9a-f]*, working [0-9a-f]*$$" $(LOCKSTEP_CHANGED)/workload.log
+	@echo "lockstep seen to fail with the merged box's left column inverted: $$(grep -m1 '^BENCH FAIL' $(LOCKSTEP_CHANGED)/workload.log)"
