@@ -10,6 +10,7 @@ STEPS = [
     ("reference model self-tests", ["make", "model-test"]),
     ("sign-off lock, design, bench, mutants and coverage", ["make", "signoff-function"]),
     ("reference trace of the workload", ["make", "trace-check"]),
+    ("lockstep comparison with release 1.3", ["make", "lockstep"]),
     ("flow through global placement with its checks", ["make", "flow-ci"]),
     ("early sign-off on the placed layout", ["make", "early"]),
     ("four-state check of the control outputs after reset", ["make", "xcheck"]),
