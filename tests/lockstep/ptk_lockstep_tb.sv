@@ -322,12 +322,12 @@ module ptk_lockstep_tb;
         transfer.address = 12'(4 * $urandom_range(4, 9));
       end else if (pick < 72) begin
         transfer.address = 12'($urandom_range(12'h028, 12'h7FF));
-      end else if (pick < 94 || !bus_config_writes) begin
+      end else if (pick < 96 || !bus_config_writes) begin
         transfer.address = 12'($urandom_range(12'h800, 12'hFFF));
-      end else if (pick < 96) begin
+      end else if (pick < 97) begin
         transfer.address = ADDRESS_DETECT;
         transfer.data = random_detect();
-      end else if (pick < 97) begin
+      end else if (pick < 98 && $urandom_range(0, 1) == 0) begin
         transfer.address = ADDRESS_WINDOW;
         transfer.data = random_window();
       end else if (pick < 98) begin
@@ -416,6 +416,8 @@ module ptk_lockstep_tb;
           end else begin
             bus_okay++;
             if (data_transfer.write) bus_writes++;
+            if (data_transfer.write && data_transfer.address[11:2] <= 10'd3)
+              note($sformatf("register %h written with %h", {data_transfer.address[11:2], 2'b00}, data_transfer.data));
           end
           if (data_transfer.directed) directed_in_flight--;
         end
@@ -484,8 +486,9 @@ module ptk_lockstep_tb;
             1'b0, 7'($urandom_range(40, 127)), 1'b0, 7'($urandom_range(0, 20))};
   endfunction
 
+  // a new learn_frames would turn every later frame into a learning frame, so it stays
   function automatic logic [31:0] random_ctrl();
-    return {20'($urandom), 4'($urandom_range(1, 4)), 4'($urandom_range(1, 4)), 3'($urandom), 1'b1};
+    return {20'($urandom), 4'($urandom_range(1, 4)), config_ctrl[7:4], 3'($urandom), 1'b1};
   endfunction
 
   task automatic configure();
@@ -733,6 +736,8 @@ module ptk_lockstep_tb;
   longint      pixels_taken = 0;
   longint      frames_taken = 0;
   longint      stall_cycles = 0;
+  longint      stall_run = 0;
+  longint      stall_run_max = 0;
 
   always @(posedge clk_core) pixel_taken <= s_axis_tvalid && ref_s_axis_tready;
 
@@ -820,7 +825,13 @@ module ptk_lockstep_tb;
       s_axis_tvalid = 1'b0;
       {s_axis_tlast, s_axis_tuser, s_axis_tdata} = line_noise ? 10'($urandom) : 10'd0;
     end
-    if (s_axis_tvalid && !ref_s_axis_tready) stall_cycles++;
+    if (s_axis_tvalid && !ref_s_axis_tready) begin
+      stall_cycles++;
+      stall_run++;
+      if (stall_run > stall_run_max) stall_run_max = stall_run;
+    end else begin
+      stall_run = 0;
+    end
     scan_in = 9'($urandom);
   end
 
@@ -828,6 +839,7 @@ module ptk_lockstep_tb;
   int          sink_kind = 0;
   int          sink_phase_left = 0;
   bit          sink_random = 1'b0;
+  bit          sink_held = 1'b0;
   bit          record_taken = 1'b0;
   longint      records_taken = 0;
   longint      summaries_taken = 0;
@@ -841,7 +853,9 @@ module ptk_lockstep_tb;
       records_taken++;
       last_record_cycle = core_cycle;
     end
-    if (sink_random) begin
+    if (sink_held) begin
+      m_axis_tready = 1'b0;
+    end else if (sink_random) begin
       if (sink_phase_left == 0) begin
         sink_kind = $urandom_range(0, 99);
         sink_kind = sink_kind < 40 ? 0 : sink_kind < 70 ? 1 : sink_kind < 92 ? 2 : 3;
@@ -868,6 +882,9 @@ module ptk_lockstep_tb;
     if (ref_m_axis_tvalid && m_axis_tready) begin
       if (ref_m_axis_tlast) begin
         summaries_taken++;
+        note($sformatf("summary of frame %0d: flags %b, %0d tracks, %0d opened, %0d blobs, %0d labels",
+                       ref_m_axis_tdata[15:0], ref_m_axis_tdata[62:58], ref_m_axis_tdata[57:52], ref_m_axis_tdata[51:46],
+                       ref_m_axis_tdata[45:38], ref_m_axis_tdata[37:30]));
         for (int flag = 0; flag < 5; flag++) if (ref_m_axis_tdata[62 - flag]) summary_flags[flag]++;
       end else begin
         track_states[ref_m_axis_tdata[62:61]]++;
@@ -944,6 +961,17 @@ module ptk_lockstep_tb;
     records_after_reset = records_taken;
   endtask
 
+  // m_axis_tready held low until the pixel port has stopped at a start of frame for want of a free blob list
+  task automatic long_hold();
+    longint start;
+    start = core_cycle;
+    sink_held = 1'b1;
+    while (stall_run < 300 && core_cycle - start < 80000) @(negedge clk_core);
+    sink_held = 1'b0;
+    note($sformatf("m_axis_tready held low for %0d cycles, pixel port stopped for %0d", core_cycle - start, stall_run));
+    if (stall_run < 300) stimulus_fail("the pixel port did not stop while m_axis_tready was held low");
+  endtask
+
   // a restart: enable cleared for a while, then set again
   task automatic restart_datapath();
     bus_push(1'b1, ADDRESS_CTRL, config_ctrl & ~32'h1);
@@ -993,11 +1021,11 @@ module ptk_lockstep_tb;
     string summary;
     comparing = 1'b0;
     summary = $sformatf({"%s seed %0d: %0d clk_core and %0d clk_fabric cycles compared, %0d pixels in %0d frames ",
-                         "(%0d stalled cycles), %0d records with %0d summaries (%0d cycles held), %0d bus transfers ",
+                         "(%0d stalled cycles, %0d at most in a row), %0d records with %0d summaries (%0d cycles held), %0d bus transfers ",
                          "(%0d writes, %0d ERROR, %0d to the other slave, %0d IDLE or BUSY selected, %0d at the first ",
                          "edge after a reset), %0d core and %0d fabric resets alone"},
                         run_name, seed, core_cycles_compared, fabric_cycles_compared, pixels_taken, frames_taken,
-                        stall_cycles, records_taken, summaries_taken, hold_cycles, bus_okay + bus_errors, bus_writes,
+                        stall_cycles, stall_run_max, records_taken, summaries_taken, hold_cycles, bus_okay + bus_errors, bus_writes,
                         bus_errors, bus_other, bus_idle_selected, bus_first_edge_accesses, core_resets, fabric_resets);
     $display("LOCKSTEP %s", summary);
     $display("LOCKSTEP %s seed %0d: track records new %0d, matched %0d, coasting %0d, closed %0d; summaries aborted %0d, label overflow %0d, slots full %0d, line error %0d, stray %0d",
@@ -1064,6 +1092,7 @@ module ptk_lockstep_tb;
   task automatic run_generated(input bit with_faults, input int resets_of_core, input int resets_of_fabric);
     int events;
     longint event_pixel [4];
+    longint restart_pixel;
     bit event_core [4];
     choose_settings();
     if (with_faults) begin
@@ -1091,8 +1120,13 @@ module ptk_lockstep_tb;
       if (event_core[i]) core_reset_alone();
       else fabric_reset_alone();
     end
+    if ($test$plusargs("long_hold")) begin
+      while (pixels_taken < 2 * FRAME_PIXELS + $urandom_range(0, FRAME_PIXELS - 1) && !source_done) @(negedge clk_core);
+      long_hold();
+    end
     if (events == 0 && !with_faults && $urandom_range(0, 99) < 50) begin
-      while (pixels_taken < longint'(FRAME_PIXELS) * frame_limit / 2 && !source_done) @(negedge clk_core);
+      restart_pixel = longint'(FRAME_PIXELS) * (frame_limit / 2) + $urandom_range(2000, FRAME_PIXELS - 2000);
+      while (pixels_taken < restart_pixel && !source_done) @(negedge clk_core);
       restart_datapath();
     end
     wait_source_done();
