@@ -584,6 +584,253 @@ simulates two cases and proves nothing beyond them. No equivalence check was
 run between the trees, and the tree of the earlier, unrecorded synthesis was
 never committed and is not compared.
 
+Lockstep comparison with release 1.3
+------------------------------------
+
+Changes made after release 1.3 for power must leave every output as release
+1.3 gives it, cycle for cycle, for any input. ``make lockstep`` checks this
+by simulation. Its testbench, ``tests/lockstep/ptk_lockstep_tb.sv`` (module
+``ptk_lockstep_tb``), instantiates release 1.3's top as ``ref13`` and the
+working RTL's ``ptk`` as ``dut``, drives both from the same inputs and
+compares all eight output ports at every falling edge of ``clk_core`` and of
+``clk_fabric``, from the moment both resets are first asserted. The run ends
+at the first difference with a line such as::
+
+   BENCH FAIL workload: 1 mismatches, first at 562360.000 ns (clk_core cycle 66160, clk_fabric cycle 33743), port m_axis_tdata: release 1.3 18033290000009, working 18059a90000009
+
+and otherwise with ``BENCH PASS``. The testbench judges only equality with
+release 1.3, not the function, which the self-checking testbench covers.
+
+Release 1.3's RTL is ``rtl/*.sv`` of commit 324a172 with every module name
+prefixed ``ref13_``. ``scripts/lockstep_reference.py`` writes it from the
+repository's history into ``tests/lockstep/reference/``, where it is
+committed, so that a checkout builds it without the history. Both tops share
+the kit's SRAM models and the clock-gate model. At time 0 the testbench
+writes the same random words into every memory of both tops (the four
+background banks, both blob lists, the equivalence table and the history),
+so that a history slot read before it is written returns the same word from
+both. It reaches the memories through their instance paths, which a change
+of the memory hierarchy must keep or update in the testbench. Registers
+start at 0 in both tops. Both resets are held high for four ``clk_fabric``
+cycles before they fall, so that every reset synchroniser holds 1 and its
+output falls with the pin whatever the start state.
+
+``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` changes randomly
+every ``clk_core`` cycle. The pixel data lines carry random values while
+``s_axis_tvalid`` is low, and so do the AHB address, size and write data
+outside a transfer's phases. The AHB master overlaps a transfer's address
+phase with the data phase before it, uses NONSEQ and SEQ, presents IDLE and
+BUSY with ``ahb_hsel`` high, and also sends transfers to a second slave on
+the same bus, whose wait states hold ``ahb_hready`` low while the next
+address phase to the block waits. A write or read to a register, an unused
+address or the history window is drawn at random, and history reads mostly
+come in pairs of one slot. ``m_axis_tready`` changes in phases of random
+kind and length: always high, high in half of the cycles, high in most, or
+held low for up to 20,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - stimulus
+   * - ``workload``
+     - The ``workload`` case as the self-checking testbench plays it, without
+       idle cycles, with ``m_axis_tready`` high and no other bus transfer.
+   * - ``random``
+     - Eight generated frames: the vial of the case generator shifted by up
+       to three pixels between frames, noise, up to 40 moving particles of
+       random 4 x 4 shape that appear and vanish, and in one frame of ten a
+       pattern that stresses the labeler (a grid of single pixels that uses
+       up the labels, random speckle, or rows of one-pixel runs that join
+       labels above). Beats come with random gaps, bus transfers include rare
+       writes of DETECT, WINDOW, RANGE and CTRL, and in half of the runs
+       ``CTRL.enable`` is cleared and set again inside a frame.
+   * - ``faults``
+     - As ``random``, and each frame may start early (abort), carry
+       misplaced ``s_axis_tlast``, follow stray beats or lack its start of
+       frame. The fourth frame always carries the grid, so the labels
+       overflow.
+   * - ``core_reset``
+     - As ``random``, with ``rst_core_n`` alone asserted twice at a random
+       point of a frame during bus traffic, for three to eleven ``clk_fabric``
+       cycles, or until the bus is idle in half of the resets. The
+       configuration is written again from the release on and retried while
+       the bus answers ERROR, and the source starts a new frame.
+   * - ``fabric_reset``
+     - As ``random``, with ``rst_fabric_n`` alone asserted twice for three to
+       eight ``clk_fabric`` cycles. A transfer in flight is dropped, and a new
+       one is presented for the third rising edge after the release.
+   * - ``case``
+     - A case of ``tests/cases`` (``+case=NAME``) with its register writes,
+       its own idle cycles or random ones, random ``m_axis_tready`` and
+       random bus reads and writes that leave the control registers alone.
+
+``tests/lockstep/runs.txt`` lists the 14 runs of ``make lockstep`` with their
+seeds. ``scripts/lockstep_runs.py`` runs them four at a time and fails unless
+every log ends with ``BENCH PASS`` alone. Besides the six kinds above, the
+list holds a random run at the 133.3 MHz grade's period (``+period_ns=7.5``),
+runs with other phases of ``clk_fabric`` (``+fabric_start_ns``), two random
+runs (``+long_hold``) that hold ``m_axis_tready`` low until the pixel port
+has stopped for 300 cycles at a start of frame with no free blob list, and a
+run from random register values (``+verilator+rand+reset+2``), in which each
+top starts from its own values. That run turns the RTL's assertions off: from
+such a start the assertion on the equivalence table entry's list
+(``rtl/ptk_labeler.sv``, line 665) fails in release 1.3's labeler in the
+first frame, while the outputs of both tops agree. The cause was not traced.
+
+``make lockstep`` then runs ``make lockstep-fails``, which copies the working
+RTL into ``build/lockstep/changed``, changes one comparison there by
+``sed`` so that a merged blob box keeps the larger left column, checks that
+the copy differs, builds the testbench on it and requires the ``workload``
+run to end with ``BENCH FAIL``. It gives the line shown above. The test
+command runs ``make lockstep``.
+
+The figures below are from ``make lockstep`` on a clean clone of commit
+8e0596f, on the RTL that is still release 1.3's, with other work on the
+machine (load average about 7). The 14 runs passed and took 164.5 s together,
+45.7 s side by side with four jobs. The whole target, both builds and the
+changed copy included, took 52.4 s. The counts are those of each run's
+``LOCKSTEP`` lines. A stop is a run of cycles with a pixel offered and not
+taken, and the table gives the longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 8 12 10 10 25
+
+   * - run
+     - ``clk_core`` cycles
+     - pixels
+     - longest stop
+     - track records (new, matched, coasting, closed)
+     - summary flags
+     - bus transfers, ERROR
+     - resets alone, access at the first edge
+   * - ``workload``
+     - 262,855
+     - 262,144
+     - 504
+     - 15, 89, 17, 5
+     - none
+     - 4, 0
+     -
+   * - ``random_1``
+     - 154,483
+     - 131,072
+     - 488
+     - 30, 92, 25, 7
+     - 6 slots full
+     - 8,293, 0
+     -
+   * - ``random_2``
+     - 168,974
+     - 131,072
+     - 2,281
+     - 24, 25, 23, 0
+     - 3 slots full, 1 stray
+     - 8,795, 0
+     -
+   * - ``random_3``
+     - 135,187
+     - 131,072
+     - 3,374
+     - 24, 23, 1, 0
+     - 2 slots full, 1 stray
+     - 7,202, 0
+     -
+   * - ``random_133``
+     - 164,086
+     - 131,072
+     - 484
+     - 26, 50, 34, 10
+     - 4 slots full
+     - 6,112, 1
+     -
+   * - ``faults_1``
+     - 119,363
+     - 98,973
+     - 707
+     - 24, 40, 32, 0
+     - 1 aborted, 2 overflow, 4 slots full, 2 line, 1 stray
+     - 6,353, 0
+     -
+   * - ``faults_2``
+     - 160,714
+     - 111,529
+     - 10,254
+     - 24, 14, 2, 0
+     - 2 aborted, 2 overflow, 1 slots full, 4 line, 1 stray
+     - 8,389, 0
+     -
+   * - ``core_reset_1``
+     - 170,312
+     - 143,707
+     - 593
+     - 72, 17, 7, 0
+     - 4 slots full
+     - 9,167, 9
+     - 2 core, 1
+   * - ``core_reset_2``
+     - 183,547
+     - 147,646
+     - 589
+     - 24, 13, 0, 0
+     - 1 slots full
+     - 9,393, 6
+     - 2 core, 2
+   * - ``fabric_reset_1``
+     - 154,061
+     - 131,072
+     - 488
+     - 31, 94, 24, 9
+     - 6 slots full
+     - 8,278, 0
+     - 2 fabric, 2
+   * - ``fabric_reset_2``
+     - 163,966
+     - 131,072
+     - 488
+     - 34, 53, 35, 12
+     - 5 slots full
+     - 8,537, 0
+     - 2 fabric, 2
+   * - ``case_malformed``
+     - 236,772
+     - 117,313
+     - 13,768
+     - 3, 11, 0, 0
+     - 1 aborted, 2 line, 2 stray
+     - 9,186, 0
+     -
+   * - ``case_overflow``
+     - 196,540
+     - 131,072
+     - 504
+     - 24, 32, 44, 22
+     - 1 overflow, 2 slots full
+     - 10,512, 0
+     -
+   * - ``case_stall``
+     - 140,160
+     - 131,072
+     - 504
+     - 27, 14, 6, 3
+     - none
+     - 6,293, 0
+     -
+
+The testbench reads nothing inside the designs, so it cannot show which
+internal states the runs reach, such as the depth of the labeler's run queue
+or how often ``throttle`` is raised. It does not reach: test mode
+(``scan_en`` and ``scan_mode`` stay 0), resets shorter than three
+``clk_fabric`` cycles, a transfer presented before the third rising edge
+after a fabric reset, both resets together after the first, a core period
+other than 8.5 and 7.5 ns, ``NUM_SLOTS`` other than 24, and a value of
+``DETECT``, ``WINDOW`` or ``RANGE`` written while a case plays. Like every
+simulation here it runs without delays and in two states, so glitches on
+gated clocks and unknown values are not compared, and it compares the RTL
+only, not netlists.
+
 Not covered
 -----------
 
