@@ -899,13 +899,16 @@ module ptk_lockstep_tb;
   task automatic apply_resets();
     // Both resets are high for four fabric cycles first, so that every reset synchroniser holds 1
     // and its output falls with the pin. From a random start a synchroniser may already hold 0, and a
-    // register reset through it would then keep its start value in simulation.
+    // register reset through it would then keep its start value in simulation. The design's
+    // assertions are off until the resets fall, since a random start state can break them.
+    $assertoff;
     rst_core_n = 1'b1;
     rst_fabric_n = 1'b1;
     #(4 * FABRIC_PERIOD_NS);
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     #0.1;
+    $asserton;
     comparing = 1'b1;
     #(5 * FABRIC_PERIOD_NS + 1.3);
     rst_fabric_n = 1'b1;
@@ -1160,7 +1163,6 @@ module ptk_lockstep_tb;
     void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     if (mismatch_limit < 1) mismatch_limit = 1;
     void'($urandom(seed));
-    if ($test$plusargs("assertions_off")) $assertoff;
     fill_memories();
     note($sformatf("run %s %s seed %0d, clk_core %.3f ns, clk_fabric from %.3f ns", run_name, case_name, seed,
                    core_period_ns, fabric_start_ns));
