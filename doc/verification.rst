@@ -674,10 +674,10 @@ runs with other phases of ``clk_fabric`` (``+fabric_start_ns``), two random
 runs (``+long_hold``) that hold ``m_axis_tready`` low until the pixel port
 has stopped for 300 cycles at a start of frame with no free blob list, and a
 run from random register values (``+verilator+rand+reset+2``), in which each
-top starts from its own values. That run turns the RTL's assertions off: from
-such a start the assertion on the equivalence table entry's list
-(``rtl/ptk_labeler.sv``, line 665) fails in release 1.3's labeler in the
-first frame, while the outputs of both tops agree. The cause was not traced.
+top starts from its own values. The design's assertions are turned off until
+the resets fall, because the clocks run for four ``clk_fabric`` cycles before
+that, and from a random start the labeler's check of the equivalence table
+word (``rtl/ptk_labeler.sv``, line 664) fails at the first clock edge.
 
 ``make lockstep`` then runs ``make lockstep-fails``, which copies the working
 RTL into ``build/lockstep/changed``, changes one comparison there by
@@ -687,10 +687,11 @@ run to end with ``BENCH FAIL``. It gives the line shown above. The test
 command runs ``make lockstep``.
 
 The figures below are from ``make lockstep`` on a clean clone of commit
-8e0596f, on the RTL that is still release 1.3's, with other work on the
-machine (load average about 7). The 14 runs passed and took 164.5 s together,
-45.7 s side by side with four jobs. The whole target, both builds and the
-changed copy included, took 52.4 s. The counts are those of each run's
+a7d33a3, on the RTL that is still release 1.3's, with other work on the
+machine (load average 1.3 at the start). The 14 runs passed and took 150.3 s
+together, 40.9 s side by side with four jobs. The whole target, both builds
+and the changed copy included, took 47.4 s. The same target on commit
+8e0596f gave the same counts. The counts are those of each run's
 ``LOCKSTEP`` lines. A stop is a run of cycles with a pixel offered and not
 taken, and the table gives the longest.
 
