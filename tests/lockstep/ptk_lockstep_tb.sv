@@ -553,7 +553,7 @@ module ptk_lockstep_tb;
   bit  particle_alive [PARTICLES];
   int  scene_particles = 12;
   int  scene_noise = 2;
-  int  pattern_chance = 10;
+  int  pattern_chance = 30;
   int  fault_chance = 0;
   int  frame_shift_row = 0;
   int  frame_shift_column = 0;
@@ -609,6 +609,25 @@ module ptk_lockstep_tb;
     for (int row = top; row < top + height; row++)
       for (int column = left; column < left + width; column++)
         if ($urandom_range(0, 99) < density) brighten(row, column, 80);
+  endfunction
+
+  // a few blobs of dense random pixels, each with many unions but small enough to be reported
+  function automatic void pattern_tangles();
+    int top;
+    int left;
+    int height;
+    int width;
+    int density;
+    for (int blob = $urandom_range(3, 10); blob > 0; blob--) begin
+      top = $urandom_range(34, 112);
+      left = $urandom_range(24, 92);
+      height = $urandom_range(5, 14);
+      width = $urandom_range(5, 14);
+      density = $urandom_range(45, 70);
+      for (int row = top; row < top + height; row++)
+        for (int column = left; column < left + width; column++)
+          if ($urandom_range(0, 99) < density) brighten(row, column, 80);
+    end
   endfunction
 
   function automatic void pattern_bands();
@@ -683,15 +702,17 @@ module ptk_lockstep_tb;
     // labeler stress: many labels, unions in every row, label overflow; a run with faults
     // overflows the labels in its fourth frame, after the learning frames
     if ($urandom_range(0, 99) < pattern_chance || (fault_chance > 0 && frame == 3)) begin
-      pattern = (fault_chance > 0 && frame == 3) ? 0 : $urandom_range(0, 2);
+      pattern = (fault_chance > 0 && frame == 3) ? 0 : $urandom_range(1, 7);
       case (pattern)
         0: pattern_dots();
         1: pattern_speckle();
-        default: pattern_bands();
+        2, 3: pattern_bands();
+        default: pattern_tangles();
       endcase
       if (pattern == 0) frame_story = {frame_story, " dots"};
       else if (pattern == 1) frame_story = {frame_story, " speckle"};
-      else frame_story = {frame_story, " bands"};
+      else if (pattern <= 3) frame_story = {frame_story, " bands"};
+      else frame_story = {frame_story, " tangles"};
     end
 
     // stream faults: early start of frame, misplaced tlast, stray beats, no start of frame
