@@ -640,10 +640,11 @@ held low for up to 20,000 cycles.
    * - ``random``
      - Eight generated frames: the vial of the case generator shifted by up
        to three pixels between frames, noise, up to 40 moving particles of
-       random 4 x 4 shape that appear and vanish, and in one frame of ten a
+       random 4 x 4 shape that appear and vanish, and in three frames of ten a
        pattern that stresses the labeler (a grid of single pixels that uses
-       up the labels, random speckle, or rows of one-pixel runs that join
-       labels above). Beats come with random gaps, bus transfers include rare
+       up the labels, random speckle, rows of one-pixel runs that join
+       labels above, or a few dense random blobs with many unions each).
+       Beats come with random gaps, bus transfers include rare
        writes of DETECT, WINDOW, RANGE and CTRL, and in half of the runs
        ``CTRL.enable`` is cleared and set again inside a frame.
    * - ``faults``
@@ -687,11 +688,10 @@ run to end with ``BENCH FAIL``. It gives the line shown above. The test
 command runs ``make lockstep``.
 
 The figures below are from ``make lockstep`` on a clean clone of commit
-a7d33a3, on the RTL that is still release 1.3's, with other work on the
-machine (load average 1.3 at the start). The 14 runs passed and took 150.3 s
-together, 40.9 s side by side with four jobs. The whole target, both builds
-and the changed copy included, took 47.4 s. The same target on commit
-8e0596f gave the same counts. The counts are those of each run's
+b900d05, on the RTL that is still release 1.3's, with other work on the
+machine (load average about 5). The 14 runs passed and took 169.1 s together,
+46.0 s side by side with four jobs. The whole target, both builds and the
+changed copy included, took 52.9 s. The counts are those of each run's
 ``LOCKSTEP`` lines. A stop is a run of cycles with a pixel offered and not
 taken, and the table gives the longest.
 
@@ -716,84 +716,84 @@ taken, and the table gives the longest.
      - 4, 0
      -
    * - ``random_1``
-     - 154,483
+     - 154,487
      - 131,072
      - 488
-     - 30, 92, 25, 7
+     - 29, 87, 28, 8
      - 6 slots full
-     - 8,293, 0
+     - 8,294, 0
      -
    * - ``random_2``
-     - 168,974
+     - 165,929
      - 131,072
-     - 2,281
-     - 24, 25, 23, 0
+     - 2,347
+     - 24, 27, 21, 0
      - 3 slots full, 1 stray
-     - 8,795, 0
+     - 8,663, 0
      -
    * - ``random_3``
-     - 135,187
+     - 135,172
      - 131,072
-     - 3,374
-     - 24, 23, 1, 0
+     - 3,360
+     - 45, 24, 0, 0
      - 2 slots full, 1 stray
-     - 7,202, 0
+     - 7,210, 0
      -
    * - ``random_133``
-     - 164,086
+     - 164,551
      - 131,072
      - 484
-     - 26, 50, 34, 10
+     - 33, 60, 36, 10
      - 4 slots full
-     - 6,112, 1
+     - 6,124, 1
      -
    * - ``faults_1``
-     - 119,363
-     - 98,973
-     - 707
-     - 24, 40, 32, 0
-     - 1 aborted, 2 overflow, 4 slots full, 2 line, 1 stray
-     - 6,353, 0
+     - 117,459
+     - 99,488
+     - 488
+     - 24, 54, 15, 0
+     - 1 overflow, 3 slots full, 2 line, 2 stray
+     - 6,324, 0
      -
    * - ``faults_2``
-     - 160,714
-     - 111,529
-     - 10,254
-     - 24, 14, 2, 0
-     - 2 aborted, 2 overflow, 1 slots full, 4 line, 1 stray
-     - 8,389, 0
+     - 150,632
+     - 105,535
+     - 7,545
+     - 24, 27, 9, 0
+     - 2 aborted, 1 overflow, 2 slots full, 3 line, 3 stray
+     - 7,840, 0
      -
    * - ``core_reset_1``
-     - 170,312
-     - 143,707
-     - 593
-     - 72, 17, 7, 0
-     - 4 slots full
-     - 9,167, 9
-     - 2 core, 1
+     - 170,251
+     - 143,708
+     - 590
+     - 62, 11, 9, 2
+     - 2 slots full
+     - 9,157, 9
+     - 2 core, 2
    * - ``core_reset_2``
-     - 183,547
+     - 184,502
      - 147,646
-     - 589
-     - 24, 13, 0, 0
+     - 590
+     - 24, 16, 4, 0
      - 1 slots full
-     - 9,393, 6
+     - 9,615, 6
      - 2 core, 2
    * - ``fabric_reset_1``
-     - 154,061
+     - 154,047
      - 131,072
      - 488
-     - 31, 94, 24, 9
+     - 30, 96, 18, 8
      - 6 slots full
-     - 8,278, 0
+     - 8,287, 0
      - 2 fabric, 2
    * - ``fabric_reset_2``
-     - 163,966
+     - 163,050
      - 131,072
      - 488
-     - 34, 53, 35, 12
+     - 31, 63, 20, 11
      - 5 slots full
-     - 8,537, 0
+     - 8,508, 0
      - 2 fabric, 2
    * - ``case_malformed``
      - 236,772
@@ -820,8 +820,8 @@ taken, and the table gives the longest.
      - 6,293, 0
      -
 
-The testbench reads nothing inside the designs, so it cannot show which
-internal states the runs reach, such as the depth of the labeler's run queue
+Apart from the memories at time 0, the testbench uses only the ports, so it
+cannot show which internal states the runs reach, such as the depth of the labeler's run queue
 or how often ``throttle`` is raised. It does not reach: test mode
 (``scan_en`` and ``scan_mode`` stay 0), resets shorter than three
 ``clk_fabric`` cycles, a transfer presented before the third rising edge
@@ -831,6 +831,18 @@ other than 8.5 and 7.5 ns, ``NUM_SLOTS`` other than 24, and a value of
 simulation here it runs without delays and in two states, so glitches on
 gated clocks and unknown values are not compared, and it compares the RTL
 only, not netlists.
+
+Copies of the working RTL with one change each, made by hand, were also run
+through the 14 runs at commit b900d05. Removing the renaming of the run queue's targets on a
+union, or of the label behind the line buffer, failed no run. In the first
+copy the labeler writes a merge into the entry of the absorbed label, and its
+list writes differ from release 1.3's from cycle 45,929 of ``fabric_reset_2``
+on, but the queued absorption then carries that entry into the survivor and no
+port differs. Neither change is shown to be harmless in general, and the
+lockstep bench does not check these two paths. Removing the renaming in the
+line buffer itself failed 12 runs, a throttle threshold of 13 work units in
+place of 12 failed 5, ERRORS decoded at the wrong address failed 11, and a
+history that never returns the kept high word failed 13.
 
 Not covered
 -----------
