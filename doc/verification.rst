@@ -584,6 +584,266 @@ simulates two cases and proves nothing beyond them. No equivalence check was
 run between the trees, and the tree of the earlier, unrecorded synthesis was
 never committed and is not compared.
 
+Lockstep comparison with release 1.3
+------------------------------------
+
+Changes made after release 1.3 for power must leave every output as release
+1.3 gives it, cycle for cycle, for any input. ``make lockstep`` checks this
+by simulation. Its testbench, ``tests/lockstep/ptk_lockstep_tb.sv`` (module
+``ptk_lockstep_tb``), instantiates release 1.3's top as ``ref13`` and the
+working RTL's ``ptk`` as ``dut``, drives both from the same inputs and
+compares all eight output ports at every falling edge of ``clk_core`` and of
+``clk_fabric``, from the moment both resets are first asserted. The run ends
+at the first difference with a line such as::
+
+   BENCH FAIL workload: 1 mismatches, first at 562360.000 ns (clk_core cycle 66160, clk_fabric cycle 33743), port m_axis_tdata: release 1.3 18033290000009, working 18059a90000009
+
+and otherwise with ``BENCH PASS``. The testbench judges only equality with
+release 1.3, not the function, which the self-checking testbench covers.
+
+Release 1.3's RTL is ``rtl/*.sv`` of commit 324a172 with every module name
+prefixed ``ref13_``. ``scripts/lockstep_reference.py`` writes it from the
+repository's history into ``tests/lockstep/reference/``, where it is
+committed, so that a checkout builds it without the history. Both tops share
+the kit's SRAM models and the clock-gate model. At time 0 the testbench
+writes the same random words into every memory of both tops (the four
+background banks, both blob lists, the equivalence table and the history),
+so that a history slot read before it is written returns the same word from
+both. It reaches the memories through their instance paths, which a change
+of the memory hierarchy must keep or update in the testbench. Registers
+start at 0 in both tops. Both resets are held high for four ``clk_fabric``
+cycles before they fall, so that every reset synchroniser holds 1 and its
+output falls with the pin whatever the start state.
+
+``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` changes randomly
+every ``clk_core`` cycle. The pixel data lines carry random values while
+``s_axis_tvalid`` is low, and so do the AHB address, size and write data
+outside a transfer's phases. The AHB master overlaps a transfer's address
+phase with the data phase before it, uses NONSEQ and SEQ, presents IDLE and
+BUSY with ``ahb_hsel`` high, and also sends transfers to a second slave on
+the same bus, whose wait states hold ``ahb_hready`` low while the next
+address phase to the block waits. A write or read to a register, an unused
+address or the history window is drawn at random, and history reads mostly
+come in pairs of one slot. ``m_axis_tready`` changes in phases of random
+kind and length: always high, high in half of the cycles, high in most, or
+held low for up to 20,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - stimulus
+   * - ``workload``
+     - The ``workload`` case as the self-checking testbench plays it, without
+       idle cycles, with ``m_axis_tready`` high and no other bus transfer.
+   * - ``random``
+     - Eight generated frames: the vial of the case generator shifted by up
+       to three pixels between frames, noise, up to 40 moving particles of
+       random 4 x 4 shape that appear and vanish, and in three frames of ten a
+       pattern that stresses the labeler (a grid of single pixels that uses
+       up the labels, random speckle, rows of one-pixel runs that join
+       labels above, or a few dense random blobs with many unions each).
+       Beats come with random gaps, bus transfers include rare
+       writes of DETECT, WINDOW, RANGE and CTRL, and in half of the runs
+       ``CTRL.enable`` is cleared and set again inside a frame.
+   * - ``faults``
+     - As ``random``, and each frame may start early (abort), carry
+       misplaced ``s_axis_tlast``, follow stray beats or lack its start of
+       frame. The fourth frame always carries the grid, so the labels
+       overflow.
+   * - ``core_reset``
+     - As ``random``, with ``rst_core_n`` alone asserted twice at a random
+       point of a frame during bus traffic, for three to eleven ``clk_fabric``
+       cycles, or until the bus is idle in half of the resets. The
+       configuration is written again from the release on and retried while
+       the bus answers ERROR, and the source starts a new frame.
+   * - ``fabric_reset``
+     - As ``random``, with ``rst_fabric_n`` alone asserted twice for three to
+       eight ``clk_fabric`` cycles. A transfer in flight is dropped, and a new
+       one is presented for the third rising edge after the release.
+   * - ``case``
+     - A case of ``tests/cases`` (``+case=NAME``) with its register writes,
+       its own idle cycles or random ones, random ``m_axis_tready`` and
+       random bus reads and writes that leave the control registers alone.
+
+``tests/lockstep/runs.txt`` lists the 14 runs of ``make lockstep`` with their
+seeds. ``scripts/lockstep_runs.py`` runs them four at a time and fails unless
+every log ends with ``BENCH PASS`` alone. Besides the six kinds above, the
+list holds a random run at the 133.3 MHz grade's period (``+period_ns=7.5``),
+runs with other phases of ``clk_fabric`` (``+fabric_start_ns``), two random
+runs (``+long_hold``) that hold ``m_axis_tready`` low until the pixel port
+has stopped for 300 cycles at a start of frame with no free blob list, and a
+run from random register values (``+verilator+rand+reset+2``), in which each
+top starts from its own values. The design's assertions are turned off until
+the resets fall, because the clocks run for four ``clk_fabric`` cycles before
+that, and from a random start the labeler's check of the equivalence table
+word (``rtl/ptk_labeler.sv``, line 664) fails at the first clock edge.
+
+``make lockstep`` then runs ``make lockstep-fails``, which copies the working
+RTL into ``build/lockstep/changed``, changes one comparison there by
+``sed`` so that a merged blob box keeps the larger left column, checks that
+the copy differs, builds the testbench on it and requires the ``workload``
+run to end with ``BENCH FAIL``. It gives the line shown above. The test
+command runs ``make lockstep``.
+
+The figures below are from ``make lockstep`` on a clean clone of commit
+b900d05, on the RTL that is still release 1.3's, with other work on the
+machine (load average about 5). The 14 runs passed and took 169.1 s together,
+46.0 s side by side with four jobs. The whole target, both builds and the
+changed copy included, took 52.9 s. The counts are those of each run's
+``LOCKSTEP`` lines. A stop is a run of cycles with a pixel offered and not
+taken, and the table gives the longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 8 12 10 10 25
+
+   * - run
+     - ``clk_core`` cycles
+     - pixels
+     - longest stop
+     - track records (new, matched, coasting, closed)
+     - summary flags
+     - bus transfers, ERROR
+     - resets alone, access at the first edge
+   * - ``workload``
+     - 262,855
+     - 262,144
+     - 504
+     - 15, 89, 17, 5
+     - none
+     - 4, 0
+     -
+   * - ``random_1``
+     - 154,487
+     - 131,072
+     - 488
+     - 29, 87, 28, 8
+     - 6 slots full
+     - 8,294, 0
+     -
+   * - ``random_2``
+     - 165,929
+     - 131,072
+     - 2,347
+     - 24, 27, 21, 0
+     - 3 slots full, 1 stray
+     - 8,663, 0
+     -
+   * - ``random_3``
+     - 135,172
+     - 131,072
+     - 3,360
+     - 45, 24, 0, 0
+     - 2 slots full, 1 stray
+     - 7,210, 0
+     -
+   * - ``random_133``
+     - 164,551
+     - 131,072
+     - 484
+     - 33, 60, 36, 10
+     - 4 slots full
+     - 6,124, 1
+     -
+   * - ``faults_1``
+     - 117,459
+     - 99,488
+     - 488
+     - 24, 54, 15, 0
+     - 1 overflow, 3 slots full, 2 line, 2 stray
+     - 6,324, 0
+     -
+   * - ``faults_2``
+     - 150,632
+     - 105,535
+     - 7,545
+     - 24, 27, 9, 0
+     - 2 aborted, 1 overflow, 2 slots full, 3 line, 3 stray
+     - 7,840, 0
+     -
+   * - ``core_reset_1``
+     - 170,251
+     - 143,708
+     - 590
+     - 62, 11, 9, 2
+     - 2 slots full
+     - 9,157, 9
+     - 2 core, 2
+   * - ``core_reset_2``
+     - 184,502
+     - 147,646
+     - 590
+     - 24, 16, 4, 0
+     - 1 slots full
+     - 9,615, 6
+     - 2 core, 2
+   * - ``fabric_reset_1``
+     - 154,047
+     - 131,072
+     - 488
+     - 30, 96, 18, 8
+     - 6 slots full
+     - 8,287, 0
+     - 2 fabric, 2
+   * - ``fabric_reset_2``
+     - 163,050
+     - 131,072
+     - 488
+     - 31, 63, 20, 11
+     - 5 slots full
+     - 8,508, 0
+     - 2 fabric, 2
+   * - ``case_malformed``
+     - 236,772
+     - 117,313
+     - 13,768
+     - 3, 11, 0, 0
+     - 1 aborted, 2 line, 2 stray
+     - 9,186, 0
+     -
+   * - ``case_overflow``
+     - 196,540
+     - 131,072
+     - 504
+     - 24, 32, 44, 22
+     - 1 overflow, 2 slots full
+     - 10,512, 0
+     -
+   * - ``case_stall``
+     - 140,160
+     - 131,072
+     - 504
+     - 27, 14, 6, 3
+     - none
+     - 6,293, 0
+     -
+
+Apart from the memories at time 0, the testbench uses only the ports, so it
+cannot show which internal states the runs reach, such as the depth of the labeler's run queue
+or how often ``throttle`` is raised. It does not reach: test mode
+(``scan_en`` and ``scan_mode`` stay 0), resets shorter than three
+``clk_fabric`` cycles, a transfer presented before the third rising edge
+after a fabric reset, both resets together after the first, a core period
+other than 8.5 and 7.5 ns, ``NUM_SLOTS`` other than 24, and a value of
+``DETECT``, ``WINDOW`` or ``RANGE`` written while a case plays. Like every
+simulation here it runs without delays and in two states, so glitches on
+gated clocks and unknown values are not compared, and it compares the RTL
+only, not netlists.
+
+Copies of the working RTL with one change each, made by hand, were also run
+through the 14 runs at commit b900d05. Removing the renaming of the run queue's targets on a
+union, or of the label behind the line buffer, failed no run. In the first
+copy the labeler writes a merge into the entry of the absorbed label, and its
+list writes differ from release 1.3's from cycle 45,929 of ``fabric_reset_2``
+on, but the queued absorption then carries that entry into the survivor and no
+port differs. Neither change is shown to be harmless in general, and the
+lockstep bench does not check these two paths. Removing the renaming in the
+line buffer itself failed 12 runs, a throttle threshold of 13 work units in
+place of 12 failed 5, ERRORS decoded at the wrong address failed 11, and a
+history that never returns the kept high word failed 13.
+
 Not covered
 -----------
 
