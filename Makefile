@@ -562,6 +562,29 @@ $(ECO)/ptk.gds: $(ECO)/route.odb scripts/gds_merge.py
 eco-check: eco-gds
 	signoff run $(ECO_CONFIG) --only frozen,equiv,slack,electrical,clocks,routing -j 8 --out build/signoff-eco-partial/$(LEVEL)
 
+# every net whose wires the revision changed, with its cause, and the revision's worst clock path against the base, from
+# the sign-off runs of both levels (COMPARE_RUNS, the whole run by default); seen to fail on a patch list naming a net
+# that the revision lacks
+COMPARE_RUNS   ?= build/signoff
+COMPARE_CORNER ?= slow_1p08V_125C
+COMPARE        ?= $(ECO)/compare
+COMPARE_LAYOUT  = python3 scripts/eco_compare.py --base-def $(BUILD)/route.def --revision-def $(ECO)/route.def \
+                  --congestion $(ECO)/groute_congestion.rpt
+COMPARE_TIMING  = $(foreach side,base revision,--$(side)-spef $(COMPARE_RUNS)/$(if $(filter base,$(side)),$(LEVEL),$(LEVEL)_eco)/parasitics/$(COMPARE_CORNER).spef \
+                  --$(side)-timing $(COMPARE_RUNS)/$(if $(filter base,$(side)),$(LEVEL),$(LEVEL)_eco)/timing/func/$(COMPARE_CORNER)/setup.rpt)
+.PHONY: eco-compare
+eco-compare:
+	@test -f $(ECO)/route.def -a -f $(ECO)/patch/edits.tcl -a -f $(BUILD)/route.def || \
+	  (echo "FAIL eco-compare: no routed revision with its patch in $(ECO) or base in $(BUILD)"; exit 1)
+	mkdir -p $(COMPARE)
+	sed -E '1,/^set eco_nets/s/^(set eco_nets \{\{)([^}]*)\}/\1\2_absent}/' $(ECO)/patch/edits.tcl > $(COMPARE)/edits_bad.tcl
+	! $(COMPARE_LAYOUT) --edits $(COMPARE)/edits_bad.tcl > $(COMPARE)/bad.txt
+	grep -q "^FAIL eco_compare: 1 nets of the patch's list are not in the revision" $(COMPARE)/bad.txt
+	rm $(COMPARE)/edits_bad.tcl
+	@echo "eco compare seen to fail on a patch list naming a net that the revision lacks"
+	$(COMPARE_LAYOUT) --edits $(ECO)/patch/edits.tcl $(COMPARE_TIMING) > $(COMPARE)/compare.txt || (tail -5 $(COMPARE)/compare.txt; exit 1)
+	grep -v "	patch	" $(COMPARE)/compare.txt
+
 # power breakdown of a sign-off power run, with change counts from a probe bound into the workload bench
 POWER_RUN   ?=
 POWER_RTL   ?= rtl
