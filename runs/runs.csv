@@ -54,7 +54,7 @@ release-1.3,sign-off,0.822,0.00,0.050,,0,1135466,make release of 324a172 from a 
 loop-spares-1.3-names-df99679,route,0.963,0.00,0.03,,,,ptk at df99679 with the loop nets of 1.3 written by hand: place.def and route.def equal release 1.3's; spare-trial fails (group taking _030108_ 85.1 um from its driver); trial loop +0.902; flow's estimates
 loop-spares-df99679,sign-off timing,0.285,0.00,0.052,,,,ptk at df99679 with the loop nets found (_009681_ and _030108_): spare-trial passes (11.7 and 15.4 um; loop +0.640 against 0.3); revision 183 spares and 7 cells rewired; signoff --only slack; runs/loop_spares.rst
 power-1.3-base,power,,,,,,,signoff --only power of 324a172's release build: 43.696 mW on the workload (before of every change below); runs/power.rst
-power-c1-8c1368d,route,0.75,0.00,0.06,,,,run queue gates (C1) on 99fc489's flow: 31.743 mW (signoff --only power; 43.696 before; -11.95 mW); bench and trace match; flow's estimates; layout without the four loop spares
+power-c1-8c1368d,route,0.75,0.00,0.06,,,,run queue gates (C1) with the spare stage of 7ef5fcd: 31.743 mW (signoff --only power; 43.696 before; -11.95 mW); bench and trace match; flow's estimates; layout without the four loop spares
 power-c2-2b7eedf,route,0.90,0.00,0.02,,,,line buffer held in place (C2) on top of C1: 25.559 mW (31.743 before; -6.18 mW); flow's estimates; without the loop spares
 power-c3-3e8683c,route,0.96,0.00,0.07,,,,engine stage and capture gates (C3) on top of C1 and C2: 24.400 mW (25.559 before; -1.16 mW); flow's estimates; without the loop spares
 power-c4-cb36b2d,route,0.91,0.00,0.02,,,,memory enables held low when idle (C4) on top of C1 to C3: 20.952 mW (24.400 before; -3.45 mW, of which the power check's product of pin duties gives about 2.7); flow's estimates; without the loop spares
