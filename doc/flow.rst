@@ -153,6 +153,9 @@ evened out once more after detailed routing (Clock tree, below).
    * - ``spare_trial_loop_floor``
      - 0.3 ns
      - least loop slack in the trial assignment (Spare checks, below)
+   * - ``spare_tap_spares``, ``spare_tap_distance``, ``spare_tap_width``
+     - 160 cells, 200 um, 60 um
+     - the tap cluster for the near-wall comparison beside the A2 registers
    * - ``spare_group_width``, ``spare_edge_clearance``, ``spare_tie_fanout``,
        ``spare_max_cells``
      - 30 um, 40 um, 6, 1,300
@@ -181,6 +184,31 @@ revision. It writes ``build/ptk/loop_nets.tcl``, which ``flow/spares.tcl``
 reads and the place stage's stamp holds. On the netlist of release 1.3 it
 finds ``_009681_`` (``state``) and ``_030108_`` (``load``) at commit
 df99679.
+
+The loop and tap spares are placed once timing-driven placement has put
+their drivers and registers where they stay. Placed after the first
+placement, the loop nets' drivers later moved up to 53 um away from their
+spares. The repair in the place stage can still restructure a loop net's cone
+(its ``remap`` cells), so that the routed base holds an equal point of the
+condition with another driver. Of the nets that mend as many inputs, the
+patch therefore gates the one whose driver stands nearest a loop spare, and
+each loop gate takes the loop spares beside the driver of the base net that it
+reads. The trial assignment's distance check then holds (Spare checks, below).
+The tap cluster goes to the free place with the least summed distance to the
+A2 registers, within ``spare_tap_distance`` of the nearest. Placement can put
+these registers in the channel between the two blob-list memories, whose
+keep-out reaches about 180 um above and below the channel's middle, so the
+reach is 200 um. At 2.9 ps/um that costs the comparison under 0.6 ns against
+its 3 ns of slack.
+
+No clock-tree or repair setting changed for the power release. The tree
+builder gives every new clock gate its own subtree from the same settings,
+and the released tree's bounds (``clk_core`` spread 0.20 ns, the slew limit)
+hold on the new base (sign-off ``clocks``). Power recovery by sizing in repair
+was not made. The breakdown puts the combinational cells above the smallest
+drive at 0.138 mW and all leakage at 0.016 mW, so at most 0.077 mW could be
+recovered, under the 0.1 mW that a change must bring (``runs/power.rst``,
+change C6).
 
 ``flow/levels/ptk_133.tcl`` holds the choices of the 133.3 MHz grade, each a
 setting of ``flow/settings.tcl`` that the released level leaves at its default.
