@@ -55,6 +55,9 @@ set cts_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max
 if {$cts_max_diameter ne ""} {
   lappend cts_options -sink_clustering_max_diameter $cts_max_diameter
 }
+if {$cts_buffers ne ""} {
+  lappend cts_options -buf_list $cts_buffers
+}
 clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 

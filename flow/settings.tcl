@@ -76,6 +76,8 @@ set cts_max_skew 0.08
 set cts_leaf_buffer sg13g2_buf_4
 # largest span of a leaf's sinks in um (empty: the tree builder's own)
 set cts_max_diameter ""
+# cells that the tree is built from (empty: the tree builder's own choice)
+set cts_buffers ""
 # the routed tree evened out once more within this skew in ns, by the layout hook ROUTED_CLOCK_HOOK (empty: not at all)
 set routed_clock_skew ""
 # leaves left with room for the flops of the wall-margin revision

@@ -11,6 +11,10 @@ set pin_placement flow/pins_released.tcl
 # off the insertion, and the routed tree evened out within 0.1 ns brings the spread to 0.162 ns (runs/clock_tree.rst)
 set cts_max_diameter 60
 set routed_clock_skew 0.1
+# with the labeler's 80 new gates the builder kept to buffers alone, which by its own count adds 30% to the
+# latency, and the latest register arrived at 2.30 ns against 2.0; the buffer and inverter families that 1.3's tree used
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_inv_8 sg13g2_inv_16}
 
 # spare cells for a metal-only revision (flow/spares.tcl); each type is the cell that a small change maps onto
 set spare_masters {
