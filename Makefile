@@ -46,7 +46,7 @@ $(BUILD)/cts.stamp: FORCE
 $(BUILD)/groute.stamp: FORCE
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/groute.tcl flow/loop.tcl
 $(BUILD)/route.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/route.tcl flow/loop.tcl $(ROUTED_CLOCK_HOOK)
+	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/route.tcl flow/leaf_delay.tcl flow/loop.tcl $(ROUTED_CLOCK_HOOK)
 
 # synthesis
 synth: $(BUILD)/synth.v

@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers
 # detailed route on the global route's guides
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
+# where the level asks for it, early routed leaves take a delay buffer
+if {$routed_leaf_spread ne ""} {
+  source flow/leaf_delay.tcl
+}
+
 # where the level asks for it, the routed clock tree is evened out within routed_clock_skew by the layout tool's own hook,
 # rerouted and extracted, before fill; a level that asks for it without the hook stops here
 if {$routed_clock_skew ne ""} {

@@ -80,6 +80,10 @@ set cts_max_diameter ""
 set cts_buffers ""
 # the routed tree evened out once more within this skew in ns, by the layout hook ROUTED_CLOCK_HOOK (empty: not at all)
 set routed_clock_skew ""
+# registers clocked earlier than the latest by more than this spread in ns take a delay buffer on their routed leaf
+# (empty: none)
+set routed_leaf_spread ""
+set routed_leaf_buffer sg13g2_buf_4
 # leaves left with room for the flops of the wall-margin revision
 set eco_leaf_size 6
 set eco_leaf_gates {u_regs.u_ctrl_gate u_regs.u_detect_gate u_regs.u_window_gate}

@@ -23,3 +23,8 @@ set memory_clock_advance 0.15
 # and a base net that the patch loads gets a buffer before the new loads where its slack falls under 0.3 ns
 set eco_place_rule median
 set eco_isolate_slack 0.3
+
+# routed leaves that come early take a buffer: the tree builder's wire estimates left the routed registers 1.644 to
+# 1.872 ns apart, 0.228 ns against 0.20, with 295 registers on 40 leaves under 1.692 ns; the layout tool's routed repair
+# evened them but took the memories' advance with it and the latest register to 2.13 ns against 2.0
+set routed_leaf_spread 0.18
