@@ -327,7 +327,24 @@ which resizes and moves clock cells, reroutes the nets that it touched and
 extracts, and undoes a round that worsens slack. That step is the layout hook
 ``ROUTED_CLOCK_HOOK`` named in ``tools/``, and ``flow/route.tcl`` stops if a
 level asks for it and the hook is missing. The routed spread is then 0.162 ns
-and the latest arrival 1.733 ns. After the tree ``clock_tree_built`` is set and the SDC is read again,
+and the latest arrival 1.733 ns.
+
+The labeler's 80 clock gates of the power release changed two things. The
+tree builder then kept the released level's tree to buffers alone, which by its
+own count adds 30% to the latency, and the latest register arrived at 2.30 ns
+against 2.0. That level now names the buffer and inverter families that 1.3's
+tree used (``cts_buffers``, passed as ``-buf_list``), and its latest register
+arrives at 1.80 ns with a spread of 0.187 ns. In the 133.3 MHz grade the
+routed registers spread 0.228 ns, because the builder's wire estimates left
+40 routed leaves early. The routed repair that the released level uses evened
+them, but it also took the memories' clock advance and moved the latest
+register to 2.13 ns. The grade therefore gives a buffer (``sg13g2_buf_4``) to
+each leaf whose registers arrive more than ``routed_leaf_spread`` (0.18 ns)
+ahead of the latest, places the buffers with every other cell locked, and
+routes the touched nets again (``flow/leaf_delay.tcl``). Its registers then
+spread 0.180 ns with the latest at 1.872 ns (``runs/clock_tree.rst``).
+
+After the tree ``clock_tree_built`` is set and the SDC is read again,
 so that the port budgets count from the mean clock arrival. Repair then fixes
 design rules, setup and hold, with a hold margin of 0.1 ns for the memories'
 inputs, and the placement is legalized.

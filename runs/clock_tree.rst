@@ -135,3 +135,85 @@ At 9356558 the rebuilt base gave:
 and sign-off's ``slack`` check alone on e8 (``signoff run --only slack``)
 gave setup +0.822 ns and hold +0.050 ns, against +0.688 and +0.063 ns on the
 spare base at 4234edb (``runs/spare_base.rst``).
+
+Trees of the gated RTL
+----------------------
+
+The first whole run of the gated RTL (a clean clone of ac3c32e) stopped in
+both grades' clock checks, before sign-off:
+
+.. code-block:: text
+
+   ptk      FAIL clock_insertion_clk_core slow corner: latest register arrival 2.296 ns, at most 2.00
+   ptk_133  FAIL clock_skew_clk_core slow corner: 10430 registers from 1.644 to 1.872 ns,
+              spread 0.228 ns, at most 0.20 (earliest u_pixel_in.capture_last$_DFF_PP0_/CLK,
+              latest u_labeler.carry_blob[40]$_DFF_P_/CLK)
+
+In ``ptk`` the spread held (0.185 ns) but every register arrived about
+0.55 ns later than in 1.3. The deepest gated branches below their gates were
+those of 1.3 (the tracker's ``u_blob_gate`` and ``u_track_gate``, 0.82 to
+0.90 ns), while the path from the clock port to those gates had grown from
+0.85 to 1.39 ns. The tree builder's log gave the cause: with the new gates it
+kept to the families of ``sg13g2_buf_1`` alone and reported 30% more latency
+for it, and its root and first level were ``sg13g2_buf_4`` cells of 0.34 and
+0.37 ns, where 1.3 had ``sg13g2_inv_8`` and ``sg13g2_inv_16``. Naming the
+buffer and inverter families of 1.3's tree (``cts_buffers``) gave, on the
+same netlist:
+
+.. code-block:: text
+
+   PASS clock_skew_clk_core slow corner: 10490 registers from 1.612 to 1.799 ns, spread 0.187 ns
+   PASS clock_insertion_clk_core slow corner: latest register arrival 1.799 ns, at most 2.00
+
+In ``ptk_133`` the builder reported a skew of 87.6 ps on its estimates, and
+the routed registers spread 0.228 ns, with eight input capture registers of
+``u_pixel_in`` at 1.644 ns and 295 registers on 40 leaves under 1.692 ns.
+At global route the estimates placed other registers first, so the early
+leaves show only in extracted wires. Tried on the same netlist, each a routed
+layout with the clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers (ns)
+     - spread (ns)
+     - result
+   * - none
+     - 1.644 to 1.872
+     - 0.228
+     - spread fails
+   * - routed repair within 0.1 ns (as ``ptk``)
+     - 1.982 to 2.134
+     - 0.151
+     - insertion fails; the memories' advance is undone (memories at 1.74 to
+       1.87 ns), setup 0.22 to 0.13 ns and hold 0.06 to 0.02 ns by the flow
+   * - routed repair within 0.15 and 0.18 ns
+     - 1.854 to 2.046, 1.863 to 2.042
+     - 0.192, 0.179
+     - insertion fails
+   * - routed repair without a skew limit, with ``-no_timing``, or with no
+       useful skew and judged by skew
+     - unchanged, or 1.943 to 2.134
+     - 0.228, 0.191
+     - fails
+   * - leaves of at most 60 um
+     - 1.835 to 2.038
+     - 0.203
+     - both fail
+   * - a build skew bound of 0.05 ns, or gate cloning
+     - 1.644 to 1.872
+     - 0.228
+     - no change
+   * - a ``sg13g2_buf_1`` on each early leaf
+     - 1.690 to 2.013
+     - 0.322
+     - overshoots
+   * - a ``sg13g2_buf_4`` on each early leaf (``routed_leaf_spread`` 0.18)
+     - 1.692 to 1.872
+     - 0.180
+     - passes, the memories at 1.512 to 1.636 ns as before
+
+The last is the grade's setting (``flow/leaf_delay.tcl``). The flow's own
+figures on that layout were setup +0.22 ns and hold +0.06 ns, as without it.
+The figures of both levels at sign-off are in ``runs/signoff.rst``.
