@@ -656,3 +656,35 @@ lockstep-fails:
 	! $(LOCKSTEP_CHANGED)/obj/Vptk_lockstep_tb +run=workload > $(LOCKSTEP_CHANGED)/workload.log 2>&1
 	grep -q "^BENCH FAIL workload: [0-9]* mismatches, first at .* port [a-z_]*: release 1.3 [0-9a-f]*, working [0-9a-f]*$$" $(LOCKSTEP_CHANGED)/workload.log
 	@echo "lockstep seen to fail with the merged box's left column inverted: $$(grep -m1 '^BENCH FAIL' $(LOCKSTEP_CHANGED)/workload.log)"
+
+# survivors of the sign-off's mutant draw on the gated RTL (tests/mutants/survivors.tsv), each put back by hand into a
+# copy of the RTL: the lockstep bench must fail on those marked caught, and the synthesized copy of those marked equal
+# must be proved equal to the RTL; mutant 900, no survivor, must be seen to fail that proof, and those marked missed are
+# listed only
+MUTANTS_OUT ?= build/mutants
+MUTANTS     := tests/mutants/survivors.tsv
+mutants_of   = $(shell awk -F'\t' '$$6 == "$(1)" {print $$1}' $(MUTANTS))
+.PHONY: survivor-mutants
+survivor-mutants:
+	mkdir -p $(MUTANTS_OUT)
+	for mutant in $(call mutants_of,caught); do \
+	  python3 scripts/apply_mutant.py $(MUTANTS) $$mutant rtl $(MUTANTS_OUT)/$$mutant/rtl || exit 1; \
+	  $(BENCH_BUILD) --top-module ptk_lockstep_tb -Mdir $(MUTANTS_OUT)/$$mutant/obj -o Vptk_lockstep_tb $(SRAM_MODELS) \
+	    $(LOCKSTEP_BENCH) $(addprefix $(MUTANTS_OUT)/$$mutant/,$(RTL_FILES)) > $(MUTANTS_OUT)/$$mutant/build.log 2>&1 || exit 1; \
+	  if python3 scripts/lockstep_runs.py $(MUTANTS_OUT)/$$mutant/obj/Vptk_lockstep_tb tests/lockstep/runs.txt \
+	    $(MUTANTS_OUT)/$$mutant/runs --jobs 4 > $(MUTANTS_OUT)/$$mutant/runs.log 2>&1; then \
+	    echo "FAIL survivor-mutants: mutant $$mutant passes every lockstep run"; exit 1; fi; \
+	  echo "mutant $$mutant caught by the lockstep bench: $$(grep '^lockstep: .* failed' $(MUTANTS_OUT)/$$mutant/runs.log)"; \
+	done
+	for mutant in $(call mutants_of,equal) $(call mutants_of,differs); do \
+	  python3 scripts/apply_mutant.py $(MUTANTS) $$mutant rtl $(MUTANTS_OUT)/$$mutant/rtl || exit 1; \
+	  $(SYNTHESIS) $(MUTANTS_OUT)/$$mutant $(LEVEL_SDC) $(addprefix $(MUTANTS_OUT)/$$mutant/,$(RTL_FILES)) \
+	    > $(MUTANTS_OUT)/$$mutant/synth.log 2>&1 || exit 1; \
+	  if $(EQUIVALENCE) $(MUTANTS_OUT)/$$mutant/equivalence $(MUTANTS_OUT)/$$mutant/synth.v $(MUTANTS_OUT)/$$mutant/stages \
+	    $(RTL_FILES) > $(MUTANTS_OUT)/$$mutant/equivalence.log 2>&1; then result=equal; else result=differs; fi; \
+	  expected=$$(awk -F'\t' -v m=$$mutant '$$1 == m {print $$6}' $(MUTANTS)); \
+	  test "$$result" = "$$expected" || { echo "FAIL survivor-mutants: mutant $$mutant $$result, expected $$expected"; exit 1; }; \
+	  echo "mutant $$mutant: synthesized copy $$result to the RTL, as expected"; \
+	done
+	! python3 scripts/apply_mutant.py $(MUTANTS) missing rtl $(MUTANTS_OUT)/missing/rtl > $(MUTANTS_OUT)/missing.log 2>&1
+	@echo "mutant table seen to fail on a mutant that it does not hold: $$(cat $(MUTANTS_OUT)/missing.log)"
