@@ -966,6 +966,58 @@ the old contents. A restart empties the buffer, and no pixel enters while the
 banks are cleared, because ``s_axis_tready`` stays low until the clearing
 ends.
 
+Survivors of the gated RTL's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enables of the power release changed the labeler's text, so the
+sign-off drew other mutants on it. Its mutant check passed on the gated RTL
+(29 of 30 caught, 16 of 20 in control logic) with five survivors, and its
+prover did not try them, because it cannot model the design's memories. Each is
+put back by hand into a copy of the RTL by ``make survivor-mutants``
+(``tests/mutants/survivors.tsv``, ``scripts/apply_mutant.py``), which runs the
+lockstep bench on those expected to be caught and proves the synthesized copy
+equal to the RTL for the one expected to change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant
+     - what it changes
+     - answer
+   * - 17, ``ptk_labeler.sv:603``: ``union_now`` stuck at 1 in the run queue
+       state gate's enable
+     - the op and target registers of every entry are clocked in every cycle,
+       and they load what they hold
+     - no output changes: the equivalence checker proves the synthesized copy
+       equal to the RTL. Listed in ``tb/pending``.
+   * - 103, ``ptk_labeler.sv:620``: ``convert_carry`` stuck at 1 at the queue
+       head
+     - a union converts the op at the head to a carry, although the head was
+       not issued
+     - the locked testbench misses it, since the workload holds six unions.
+       The lockstep bench fails it in 6 of its 14 runs. Listed in
+       ``tb/pending``.
+   * - 98, ``ptk_background.sv:261``: ``read_here | held_valid`` stuck at 1
+     - every write waits one cycle in the bank's buffer
+     - missed by both benches. It is of the kind of the bank-1 write proved
+       equivalent above, but this one was not proved.
+   * - 106 and 109: ``restart`` stuck at 0 in the input registers of
+       ``ptk_registration`` and ``ptk_labeler``
+     - a restart leaves the input registers' valid and frame flags set for
+       one more cycle
+     - missed by both benches, which issue no restart in the middle of a
+       frame
+   * - 900, not drawn: the payload gate's enable of the queue held at 1
+     - every queue entry loads in every cycle
+     - the equivalence checker refutes the copy; the target requires that, so
+       the proof is seen to fail
+
+``make survivor-mutants`` at commit 3608e44 took 14 minutes (the two
+syntheses and proofs most of it). Only 17 and 103 lie on the new enables.
+98, 106 and 109 lie in code that the power release did not change; the
+earlier draws did not hold them.
+
 Runs against the changed copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
