@@ -1004,10 +1004,9 @@ equal to the RTL for the one expected to change nothing.
        equivalent above, but this one was not proved.
    * - 106 and 109: ``restart`` stuck at 0 in the input registers of
        ``ptk_registration`` and ``ptk_labeler``
-     - a restart leaves the input registers' valid and frame flags set for
-       one more cycle
-     - missed by both benches, which issue no restart in the middle of a
-       frame
+     - a restart no longer clears the input registers' valid and frame
+       flags, which then load the inputs as in any other cycle
+     - missed by both benches; why was not traced
    * - 900, not drawn: the payload gate's enable of the queue held at 1
      - every queue entry loads in every cycle
      - the equivalence checker refutes the copy; the target requires that, so
