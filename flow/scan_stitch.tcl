@@ -87,8 +87,13 @@ foreach chain $chains {
     set net [net_of [$inst findITerm Q] "[$inst getName]__scan_q"]
   }
   set scan_output [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_output getNet]
   $scan_output disconnect
   $scan_output connect $net
+  # a tie net that keeps the port's name reads as a second driver of the port
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_output getName]} {
+    $old_net rename "scan_out_tie_$index"
+  }
   puts "scan: chain $index, [llength $chain] flops, from [[lindex $chain 0 0] getName] to [[lindex $chain end 0] getName]"
   incr index
 }

@@ -587,6 +587,11 @@ module ptk_labeler (
     logic convert_here;
     logic payload_clk;
     logic state_clk;
+    logic [1:0] held_op;
+    logic held_end;
+    logic [7:0] held_target;
+    logic [7:0] held_source;
+    blob_t held_blob;
 
     assign push_here = push & (queue_tail == 5'(index));
     assign convert_here = (convert_carry | convert_end) & (queue_head == 5'(index));
@@ -606,25 +611,31 @@ module ptk_labeler (
     );
 
     always_ff @(posedge payload_clk) begin
-      queue_end[index] <= push_end;
-      queue_source[index] <= push_source;
-      queue_blob[index] <= push_blob;
+      held_end <= push_end;
+      held_source <= push_source;
+      held_blob <= push_blob;
     end
 
     always_ff @(posedge state_clk) begin
       if (push_here) begin
-        queue_op[index] <= push_op;
-        queue_target[index] <= push_target;
+        held_op <= push_op;
+        held_target <= push_target;
       end else begin
-        queue_target[index] <= replaced(queue_target[index], union_now, absorbed, survivor);
+        held_target <= replaced(held_target, union_now, absorbed, survivor);
         if (convert_carry && (queue_head == 5'(index))) begin
-          queue_op[index] <= OP_CARRY;
+          held_op <= OP_CARRY;
         end
         if (convert_end && (queue_head == 5'(index))) begin
-          queue_op[index] <= OP_END;
+          held_op <= OP_END;
         end
       end
     end
+
+    assign queue_op[index] = held_op;
+    assign queue_end[index] = held_end;
+    assign queue_target[index] = held_target;
+    assign queue_source[index] = held_source;
+    assign queue_blob[index] = held_blob;
   end
 
   // engine pipeline: read at issue, word captured one cycle later, write two cycles after issue
