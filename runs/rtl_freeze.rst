@@ -75,3 +75,13 @@ the pins and the wall-margin patch in ``eco/`` are unchanged; the patch applies
 to the new RTL as it stands, since it touches neither the labeler nor the
 memory wrappers. The power figures come from ``signoff run --only power`` on
 layouts without the four loop spares, listed in ``runs/runs.csv``.
+
+The first whole run of the gated RTL then failed sign-off's ``rtl`` check on
+both grades: the run queue's entries, each written on its own gated clock,
+left ``queue_op`` to ``queue_blob`` as memories with 32 clocks, which the
+check's reading of the RTL cannot map. Commit 156de1c holds each entry's fields
+in registers of its own generate block and reads them through wire arrays, as
+the line buffer does. The function is unchanged: the testbench's 11 runs, the
+reference trace and the lockstep bench's 14 runs passed again, and sign-off's
+``rtl``, ``structure`` and ``equiv`` checks passed on a layout of that RTL
+(``signoff run --only rtl,structure,equiv``).
