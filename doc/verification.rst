@@ -966,14 +966,20 @@ the old contents. A restart empties the buffer, and no pixel enters while the
 banks are cleared, because ``s_axis_tready`` stays low until the clearing
 ends.
 
-Survivors of the gated RTL's draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors of the gated RTL's draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock enables of the power release changed the labeler's text, so the
-sign-off drew other mutants on it. Its mutant check passed on the gated RTL
-(29 of 30 caught, 16 of 20 in control logic) with five survivors, and its
-prover did not try them, because it cannot model the design's memories. Each is
-put back by hand into a copy of the RTL by ``make survivor-mutants``
+sign-off drew other mutants on it. In the eighth whole run (commit 156de1c)
+the mutant check passed with 30 of 30 caught and 18 of 20 in control logic.
+Its prover replaced four mutants as proved to change no output, among them
+``union_now`` stuck at 1 in the run queue state gate's enable (17) and
+``restart`` stuck at 0 in the input registers of ``ptk_registration`` and
+``ptk_labeler`` (106, 109). Two survived. The draw at 7ee8510, in a run that
+stopped before its revision, had five survivors, and there the prover could
+not model the design's memories, because the queue's entries were still
+arrays written on 32 gated clocks. Each survivor of both draws is put back by
+hand into a copy of the RTL by ``make survivor-mutants``
 (``tests/mutants/survivors.tsv``, ``scripts/apply_mutant.py``), which runs the
 lockstep bench on those expected to be caught and proves the synthesized copy
 equal to the RTL for the one expected to change nothing.
@@ -985,37 +991,44 @@ equal to the RTL for the one expected to change nothing.
    * - mutant
      - what it changes
      - answer
-   * - 17, ``ptk_labeler.sv:603``: ``union_now`` stuck at 1 in the run queue
-       state gate's enable
-     - the op and target registers of every entry are clocked in every cycle,
-       and they load what they hold
-     - no output changes: the equivalence checker proves the synthesized copy
-       equal to the RTL. Listed in ``tb/pending``.
-   * - 103, ``ptk_labeler.sv:620``: ``convert_carry`` stuck at 1 at the queue
-       head
+   * - 97 (156de1c), ``ptk_labeler.sv:625``: ``queue_head == index`` stuck
+       at 1 in an entry's carry conversion
+     - a carry conversion at the head also turns into carries the ops of
+       the entries whose gates open in that cycle on a push or a union
+     - the locked testbench misses it. The lockstep bench fails it in 5 of
+       its 14 runs. Listed in ``tb/pending``.
+   * - 103 (7ee8510), ``ptk_labeler.sv:625``: ``convert_carry`` stuck at 1
+       at the queue head
      - a union converts the op at the head to a carry, although the head was
        not issued
      - the locked testbench misses it, since the workload holds six unions.
        The lockstep bench fails it in 6 of its 14 runs. Listed in
        ``tb/pending``.
-   * - 98, ``ptk_background.sv:261``: ``read_here | held_valid`` stuck at 1
+   * - 17 (7ee8510), ``ptk_labeler.sv:608``: ``union_now`` stuck at 1 in the
+       run queue state gate's enable
+     - the op and target registers of every entry are clocked in every cycle,
+       and they load what they hold
+     - no output changes: the equivalence checker proves the synthesized copy
+       equal to the RTL, and the sign-off's prover replaces it at 156de1c
+   * - 99 (156de1c, 98 at 7ee8510), ``ptk_background.sv:261``:
+       ``read_here | held_valid`` stuck at 1
      - every write waits one cycle in the bank's buffer
      - missed by both benches. It is of the kind of the bank-1 write proved
        equivalent above, but this one was not proved.
-   * - 106 and 109: ``restart`` stuck at 0 in the input registers of
+   * - 106 and 109 (7ee8510): ``restart`` stuck at 0 in the input registers of
        ``ptk_registration`` and ``ptk_labeler``
      - a restart no longer clears the input registers' valid and frame
        flags, which then load the inputs as in any other cycle
-     - missed by both benches; why was not traced
+     - missed by both benches; the sign-off's prover replaces both at 156de1c
    * - 900, not drawn: the payload gate's enable of the queue held at 1
      - every queue entry loads in every cycle
      - the equivalence checker refutes the copy; the target requires that, so
        the proof is seen to fail
 
-``make survivor-mutants`` at commit 3608e44 took 14 minutes (the two
-syntheses and proofs most of it). Only 17 and 103 lie on the new enables.
-98, 106 and 109 lie in code that the power release did not change; the
-earlier draws did not hold them.
+Only 97, 103 and 17 lie on the new enables. 99, 106 and 109 lie in code that
+the power release did not change; the earlier draws did not hold them.
+``make survivor-mutants`` on the RTL of 156de1c took 15 minutes, the two
+syntheses and proofs most of it.
 
 Runs against the changed copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
