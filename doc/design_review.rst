@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started. Each
 finding below was checked against the plan and the plan was changed as the fix
 column says. A second review of the plan added the cases S1 to S5, and a review
 of the 133.3 MHz grade's plan the cases G1 to G5, and a review of the plan for
-spare cells and a metal-only revision the cases M1 to M5. Every row
+spare cells and a metal-only revision the cases M1 to M5, and a review of the
+plan for power recovery the cases P1 to P5. Every row
 names the testbench run (``+test=NAME`` in ``design.json``), the check or the
 flow run that covers it, and says what none of them shows. The status of each
 run is in :doc:`verification` and in the README.

@@ -1027,7 +1027,7 @@ equal to the RTL for the one expected to change nothing.
 
 Only 97, 103 and 17 lie on the new enables. 99, 106 and 109 lie in code that
 the power release did not change; the earlier draws did not hold them.
-``make survivor-mutants`` on the RTL of 156de1c took 15 minutes, the two
+``make survivor-mutants`` on the RTL of 156de1c took 7.5 minutes, the two
 syntheses and proofs most of it.
 
 Runs against the changed copy
