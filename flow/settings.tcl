@@ -106,6 +106,8 @@ set eco_place_rule mean
 # a base net under this setup slack, in ns, feeds the new loads through a buffer of its own (empty: none)
 set eco_isolate_slack ""
 set eco_isolate_buffer sg13g2_buf_1
+# 1: the new cells are sized for their placed loads by a setup repair that may change no base cell
+set eco_size_new_cells 0
 
 # wire estimates: the platform's values, or with estimate_signoff_wires sign-off's cuts and capacitance spread by corner
 set estimate_signoff_wires 0

@@ -90,7 +90,7 @@ if {$eco_place_rule eq "median"} {
 
 # a buffer in front of the patch's loads on each base net whose slack falls under the level's bound, where it sets one:
 # the new loads and their wires cost the labeler-to-tracker paths more than the 7.5 ns grade leaves, and a buffer is a new
-# cell while the base's cells keep their size and place
+# cell while the base's cells keep their size and place; it stands beside the net's driver
 if {$eco_isolate_slack ne ""} {
   set new_loads [dict create]
   foreach name $eco_cells {
@@ -110,6 +110,11 @@ if {$eco_isolate_slack ne ""} {
     set loads [lmap pin [dict get $new_loads $name] { get_pins $pin }]
     set buffer [insert_buffer -buffer_cell $eco_isolate_buffer -load_pins $loads -buffer_name eco_isolate$isolated -net_name eco_isolate_net$isolated]
     set buffer [$block findInst [get_full_name $buffer]]
+    # beside the driver, so that the base net keeps its own short wire and the buffer drives the wire to the new loads;
+    # placed among the loads, the driver would carry that wire itself
+    set driver_box [[$driver getInst] getBBox]
+    $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+    $buffer setPlacementStatus PLACED
     lappend eco_cells [$buffer getName]
     lappend eco_nets $name [[[$buffer findITerm X] getNet] getName]
     puts [format "eco: %s (slack %.3f ns) feeds %d new loads through %s" $name $slack [llength $loads] [$buffer getName]]
@@ -188,6 +193,64 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# the new cells sized for their placed loads, where the level asks for it: synthesis sized the patch for wires it could not
+# see, and the base's cells are held as they are while the repair sizes the new ones alone; the new cells are then
+# legalized again among the same locked cells
+if {$eco_size_new_cells} {
+  estimate_parasitics -placement
+  set held {}
+  set held_nets {}
+  set masters [dict create]
+  set new_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact -sorted $eco_cells [$inst getName]] >= 0} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set new_nets [$net getName] 1 }
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  # the base's nets too, so that the repair's hold pass buffers none of them
+  foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  repair_timing -setup -sequence size -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp -setup_margin $setup_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  if {[llength [$block getInsts]] != $cells_before} {
+    error "eco: the sizing of the new cells added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  }
+  set resized 0
+  dict for {name master} $masters {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+      puts "eco: $name sized from $master to $now"
+      incr resized
+    }
+  }
+  puts "eco: $resized new cells sized for their loads"
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # nets of the cells that moved aside are routed again too
 set moved 0

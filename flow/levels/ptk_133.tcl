@@ -23,6 +23,15 @@ set memory_clock_advance 0.15
 # and a base net that the patch loads gets a buffer before the new loads where its slack falls under 0.3 ns
 set eco_place_rule median
 set eco_isolate_slack 0.3
+# the isolating buffer stands beside the base net's driver and drives the wire to the new loads, which the median puts up to
+# 320 um away (about 65 fF at 0.2 fF/um): it starts as sg13g2_buf_4, which drives that in about 0.15 ns where sg13g2_buf_1
+# takes about 0.45, and the sizing of the new cells below may change it; placed among the loads, a buf_1 left
+# sg13g2_o21ai_1 _36543_ driving 86 fF with a 1.30 ns slew, and the labeler-to-tracker path missed by 0.430 ns at sign-off
+set eco_isolate_buffer sg13g2_buf_4
+# the patch's own cells come from synthesis at their smallest sizes: on the gated RTL the new register wall_margin[1]
+# (sg13g2_sdfrbpq_1) drives 223 fF with a 1.40 ns slew, and an xnor2_1 and a nand2_1 of the near-wall comparison 85 fF
+# each, and its path into blob_near_wall missed by 0.058 ns at sign-off; a setup repair sizes the new cells alone
+set eco_size_new_cells 1
 
 # routed leaves that come early take a buffer: the tree builder's wire estimates left the routed registers 1.644 to
 # 1.872 ns apart, 0.228 ns against 0.20, with 295 registers on 40 leaves under 1.692 ns; the layout tool's routed repair
