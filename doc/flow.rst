@@ -245,11 +245,32 @@ setting of ``flow/settings.tcl`` that the released level leaves at its default.
      - each memory's clock pin is moved up its branch of the built tree to the
        net whose arrival lies nearest 0.15 ns below its own, so that the memory
        reads gain what the paths into the memories can pay (:doc:`floorplan`)
-   * - ``eco_place_rule``, ``eco_isolate_slack``
-     - ``median``, 0.3 ns
+   * - ``eco_place_rule``, ``eco_isolate_slack``, ``eco_isolate_buffer``
+     - ``median``, 0.3 ns, ``sg13g2_buf_4``
      - the revision's new cells start at the median of the nets that they join,
        and a base net that the patch loads feeds the new loads through a buffer
-       of its own where its setup slack falls under 0.3 ns (:doc:`eco`)
+       of its own where its setup slack falls under 0.3 ns (:doc:`eco`). The
+       buffer stands beside the net's driver and drives the wire to the new
+       loads, which the median puts up to 320 um away (about 65 fF at
+       0.2 fF/um); a ``sg13g2_buf_4`` drives that in about 0.15 ns, a
+       ``sg13g2_buf_1`` in about 0.45 ns. Placed among the loads, as before
+       release 1.4, the buffer left the driver with the long wire: on the
+       gated RTL, ``sg13g2_o21ai_1`` ``_36543_`` drove 86 fF with a 1.30 ns
+       slew and the revision missed setup by 0.430 ns at sign-off
+       (``runs/signoff.rst``, eighth run)
+   * - ``eco_size_new_cells``
+     - 1
+     - after the new cells are legalized, a setup repair on the placement
+       estimate sizes them alone (``repair_timing -sequence size``, every
+       base cell and every net that no new cell joins held as they are, the
+       level's 0.15 ns margin), and the new cells are legalized again.
+       Synthesis sizes the patch for wires that it cannot see: on the gated
+       RTL the new register ``wall_margin[1]`` (``sg13g2_sdfrbpq_1``) drove
+       223 fF with a 1.40 ns slew, and an ``xnor2_1`` and a ``nand2_1`` of
+       the near-wall comparison 85 fF each, so that the path into
+       ``blob_near_wall`` missed by 0.058 ns. The repair sized 17 new cells
+       (7 up, the isolating buffers by slack), and sign-off's ``slack`` of the
+       rebuilt revision gave +0.207 ns, the base's worst path
 
 ``flow/pins_released.tcl`` is written by ``scripts/freeze_pins.py`` from the
 routed DEF of release 1.1 and says so in its first line. No placement region

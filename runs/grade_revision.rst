@@ -48,7 +48,11 @@ so that its revision rebuilds byte for byte:
   feeds the new loads through a ``sg13g2_buf_1`` of its own. On the first
   layout this took 12 buffers. ``repair_timing -setup -sequence buffer`` in
   its place inserted 734 buffers (``RSZ-0040``), more than the revision's
-  300-cell target, and was dropped.
+  300-cell target, and was dropped. From release 1.4 the buffer is a
+  ``sg13g2_buf_4`` placed beside the net's driver (``eco_isolate_buffer``,
+  ``doc/flow.rst``): placed among the far loads, as here, it left the driver
+  to carry the wire, and on the gated RTL of release 1.4 the revision missed
+  setup by 0.430 ns (``runs/signoff.rst``, eighth run).
 
 .. list-table::
    :header-rows: 1

@@ -58,3 +58,6 @@ power-c1-8c1368d,route,0.75,0.00,0.06,,,,run queue gates (C1) with the spare sta
 power-c2-2b7eedf,route,0.90,0.00,0.02,,,,line buffer held in place (C2) on top of C1: 25.559 mW (31.743 before; -6.18 mW); flow's estimates; without the loop spares
 power-c3-3e8683c,route,0.96,0.00,0.07,,,,engine stage and capture gates (C3) on top of C1 and C2: 24.400 mW (25.559 before; -1.16 mW); flow's estimates; without the loop spares
 power-c4-cb36b2d,route,0.91,0.00,0.02,,,,memory enables held low when idle (C4) on top of C1 to C3: 20.952 mW (24.400 before; -3.45 mW, of which the power check's product of pin duties gives about 2.7); flow's estimates; without the loop spares
+signoff-attempt-ac3c32e,own checks,,,,,,,make signoff of ac3c32e stopped in the clock-tree checks: ptk's latest register at 2.30 ns against 2.0 (buffers alone) and ptk_133's routed spread 0.228 ns against 0.20; fixed by eb0d297 and 7ee8510
+signoff-attempt-7ee8510,sign-off,,,,,,,make signoff of 7ee8510 failed sign-off's rtl (run queue arrays as multi-clock memories) and structure (tie net named scan_out[0]); fixed by 156de1c
+signoff-8-156de1c,sign-off,0.671,0.00,0.041,,,,eighth make signoff from a new clone of 156de1c: ptk SIGNOFF PASS 21.139 mW; ptk_133 SIGNOFF PASS (setup +0.207 hold +0.019; 23.578 mW); ptk_133_eco SIGNOFF FAIL slack -0.430 (isolation buffer among the far loads); cut off by a machine replacement during ptk_eco's sign-off

@@ -472,6 +472,72 @@ hop from ``scan_in[3]`` into a spare flop (+0.073 ns). The hand-off views of
 both levels read back within their bound of 85 ps on ``clk_core``;
 ``scan_in[8]`` is again the worst port.
 
+Eighth run, the gated RTL of release 1.4, cut off
+--------------------------------------------------
+
+Two earlier attempts on the gated RTL stopped before a sign-off of their own.
+At ac3c32e the released base's clock-tree check found the latest register at
+2.30 ns against 2.0, since the tree builder kept to buffers alone with the
+labeler's new gates, and the grade's routed registers spread 0.228 ns against
+0.20; commits eb0d297 (``cts_buffers``) and 7ee8510 (``routed_leaf_spread``)
+are the fixes (``runs/clock_tree.rst``). At 7ee8510 sign-off's ``rtl`` check
+could not map the run queue's arrays, which entries written on their own
+gated clocks had left as multi-clock memories, and ``structure`` read a tie
+net left with the name ``scan_out[0]`` as a second driver of that port;
+commit 156de1c is the fix.
+
+The eighth ``make signoff`` ran in a new clone of commit 156de1c, with
+``build/`` empty, from 00:40 UTC on 2026-12-23, eight jobs a level and the two
+grades' chains side by side. The machine was replaced before it ended, while
+``ptk_eco`` was being signed off; its folders were lost with the machine, and
+the figures below are those that its log had printed by then.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk
+   SIGNOFF PASS ptk_133
+   SIGNOFF FAIL ptk_133_eco: slack
+     fail setup/func/slow_1p08V_125C: -0.42956 ns (at least 0),
+       u_labeler.read_select_2$_DFF_PP0_/Q to u_tracker.pre[15]$_DFF_PP0_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_133``
+   * - setup slack, ``func`` slow (ns)
+     - +0.671
+     - +0.207
+   * - hold slack, ``func`` fast (ns)
+     - +0.041
+     - +0.019
+   * - power on the workload (mW)
+     - 21.139
+     - 23.578
+
+The released base's spare trial estimated the loop at +0.883 ns after the
+patch and the near-wall comparison at +2.693 ns, with the loop spares 3.8 and
+3.9 um from their drivers; its revision's layout flow reported the loop at
++0.812 ns after routing and 352 nets routed again.
+
+The grade's revision missed setup by 0.430 ns. On the path, ``sg13g2_o21ai_1``
+``_36543_`` drives the net ``_02183_`` with 86 fF and a 1.30 ns slew
+(1.06 ns of delay). The patch loads that net with three new cells, and its
+placement estimate (-1.026 ns) put it under the level's isolation bound, so
+the layout flow gave the new loads a ``sg13g2_buf_1`` of their own; but the
+buffer was placed among the new loads, 320 um from the driver, and the driver
+kept the whole wire. The same failure was rebuilt in a worktree of commit
+dfc0d2a on this machine, and sign-off's ``slack`` check of that revision gave
+the same -0.42956 ns. With the buffer beside the driver as a
+``sg13g2_buf_4`` (``eco_isolate_buffer``), the same check gave -0.058 ns on
+the near-wall comparison, from the new register ``wall_margin[1]`` into
+``blob_near_wall``: the patch's cells come from synthesis at their smallest
+sizes, and ``wall_margin[1]`` drove 223 fF with a 1.40 ns slew. With the new
+cells also sized for their placed loads (``eco_size_new_cells``), it gave
++0.207 ns, the base's own worst path (``doc/flow.rst``; commit bf3fff2,
+rebuilt in the same worktree).
+
 Signed off
 ----------
 
