@@ -137,11 +137,23 @@ signoff-chain-%:
 level-signoff: level-design
 	$(MAKE) gds
 	$(MAKE) layout-checks
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 --no-print-directory signoff-base signoff-revision
+	$(MAKE) handoff
+
+# the base's sign-off runs beside the revision's layout, own checks and sign-off, which read the base's routed layout and
+# none of its sign-off; the design rule decks, one thread each, set the length of a sign-off run, so the two side by side
+# take about as long as one; each run's lines are printed when it ends
+.PHONY: signoff-base signoff-revision
+signoff-base:
+	@mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL).run.log 2>&1; \
+	  status=$$?; cat build/signoff/$(LEVEL).run.log; exit $$status
+signoff-revision:
+	@mkdir -p build/signoff
 	$(MAKE) eco-gds
 	$(MAKE) eco-own-checks
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL)_eco.run.log 2>&1; \
+	  status=$$?; cat build/signoff/$(LEVEL)_eco.run.log; exit $$status
 
 # the level's design description: the released grade's is design.json, and another grade's is written from it with the
 # level's core period (constraints/period_LEVEL.sdc), which the bench and the power run apply
