@@ -119,13 +119,20 @@ path-classes:
 # make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
-.PHONY: level-signoff rtl-checks layout-checks level-design
+.PHONY: level-signoff rtl-checks layout-checks level-design signoff-rtl-checks
 signoff:
 	$(MAKE) prerequisites
-	$(MAKE) rtl-checks
-	$(MAKE) -j $(words $(LEVELS)) $(LEVELS:%=signoff-chain-%)
+	$(MAKE) -j $(words rtl $(LEVELS)) signoff-rtl-checks $(LEVELS:%=signoff-chain-%)
 	$(MAKE) LEVEL=ptk handoff-grade
 	$(MAKE) LEVEL=ptk_133 handoff-grade
+
+# the checks of the RTL beside the chains, which build and check the layouts in folders of their own
+signoff-rtl-checks:
+	@mkdir -p build/signoff
+	@echo "RTL checks: make rtl-checks, log in build/signoff/rtl.log"
+	$(MAKE) --no-print-directory rtl-checks > build/signoff/rtl.log 2>&1 || \
+	  (tail -40 build/signoff/rtl.log; echo "FAIL RTL checks: see build/signoff/rtl.log"; exit 1)
+	@echo "RTL checks passed"
 
 signoff-chain-%:
 	@mkdir -p build/signoff
