@@ -112,10 +112,10 @@ path-classes:
 	awk '$$2 == "max"' $(CLASSES_OUT)/slow_1p08V_125C.txt
 	awk '$$2 == "min"' $(CLASSES_OUT)/fast_1p32V_m40C.txt
 
-# the whole sign-off from a clean checkout: the checks of the RTL, which every level shares, then each level's chain side by side,
-# each in a make of its own with its log in build/signoff/LEVEL.log: the layout, the project's own checks on it, the sign-off command,
-# the wall-margin revision with its checks and sign-off, and last the hand-off views of both with their checks;
-# after both chains the base's abstract is compared with release 1.2's, and the grade's with the base's
+# the whole sign-off from a clean checkout: the checks of the RTL, which every level shares, beside each level's chain, each in a
+# make of its own with its log in build/signoff/rtl.log and build/signoff/LEVEL.log: the layout, the project's own checks on it,
+# then the sign-off command on it beside the wall-margin revision with its checks and sign-off, and last the hand-off views of
+# both with their checks; after both chains the base's abstract is compared with release 1.2's, and the grade's with the base's
 # make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8

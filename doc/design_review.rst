@@ -305,3 +305,83 @@ run is in :doc:`verification` and in the README.
        57 spare flops); ``make spare-count`` (every spare fixed and at its
        listed place); the scan shift of the base's routed netlist through
        all nine chains; ``runs/spares.png``.
+   * - P1
+     - Registers grouped by their clock gate hide the labeler's run queue
+       (32 entries of 62 bits, 1,984 flops, ungated and sharing the clock of
+       the pixel delay, which changes every cycle) and the line buffer's
+       1,032 flops under one enable, so the breakdown shows neither as a
+       lever although the queue alone draws about 4.9 mW.
+     - high
+     - The breakdown groups registers by RTL register and load condition,
+       ungated ones by always block and entry, with rows for the run queue,
+       the line buffer by entry, the list and table captures and the output
+       skid buffer; each RTL change cites its rows.
+     - ``runs/power.rst`` (Breakdown of release 1.3: the per-instance power
+       of 324a172's release build by ``make power-breakdown``, rows R1 to
+       R37 with the clocked and changed shares of each group; Breakdown of
+       the new base: the same rows regrouped on a routed layout of the gated
+       RTL with each row's saving); ``make power-breakdown-check``
+       (``tests/power``); ``runs/rtl_freeze.rst`` (each commit with its
+       rows).
+   * - P2
+     - Power recovery in repair with no margin can take the loop's slack to
+       about zero and ``ptk`` still passes; the wall-margin term then costs
+       the loop up to 0.21 ns, and on frozen base masks the revision misses
+       4.25 ns with no mend.
+     - high
+     - Recovery on ``ptk`` alone and off the loop's cone and the comparison's
+       drivers; the base keeps at least 0.3 ns of loop slack, and the trial
+       assignment fails below that.
+     - No power recovery in repair was made, since the breakdown puts all
+       leakage at 0.016 mW against the 0.1 mW at which a change is made
+       (``runs/power.rst``, Left out and not made), so repair sizes no cell
+       for power on any level. The trial assignment's floor
+       (``spare_trial_loop_floor`` 0.3 ns, ``make spare-trial``, seen to fail
+       on a floor of 10 ns) gave the loop @@TRIAL@@ ns after the patch on the
+       base of the ninth whole run; ``make path-classes`` on that run gave
+       the loop @@LOOPBASE@@ ns in ``ptk`` and @@LOOPECO@@ ns in ``ptk_eco``
+       against 4.25 ns, and sign-off's ``slack`` of ``ptk_eco`` @@ECOSETUP@@ ns
+       (``runs/signoff.rst``).
+   * - P3
+     - The loop spares are placed beside drivers named by synthesis's
+       numbered nets, which any RTL change renumbers, so the spares land
+       beside unrelated drivers and the loop loses 0.2 to 0.38 ns with
+       nothing failing.
+     - medium
+     - The loop nets are found again on each netlist by function (the nets
+       that the patch mends into the D inputs of ``valid`` and ``claimed``),
+       and the spare stage fails if a loop spare stands more than 20 um from
+       a driver that the trial assignment rewires.
+     - ``scripts/loop_nets.py`` through ``build/ptk/loop_nets.tcl`` (seen
+       to fail on the base's netlist given as its own revision);
+       ``make spare-trial``'s distance check (``spare_loop_distance`` 20 um,
+       seen to fail on loop spares listed 50 um east). In the ninth whole run
+       the loop spares stood @@DISTANCES@@ um from the drivers that the trial
+       rewires; ``runs/loop_spares.rst``, :doc:`eco` (Loop spares).
+   * - P4
+     - Layouts of one netlist gave 43.43 to 45.17 mW on the same workload,
+       and the tree settings alone moved clock power by 0.6 mW, so changes
+       credited with exactly the 4.4 mW that the goal needs can land near
+       40 mW.
+     - medium
+     - At least 5.2 mW planned; tree and spare settings fixed before the
+       breakdown; each change judged on the per-instance power of a routed
+       layout.
+     - ``runs/power.rst`` (Planned changes: 19.37 mW; Each change on a
+       routed layout: 43.70 to 20.95 mW over C1 to C4, with a row for each
+       in ``runs/runs.csv``). The tree setting ``cts_buffers``, which keeps
+       release 1.3's buffer and inverter families, was added after the
+       changes, when the labeler's new gates had left the tree builder with
+       buffers alone (``runs/clock_tree.rst``). Sign-off's ``power`` goal in
+       the ninth whole run: ``ptk`` @@PTKMW@@ mW and ``ptk_eco``
+       @@ECOMW@@ mW against 39.3 mW.
+   * - P5
+     - ``record`` allows 2%, and one RTL feeds all four levels, so the first
+       ``--release`` run after the change would fail ``record`` on every
+       level.
+     - low
+     - One whole run records all four levels with ``--record``; ``record``
+       compares against it from then on.
+     - The ninth whole ``make signoff`` (``runs/signoff.rst``) recorded all
+       four levels in ``runs/signoff.csv``, and ``make release`` compared
+       every level with it (``runs/release.rst``, release 1.4).

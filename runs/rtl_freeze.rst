@@ -2,7 +2,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit cc6ce64, which set ``NUM_SLOTS`` to 24. No RTL file
-has changed since. The whole sign-off runs after it, recorded in
+changed after it until the clock enables of release 1.4 (Change after the
+freeze, below). The whole sign-off runs after the freeze and before that change, recorded in
 ``runs/signoff.rst``, asked for no RTL change: their only failures came from the
 testbench's reset at time zero, from the sign-off configuration's lists of
 crossings and unread inputs, and from the missing record file.
