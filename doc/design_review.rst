@@ -337,10 +337,10 @@ run is in :doc:`verification` and in the README.
        (``runs/power.rst``, Left out and not made), so repair sizes no cell
        for power on any level. The trial assignment's floor
        (``spare_trial_loop_floor`` 0.3 ns, ``make spare-trial``, seen to fail
-       on a floor of 10 ns) gave the loop @@TRIAL@@ ns after the patch on the
+       on a floor of 10 ns) gave the loop +0.883 ns after the patch on the
        base of the ninth whole run; ``make path-classes`` on that run gave
-       the loop @@LOOPBASE@@ ns in ``ptk`` and @@LOOPECO@@ ns in ``ptk_eco``
-       against 4.25 ns, and sign-off's ``slack`` of ``ptk_eco`` @@ECOSETUP@@ ns
+       the loop +0.671 ns in ``ptk`` and +0.671 ns in ``ptk_eco``
+       against 4.25 ns, and sign-off's ``slack`` of ``ptk_eco`` +0.629 ns
        (``runs/signoff.rst``).
    * - P3
      - The loop spares are placed beside drivers named by synthesis's
@@ -356,7 +356,7 @@ run is in :doc:`verification` and in the README.
        to fail on the base's netlist given as its own revision);
        ``make spare-trial``'s distance check (``spare_loop_distance`` 20 um,
        seen to fail on loop spares listed 50 um east). In the ninth whole run
-       the loop spares stood @@DISTANCES@@ um from the drivers that the trial
+       the loop spares stood 3.8 and 3.9 um from the drivers that the trial
        rewires; ``runs/loop_spares.rst``, :doc:`eco` (Loop spares).
    * - P4
      - Layouts of one netlist gave 43.43 to 45.17 mW on the same workload,
@@ -373,8 +373,8 @@ run is in :doc:`verification` and in the README.
        release 1.3's buffer and inverter families, was added after the
        changes, when the labeler's new gates had left the tree builder with
        buffers alone (``runs/clock_tree.rst``). Sign-off's ``power`` goal in
-       the ninth whole run: ``ptk`` @@PTKMW@@ mW and ``ptk_eco``
-       @@ECOMW@@ mW against 39.3 mW.
+       the ninth whole run: ``ptk`` 21.14 mW and ``ptk_eco``
+       21.14 mW against 39.3 mW.
    * - P5
      - ``record`` allows 2%, and one RTL feeds all four levels, so the first
        ``--release`` run after the change would fail ``record`` on every

@@ -399,3 +399,59 @@ spares, above), and the comparison runs through the tap cluster beside the A2
 registers. Sign-off counts 356 nets routed again, against the 339 that the
 patch touched; the other 17 are nets whose wires changed although the patch
 did not touch them, which was not traced further.
+
+The revision of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 left two figures of its metal-only revision untraced: its worst
+setup path, from the labeler's blob list into the tracker's ``pre``
+registers, lost 0.024 ns against the base with no spare on it, and 17 nets
+that the patch did not touch were routed again. Both were looked for again in
+the revision of release 1.4, on the ninth whole run (clean clone of c963c70),
+with ``scripts/eco_compare.py`` (``make eco-compare``) on the routed DEFs and
+the sign-off parasitics and setup reports of ``ptk`` and ``ptk_eco``.
+
+Nets routed again. The patch touches 352 nets (177 new, 175 of the base), and
+363 nets differ between the two DEFs. Of the other 11:
+
+- 5 stand beside a touched net's new wire, within one track on the same layer
+  (``_06939_``, ``_31627_``, ``net12242``, ``spare_t16_tie_4_lo``,
+  ``u_tracker.blob_cmin[4]``): the detailed router moved them aside;
+- 4 have ends moved by under 2 um, 3.4 to 19 um from a touched net's new wire
+  on another layer (``net15754``, ``_31931_``, ``net1977`` beside the wire of
+  the tap cluster's flop ``spare_t21_flop_0``, ``net475`` beside
+  ``eco_net_26``). The router's first pass over the touched nets left 199
+  violations (128 Metal2 shorts, 40 Metal2 spacing), which its next pass
+  cleared by routing the nets around them again; the script's test of one
+  track on the same layer does not reach them, and it lists them as
+  unexplained;
+- 2 lie 239 and 795 um from any changed wire (``_04459_``, ``net10735``),
+  each with ends moved by one track (0.42 um) on Metal1 and Metal2 and no
+  change of length. In the same run the global router reported an overflow of 14 after
+  the incremental route and routed the nets around that congestion again
+  (``GRT-0752``), and the antenna repair put a jumper on one net
+  (``GRT-0302``); either may have moved them, and which was not traced net by
+  net.
+
+Because it finds no cause for the last six, ``make eco-compare`` fails on the
+revision of release 1.4. The router's log names the first-pass violations by
+layer but not by place, so the script cannot tie a net to them.
+
+Setup. The revision's worst setup path runs again from the labeler's
+``read_select_2`` into the tracker's ``pre`` registers, now at +0.629 ns
+(``pre[20]``) against the base's worst of +0.671 ns (the loop), and the class
+``labeler_to_tracker`` falls from +0.872 to +0.629 ns (``make path-classes``
+on both sign-off runs). The same path, timed through the same cells on the
+base's sign-off parasitics, has +0.916 ns. All of the 0.286 ns lies on three
+stages: the net ``_03000_``, which ``sg13g2_a22oi_1`` ``_36961_`` drives,
+gains the spare ``spare_tap_buf_2`` as a load (fanout 1 to 2, 6.6 to 27.0 fF,
+slew 0.146 to 0.392 ns, +0.199 ns), and the slower edge costs the next two
+cells +0.060 and +0.019 ns. The patch isolates the three new loads of
+``_03000_``, 65 um from its driver, behind a spare buffer, since the net's base
+slack is under the patch's isolation bound of 1.5 ns; the nearest free buffer
+stands in the tap cluster at (1444.3, 1005.5) um, 114 um from the driver at
+(1371.4, 963.9) um, so the weak driver now carries that wire instead. No spare
+stands on the path itself, but one hangs on it. Release 1.3's build was not
+traced again, so its loss of 0.024 ns is not put on this mechanism here.
+The isolation choice does not weigh the wire to the buffer against the wire
+to the loads; that stays open.

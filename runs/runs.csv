@@ -61,3 +61,4 @@ power-c4-cb36b2d,route,0.91,0.00,0.02,,,,memory enables held low when idle (C4) 
 signoff-attempt-ac3c32e,own checks,,,,,,,make signoff of ac3c32e stopped in the clock-tree checks: ptk's latest register at 2.30 ns against 2.0 (buffers alone) and ptk_133's routed spread 0.228 ns against 0.20; fixed by eb0d297 and 7ee8510
 signoff-attempt-7ee8510,sign-off,,,,,,,make signoff of 7ee8510 failed sign-off's rtl (run queue arrays as multi-clock memories) and structure (tie net named scan_out[0]); fixed by 156de1c
 signoff-8-156de1c,sign-off,0.671,0.00,0.041,,,,eighth make signoff from a new clone of 156de1c: ptk SIGNOFF PASS 21.139 mW; ptk_133 SIGNOFF PASS (setup +0.207 hold +0.019; 23.578 mW); ptk_133_eco SIGNOFF FAIL slack -0.430 (isolation buffer among the far loads); cut off by a machine replacement during ptk_eco's sign-off
+signoff-9-c963c70,sign-off,0.671,0.00,0.041,,0,1129920,ninth make signoff from a new clone of c963c70 (204 minutes; lock not applicable outside the usual parent folder): all four levels SIGNOFF PASS with --record; ptk 21.139 mW; ptk_eco 21.144 mW setup +0.629 (182 spares and 7 base cells; 363 nets routed again); ptk_133 23.578 mW setup +0.207 hold +0.019; ptk_133_eco setup +0.207 (151 added 26 moved)

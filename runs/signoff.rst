@@ -1,11 +1,11 @@
 Whole sign-off runs
 ===================
 
-Seven whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
+Nine whole runs of ``signoff run signoff/ptk.toml`` were made on the routed
 block at ``NUM_SLOTS`` = 24, both modes (``func`` and ``shift``) at the slow,
 typical and fast corners, with 8 cores. The fourth and later runs were each
 part of one ``make signoff`` from a clean checkout, which judged the wall-margin
-revision too, and the sixth and seventh judged the 133.3 MHz grade and its
+revision too, and the sixth and later judged the 133.3 MHz grade and its
 revision beside them.
 
 First run
@@ -538,10 +538,117 @@ cells also sized for their placed loads (``eco_size_new_cells``), it gave
 +0.207 ns, the base's own worst path (``doc/flow.rst``; commit bf3fff2,
 rebuilt in the same worktree).
 
+Ninth run, all four levels of the gated RTL
+-------------------------------------------
+
+The ninth ``make signoff`` ran in a new clone of commit c963c70, with
+``build/`` empty, in 204 minutes (03:45 to 07:09 UTC on 2026-12-23), eight jobs
+a level, the two grades' chains side by side and each level's base and
+revision one after the other. Each sign-off run took about 85 minutes, most of
+it in the design rule decks (``drc`` after 5,094 s on ``ptk`` and 5,167 s on
+``ptk_133``). The clone stood outside the project's usual parent folder, so the
+``lock`` check found no locked files and was not applicable; the release run
+of 1.4 compared them (``runs/release.rst``). The run wrote the figures of all
+four levels to ``runs/signoff.csv``, committed at 9942a9a.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in flow/abstract_released.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+   * - setup slack, ``func`` slow (ns)
+     - +0.671
+     - +0.629
+     - +0.207
+     - +0.207
+   * - hold slack, ``func`` fast (ns)
+     - +0.041
+     - +0.041
+     - +0.019
+     - +0.019
+   * - ``shift`` setup slow / hold fast (ns)
+     - +1.270 / +0.071
+     - +1.268 / +0.071
+     - +2.414 / +0.019
+     - +2.412 / +0.019
+   * - association loop (``make path-classes``), bound (ns)
+     - +0.671, 4.25
+     - +0.671, 4.25
+     - +0.304, 3.75
+     - +0.304, 3.75
+   * - power on the workload (mW)
+     - 21.139
+     - 21.144
+     - 23.578
+     - 23.584
+   * - static IR drop
+     - 0.045%
+     - 0.045%
+     - 0.046%
+     - 0.046%
+   * - cells without buffers and ties (synthesized, all cells)
+     - 41,319 (44,780)
+     - 41,535 (45,068)
+     - 41,702 (45,179)
+     - 42,051 (45,345)
+   * - placed cells, routed utilization
+     - 60,170, 55.4%
+     - 60,170, 55.4%
+     - 56,532, 55.2%
+     - 56,663, 55.2%
+   * - clock latency and skew, sign-off's ``clocks`` (ns)
+     - 1.648, 0.206
+     - 1.648, 0.206
+     - 1.589, 0.182
+     - 1.589, 0.183
+   * - cells added / moved / removed, or spares and base cells rewired
+     -
+     - 0 / 0 / 0; 182 spares and 7 base cells (189)
+     -
+     - 151 / 26 / 20
+   * - nets routed again
+     -
+     - 363
+     -
+     - 429
+
+Every level had 0 DRC markers and passed LVS. The released base's trial
+assignment estimated the loop at +0.883 ns after the patch, with the loop
+spares 3.8 and 3.9 um from the drivers of the loop nets that it gates
+(``_31963_`` load, ``_12820_`` state, found by function), and the near-wall
+comparison at +2.693 ns. The revision's layout flow reported the loop at
++0.812 ns after routing; sign-off's path classes give +0.671 ns in both, the
+loop's slack being that of the base, whose worst path it is. The revision's
+worst setup path runs from the labeler's ``read_select_2`` into
+``u_tracker.pre[20]`` (+0.629 ns), 0.286 ns less than the same path in the
+base: its cause, a spare buffer of the tap cluster that the patch hangs on a
+weak driver 114 um away, is traced in ``doc/eco.rst`` (The revision of
+release 1.4). The grade's revision keeps the base's worst path (+0.207 ns, the
+history memory's read), with its isolating buffers beside their drivers and
+its new cells sized for their loads. The hand-off views of every level read
+back within their bounds; ``scan_in[8]`` is the worst port, at -44.7 ps in
+the released grade and -83.6 ps in the grade, against 166.7 ps on
+``clk_fabric``.
+
 Signed off
 ----------
 
-All four levels pass the sign-off command and every own check, with no row in
-``tb/pending``. The wall-margin revisions are recorded in ``runs/eco.rst`` and
-``runs/grade_revision.rst``, and the grade's closure in
-``runs/grade_closure.rst``.
+All four levels of release 1.4 pass the sign-off command and every own
+check (ninth run; the release run in ``runs/release.rst``). ``tb/pending``
+holds the two survivor mutants of the run queue's enables. The wall-margin
+revisions are recorded in ``runs/eco.rst`` and ``runs/grade_revision.rst``,
+and the grade's closure in ``runs/grade_closure.rst``.
