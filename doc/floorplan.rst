@@ -244,10 +244,12 @@ tap cluster the comparison keeps +3.3 ns in the layout flow's own timing
 ``make spare-count`` counts the spares of the routed base by type and region,
 checks that every listed spare is present, fixed and in place, and holds the
 total to ``spare_max_cells`` (1,300). The planned-size check counts the
-synthesized netlist, which has no spares. At commit a5af795, and again in the seventh whole sign-off run (clean clone of
-5bc835b, ``runs/signoff.rst``), ``make spare-count`` on the routed base counted the
-following spares. The tap cluster's origin lies just west of the tracker
-region's box, so its cells count as other.
+synthesized netlist, which has no spares. In the ninth whole sign-off run
+(clean clone of c963c70, ``runs/signoff.rst``), on the gated RTL of release
+1.4, ``make spare-count`` on the routed base counted the following spares, in
+34 groups over the tracker region, 88 elsewhere and the 4 loop spares. The tap
+cluster's origin lies just west of the tracker region's box, so its cells count
+as other. Release 1.3's base held 1,221 spares (the seventh run).
 
 .. list-table::
    :header-rows: 1
@@ -256,49 +258,49 @@ region's box, so its cells count as other.
      - all
      - tracker region
    * - INV
-     - 174
+     - 168
      - 66
    * - BUF
-     - 84
+     - 81
      - 33
    * - NAND2
-     - 143
+     - 140
      - 66
    * - NOR2
-     - 145
+     - 142
      - 66
    * - AOI21
-     - 180
+     - 177
      - 99
    * - OAI21
-     - 141
-     - 69
+     - 138
+     - 66
    * - XOR2
-     - 38
-     - 12
+     - 36
+     - 11
    * - XNOR2
-     - 65
+     - 63
      - 33
    * - MUX2
-     - 80
-     - 36
+     - 77
+     - 33
    * - NAND2B
-     - 40
+     - 39
      - 13
    * - NOR2B
-     - 39
-     - 15
+     - 38
+     - 13
    * - flop
-     - 57
+     - 55
      - 33
    * - diode
-     - 35
+     - 33
      - 11
    * - total
-     - 1,221
-     - 552
+     - 1,187
+     - 543
 
-The 1,221 spares are 2.83% of the 43,087 logic cells, and 449 tie cells serve
+The 1,187 spares are 2.87% of the 41,319 logic cells, and 437 tie cells serve
 them. Their cost in power and timing is in ``runs/spare_base.rst``.
 ``runs/spares.png`` shows the placed base with the tracker region (red box),
 its groups (red), the other groups (blue) and the loop spares (green).

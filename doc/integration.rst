@@ -129,7 +129,9 @@ pins, is 0.072% of the supply for the released grade in the release run
 (sign-off ``ir``, commit 6f62f7d, ``runs/release.rst``). The drop follows the
 power, which grows with the clock, so the 133.3 MHz grade has a share of its
 own, 0.082% at 50.18 mW in the sixth whole sign-off run (commit 737f744,
-``runs/signoff.rst``).
+``runs/signoff.rst``). With the clock enables of release 1.4 the drops are
+0.045% for the released grade at 21.14 mW and 0.046% for the 133.3 MHz grade
+at 23.58 mW (ninth whole run, clean clone of c963c70).
 
 Hand-off views
 --------------
