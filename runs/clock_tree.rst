@@ -219,8 +219,9 @@ figures on that layout were setup +0.22 ns and hold +0.06 ns, as without it.
 The figures of both levels at sign-off are in ``runs/signoff.rst``.
 
 In the ninth whole run (clean clone of c963c70) the project's clock check on
-the routed layouts found the released grade's registers from 1.470 to
-1.666 ns (spread 0.196 ns, latest 1.666 ns against 2.0) and the 133.3 MHz
-grade's from 1.463 to 1.643 ns (spread 0.180 ns, latest 1.643 ns), with the
-grade's nine memory clock pins 0.168 to 0.210 ns ahead of the registers' mean
-(``build/LEVEL/layout_checks/clocks.log``).
+the routed bases found the released grade's registers from 1.470 to
+1.659 ns (spread 0.188 ns, latest 1.659 ns against 2.0; 1.666 ns and
+0.196 ns on its metal-only revision, whose rewired spares load the same
+leaves) and the 133.3 MHz grade's from 1.463 to 1.643 ns (spread 0.180 ns;
+0.184 ns on its revision), with the grade's nine memory clock pins 0.168 to
+0.210 ns ahead of the registers' mean (``build/LEVEL/layout_checks/clocks.log``).
