@@ -332,10 +332,11 @@ run is in :doc:`verification` and in the README.
      - Recovery on ``ptk`` alone and off the loop's cone and the comparison's
        drivers; the base keeps at least 0.3 ns of loop slack, and the trial
        assignment fails below that.
-     - No power recovery in repair was made, since the breakdown puts all
-       leakage at 0.016 mW against the 0.1 mW at which a change is made
-       (``runs/power.rst``, Left out and not made), so repair sizes no cell
-       for power on any level. The trial assignment's floor
+     - No power recovery in repair was made: the breakdown puts the most
+       that sizing could save at about 0.1 mW (half of the 0.184 mW in cells
+       above the smallest drive and of the 0.016 mW of leakage), the bound
+       under which no change is made (``runs/power.rst``, Sizing; Left out
+       and not made), so repair sizes no cell for power on any level. The trial assignment's floor
        (``spare_trial_loop_floor`` 0.3 ns, ``make spare-trial``, seen to fail
        on a floor of 10 ns) gave the loop +0.883 ns after the patch on the
        base of the ninth whole run; ``make path-classes`` on that run gave
