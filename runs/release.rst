@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9942a9a. It lowers the workload power of the released
+grade from 43.70 to 21.14 mW by clock enables in the labeler, a line buffer
+held in place with a write pointer and memory enables held low when idle
+(``runs/power.rst``), with the function, outline and pins unchanged. The
+wall-margin revision ``ptk_eco`` is made again by metal and via masks alone on
+the new base, and the 133.3 MHz grade ``ptk_133`` and its revision are rebuilt
+from the same RTL.
+
+It was made by one ``make release SIGNOFF_JOBS=6`` in a new clone of that
+commit, under the project's usual parent folder so that the ``lock`` check
+compared the locked files, with ``build/`` empty, in 91.7 minutes
+(06:58 to 08:29 UTC on 2026-12-23). The target checked its prerequisites
+and then ran the checks of the RTL beside the chains of both grades. Each
+chain built its grade's layout and ran its own checks (for ``ptk`` also the
+spare count and the trial assignment), then ran the grade's ``signoff run
+--release`` beside the revision's layout, own checks (for ``ptk_eco`` also
+the spare reserve check) and ``--release`` run, with the ``record`` check
+comparing each run with ``runs/signoff.csv``, and last built and read back
+the hand-off views of both. Four sign-off runs stood side by side, six jobs
+each; the machine's 47 GB of memory took them with a swap file of 24 GB
+added: the memory in use, sampled every 20 s, reached 47.3 GB, and the swap
+file held 4 GB when read during the run.
+Last, the base's abstract was compared with release 1.2's and the grade's
+with the base's. Every step passed.
+
+The ninth whole ``make signoff`` (clean clone of c963c70,
+``runs/signoff.rst``) recorded the figures of all four levels first, and
+commit 9942a9a committed them. The commits between c963c70 and 9942a9a change
+only the order of the whole sign-off's steps in the ``Makefile``, documents
+and that record file.
+
+.. code-block:: text
+
+   prerequisites: all found
+   RTL checks passed
+   PASS  lock         3 of 3 items passed, 0 s           (each of the four runs)
+   PASS  record       17 of 17 items passed, 0 s         (ptk, ptk_133; 18 of 18 for each revision)
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ptk_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in flow/abstract_released.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The check lines of the four runs are in ``runs/release_1.4_verdicts.txt``.
+The figures equal the ninth run's, and the routed DEFs of all four levels
+equal that run's byte for byte (compared by SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+   * - setup / hold slack, ``func`` (ns)
+     - +0.671 / +0.041
+     - +0.629 / +0.041
+     - +0.207 / +0.019
+     - +0.207 / +0.019
+   * - ``shift`` setup / hold (ns)
+     - +1.270 / +0.071
+     - +1.268 / +0.071
+     - +2.414 / +0.019
+     - +2.412 / +0.019
+   * - power (goal at most 39.3 mW on ``ptk`` and ``ptk_eco``), IR drop
+     - 21.14 mW, 0.045%
+     - 21.14 mW, 0.045%
+     - 23.58 mW, 0.046%
+     - 23.58 mW, 0.046%
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+     - 0, pass
+   * - cells added / moved in the revision, or spares and base cells rewired
+     -
+     - 0 / 0; 182 spares and 7 base cells
+     -
+     - 151 / 26
+
+Every own check passed on each level: the model's self-tests, the trace and
+its history, the mutant proofs, the placed flow with equivalence, floorplan
+and layout checks, the spare count and trial assignment of ``ptk`` (loop
++0.883 ns against the floor of 0.3 ns, loop spares 3.8 and 3.9 um from their
+drivers), scan shift on the placed and routed netlists, the four-state check,
+and the revisions' trace, layout, spare reserve and scan checks. The hand-off
+views of all four levels were built one corner a session, checked and read
+back within their bounds (85.0 ps on ``clk_core`` for the released grade,
+worst -44.7 ps at ``scan_in[8]``; 75.0 ps on ``clk_core`` for the grade, whose
+worst, -83.6 ps at ``scan_in[8]``, is on ``clk_fabric`` with 166.7 ps). The
+design rule decks took 2,131 to 2,543 s a run here against 5,094 to 5,167 s in
+the ninth run, on the same machine with two runs fewer beside them; the cause
+was not traced.
+
 Release 1.3
 -----------
 
