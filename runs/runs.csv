@@ -62,3 +62,4 @@ signoff-attempt-ac3c32e,own checks,,,,,,,make signoff of ac3c32e stopped in the 
 signoff-attempt-7ee8510,sign-off,,,,,,,make signoff of 7ee8510 failed sign-off's rtl (run queue arrays as multi-clock memories) and structure (tie net named scan_out[0]); fixed by 156de1c
 signoff-8-156de1c,sign-off,0.671,0.00,0.041,,,,eighth make signoff from a new clone of 156de1c: ptk SIGNOFF PASS 21.139 mW; ptk_133 SIGNOFF PASS (setup +0.207 hold +0.019; 23.578 mW); ptk_133_eco SIGNOFF FAIL slack -0.430 (isolation buffer among the far loads); cut off by a machine replacement during ptk_eco's sign-off
 signoff-9-c963c70,sign-off,0.671,0.00,0.041,,0,1129920,ninth make signoff from a new clone of c963c70 (204 minutes; lock not applicable outside the usual parent folder): all four levels SIGNOFF PASS with --record; ptk 21.139 mW; ptk_eco 21.144 mW setup +0.629 (182 spares and 7 base cells; 363 nets routed again); ptk_133 23.578 mW setup +0.207 hold +0.019; ptk_133_eco setup +0.207 (151 added 26 moved)
+release-1.4,sign-off,0.671,0.00,0.041,,0,1129920,make release of 9942a9a from a new clone under the usual parent folder: all four levels SIGNOFF PASS under --release with lock and record compared; routed DEFs equal to the ninth run's; 91.7 minutes with four sign-off runs side by side (SIGNOFF_JOBS=6)
