@@ -4,10 +4,12 @@ PDK_ROOT   ?= /opt/pdk
 comma      := ,
 PYTHON_EXE ?= python3
 
-# the level: ptk, the released grade at 117.6 MHz, or ptk_133, the 133.3 MHz grade (make LEVEL=ptk_133 ...);
-# each has its configuration signoff/LEVEL.toml, its core period in constraints/period_LEVEL.sdc, its flow settings in
-# flow/levels/LEVEL.tcl, and its wall-margin revision LEVEL_eco
-LEVELS     := ptk ptk_133
+# the level: ptk, the released grade at 117.6 MHz, ptk_133, the 133.3 MHz grade, or ptk_compact, the released grade's
+# compact derivative (make LEVEL=ptk_133 ...); each has its configuration signoff/LEVEL.toml, its core period in
+# constraints/period_LEVEL.sdc, its flow settings in flow/levels/LEVEL.tcl, and its wall-margin revision LEVEL_eco
+LEVELS     := ptk ptk_133 ptk_compact
+# the levels whose revision is made by metal and via masks alone on the base's spares
+METAL_LEVELS := ptk ptk_compact
 LEVEL      ?= ptk
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL=$(LEVEL) is none of $(LEVELS))
@@ -36,9 +38,11 @@ all: gds
 $(BUILD)/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 $(BUILD)/floorplan.stamp: FORCE
-	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
-# the released grade's spare stage also reads the loop nets found on the netlists
-LOOP_NETS  := $(if $(filter ptk,$(LEVEL)),$(BUILD)/loop_nets.tcl)
+	@scripts/stamp.sh $@ $(FLOW_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_released.tcl flow/pins_derived.tcl flow/parts.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/outline.py scripts/netlist_area.py
+# the spare stage of a level with a metal-only revision also reads the loop nets found on the netlists
+LOOP_NETS  := $(if $(filter $(METAL_LEVELS),$(LEVEL)),$(BUILD)/loop_nets.tcl)
+# a level that shares the middle band out among parts reads each unit's cell area (make cells)
+LEVEL_PARTS := $(if $(shell grep -l '^set floorplan_parts {[a-z]' flow/levels/$(LEVEL).tcl),$(BUILD)/cells_by_unit.txt)
 $(BUILD)/place.stamp: FORCE $(LOOP_NETS)
 	@scripts/stamp.sh $@ $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/loop.tcl $(LOOP_NETS)
 $(BUILD)/cts.stamp: FORCE
@@ -61,9 +65,9 @@ $(BUILD)/cells_by_unit.txt: $(BUILD)/synth.stamp scripts/cells_by_unit.py
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/outline.tcl: $(BUILD)/synth.v scripts/outline.py scripts/netlist_area.py flow/settings.tcl
-	python3 scripts/outline.py $< $@ --settings flow/settings.tcl
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/outline.tcl $(BUILD)/floorplan.stamp
+$(BUILD)/outline.tcl: $(BUILD)/synth.v scripts/outline.py scripts/netlist_area.py flow/settings.tcl flow/levels/$(LEVEL).tcl
+	python3 scripts/outline.py $< $@ --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/outline.tcl $(BUILD)/floorplan.stamp $(LEVEL_PARTS)
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
 
 # global placement, scan chains, timing-driven placement
@@ -116,7 +120,8 @@ path-classes:
 # make of its own with its log in build/signoff/rtl.log and build/signoff/LEVEL.log: the layout, the project's own checks on it,
 # then the sign-off command on it beside the wall-margin revision with its checks and sign-off, and last the hand-off views of
 # both with their checks; after both chains the base's abstract is compared with release 1.2's, and the grade's with the base's
-# make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure
+# make signoff records its figures in runs/signoff.csv; make release judges them against it and stops at the first failure;
+# the compact derivative has an abstract of its own, which make handoff reads back and which is compared with no other
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
 .PHONY: level-signoff rtl-checks layout-checks level-design signoff-rtl-checks
@@ -150,17 +155,23 @@ level-signoff: level-design
 # the base's sign-off runs beside the revision's layout, own checks and sign-off, which read the base's routed layout and
 # none of its sign-off; the design rule decks, one thread each, set the length of a sign-off run, so the two side by side
 # take about as long as one; each run's lines are printed when it ends
+# a sign-off run takes about 13 GB: at most SIGNOFF_SLOTS of them stand at once over all chains, each waiting for a free
+# slot (scripts/signoff_slot.py), and each run's peak memory is written beside its log in build/signoff/NAME.memory.txt
+SIGNOFF_SLOTS ?= 3
+SIGNOFF_SLOT   = python3 scripts/signoff_slot.py --slots $(SIGNOFF_SLOTS) --lock-dir build/signoff/slots
 .PHONY: signoff-base signoff-revision
 signoff-base:
 	@mkdir -p build/signoff
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL).run.log 2>&1; \
-	  status=$$?; cat build/signoff/$(LEVEL).run.log; exit $$status
+	$(SIGNOFF_SLOT) --label $(LEVEL) --memory build/signoff/$(LEVEL).memory.txt --log build/signoff/$(LEVEL).run.log -- \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS); \
+	  status=$$?; cat build/signoff/$(LEVEL).run.log build/signoff/$(LEVEL).memory.txt; exit $$status
 signoff-revision:
 	@mkdir -p build/signoff
 	$(MAKE) eco-gds
 	$(MAKE) eco-own-checks
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL)_eco.run.log 2>&1; \
-	  status=$$?; cat build/signoff/$(LEVEL)_eco.run.log; exit $$status
+	$(SIGNOFF_SLOT) --label $(LEVEL)_eco --memory build/signoff/$(LEVEL)_eco.memory.txt --log build/signoff/$(LEVEL)_eco.run.log -- \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco $(SIGNOFF_FLAGS); \
+	  status=$$?; cat build/signoff/$(LEVEL)_eco.run.log build/signoff/$(LEVEL)_eco.memory.txt; exit $$status
 
 # the level's design description: the released grade's is design.json, and another grade's is written from it with the
 # level's core period (constraints/period_LEVEL.sdc), which the bench and the power run apply
@@ -216,32 +227,41 @@ check-flow: $(BUILD)/place.odb
 	python3 scripts/check_items.py $(BUILD)/checks.log --expect 10
 	python3 scripts/check_log.py $(BUILD)/floorplan.log $(BUILD)/place.log $(BUILD)/checks.log
 
-# the check must also be seen to fail on settings that break the plan
+# the floorplan check reads the flow settings with the level's own last, holds the level to its own figures and its die
+# to the level's locked goal
+FLOORPLAN_LEVEL    = --settings flow/levels/$(LEVEL).tcl --level $(LEVEL) --limits signoff/$(LEVEL).limits.toml
+FLOORPLAN_SETTINGS = --settings flow/settings.tcl $(FLOORPLAN_LEVEL)
+
+# the check must also be seen to fail on settings that break the plan, and on a die over the level's goal
 check-floorplan: $(BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl
-	! python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings tests/cases/floorplan_bad_settings.tcl --outline $(BUILD)/outline.tcl > $(BUILD)/check_floorplan_bad.log
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl
+	! python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings tests/cases/floorplan_bad_settings.tcl $(FLOORPLAN_LEVEL) --outline $(BUILD)/outline.tcl > $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_macro_halo" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_core_chains" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL setting_max_chain_length" $(BUILD)/check_floorplan_bad.log
 	python3 tests/cases/scan_chains_def.py --lengths 1351,1350,1350,1350,1350,1350,1350,1350,88 > $(BUILD)/scan_long.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_long.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_long.log
+	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_long.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_long.log
 	grep -q "^FAIL scan_chain_length: 1,351 flops" $(BUILD)/scan_long.log
 	grep -q "^PASS scan_chain_balance" $(BUILD)/scan_long.log
 	python3 tests/cases/scan_chains_def.py --lengths 1300,1302,1301,1301,1301,1301,1301,1301,88 > $(BUILD)/scan_uneven.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_uneven.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_uneven.log
+	! python3 scripts/check_floorplan.py --def $(BUILD)/scan_uneven.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/scan_uneven.log
 	grep -q "^FAIL scan_chain_balance: core chains of 1300 to 1302 flops" $(BUILD)/scan_uneven.log
 	grep -q "^PASS scan_chain_length" $(BUILD)/scan_uneven.log
 	rm $(BUILD)/scan_long.def $(BUILD)/scan_uneven.def
-	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl, a core chain of 1,351 flops and core chains two flops apart"
+	python3 tests/cases/die_over_goal.py $(BUILD)/place.def $(BUILD)/place_over_goal.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/place_over_goal.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl --pending /dev/null > $(BUILD)/check_floorplan_goal.log
+	grep "^FAIL outline_goal" $(BUILD)/check_floorplan_goal.log
+	rm $(BUILD)/place_over_goal.def
+	@echo "floorplan check seen to fail on tests/cases/floorplan_bad_settings.tcl, a core chain of 1,351 flops, core chains two flops apart and a die over the goal"
 
 # checks of the routed layout as it stands in the build folder: floorplan and pins, clock tree, cell count
 LAYOUT_CHECKS ?= $(BUILD)/layout_checks
 # a level whose memories are clocked ahead on purpose has one more clock item, their lead over the registers
-MEMORY_LEAD   := $(if $(filter ptk,$(LEVEL)),,yes)
+MEMORY_LEAD   := $(if $(filter ptk ptk_compact,$(LEVEL)),,yes)
 CLOCK_ITEMS   := $(if $(MEMORY_LEAD),5,4)
 check-layout: check-layout-failures
 	status=0; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/route.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl || status=1; \
 	$(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks.log 2>&1 || { tail -20 $(LAYOUT_CHECKS)/clocks.log; status=1; }; \
 	grep "^clock:" $(LAYOUT_CHECKS)/clocks.log; \
 	python3 scripts/check_items.py $(LAYOUT_CHECKS)/clocks.log --expect $(CLOCK_ITEMS) || status=1; \
@@ -255,7 +275,7 @@ check-layout-failures:
 	  (echo "FAIL check-layout: no routed layout in $(BUILD)"; exit 1)
 	mkdir -p $(LAYOUT_CHECKS)
 	sed -f tests/cases/layout_bad_def.sed $(BUILD)/route.def > $(LAYOUT_CHECKS)/route_bad.def
-	! python3 scripts/check_floorplan.py --def $(LAYOUT_CHECKS)/route_bad.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl > $(LAYOUT_CHECKS)/floorplan_bad.log
+	! python3 scripts/check_floorplan.py --def $(LAYOUT_CHECKS)/route_bad.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl > $(LAYOUT_CHECKS)/floorplan_bad.log
 	for key in outline_die outline_frozen memory_rows pin_sides routing_layers; do grep -q "^FAIL $$key" $(LAYOUT_CHECKS)/floorplan_bad.log || exit 1; done
 	rm $(LAYOUT_CHECKS)/route_bad.def
 	LAYOUT_EDIT=tests/cases/layout_late_leaf.tcl $(LAYOUT) flow/layout_checks.tcl > $(LAYOUT_CHECKS)/clocks_late.log 2>&1 || (tail -20 $(LAYOUT_CHECKS)/clocks_late.log; exit 1)
@@ -277,13 +297,13 @@ eco-check-layout:
 	  (echo "FAIL eco-check-layout: no routed revision in $(ECO) or base in $(BUILD)"; exit 1)
 	mkdir -p $(ECO_CHECKS)
 	sed -f tests/cases/memory_moved.sed $(ECO)/route.def > $(ECO_CHECKS)/route_moved.def
-	! python3 scripts/check_floorplan.py --def $(ECO_CHECKS)/route_moved.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl \
+	! python3 scripts/check_floorplan.py --def $(ECO_CHECKS)/route_moved.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl \
 	  --base $(BUILD)/route.def > $(ECO_CHECKS)/memory_moved.log
 	grep -q "^FAIL memory_frozen: u_background.g_bank\[0\].u_bank.u_macro at" $(ECO_CHECKS)/memory_moved.log
 	rm $(ECO_CHECKS)/route_moved.def
 	@echo "memory comparison seen to fail on tests/cases/memory_moved.sed"
 	status=0; \
-	python3 scripts/check_floorplan.py --def $(ECO)/route.def --settings flow/settings.tcl --outline $(BUILD)/outline.tcl --base $(BUILD)/route.def || status=1; \
+	python3 scripts/check_floorplan.py --def $(ECO)/route.def $(FLOORPLAN_SETTINGS) --outline $(BUILD)/outline.tcl --base $(BUILD)/route.def || status=1; \
 	BUILD_DIR=$(ECO) $(LAYOUT) flow/layout_checks.tcl > $(ECO_CHECKS)/clocks.log 2>&1 || { tail -20 $(ECO_CHECKS)/clocks.log; status=1; }; \
 	grep "^clock:" $(ECO_CHECKS)/clocks.log; \
 	python3 scripts/check_items.py $(ECO_CHECKS)/clocks.log --expect $(CLOCK_ITEMS) || status=1; \
@@ -500,15 +520,18 @@ $(ECO)/synth.v: $(ECO)/design.json tools/synth.tcl $(SDC_FILES)
 	$(SYNTHESIS) $(ECO) $(LEVEL_SDC) $(sort $(wildcard $(ECO)/src/rtl/*.sv)) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
 
 # the released grade's revision is metal-only: its patch is mapped onto the spare types and laid onto the base's spares
-METAL_ONLY   := $(filter ptk,$(LEVEL))
+METAL_ONLY   := $(filter $(METAL_LEVELS),$(LEVEL))
 SPARE_SEED   ?= 1
 SPARE_TYPES   = $(shell sed -n 's/^set spare_types {\(.*\)}/\1/p' flow/levels/$(LEVEL).tcl)
+# where the level bounds it, the isolating spare buffer stands within this many um of the base net's driver
+SPARE_ISOLATE_REACH = $(shell sed -n 's/^set spare_isolate_reach \([0-9.]*\).*/\1/p' flow/levels/$(LEVEL).tcl)
 SPARE_NETLIST := $(ECO)/synth_spares.v
 SPARE_PATCH   = python3 scripts/eco_patch.py --def $(BUILD)/route.def --netlist $(SPARE_NETLIST) --lef $(ECO_LEF) \
                 --liberty $(ECO_LIBERTY) --inserted-ports 'scan_out*' --rewire \
                 --scan-flops sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --spares $(BUILD)/spares.tsv \
                 --flop-near 'u_tracker.blob_near_wall*=u_tracker.wall_*,u_tracker.blob_cmin*,u_tracker.blob_cmax*' 'u_regs.wall_margin*=u_tracker.wall_*,u_tracker.blob_cmin*,u_tracker.blob_cmax*' \
-                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED) --isolate-slack 1.5
+                --base-slack $(BUILD)/base_slack.tsv --anneal-seed $(SPARE_SEED) --isolate-slack 1.5 \
+                $(if $(SPARE_ISOLATE_REACH),--isolate-buffer-reach $(SPARE_ISOLATE_REACH))
 METAL_FLOW   := flow/eco/eco_metal.tcl flow/eco/spare_edits.tcl flow/eco/settings.tcl $(FLOW_FILES) flow/loop.tcl scripts/eco_patch.py scripts/eco_layers.py
 
 # setup slack of every net of the routed base, which tells the spare assignment how late each input of the patch comes

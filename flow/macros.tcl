@@ -69,8 +69,18 @@ foreach name [list [lindex $banks 2] [lindex $banks 3]] {
 }
 place_memory $history [expr {$core_right - $history_width}] [expr {$core_top - $history_height}] R0
 
-# blob lists at the centre, one above the other, pins facing the shared channel
+# blob lists one above the other, pins facing the shared channel: at the core's centre, or where the level shares the
+# middle band out among parts (flow/parts.tcl), at the centre of their part or with their halo on its east border
 set x [expr {($core_left + $core_right - $list_width) / 2}]
+if {[llength $floorplan_parts]} {
+  source flow/parts.tcl
+  lassign [dict get $part_spans $list_part] part_left part_right
+  if {$list_part_side eq "east"} {
+    set x [expr {$part_right - $macro_halo - $list_width}]
+  } else {
+    set x [expr {($part_left + $part_right - $list_width) / 2}]
+  }
+}
 set middle [expr {($core_bottom + $core_top) / 2}]
 place_memory [lindex $lists 0] $x [expr {$middle - $list_channel / 2 - $list_height}] MX
 place_memory [lindex $lists 1] $x [expr {$middle + $list_channel / 2}] R0

@@ -18,6 +18,10 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -density $placement_density
 if {[info procs finish_spares] ne ""} {
   place_loop_spares
+  # single driver spares before the tap cluster, which would take the room beside those drivers
+  if {[info exists spare_tap_driver_spares]} {
+    place_driver_spares
+  }
   if {[info exists spare_tap_spares]} {
     place_tap_spares
   }

@@ -1,7 +1,8 @@
 # inputs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-# the level: ptk, the released grade at 117.6 MHz, or ptk_133, the 133.3 MHz grade; a revision takes its base's
+# the level: ptk, the released grade at 117.6 MHz, ptk_133, the 133.3 MHz grade, or ptk_compact, the released grade's
+# compact derivative; a revision takes its base's
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ptk"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
@@ -29,6 +30,13 @@ set frozen_core {2406.72 1508.22}
 set macro_halo 20.0
 set macro_spacing 40.0
 set list_channel 80.0
+# parts of the middle band, west to east, each with its units ({part {units} ...}; empty: the blob lists at the core's
+# centre), the part that holds the blob lists and where in it they stand (centre or east), and the part that takes
+# cells of units not listed
+set floorplan_parts {}
+set list_part ""
+set list_part_side centre
+set part_default ""
 set pin_hor_layer Metal3
 set pin_ver_layer Metal4
 set pin_edge_clearance 20.0

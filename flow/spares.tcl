@@ -52,6 +52,7 @@ if {[llength $lists] != 2} { error "spares: [llength $lists] blob lists found, e
 lassign $lists a b
 lappend keepouts [list [expr {min([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
                        [expr {max([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
+set channel_keepout [lindex $keepouts end]
 set edge [dbu $spare_edge_clearance]
 set inner [list [expr {[$core xMin] + $edge}] [expr {[$core yMin] + $edge}] [expr {[$core xMax] - $edge}] [expr {[$core yMax] - $edge}]]
 
@@ -313,11 +314,21 @@ proc place_tap_spares {} {
   foreach {patterns types} $spare_tap_spares {
     set xs {}
     set ys {}
+    set anchors "registers of"
     foreach inst [$block getInsts] {
       if {[$inst findITerm CLK] eq "NULL"} continue
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
-          lassign [$inst getLocation] x y
+          set anchor $inst
+          # where the level anchors the cluster at the drivers of these registers' D inputs, the cells that drive them
+          if {[info exists ::spare_tap_anchor] && $::spare_tap_anchor eq "drivers"} {
+            set anchors "drivers of the D inputs of the registers"
+            set net [[$inst findITerm D] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] ne "NULL"} break
+            set anchor [$driver getInst]
+          }
+          lassign [$anchor getLocation] x y
           lappend xs $x
           lappend ys $y
           break
@@ -352,14 +363,65 @@ proc place_tap_spares {} {
       lassign [snap $cx $cy] px py
       if {[make_group tap [group_cells $types 0] $px $py]} {
         set placed 1
-        puts [format "spares: tap spares %s beside %d registers of %s, %.1f um from the nearest, %.1f um from them on average" \
-          $types [llength $xs] $patterns [um $nearest] [expr {[um $total] / [llength $xs]}]]
+        puts [format "spares: tap spares %s beside %d %s %s, %.1f um from the nearest, %.1f um from them on average" \
+          $types [llength $xs] $anchors $patterns [um $nearest] [expr {[um $total] / [llength $xs]}]]
         break
       }
     }
     if {!$placed} { error "spares: no room for tap spares within $spare_tap_distance um of $patterns" }
   }
   set spare_group_width $group_width
+}
+
+# driver spares, where the level lists them: beside the driver of each matching register's D input, the cells given, within
+# spare_loop_distance; a base net of little slack that the change reads there then finds an isolating buffer by its driver;
+# they may stand in the channel between the blob lists, where such drivers stand, clear of the memories' halos
+proc place_driver_spares {} {
+  global block spare_tap_driver_spares spare_loop_distance row_height site_width
+  set held $::keepouts
+  set ::keepouts [lsearch -all -inline -not -exact $::keepouts $::channel_keepout]
+  foreach {patterns types} $spare_tap_driver_spares {
+    set drivers {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+      foreach pattern $patterns {
+        if {![string match $pattern [$inst getName]]} continue
+        set net [[$inst findITerm D] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL" && [[$driver getInst] getName] ni $drivers} {
+          lappend drivers [[$driver getInst] getName]
+        }
+        break
+      }
+    }
+    if {[llength $drivers] == 0} { error "spares: no gate drives the D input of a register of $patterns" }
+    set reach [dbu $spare_loop_distance]
+    set candidates {}
+    for {set oy [expr {-$reach}]} {$oy <= $reach} {incr oy $row_height} {
+      for {set ox [expr {-$reach}]} {$ox <= $reach} {incr ox [expr {4 * $site_width}]} {
+        lappend candidates [list [expr {hypot($ox, $oy)}] $ox $oy]
+      }
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set farthest 0.0
+    foreach name [lsort $drivers] {
+      lassign [[$block findInst $name] getLocation] dx dy
+      set placed 0
+      foreach candidate $candidates {
+        lassign $candidate d ox oy
+        lassign [snap [expr {$dx + $ox}] [expr {$dy + $oy}]] px py
+        if {[make_group tapd [group_cells $types 0] $px $py]} {
+          set placed 1
+          set farthest [expr {max($farthest, $d)}]
+          break
+        }
+      }
+      if {!$placed} { error "spares: no room for driver spares within $spare_loop_distance um of $name" }
+    }
+    puts [format "spares: driver spares %s beside each of %d drivers of the D inputs of %s, at most %.1f um away" \
+      $types [llength $drivers] $patterns [um $farthest]]
+  }
+  set ::keepouts $held
 }
 
 # counts, supply pins and the list of spares, which the revision's patch and the spare checks read

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 from items import Items
@@ -19,6 +20,16 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 TARGETS = {"utilization": 0.52, "aspect": 1.6, "macro_halo": 20.0, "macro_spacing": 40.0,
            "core_chains": 8, "max_chain_length": 1350, "signal_layers": "Metal1-Metal5",
            "pin_supply_layer": "TopMetal1"}
+# the placed cells and memories over the core, at most
+MAX_PLACED_UTILIZATION = 0.60
+UTILIZATION_TOLERANCE = 0.005
+# a level's own figures in place of the released plan's: the compact derivative's cells with scan flops and memories
+# fill about 65% of its smaller core at the floorplan, and the routed cells about 70% (62% of the rows that the flow
+# cuts); its rows may hold at most 66% of standard cells (doc/floorplan.rst)
+LEVEL_TARGETS = {
+    "ptk_compact": {"utilization": 0.65, "utilization_tolerance": 0.01, "max_placed_utilization": 0.72,
+                    "max_rows_utilization": 0.66},
+}
 ROWS = {  # memory master: (edge, orientation in DEF)
     "RM_IHPSG13_1P_512x64_c2_bm_bist": None,
     "RM_IHPSG13_2P_256x16_c2_bm_bist": ("south", "FS"),
@@ -65,14 +76,23 @@ def def_sections(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--settings", required=True)
+parser.add_argument("--settings", action="append", required=True, help="flow settings, the level's last, which win")
+parser.add_argument("--level", default="ptk", help="the level, whose own figures replace the released plan's")
+parser.add_argument("--limits", help="the level's locked limits, whose die_area_um2 goal the die must meet")
 parser.add_argument("--outline", required=True)
 parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--base", help="DEF whose memory places and orientations the layout must keep")
 args = parser.parse_args()
 
-# settings
-settings = read_settings(args.settings)
+# settings, the last file's value of each
+settings = {}
+for path in args.settings:
+    settings.update(read_settings(path))
+level_targets = LEVEL_TARGETS.get(args.level, {})
+TARGETS.update({key: value for key, value in level_targets.items() if key in TARGETS})
+utilization_tolerance = level_targets.get("utilization_tolerance", UTILIZATION_TOLERANCE)
+max_placed = level_targets.get("max_placed_utilization", MAX_PLACED_UTILIZATION)
+max_rows = level_targets.get("max_rows_utilization")
 for key, target in TARGETS.items():
     value = settings.get(key)
     item = f"setting_{key}"
@@ -95,14 +115,26 @@ core_width, core_height = float(outline["core_width"]), float(outline["core_heig
 items.check("outline_aspect", abs(core_width / core_height - TARGETS["aspect"]) <= 0.01 * TARGETS["aspect"],
             f"core {core_width} x {core_height} um, aspect {core_width / core_height:.3f}, target {TARGETS['aspect']}")
 found = re.search(r"# utilization ([\d.]+) %", open(args.outline).read())
-items.check("outline_utilization", bool(found) and abs(float(found.group(1)) / 100 - TARGETS["utilization"]) <= 0.005,
-            f"utilization {found.group(1) if found else 'missing'} % at the floorplan, target {100 * TARGETS['utilization']:.0f} %")
+items.check("outline_utilization", bool(found) and abs(float(found.group(1)) / 100 - TARGETS["utilization"]) <= utilization_tolerance,
+            f"utilization {found.group(1) if found else 'missing'} % at the floorplan, target {100 * TARGETS['utilization']:.0f} % "
+            f"within {100 * utilization_tolerance:.1f}")
 
 sizes = lef_sizes()
 units, die, components, pins, nets, text = def_sections(args.def_file)
 die_width, die_height = die[2] - die[0], die[3] - die[1]
 items.check("outline_die", abs(die_width - core_width - 2 * float(outline["core_margin_x"])) <= 0.01 and abs(die_height - core_height - 2 * float(outline["core_margin_y"])) <= 0.01,
             f"die {die_width:.2f} x {die_height:.2f} um against {args.outline}")
+# the die against the locked goal of the level's outline
+if args.limits:
+    goals = [goal for goal in tomllib.load(open(args.limits, "rb")).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    area = die_width * die_height
+    if len(goals) != 1:
+        items.check("outline_goal", False, f"{args.limits} has {len(goals)} die_area_um2 goals, not one")
+    else:
+        low, high = goals[0].get("min", 0.0), goals[0].get("max", float("inf"))
+        items.check("outline_goal", low <= area <= high,
+                    f"die {die_width:.2f} x {die_height:.2f} um, {area:,.0f} um2, against the goal "
+                    f"{'at least ' + format(low, ',') + ' and ' if low else ''}at most {high:,} um2 of {args.limits}")
 rows = [tuple(int(value) / units for value in row) for row in
         re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
 heights = sorted({row[1] for row in rows})
@@ -147,7 +179,16 @@ core = (float(outline["core_margin_x"]), float(outline["core_margin_y"]),
         float(outline["core_margin_x"]) + core_width, float(outline["core_margin_y"]) + core_height)
 placed_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells.values() if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
 utilization = placed_area / (core_width * core_height)
-items.check("placement_utilization", utilization <= 0.60, f"placed utilization {100 * utilization:.1f} %, at most 60 %")
+items.check("placement_utilization", utilization <= max_placed, f"placed utilization {100 * utilization:.1f} %, at most {100 * max_placed:.0f} %")
+# standard cells over the rows that the flow cut, where the halos end the rows
+row_area = sum(int(count) * int(step) / units * row_height for count, step in
+               re.findall(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M))
+standard_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells.values()
+                    if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap", "RM_IHPSG13")))
+rows_utilization = standard_area / row_area if row_area else float("inf")
+if max_rows is not None:
+    items.check("placement_rows_utilization", rows_utilization <= max_rows,
+                f"standard cells {standard_area / 1e6:.3f} mm2 on rows of {row_area / 1e6:.3f} mm2, {100 * rows_utilization:.1f} %, at most {100 * max_rows:.0f} %")
 
 # memory rows, orientation, spacing and halos
 halo = float(settings.get("macro_halo", 20))
@@ -332,7 +373,8 @@ high = bool(signal_wires and re.search(r"\b(TopMetal1|TopMetal2)\b", signal_wire
 items.check("routing_layers", not high, "no signal wire above Metal5" if not high else "signal wires above Metal5")
 
 print(f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height / 1e6:.3f} mm2), core {core_width:.2f} x {core_height:.2f} um "
-      f"({core_width * core_height / 1e6:.3f} mm2), placed utilization {100 * utilization:.1f} %")
+      f"({core_width * core_height / 1e6:.3f} mm2), placed utilization {100 * utilization:.1f} %, "
+      f"standard cells on the rows {100 * rows_utilization:.1f} % ({standard_area / 1e6:.3f} of {row_area / 1e6:.3f} mm2)")
 print(f"chains: {' '.join(map(str, lengths))}")
 unlisted = items.judge(args.pending)
 if unlisted:

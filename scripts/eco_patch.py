@@ -665,6 +665,10 @@ def main():
                         help="ns of base slack under which a base net's distant new loads take a spare buffer")
     parser.add_argument("--isolate-reach", type=float, default=60.0,
                         help="um from such a net's driver to its farthest new load beyond which the buffer is used")
+    parser.add_argument("--isolate-buffer-reach", type=float,
+                        help="um from such a net's driver within which the spare buffer must stand, and nearer to the "
+                             "driver than the new loads' middle; with none there the loads join the net itself "
+                             "(default: the nearest free buffer, however far)")
     parser.add_argument("--anneal-seed", type=int, default=1, help="seed of the swaps")
     parser.add_argument("--anneal-moves", type=int, default=200000, help="swaps tried to shorten the patch's chains")
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
@@ -1510,6 +1514,14 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         if not free["buf"]:
             sys.exit(f"FAIL eco: no free spare buf to isolate {net}")
         buffer = min(free["buf"], key=lambda name: distance(spares[name]["place"], near))
+        if args.isolate_buffer_reach is not None and net not in enable_nets:
+            # a buffer far from the driver would leave the driver the longer wire: the loads then join the net itself
+            reach = distance(spares[buffer]["place"], base.place[driver[0]])
+            if reach > args.isolate_buffer_reach * 1000 or reach >= distance(middle, base.place[driver[0]]):
+                report.append(f"  not isolated {net}: {len(loads)} new loads {distance(middle, base.place[driver[0]]) / 1000:.0f} um "
+                              f"from its driver, the nearest free buffer {buffer} {reach / 1000:.0f} um from it, past "
+                              f"{args.isolate_buffer_reach:.0f} um or the loads")
+                continue
         free["buf"].remove(buffer)
         name = f"eco_isolate_{isolated}"
         gate = f"eco_isolate_cell_{isolated}"
@@ -1529,7 +1541,8 @@ def finish_spares(args, base, spares, flop_of, new_gates, roles, location, edits
         spare_of[gate] = buffer
         roles[gate] = "isolation"
         report.append(f"  isolated {net}: {len(loads)} new loads {distance(middle, base.place[driver[0]]) / 1000:.0f} um "
-                      f"from its driver take spare {buffer}")
+                      f"from its driver take spare {buffer}, "
+                      f"{distance(spares[buffer]['place'], base.place[driver[0]]) / 1000:.0f} um from the driver")
     report.append(f"base nets isolated: {isolated}")
 
     # the spares' tie connections go first, then the patch's edits with each gate's spare in its place

@@ -14,16 +14,18 @@ parser.add_argument("output")
 parser.add_argument("--utilization", type=float, default=0.52)
 parser.add_argument("--aspect", type=float, default=1.6, help="width over height")
 parser.add_argument("--margin", type=float, default=10.0, help="least distance from die edge to core, um")
-parser.add_argument("--settings", help="flow settings; a frozen outline there is kept")
+parser.add_argument("--settings", action="append", default=[],
+                    help="flow settings, the level's last; a frozen outline there is kept, the last file's where several set it")
 args = parser.parse_args()
 
 
-def frozen(settings):
+def frozen(paths):
     values = {}
-    for line in open(settings):
-        words = line.replace("{", " ").replace("}", " ").split()
-        if len(words) == 4 and words[0] == "set" and words[1] in ("frozen_die", "frozen_core"):
-            values[words[1]] = (float(words[2]), float(words[3]))
+    for path in paths:
+        for line in open(path):
+            words = line.replace("{", " ").replace("}", " ").split()
+            if len(words) == 4 and words[0] == "set" and words[1] in ("frozen_die", "frozen_core"):
+                values[words[1]] = (float(words[2]), float(words[3]))
     return values if len(values) == 2 else None
 
 
@@ -44,7 +46,7 @@ margin_x = round(math.ceil(args.margin / SITE_WIDTH) * SITE_WIDTH, 3)
 margin_y = round(math.ceil(args.margin / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
 # after the freeze the outline stays, and only the utilization follows the netlist
-held = frozen(args.settings) if args.settings else None
+held = frozen(args.settings)
 if held:
     core_width, core_height = held["frozen_core"]
     margin_x = round((held["frozen_die"][0] - core_width) / 2, 3)

@@ -1,5 +1,5 @@
-# die 20 um wider than the outline
-s/^DIEAREA ( 0 0 ) ( 2426880 1530900 ) ;/DIEAREA ( 0 0 ) ( 2446880 1530900 ) ;/
+# die wider than the outline, its width led by a 1 (10,000 um more on every level's outline)
+s/^DIEAREA ( 0 0 ) ( \([0-9]\)/DIEAREA ( 0 0 ) ( 1\1/
 # bank 0 turned to face the south edge
 s/^\( *- u_background\.g_bank\\\[0\\\]\.u_bank\.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/
 # one pixel pin moved to the north edge

@@ -1,0 +1,105 @@
+include = "signoff/ptk_compact.limits.toml"
+design = "build/ptk_compact/design.json"
+
+[files]
+synth = "build/ptk_compact/synth.v"
+def = "build/ptk_compact/route.def"
+gds = "build/ptk_compact/ptk.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptk_compact_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptk_compact_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every transfer is a whole word at a word address, and SEQ and NONSEQ are taken alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[31]"]
+reason = "no register has a bit 31 that can be written"
+
+# function: the AHB bridge is the only place where the clocks meet (doc/clocking.rst)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_request", "u_bridge.core_ack"]
+reason = "four-phase request and acknowledge of the bridge, each through a two-stage synchroniser of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_write_data"]
+reason = "held in clk_fabric from before the request rises until it falls; the core reads them only on the rise of the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_read_word"]
+to = ["u_bridge.ahb_hrdata"]
+reason = "loaded before the acknowledge rises and held until the request falls; the fabric loads it only on the rise of the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "asserted asynchronously, released through u_reset_core in clk_core and through the core-in-reset flag's stages in clk_fabric"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fabric_n"]
+reason = "asserted asynchronously and released through u_reset_fabric"
+
+# test mode bypasses the reset synchronisers, so the resets reach every register straight from the pins
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "the tester holds both resets inactive through shift and capture; the synchronisers are bypassed only in test mode"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_write_data", "u_bridge.core_read_word", "u_bridge.fabric_request", "u_bridge.core_ack"]
+reason = "in test mode the tester drives both clocks, and capture pulses one clock at a time, so no value is captured across the two domains in one pattern (integration notes)"
+
+# every port is driven through a four-strength buffer and sees 10 fF; the pin edges are in doc/interface.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan ports are held idle in function; half a core period is left outside the block
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# the tester drives every port at 25 MHz in shift, with a quarter of the period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
