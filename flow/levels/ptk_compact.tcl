@@ -10,6 +10,10 @@ set frozen_die {2177.28 1360.80}
 set frozen_core {2157.12 1338.12}
 # the cells with scan flops and the memories fill about 65% of that core at the floorplan
 set utilization 0.65
+# placement's target density: the netlist's standard cells fill about 56% of the rows that the flow cuts at the
+# floorplan, and spares, their ties, hold cells and the clock tree add about 6 points by the routed layout, so the
+# density is 0.62, the released grade's, which placement spreads the cells at (doc/floorplan.rst)
+set placement_density 0.62
 
 # the released pins on the new edges: each keeps its edge, layer and order and moves with its group's anchor
 set pin_placement flow/pins_derived.tcl
@@ -33,6 +37,10 @@ set cell_liberty_dir $platform/lib
 # off the insertion, and the routed tree evened out within 0.1 ns brings the spread to 0.162 ns (runs/clock_tree.rst)
 set cts_max_diameter 60
 set routed_clock_skew 0.1
+# on the compact floorplan, with the driver spares, the routed clk_core registers spread over 0.201 ns against 0.20
+# (1.650 to 1.851 ns, the earliest in the registration's columns); early routed leaves take a delay buffer, as the
+# 133.3 MHz grade's do
+set routed_leaf_spread 0.18
 # with the labeler's 80 new gates the builder kept to buffers alone, which by its own count adds 30% to the
 # latency, and the latest register arrived at 2.30 ns against 2.0; the buffer and inverter families that 1.3's tree used
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
