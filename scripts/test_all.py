@@ -6,12 +6,13 @@ import threading
 import time
 from pathlib import Path
 
-# steps of one group run in order, and the groups side by side, each in build folders of its own: the checks of the
-# RTL, and each level's flow with its revision; the prerequisites come first, alone
+# steps of one group run in order, and the groups side by side, each in build folders of its own: the function
+# sign-off, which is the longest step, the other checks of the RTL, and each level's flow with its revision; the
+# prerequisites come first, alone
 FIRST = ("programs, Python packages and kit", ["sh", "tools/required.sh"])
 GROUPS = [
+    [("sign-off lock, design, bench, mutants and coverage", ["make", "signoff-function"])],
     [("reference model self-tests", ["make", "model-test"]),
-     ("sign-off lock, design, bench, mutants and coverage", ["make", "signoff-function"]),
      ("reference trace of the workload", ["make", "trace-check"]),
      ("lockstep comparison with release 1.3", ["make", "lockstep"])],
     [("flow through global placement with its checks", ["make", "flow-ci"]),
