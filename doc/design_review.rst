@@ -6,7 +6,8 @@ finding below was checked against the plan and the plan was changed as the fix
 column says. A second review of the plan added the cases S1 to S5, and a review
 of the 133.3 MHz grade's plan the cases G1 to G5, and a review of the plan for
 spare cells and a metal-only revision the cases M1 to M5, and a review of the
-plan for power recovery the cases P1 to P5. Every row
+plan for power recovery the cases P1 to P5, and a review of the plan for the
+compact derivative the cases C1 to C4. Every row
 names the testbench run (``+test=NAME`` in ``design.json``), the check or the
 flow run that covers it, and says what none of them shows. The status of each
 run is in :doc:`verification` and in the README.
@@ -386,3 +387,59 @@ run is in :doc:`verification` and in the README.
      - The ninth whole ``make signoff`` (``runs/signoff.rst``) recorded all
        four levels in ``runs/signoff.csv``, and ``make release`` compared
        every level with it (``runs/release.rst``, release 1.4).
+   * - C1
+     - The plan's die of 2,180 x 1,363 um lies only 660 um2 under the
+       2,972,000 um2 goal, while a site column is 654 um2 and a row 8,240
+       um2; the outline script rounds up, to 2,972,078 um2 from the core that
+       the goal leaves, and the early run of CI judges no goals, so the miss
+       would first show at a whole sign-off.
+     - medium
+     - The outline stated on the grid in the level's settings, 4,494 sites by
+       354 rows (die 2,177.28 x 1,360.80 um, 2,962,843 um2), and the floorplan
+       check comparing the die with the locked goal.
+     - ``make LEVEL=ptk_compact check-floorplan`` (in CI's flow step and the
+       layout checks of every whole run): ``outline_goal`` passes at
+       2,962,843 um2 and is seen to fail on a die 50 um taller (3,071,707
+       um2, ``tests/cases/die_over_goal.py``); sign-off's ``goals`` on both
+       new levels in the whole runs (``runs/signoff.rst``).
+   * - C2
+     - The middle band falls from 1,084 to 914 um; in the released
+       proportions the labeler gets 0.38 mm2 of rows for its 0.36 mm2, 95% at
+       placement against a density of 0.62, and spreads 0.20 mm2 into its
+       neighbours, with about 0.1 mm2 of rows to spare for padding.
+     - medium
+     - The band shared out from each part's area at the target density, the
+       lists inside the labeler's part, each part's placed density reported,
+       and a wider channel or a move of the lists in place of padding past a
+       quarter.
+     - ``flow/parts.tcl`` shares the core out (west 530, middle 920, east 707
+       um) and ``scripts/floorplan_map.py`` reports each part's placed
+       density (58.9, 59.0 and 59.1%), the congestion over the run queue and
+       line buffer (none of the 88 gcells over capacity) and the wire lengths
+       against the released layout's (``runs/compact.rst``, floorplans 1 and
+       2). Placement spreads every part at one density, so none overflows;
+       the units' cells do not keep to their parts, and no region or padding
+       was needed.
+   * - C3
+     - Four sign-off runs of six jobs took 47.3 GB and 4 GB of an added swap
+       file in the release run of 1.4; without it the fourth run is killed.
+     - medium
+     - At most three sign-off runs at once and each run's peak memory
+       recorded.
+     - ``make signoff`` and ``make release`` run every sign-off through
+       ``scripts/signoff_slot.py`` with three slots (``SIGNOFF_SLOTS``), and
+       each run's peak memory is written to ``build/signoff/NAME.memory.txt``;
+       the record runs of the new levels give theirs in
+       ``runs/signoff.rst``. No whole run of six levels has been made yet.
+   * - C4
+     - The plan's 64% of the rows was the routed cell area, which already
+       holds spares, ties, hold cells and the tree, and the plan reserved
+       their area again.
+     - low
+     - Both figures on the flow's rows; placement's density set from the 56%
+       with about 6 points reserved.
+     - The floorplan and placement records of ``runs/compact.rst``: 53.7% of
+       the flow's rows at the floorplan, 59.0% after placement and repair,
+       62.6% routed; ``placement_density`` 0.62 with its reason in
+       ``flow/levels/ptk_compact.tcl``; ``check-floorplan`` holds the routed
+       rows to at most 66% (``placement_rows_utilization``).

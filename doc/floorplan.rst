@@ -459,3 +459,83 @@ wall-margin term. The released layout leaves +0.22 ns against it, and the
 revision's loop path +0.03 ns (:doc:`clocking`), so the grade's revision must
 close at 3.75 ns as well. In the sixth whole sign-off run the grade keeps
 +0.235 ns on its loop and the revision +0.189 ns.
+
+Compact derivative
+------------------
+
+The compact derivative (``ptk_compact``, settings in
+``flow/levels/ptk_compact.tcl``) takes the released grade's netlist, memories,
+pins, grid and limits into an outline at least 20% smaller than the released
+die, for a chip with less room for the tracker. It has its own abstract and
+does not fit the released block's place (:doc:`integration`). Its runs are
+recorded in ``runs/compact.rst``.
+
+Outline. The goal is a die of at most 2,972,000 um2, 20% under the released
+3,715,311 um2. A core rounded up to whole sites and rows from the goal's area
+lands over it (one site column is 654 um2 of die, one row 8,240 um2), so the
+outline is chosen on the grid: 4,494 sites (0.48 um) by 354 rows (3.78 um), a
+core of 2,157.12 x 1,338.12 um, inside the released margins of 10.08 and
+11.34 um, gives a die of 2,177.28 x 1,360.80 um, 2,962,843 um2 at 1.600:1
+(the core 1.612:1). It is frozen in the level's settings and ``make
+LEVEL=ptk_compact check-floorplan`` compares the die with the locked goal
+(``outline_goal``). The netlist's cells with scan flops and the memories fill
+65.3% of the core at the floorplan (1,005,058 + 879,350 um2).
+
+Memory rows. The rows are the released ones, built from the core's corners by
+the same rules: banks 0 and 1 with the equivalence table along the south edge
+span 2,069 um, banks 2 and 3 and the history along the north edge 2,066 um,
+each memory with its 20 um halo and 40 um to its neighbours. The middle band
+between the two rows' halos is 915.44 um high, against 1,085.54 um in the
+released outline.
+
+Parts. ``flow/parts.tcl`` shares the core's width out west to east among
+three parts, from each part's cell area with scan flops (each unit's share of
+``make cells``, applied to the flat netlist) at the placement density of 0.62
+over the band's height, the labeler's part with the blob lists' keep-out
+added: the pixel input, registration and background west (10 to 540 um of
+core x), the labeler with the lists in the middle (540 to 1,460 um), the
+tracker, output buffer, history, registers and bridge east (1,460 to 2,167
+um). The widths at the density (477, 826 and 635 um) sum to 1,938 um, and the
+rest of the core is shared in the same proportions. The blob lists stand at
+the middle part's centre, x 702 to 1,298 um; against the part's east border
+they crowded the channel's mouth into the tracker (``runs/compact.rst``,
+floorplan 2). Placement is not fenced: it spreads all three parts at 59%, so
+no part holds more than its rows, and ``scripts/floorplan_map.py`` reports
+each part's density and where its units' cells stand.
+
+Utilization on the rows that the flow cuts (1.816 mm2, halos excluded): 53.7%
+at the floorplan, 59.0% after placement and repair, 62.6% routed, against
+41.9% after placement in the released outline. Placement's density of 0.62
+reserves about 6 points over the floorplan's figure for spares, ties, hold
+cells and the tree; ``check-floorplan`` holds the derivative to its own
+figures (65% within 1 point at the floorplan, at most 72% of the core and
+66% of the rows placed).
+
+Pins. ``flow/pins_derived.tcl`` derives every signal pin from the released
+ones (``flow/pins_released.tcl``): each keeps its edge, layer, size and order
+along the edge and moves with the anchor of its group. The pixel stream and
+the track output keep their offsets from the die's middle (85.26 um lower,
+203 tracks); the scan pins keep theirs from the south row's halo and the core
+clock and reset theirs in the channel between bank 1 and the equivalence
+table, both unmoved since those rows start at the same corner. The 88 AHB-Lite
+and fabric pins spanned 340 um between bank 3 and the history in the released
+outline; the derivative's gap there is 91 um, so their span is scaled into it
+in order, each at least a track from the last (1,639.68 to 1,729.44 um).
+
+Grid. The released pitches: Metal1 rails, TopMetal1 straps of 3.0 um at
+75.6 um, which are the supply pins, Metal5 straps of 1.8 um at 37.8 um and
+the memories' Metal5 straps at 18.9 um, built by the same ``flow/pdn.tcl`` on
+the smaller core. Its static IR drop is given in ``runs/signoff.rst``.
+
+Spares. The released plan and checks, placed by query on the new floorplan:
+1,197 spares (2.90% of the 41,319 logic cells, at most 1,300) in 38 groups
+over the tracker region and 76 elsewhere on a pitch of 110 um (at 150 um the
+smaller core held only 40 groups outside the tracker region), the four loop
+spares beside the loop nets' drivers found by function, and the tap cluster.
+The tap cluster stands by the drivers of the A2 registers' D inputs, and its
+buffers stand apart, one beside each of those 14 drivers within 20 um, in
+the channel between the blob lists where those drivers stand (driver spares,
+``flow/spares.tcl``). The revision's patch takes an isolating buffer only
+within 40 um of the base net's driver and nearer to it than the new loads
+(``spare_isolate_reach``), so that the weak drivers that cost release 1.4's
+revision 0.286 ns keep a short wire (``runs/compact.rst``, ECO 1 to 4).

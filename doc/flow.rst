@@ -284,6 +284,64 @@ more than the spread of about 0.1 ns between runs. The revision needs its two
 settings and the margin on the paths from the labeler to the tracker that the
 estimates give (``runs/grade_revision.rst``).
 
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/levels/ptk_compact.tcl`` repeats the released grade's choices (cell
+Liberty, leaf diameter, routed evening-out, tree cells, spare plan, loop and
+tap spares, trial floor) and adds its own, by stage (``runs/compact.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - value
+     - reason
+   * - floorplan
+     - ``frozen_die``, ``frozen_core``, ``utilization``
+     - 2,177.28 x 1,360.80 um, 2,157.12 x 1,338.12 um, 0.65
+     - the outline on the site and row grid under the 2,972,000 um2 goal;
+       the plan's fill of the core at the floorplan, which
+       ``check-floorplan`` holds within a point
+   * - floorplan
+     - ``pin_placement``, ``pin_source``, ``pin_source_die``,
+       ``pin_source_core``
+     - ``flow/pins_derived.tcl`` from the released pins and outline
+     - the released edges, order and layers, moved with each group's anchor
+   * - floorplan
+     - ``floorplan_parts``, ``list_part``, ``part_default``
+     - west, middle, east; the lists in the middle
+     - the middle band shared out from each part's area (``flow/parts.tcl``);
+       the lists at the centre of the labeler's part, since against its east
+       border they congested the channel's mouth into the tracker
+   * - place
+     - ``placement_density``
+     - 0.62
+     - the cells fill 53.7% of the flow's rows at the floorplan, with about
+       6 points for spares, ties, hold cells and the tree
+   * - place
+     - ``spare_pitch``
+     - 110 by 110 um
+     - 76 groups outside the tracker region, about the released count of
+       spares (40 at 150 um)
+   * - place
+     - ``spare_tap_anchor``, ``spare_tap_driver_spares``
+     - drivers; one ``buf`` beside each A2 register's D driver
+     - the isolating buffers within reach of the weak drivers that the
+       near-wall comparison reads, which stand in the lists' channel
+   * - revision
+     - ``spare_isolate_reach``
+     - 40 um
+     - the patch takes an isolating buffer only this near the driver and
+       nearer than the new loads; in release 1.4 one 114 um away cost 0.286 ns
+   * - route
+     - ``routed_leaf_spread``
+     - 0.18 ns
+     - early routed leaves take a delay buffer: the driver spares left the
+       routed registers spread over 0.201 ns against 0.20, and 0.187 ns
+       after
+
 Settings by stage
 -----------------
 
@@ -847,6 +905,16 @@ hand-off views of both. The sign-off runs use eight jobs and write to
 ``build/signoff/LEVEL`` and ``build/signoff/LEVEL_eco``. Once both chains have
 passed, ``make LEVEL=ptk_133 handoff-grade`` compares the grade's abstract with
 the released grade's (:doc:`integration`).
+
+Since release 1.5 the whole sign-off builds three levels, ``ptk``,
+``ptk_133`` and ``ptk_compact``, each with its revision, so six sign-off runs.
+A run takes about 13 GB, so each waits for one of three slots
+(``SIGNOFF_SLOTS``, ``scripts/signoff_slot.py``): at most three stand at once,
+in effect two waves of three. Each run's peak memory (its processes'
+proportional set size, and the machine's memory and swap in use, sampled every
+5 s) is written beside its log in ``build/signoff/NAME.memory.txt``. The
+compact derivative has its own abstract, so ``handoff-grade`` compares only
+``ptk`` and ``ptk_133``.
 
 ``make signoff`` records the figures in ``runs/signoff.csv`` (``--record``).
 ``make release`` runs the same chain with ``--release`` in place of

@@ -41,6 +41,52 @@ copies.
      - ``build/ptk_133/handoff``
      - ``build/eco_133/handoff``
 
+Compact derivative
+------------------
+
+``ptk_compact`` is the released grade at 117.6 MHz on a smaller die, for a
+chip with less room for the tracker, with its wall-margin revision
+``ptk_compact_eco`` (``signoff/ptk_compact.toml``,
+``signoff/ptk_compact_eco.toml``; views in ``build/ptk_compact/handoff`` and
+``build/eco_compact/handoff``). Its RTL, memories, clocks, modes, port budgets
+and power goal are the released grade's, and its views name the same cell and
+module ``ptk``; a chip takes the views of one level for both copies.
+
+It does not fit the released block's place. Its abstract is its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ptk_compact``
+     - ``ptk`` and ``ptk_133``
+   * - footprint (LEF ``SIZE``)
+     - 2,177.28 x 1,360.80 um (2.963 mm2)
+     - 2,426.88 x 1,530.90 um (3.715 mm2)
+   * - pixel stream ``s_axis_*``, west, Metal3
+     - 85.26 um lower, same order and pitch
+     - about the middle of the west edge
+   * - scan ports, west, Metal3
+     - same places
+     - above the south memory row
+   * - track output ``m_axis_*``, east, Metal3
+     - 85.26 um lower, same order and pitch
+     - about the middle of the east edge
+   * - AHB-Lite, ``clk_fabric``, ``rst_fabric_n``, north, Metal4
+     - 88 pins in the released order between x 1,639.68 and 1,729.44 um
+     - 88 pins between x 1,639.68 and 1,980.00 um
+   * - ``clk_core``, ``rst_core_n``, south, Metal4
+     - same places (x 1,619.52 and 1,658.88 um)
+     - same
+   * - supply pins ``VDD``, ``VSS``
+     - TopMetal1 straps, 3.0 um at 75.6 um pitch, north to south over the
+       smaller core
+     - the same pitch over the released core
+
+The pins keep their edges, layers and order, so the chip's routes to them
+keep their sides; ``flow/pins_derived.tcl`` gives each place. The two saved
+blocks of about 0.75 mm2 each are about 1.5 mm2 of a chip with two copies.
+
 Spare cells and a revision by metal masks
 -----------------------------------------
 

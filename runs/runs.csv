@@ -63,3 +63,10 @@ signoff-attempt-7ee8510,sign-off,,,,,,,make signoff of 7ee8510 failed sign-off's
 signoff-8-156de1c,sign-off,0.671,0.00,0.041,,,,eighth make signoff from a new clone of 156de1c: ptk SIGNOFF PASS 21.139 mW; ptk_133 SIGNOFF PASS (setup +0.207 hold +0.019; 23.578 mW); ptk_133_eco SIGNOFF FAIL slack -0.430 (isolation buffer among the far loads); cut off by a machine replacement during ptk_eco's sign-off
 signoff-9-c963c70,sign-off,0.671,0.00,0.041,,0,1129920,ninth make signoff from a new clone of c963c70 (204 minutes; lock not applicable outside the usual parent folder): all four levels SIGNOFF PASS with --record; ptk 21.139 mW; ptk_eco 21.144 mW setup +0.629 (182 spares and 7 base cells; 363 nets routed again); ptk_133 23.578 mW setup +0.207 hold +0.019; ptk_133_eco setup +0.207 (151 added 26 moved)
 release-1.4,sign-off,0.671,0.00,0.041,,0,1129920,make release of 9942a9a from a new clone under the usual parent folder: all four levels SIGNOFF PASS under --release with lock and record compared; routed DEFs equal to the ninth run's; 91.7 minutes with four sign-off runs side by side (SIGNOFF_JOBS=6)
+compact-floorplan-1,global route,0.93,0.00,0.10,0,,2006807,ptk_compact lists at the centre of the labeler's part (spare pitch 150 um; 989 spares): 63 gcells over adjusted capacity at most 2 tracks; kept (runs/compact.rst)
+compact-floorplan-2,global route,0.72,0.00,0.08,0,,,ptk_compact lists against the east border of the labeler's part: 410 gcells over adjusted capacity up to 7 tracks at the lists' channel mouth into the tracker; rejected
+compact-eco-1,sign-off partial,0.539,0.00,0.067,,,,ptk_compact_eco with the tap cluster by the A2 registers and the isolation reach of 40 um: 5 nets left unisolated (nearest buffer 85-133 um); base +0.592
+compact-eco-2,sign-off partial,0.493,0.00,0.079,,,,tap cluster by the A2 registers' D drivers: buffers still 84-134 um from the drivers; base +0.543
+compact-eco-3,eco,,,,,,,six buffers in a cluster of their own by those drivers: 52-103 um; not timed
+compact-eco-4,sign-off partial,0.538,0.00,0.061,,,,one buffer beside each A2 register's D driver (1197 spares): 10 nets isolated by buffers 3-18 um from their drivers; base +0.604; labeler_to_tracker +0.906 base / +0.896 revision
+compact-record-5d1d24a,layout checks,,,,,,,clean-clone record run of ptk_compact stopped at check-layout: routed clk_core registers spread 0.201 ns against 0.20; fixed by routed_leaf_spread 0.18 (0388003)
