@@ -428,9 +428,11 @@ run is in :doc:`verification` and in the README.
        recorded.
      - ``make signoff`` and ``make release`` run every sign-off through
        ``scripts/signoff_slot.py`` with three slots (``SIGNOFF_SLOTS``), and
-       each run's peak memory is written to ``build/signoff/NAME.memory.txt``;
-       the record runs of the new levels give theirs in
-       ``runs/signoff.rst``. No whole run of six levels has been made yet.
+       each run's peak memory is written to ``build/signoff/NAME.memory.txt``.
+       The record runs of the new levels, two side by side, peaked at 16.8
+       and 17.1 GB of their own processes and 32.2 GB in use on the machine,
+       with no swap (``runs/signoff.rst``). No whole run of six levels, and
+       so no two waves of three, has been made yet: this row stays open.
    * - C4
      - The plan's 64% of the rows was the routed cell area, which already
        holds spares, ties, hold cells and the tree, and the plan reserved

@@ -213,3 +213,17 @@ content, the routed DEFs of ``ptk``, ``ptk_eco``, ``ptk_133`` and
 ``ptk_133_eco`` equal release 1.4's byte for byte (SHA-256), as do the
 patch edits of ``ptk_eco``. Only the patch report's text gained each
 isolating buffer's distance from its driver.
+
+Record runs
+-----------
+
+The record runs of both levels in a clean clone of commit 0388003 ended with
+``SIGNOFF PASS`` (``runs/signoff.rst``): the base +0.631 ns of setup on the
+association loop, +0.065 ns of hold, 21.009 mW, 0.052% of IR drop; the
+revision +0.492 ns on the loop, 184 spares and 8 base cells rewired (192 of
+300), the least free share a21oi with 140 of 183 overall. The class
+``labeler_to_tracker`` keeps +0.900 ns in the base and +0.890 ns in the
+revision: the revision's loss on the path that cost release 1.4's revision
+0.286 ns is 0.010 ns. The patch isolates 10 base nets, each through a driver
+spare 3 to 18 um from its driver.
+

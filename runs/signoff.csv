@@ -45,6 +45,37 @@ ptk_133_eco,setup_slack_ns,0.207146
 ptk_133_eco,synth_cells,45345
 ptk_133_eco,timed_endpoints,68363
 ptk_133_eco,wire_length_um,4.11317e+06
+ptk_compact,bench_frame_cycles,16384
+ptk_compact,bench_record_latency,68
+ptk_compact,cell_area_um2,1.13746e+06
+ptk_compact,core_area_um2,2.88649e+06
+ptk_compact,die_area_um2,2.96284e+06
+ptk_compact,excepted_endpoints,14878
+ptk_compact,exceptions,14
+ptk_compact,hold_slack_ns,0.065262
+ptk_compact,max_delays_ns,20.75
+ptk_compact,period_ns,8.5
+ptk_compact,power_mw,21.009
+ptk_compact,setup_slack_ns,0.630803
+ptk_compact,synth_cells,44780
+ptk_compact,timed_endpoints,68608
+ptk_compact,wire_length_um,3.92245e+06
+ptk_compact_eco,bench_frame_cycles,16384
+ptk_compact_eco,bench_record_latency,68
+ptk_compact_eco,cell_area_um2,1.13746e+06
+ptk_compact_eco,core_area_um2,2.88649e+06
+ptk_compact_eco,die_area_um2,2.96284e+06
+ptk_compact_eco,eco_cells_touched,0
+ptk_compact_eco,excepted_endpoints,14894
+ptk_compact_eco,exceptions,14
+ptk_compact_eco,hold_slack_ns,0.065184
+ptk_compact_eco,max_delays_ns,20.75
+ptk_compact_eco,period_ns,8.5
+ptk_compact_eco,power_mw,21.0154
+ptk_compact_eco,setup_slack_ns,0.492034
+ptk_compact_eco,synth_cells,45068
+ptk_compact_eco,timed_endpoints,68618
+ptk_compact_eco,wire_length_um,3.9559e+06
 ptk_eco,bench_frame_cycles,16384
 ptk_eco,bench_record_latency,68
 ptk_eco,cell_area_um2,1.12992e+06

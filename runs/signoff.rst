@@ -652,3 +652,83 @@ check (ninth run; the release run in ``runs/release.rst``). ``tb/pending``
 holds the two survivor mutants of the run queue's enables. The wall-margin
 revisions are recorded in ``runs/eco.rst`` and ``runs/grade_revision.rst``,
 and the grade's closure in ``runs/grade_closure.rst``.
+
+Record runs of the compact derivative
+-------------------------------------
+
+The two new levels of release 1.5 were signed off and recorded once, by
+``make LEVEL=ptk_compact level-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``
+in a new clone of commit 0388003 under the project's usual parent folder,
+with ``build/`` empty (13:33 to 15:15 UTC on 2026-12-23). The chain built the
+derivative's layout, ran its own checks (floorplan with the die against the
+goal, layout, clock tree, cell count, spare count, trial assignment,
+equivalence, scan shift on the placed and routed netlists, four states), then
+ran the base's sign-off beside the revision's layout, own checks (trace at
+margin 0, layout against the base, spare reserve, scan shift, four states)
+and sign-off, each in a slot of ``scripts/signoff_slot.py``, and last built
+and read back the hand-off views of both. Every step passed. The run wrote
+both levels' figures to ``runs/signoff.csv`` (committed with this record);
+the released levels' rows were not renewed. A first clone of commit 5d1d24a
+stopped at ``check-layout`` on a routed register spread of 0.201 ns
+(``runs/compact.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_compact_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   ptk_compact: peak 16.8 GB of its own processes (PSS), machine in use 32.2 GB, swap in use 0.0 GB, sampled every 5 s; slot 0 of 3, waited 0.0 min, ran 76.6 min (13:43 to 14:59 UTC), exit 0
+   ptk_compact_eco: peak 17.1 GB of its own processes (PSS), machine in use 32.2 GB, swap in use 0.0 GB, sampled every 5 s; slot 1 of 3, waited 0.0 min, ran 76.1 min (13:48 to 15:04 UTC), exit 0
+   PASS lef_size: 2177.28 x 1360.8 um against the die's 2177.28 x 1360.8
+   PASS readback_slack_slow_1p08V_125C: setup worst -63.9 ps at scan_in[8] (fall data, clk_fabric); hold worst +57.1 ps at scan_in[8] (fall data, clk_fabric)
+
+``record`` was not applicable, since these runs wrote the record. A clean-clone
+CI run (``.ci/run``) stood beside the first 25 minutes of both. The machine's
+memory in use peaked at 32.2 GB with two runs; each run's own processes
+peaked at about 17 GB (proportional set size, which counts shared pages once
+among the processes), above the 12.8 GB a run that the release run of 1.4
+suggested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk_compact``
+     - ``ptk_compact_eco``
+   * - die (sign-off ``goals``, at most 2,972,000 um2)
+     - 2,962,843 um2
+     - 2,962,843 um2
+   * - setup slack, ``func`` slow (ns)
+     - +0.631
+     - +0.492
+   * - hold slack, ``func`` fast (ns)
+     - +0.065
+     - +0.065
+   * - ``shift`` setup slow / hold fast (ns)
+     - +3.377 / +0.065
+     - +1.200 / +0.065
+   * - association loop (``make path-classes``), bound 4.25 ns
+     - +0.631
+     - +0.492
+   * - labeler to tracker (``make path-classes``)
+     - +0.900
+     - +0.890
+   * - power on the workload (mW, at most 39.3)
+     - 21.009
+     - 21.015
+   * - static IR drop, VDD / VSS
+     - 0.052% / 0.038%
+     - 0.052% / 0.038%
+   * - cells with scan flops and memories over the core
+     - 1.137 mm2 of cells on 2.886 mm2
+     - the same cells, 184 spares and 8 base cells rewired
+   * - DRC, LVS
+     - passed
+     - passed
+
+The base's worst path is the association loop, +0.631 ns against 4.25 ns
+(at least 0.3 ns kept), and the A3 matrix +0.633 ns. In the revision the loop
+falls to +0.492 ns with the wall-margin term, and the path from the labeler's
+``read_select_2`` into the tracker's ``pre`` registers loses 0.010 ns, against
+0.286 ns in the released grade's revision. Hold into the memories keeps
++0.089 ns and the worst hold is a scan path into a spare flop (+0.065 ns).
+
