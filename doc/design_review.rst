@@ -401,7 +401,8 @@ run is in :doc:`verification` and in the README.
        layout checks of every whole run): ``outline_goal`` passes at
        2,962,843 um2 and is seen to fail on a die 50 um taller (3,071,707
        um2, ``tests/cases/die_over_goal.py``); sign-off's ``goals`` on both
-       new levels in the whole runs (``runs/signoff.rst``).
+       new levels in their record runs (``runs/signoff.rst``) and in the
+       release run of 1.5 (``runs/release.rst``).
    * - C2
      - The middle band falls from 1,084 to 914 um; in the released
        proportions the labeler gets 0.38 mm2 of rows for its 0.36 mm2, 95% at
@@ -431,8 +432,11 @@ run is in :doc:`verification` and in the README.
        each run's peak memory is written to ``build/signoff/NAME.memory.txt``.
        The record runs of the new levels, two side by side, peaked at 16.8
        and 17.1 GB of their own processes and 32.2 GB in use on the machine,
-       with no swap (``runs/signoff.rst``). No whole run of six levels, and
-       so no two waves of three, has been made yet: this row stays open.
+       with no swap (``runs/signoff.rst``). The release run of 1.5
+       (``make release`` of all six levels at commit ef9c4a7,
+       ``runs/release.rst``) ran them in two waves of three, five jobs each:
+       the runs peaked at 11.9 to 14.4 GB of their own processes and the
+       machine at 33.6 GB in use of its 47 GB, with no swap.
    * - C4
      - The plan's 64% of the rows was the routed cell area, which already
        holds spares, ties, hold cells and the tree, and the plan reserved

@@ -912,7 +912,10 @@ A run takes about 13 GB, so each waits for one of three slots
 (``SIGNOFF_SLOTS``, ``scripts/signoff_slot.py``): at most three stand at once,
 in effect two waves of three. Each run's peak memory (its processes'
 proportional set size, and the machine's memory and swap in use, sampled every
-5 s) is written beside its log in ``build/signoff/NAME.memory.txt``. The
+5 s) is written beside its log in ``build/signoff/NAME.memory.txt``. In the
+release run of 1.5 the six runs peaked at 11.9 to 14.4 GB of their own
+processes and the machine at 33.6 GB in use, with no swap
+(``runs/release.rst``). The
 compact derivative has its own abstract, so ``handoff-grade`` compares only
 ``ptk`` and ``ptk_133``.
 

@@ -1,6 +1,174 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ef9c4a7. It adds ``ptk_compact``, a derivative of the
+released grade on a die of 2,177.28 x 1,360.80 um (2,962,843 um2, under the
+goal of 2,972,000 um2 and 20.3% under the released 3,715,311 um2), with the
+same RTL, memories, clocks, modes and port budgets, and its wall-margin
+revision ``ptk_compact_eco`` made by metal and via masks alone
+(``runs/compact.rst``). The four released levels keep their settings.
+
+It was made by one ``make release SIGNOFF_JOBS=5`` in a new clone of that
+commit, under the project's usual parent folder so that the ``lock`` check
+compared the locked files, with ``build/`` empty, in 133.6 minutes (15:37 to
+17:51 UTC on 2026-12-23). The target checked its prerequisites and then ran
+the checks of the RTL beside the chains of the three levels ``ptk``,
+``ptk_133`` and ``ptk_compact``. Each chain built its base's layout, ran its
+own checks (for ``ptk`` and ``ptk_compact`` also the spare count and the
+trial assignment), ran the base's ``signoff run --release`` beside the
+revision's layout, own checks and ``--release`` run, with the ``record``
+check comparing each run with ``runs/signoff.csv``, and last built and read
+back the hand-off views of both. Last, the base's abstract was compared with
+release 1.2's and the 133.3 MHz grade's with the base's. Every step passed.
+
+At most three sign-off runs stood at once (``scripts/signoff_slot.py``,
+three slots): the first wave held ``ptk_133``, ``ptk_133_eco`` and
+``ptk_compact``, whose layouts were ready first, and the second ``ptk``,
+``ptk_eco`` and ``ptk_compact_eco``, each of which waited 45 to 51 minutes
+for a slot. Each run's peak memory, from ``build/signoff/NAME.memory.txt``
+(its own processes by PSS and the machine's memory in use, sampled every
+5 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wave, slot
+     - waited / ran (min)
+     - own peak (GB)
+     - machine in use at the peak (GB)
+   * - ``ptk_133``
+     - 1, 0
+     - 0.0 / 54.7
+     - 13.6
+     - 33.0
+   * - ``ptk_133_eco``
+     - 1, 1
+     - 0.0 / 60.1
+     - 14.4
+     - 33.1
+   * - ``ptk_compact``
+     - 1, 2
+     - 0.0 / 53.4
+     - 11.9
+     - 32.9
+   * - ``ptk``
+     - 2, 0
+     - 50.2 / 50.3
+     - 14.2
+     - 33.6
+   * - ``ptk_eco``
+     - 2, 2
+     - 45.5 / 56.3
+     - 14.2
+     - 33.6
+   * - ``ptk_compact_eco``
+     - 2, 1
+     - 50.7 / 56.9
+     - 12.4
+     - 33.6
+
+The machine has 47 GB; no swap was used in any sample. Three runs of five
+jobs beside the layout and hand-off steps left more than 13 GB free at every
+sample, where release 1.4's four runs of six jobs had needed 4 GB of an added
+swap file.
+
+.. code-block:: text
+
+   prerequisites: all found
+   RTL checks passed
+   PASS  lock         3 of 3 items passed, 0 s           (each of the six runs)
+   PASS  record       17 of 17 items passed, 0 s         (ptk, ptk_133, ptk_compact; 18 of 18 for each revision)
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ptk_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ptk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in flow/abstract_released.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_footprint: CLASS BLOCK, FOREIGN ptk 0.0 0.0, SIZE 2426.88 BY 1530.9, as in build/ptk/handoff/ptk.lef
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The check lines of the six runs are in ``runs/release_1.5_verdicts.txt``.
+Those of the four released levels hold the same checks with the same item
+counts as release 1.4's. The compact levels' runs pass one check more than
+their record runs (30 and 31 against 29 and 30): ``lock``, which had no
+locked files to compare in the record clone.
+
+Routed layouts, compared by SHA-256 of ``route.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SHA-256 (first 20 digits)
+     - equal to
+   * - ``ptk``
+     - 2524dcaaa2a2506b4eee
+     - release 1.4
+   * - ``ptk_eco``
+     - 36c64091b08a36899e8a
+     - release 1.4
+   * - ``ptk_133``
+     - b220411f8638d2f3e3e9
+     - release 1.4
+   * - ``ptk_133_eco``
+     - 4c694d6a05a6a7b71be0
+     - release 1.4
+   * - ``ptk_compact``
+     - 7e2c1572831fb41b1106
+     - the record run (clean clone of 0388003)
+   * - ``ptk_compact_eco``
+     - 1763ececea71f78138df
+     - the record run (clean clone of 0388003)
+
+The figures of every level therefore equal those recorded: release 1.4's
+for the released levels, and for the derivative setup +0.631 ns and hold
++0.065 ns (revision +0.492 and +0.065 ns), 21.009 mW (revision 21.015 mW),
+the die of 2,962,843 um2 and 44,780 cells from synthesis (``figures`` lines
+of the verdict file).
+
+Own checks of the derivative's chain, from ``build/signoff/ptk_compact.log``:
+
+.. code-block:: text
+
+   PASS outline_goal: die 2177.28 x 1360.80 um, 2,962,843 um2, against the goal at most 2,972,000 um2 of signoff/ptk_compact.limits.toml
+   FAIL outline_goal: die 2177.28 x 1410.80 um, 3,071,707 um2, against the goal ...   (the bad case, expected to fail)
+   PASS placement_rows_utilization: standard cells 1.137 mm2 on rows of 1.816 mm2, 62.6 %, at most 66 %
+   PASS clock_skew_clk_core: slow corner: 10486 registers from 1.670 to 1.858 ns, spread 0.187 ns, at most 0.20
+   PASS scan_chain_balance: core chains of 1310 to 1311 flops
+   PASS spare_total: 1,197 spare cells in the DEF, at most 1,300
+   trial: loop slack 0.647 ns, floor 0.300 ns
+   trial: loop spares spare_loop_nand2b_0 spare_loop_nor2b_0 take _31963_, 4.8 um from its driver _65924_
+   trial: loop spares spare_loop_nor2b_1 spare_loop_nand2b_1 take _12820_, 3.8 um from its driver _46781_
+   SCAN PASS: 9 chains shifted                                 (placed and routed netlists, and the revision)
+   XCHECK PASS: control outputs known for 64 core cycles after both resets
+   PASS eco_change_size: 184 spares used and 8 other cells rewired (0 of them not in the base), 192 in all, at most 300
+   PASS eco_reserve_a21oi: 140 of 183 a21oi free, at least half
+   layers changed: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   PASS lef_size: 2177.28 x 1360.8 um against the die's 2177.28 x 1360.8
+   PASS lef_supply_pins: 2 supply pins (VDD, VSS), 57 shapes on TopMetal1
+   PASS readback_slack_slow_1p08V_125C: setup worst -63.9 ps at scan_in[8] (fall data, clk_fabric); hold worst +57.1 ps ...; bounds clk_core 85.0 ps, clk_fabric 166.7 ps
+
+Every other own check passed on each level as in release 1.4: the model's
+self-tests (20 passed), the trace (142 transfers, last at cycle 262208) and
+its history, the mutant proofs, the placed flow with equivalence, floorplan
+and layout checks, the spare count and trial assignment of ``ptk`` (loop
++0.883 ns), scan shift on the placed and routed netlists, the four-state
+check, and the revisions' trace, layout, spare reserve and scan checks; each
+check that is seen to fail on a bad input failed there. The hand-off views of
+all six levels were built one corner a session, checked and read back within
+their bounds; the worst differences at the slow corner were -44.7 ps
+(``ptk``), -83.6 ps (``ptk_133``) and -63.9 ps (``ptk_compact`` and its
+revision), each at ``scan_in[8]`` on ``clk_fabric``, whose bound is
+166.7 ps. The sign-off runs took 50 to 60 minutes here against 76 to 77 in
+the record runs of the derivative, which stood two at a time beside a CI
+run; the cause was not traced.
+
 Release 1.4
 -----------
 

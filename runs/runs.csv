@@ -71,3 +71,4 @@ compact-eco-3,eco,,,,,,,six buffers in a cluster of their own by those drivers: 
 compact-eco-4,sign-off partial,0.538,0.00,0.061,,,,one buffer beside each A2 register's D driver (1197 spares): 10 nets isolated by buffers 3-18 um from their drivers; base +0.604; labeler_to_tracker +0.906 base / +0.896 revision
 compact-record-5d1d24a,layout checks,,,,,,,clean-clone record run of ptk_compact stopped at check-layout: routed clk_core registers spread 0.201 ns against 0.20; fixed by routed_leaf_spread 0.18 (0388003)
 record-compact-0388003,sign-off,0.631,0.00,0.065,,0,1137460,clean-clone record runs of ptk_compact (SIGNOFF PASS 29; 21.009 mW; IR 0.052%; peak 16.8 GB) and ptk_compact_eco (SIGNOFF PASS 30; setup +0.492; 184 spares and 8 base cells rewired; peak 17.1 GB) with --record; hand-off views read back
+release-1.5,sign-off,0.631,0.00,0.065,,0,1137460,make release of ef9c4a7 from a new clone under the usual parent folder: all six levels SIGNOFF PASS under --release with lock and record compared; ptk_compact figures shown (die 2962843 um2); routed DEFs equal to release 1.4 (released levels) and the record runs (compact); 133.6 minutes in two waves of three sign-off runs (SIGNOFF_JOBS=5); peaks 11.9-14.4 GB a run and 33.6 GB on the machine; no swap
