@@ -8,17 +8,17 @@ route-first,detailed route,0.875,0.00,-0.015,0,0,1997907,sign-off slack/electric
 route-repaired,detailed route,0.971,0.00,0.041,0,0,1997907,repair on global-route wires; buffer_ports; rst_fabric_n still unbuffered
 route-final,detailed route,0.697,0.00,0.063,0,0,1997543,sign-off slack/electrical/clocks pass; reset port buffers kept; 55% utilization; 2406.72 x 1508.22 um core
 route-tree-bound,detailed route,0.734,0.00,0.070,0,0,2012170,tree built to 0.08 ns; clk_core register spread 0.163 ns routed (0.238 before); insertion 1.89 ns; sign-off slack/electrical/clocks pass; 55.4% utilization
-signoff-first,sign-off,0.697,0.00,0.063,0,0,1997543,whole run on commit 40339d5: 26 passed; structure, crossings, gatesim and record failed (runs/signoff.rst)
-signoff-second,sign-off,0.734,0.00,0.070,0,0,2012170,whole run on commit 3566fe9: SIGNOFF PASS, 29 passed; DRC 0, LVS pass, IR 0.064%; 46.05 mW
-signoff-third,sign-off,0.724,0.00,0.060,0,0,2004110,whole run on commit bdd4a1a with the revision's 70 registers held: SIGNOFF PASS, 29 passed; DRC 0; IR 0.072%; 45.11 mW
-eco-signoff,sign-off,0.530,0.00,0.060,0,0,2005520,wall-margin revision on commit 658f77e: SIGNOFF PASS ptk_eco, 30 passed; 141 cells added, 18 removed, 4 moved; frozen passes
+signoff-first,sign-off,0.697,0.00,0.063,0,0,1997543,"whole run on commit 40339d5: 26 passed; structure, crossings, gatesim and record failed (runs/signoff.rst)"
+signoff-second,sign-off,0.734,0.00,0.070,0,0,2012170,"whole run on commit 3566fe9: SIGNOFF PASS, 29 passed; DRC 0, LVS pass, IR 0.064%; 46.05 mW"
+signoff-third,sign-off,0.724,0.00,0.060,0,0,2004110,"whole run on commit bdd4a1a with the revision's 70 registers held: SIGNOFF PASS, 29 passed; DRC 0; IR 0.072%; 45.11 mW"
+eco-signoff,sign-off,0.530,0.00,0.060,0,0,2005520,"wall-margin revision on commit 658f77e: SIGNOFF PASS ptk_eco, 30 passed; 141 cells added, 18 removed, 4 moved; frozen passes"
 eco-chains-balanced,sign-off partial,0.530,0.00,0.060,0,,2005520,wall-margin revision with its new flops on the shortest core chains (1301 to 1302 flops): frozen/equiv/slack/electrical/clocks/routing pass; 141 added and 8 moved
 handoff-by-corner,hand-off views,0.724,,0.060,,,,views of both levels with sign-off's extraction and corner spread; slow setup and fast hold within 1 ps of sign-off on both levels
 signoff-fourth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean checkout of cdc009d in 87.7 min: SIGNOFF PASS ptk (29 passed) and ptk_eco (30 passed; setup 0.530 ns; 149 cells added or moved); every own check passes; no pending row
-signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of 6f62f7d in 46.7 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check and both levels' hand-off views pass
+signoff-release,sign-off,0.724,0.00,0.060,0,0,2004110,"make release from a clean clone of 6f62f7d in 46.7 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check and both levels' hand-off views pass"
 handoff-readback,hand-off read-back,0.724,,0.060,,,,make handoff at 5219449: models of both levels read back under a wrapper at three corners; 707 port paths a corner within 48.0 ps of flat timing (scan_in[8]; bounds 85.0 and 166.7 ps); 3 min 52 s on four threads
 signoff-fifth,sign-off,0.724,0.00,0.060,0,0,2004110,make signoff from a clean clone of 4f2daf5 in 94.7 min: SIGNOFF PASS ptk (28 passed) and ptk_eco (29 passed; setup 0.530 ns) with lock not applicable outside the usual folder; figures equal to the fourth run; history run at every offset and the timing-model read-back pass
-release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,make release from a clean clone of e863eea in 47.4 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check including the background mutant proof and both levels' hand-off views with their read-back pass; figures equal to release 1.0
+release-1.1,sign-off,0.724,0.00,0.060,0,0,2004110,"make release from a clean clone of e863eea in 47.4 min: SIGNOFF PASS ptk (30 passed, record compared) and ptk_eco (31 passed); every own check including the background mutant proof and both levels' hand-off views with their read-back pass; figures equal to release 1.0"
 grade-repair-chains,route,0.10,0.00,0.07,,0,1999183,ptk_133 at a7f9664: core reset through up to 24 of 1218 repair buffers (5.45 ns at placement); scan_en through up to 23 of 2172 repeaters (5.82 ns); loop +0.285 routed
 grade-planned-trees,route,0.08,0.00,0.06,,0,2009262,ptk_133 at 162ffaa with planned trees: core reset 10 deep in 1005 buffers (3.24 ns at placement; slack +3.65 and +3.53 after the clock tree); scan_en 14 deep in 1563 (2.92 ns); loop +0.360 routed; ptk rebuilds byte-identical
 handoff-grade-first,hand-off views,-0.0147,,0.0566,,,,make LEVEL=ptk_133 handoff-check-ptk at 338c605 on the grade's first routed layout: every view and read-back item passes (clk_core bound 75.0 ps; worst -63.9 ps at scan_in[8]); handoff-grade fails with 148 of 191 pins moved along their edges against the released abstract
@@ -57,7 +57,7 @@ power-1.3-base,power,,,,,,,signoff --only power of 324a172's release build: 43.6
 power-c1-8c1368d,route,0.75,0.00,0.06,,,,run queue gates (C1) with the spare stage of 7ef5fcd: 31.743 mW (signoff --only power; 43.696 before; -11.95 mW); bench and trace match; flow's estimates; layout without the four loop spares
 power-c2-2b7eedf,route,0.90,0.00,0.02,,,,line buffer held in place (C2) on top of C1: 25.559 mW (31.743 before; -6.18 mW); flow's estimates; without the loop spares
 power-c3-3e8683c,route,0.96,0.00,0.07,,,,engine stage and capture gates (C3) on top of C1 and C2: 24.400 mW (25.559 before; -1.16 mW); flow's estimates; without the loop spares
-power-c4-cb36b2d,route,0.91,0.00,0.02,,,,memory enables held low when idle (C4) on top of C1 to C3: 20.952 mW (24.400 before; -3.45 mW, of which the power check's product of pin duties gives about 2.7); flow's estimates; without the loop spares
+power-c4-cb36b2d,route,0.91,0.00,0.02,,,,"memory enables held low when idle (C4) on top of C1 to C3: 20.952 mW (24.400 before; -3.45 mW, of which the power check's product of pin duties gives about 2.7); flow's estimates; without the loop spares"
 signoff-attempt-ac3c32e,own checks,,,,,,,make signoff of ac3c32e stopped in the clock-tree checks: ptk's latest register at 2.30 ns against 2.0 (buffers alone) and ptk_133's routed spread 0.228 ns against 0.20; fixed by eb0d297 and 7ee8510
 signoff-attempt-7ee8510,sign-off,,,,,,,make signoff of 7ee8510 failed sign-off's rtl (run queue arrays as multi-clock memories) and structure (tie net named scan_out[0]); fixed by 156de1c
 signoff-8-156de1c,sign-off,0.671,0.00,0.041,,,,eighth make signoff from a new clone of 156de1c: ptk SIGNOFF PASS 21.139 mW; ptk_133 SIGNOFF PASS (setup +0.207 hold +0.019; 23.578 mW); ptk_133_eco SIGNOFF FAIL slack -0.430 (isolation buffer among the far loads); cut off by a machine replacement during ptk_eco's sign-off
