@@ -38,21 +38,16 @@ module ptk #(
   assign scan_out = 9'd0;
 
   // resets
+  // rst_fabric_n reaches the bridge's fabric side straight from the pin: the fabric releases it
+  // synchronously to clk_fabric (doc/integration.rst), so a transfer at the first rising edge
+  // after the release is served
   logic rst_core_sync_n;
-  logic rst_fabric_sync_n;
 
   ptk_reset_sync u_reset_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_core_sync_n)
-  );
-
-  ptk_reset_sync u_reset_fabric (
-    .clk        (clk_fabric),
-    .rst_n      (rst_fabric_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_fabric_sync_n)
   );
 
   // bus to registers and history
@@ -68,7 +63,7 @@ module ptk #(
 
   ptk_ahb_bridge u_bridge (
     .clk_fabric     (clk_fabric),
-    .rst_fabric_n   (rst_fabric_sync_n),
+    .rst_fabric_n   (rst_fabric_n),
     .rst_core_pin_n (rst_core_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),

@@ -28,7 +28,8 @@ module ptk_track_out (
       m_axis_tvalid <= 1'b0;
       skid_valid    <= 1'b0;
     end else if (restart) begin
-      m_axis_tvalid <= 1'b0;
+      // a record on offer stays offered until it is transferred; the skid entry is cleared
+      m_axis_tvalid <= m_axis_tvalid & ~m_axis_tready;
       skid_valid    <= 1'b0;
     end else begin
       if (output_open) begin

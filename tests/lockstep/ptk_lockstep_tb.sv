@@ -432,11 +432,12 @@ module ptk_lockstep_tb;
       end else if (data_active && !data_to_us && other_wait > 0) begin
         other_wait--;
       end
-
-      // next address phase, once the last one was taken; a master released from the same reset pin
-      // can present its first address for the third rising edge after the release
+    end
+    // next address phase, once the last one was taken; a master released from the same reset pin
+    // presents its first address for the first rising edge after the release that a falling edge precedes
+    if (rst_fabric_n && edge_seen) begin
       if (!address_pending) begin
-        if (fabric_cycle - fabric_release_cycle < 2 + bus_extra_hold) begin
+        if (fabric_cycle - fabric_release_cycle < bus_extra_hold) begin
           bus_present_idle();
         end else if (bus_queue.size() != 0) begin
           bus_present(bus_queue.pop_front(), 1'b1);
@@ -447,7 +448,7 @@ module ptk_lockstep_tb;
           bus_present_idle();
         end
         if (address_pending && address_to_us) begin
-          if (fabric_cycle - fabric_release_cycle == 2 && fabric_resets != 0) bus_first_edge_accesses++;
+          if (fabric_cycle - fabric_release_cycle == 0 && fabric_resets != 0) bus_first_edge_accesses++;
           if (core_release_pending && fabric_cycle - core_release_cycle <= 1 && core_resets != 0) bus_first_edge_accesses++;
           core_release_pending = 1'b0;
         end
