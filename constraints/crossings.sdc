@@ -22,10 +22,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_pins u_bridge.core_r
 set_false_path -hold -from [get_pins u_bridge.core_read_word*/CLK] -to [get_pins u_bridge.ahb_hrdata*/D]
 
 # resets
-# each reset is launched against its own clock only so that the checker has a reference, and the bound below governs
+# rst_core_n is launched against clk_core only so that the checker has a reference, and the bound below governs
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]
-# both resets assert asynchronously and are released through synchronisers, or straight from the pins in test, so the bound only keeps their trees short
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# it asserts asynchronously and is released through synchronisers, or straight from the pin in test, so the bound only keeps its tree short
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # the release is resynchronised, so there is no hold requirement against either clock
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+set_false_path -hold -from [get_ports rst_core_n]
+# rst_fabric_n is released synchronously to clk_fabric and timed as a bus input (constraints/interfaces.sdc),
+# so recovery and removal are checked at every register that it resets

@@ -34,6 +34,9 @@ set_input_delay {*}$outside -max 6.7 $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
 set_output_delay {*}$outside -max 6.7 $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
+# the fabric releases rst_fabric_n from a clk_fabric register within the bus inputs' window (doc/integration.rst)
+set_input_delay {*}$outside -max 6.7 [get_ports rst_fabric_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_fabric_n]
 
 # clk_fabric: scan chain 8
 set_input_delay {*}$outside -max 8.3 [get_ports {scan_in[8]}]

@@ -31,3 +31,9 @@ set_output_delay {*}$outside -max 10.0 $fabric_outputs
 set_output_delay {*}$outside -min 0.0 $fabric_outputs
 
 source constraints/crossings.sdc
+
+# the tester holds rst_fabric_n inactive through shift and capture, as rst_core_n (constraints/crossings.sdc):
+# launched against clk_fabric only so that the checker has a reference, with a bound that keeps its tree short
+set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
+set_false_path -hold -from [get_ports rst_fabric_n]

@@ -79,10 +79,10 @@ from = ["rst_core_n"]
 reason = "asserted asynchronously, released through u_reset_core in clk_core and through the core-in-reset flag's stages in clk_fabric"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes = ["func"]
 from = ["rst_fabric_n"]
-reason = "asserted asynchronously and released through u_reset_fabric"
+reason = "asserted asynchronously and released synchronously to clk_fabric by the fabric (integration notes), so it resets the bridge's fabric side straight from the pin and a transfer at the first rising edge after the release is served; the release is timed as a bus input, with recovery and removal at every register that it resets"
 
 # test mode bypasses the reset synchronisers, so the resets reach every register straight from the pins
 [[crossing]]
@@ -109,6 +109,12 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.25]
 output_ns = [0.0, 4.25]
+
+# the fabric releases rst_fabric_n from a clk_fabric register within the bus inputs' window (integration notes)
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 6.7]
 
 # the tester drives every port at 25 MHz in shift, with a quarter of the period outside the block
 [[timing.port]]
