@@ -406,6 +406,19 @@ proc place_driver_spares {} {
     set farthest 0.0
     foreach name [lsort $drivers] {
       lassign [[$block findInst $name] getLocation] dx dy
+      # the first placement may leave a driver over a memory or its halo, which legalisation moves it out of:
+      # the search then starts from the nearest point outside that keep-out
+      foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$dx < $x0 || $dx > $x1 || $dy < $y0 || $dy > $y1} continue
+        set way [lsort -integer -index 0 [list [list [expr {$dx - $x0}] [expr {$x0 - 4 * $site_width}] $dy] \
+                                                [list [expr {$x1 - $dx}] $x1 $dy] \
+                                                [list [expr {$dy - $y0}] $dx [expr {$y0 - $row_height}]] \
+                                                [list [expr {$y1 - $dy}] $dx $y1]]]
+        lassign [lindex $way 0] shift dx dy
+        puts [format "spares: driver %s stands inside a keep-out in the first placement, searched from %.1f %.1f um" $name [um $dx] [um $dy]]
+        break
+      }
       set placed 0
       foreach candidate $candidates {
         lassign $candidate d ox oy

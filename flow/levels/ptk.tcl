@@ -31,7 +31,10 @@ set spare_tracker_pitch {150 140}
 set spare_region_inset 10
 # the tracker region: the box of these registers as first placed, between the quantiles given, widened by the margin in um
 set spare_region_registers u_tracker.*
-set spare_region_quantile 0.01
+# 3% on each side: on the RTL with the port repairs the first placement spread the tracker's outer registers, so the
+# box between the 1% quantiles stood 792 um tall against 680 um between the 5% ones, and its 40 groups took the spares
+# to 1,302, over spare_max_cells
+set spare_region_quantile 0.03
 set spare_region_margin 50
 # content of a group: type and count; a list of types rotates over the groups, and N/M puts N in every M-th group
 # over the tracker region, the wall-margin patch's mapped types doubled (doc/floorplan.rst derives the counts)

@@ -25,7 +25,7 @@ set pin_source_core {2406.72 1508.22}
 # input, registration and background datapath between the banks, the labeler with the blob lists, the tracker with the
 # output buffer beside the track pins; the lists stand at the centre of the labeler's part; the bridge, registers,
 # history and reset synchronisers sit by the north pins and the history at the east end, so they count east
-set floorplan_parts {west {u_pixel_in u_registration u_background} middle {u_labeler} east {u_tracker u_track_out u_history u_regs u_bridge u_reset_core u_reset_fabric}}
+set floorplan_parts {west {u_pixel_in u_registration u_background} middle {u_labeler} east {u_tracker u_track_out u_history u_regs u_bridge u_reset_core}}
 set list_part middle
 set part_default east
 
