@@ -77,7 +77,7 @@ units are:
    * - ``u_bridge.u_address_gate``
      - ``clk_fabric``
      - 11
-     - address phase taken, fabric reset released
+     - address phase taken, fabric reset high
    * - ``u_bridge.u_write_data_gate``
      - ``clk_fabric``
      - 32
@@ -151,16 +151,21 @@ cb36b2d (263,191 cycles, ``runs/power.rst``, "Breakdown of the new base").
 Resets
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low. Each is asserted
-asynchronously and released through a two-stage ``ptk_reset_sync`` of its own
-clock (``u_reset_core``, ``u_reset_fabric``), whose output resets every
-register of that domain. A synchronised reset is released at the second
-rising edge of its clock after the pin rises. Each reset must be held low for
-at least three ``clk_fabric`` cycles.
+``rst_core_n`` and ``rst_fabric_n`` are active low and asserted
+asynchronously. ``rst_core_n`` is released through a two-stage
+``ptk_reset_sync`` of ``clk_core`` (``u_reset_core``), whose output resets
+every register of that domain and is released at the second rising edge of
+``clk_core`` after the pin rises. ``rst_fabric_n`` resets every register of
+``clk_fabric``, all in the bridge, straight from the pin: the integration
+releases it synchronously to ``clk_fabric`` (:doc:`integration`), so the
+bridge takes a transfer at the first rising edge after the release. Its
+release is timed as a bus input, with recovery and removal at every register
+that it resets. Each reset must be held low for at least three ``clk_fabric``
+cycles.
 
 ``rst_core_n`` also resets a third ``ptk_reset_sync``, in ``clk_fabric``
 (``u_bridge.u_core_reset_seen``), whose output is the core-in-reset flag
-before it is resynchronised. The raw reset pins reach only these
+before it is resynchronised. The raw ``rst_core_n`` reaches only these two
 synchronisers.
 
 Registers without reset are the bridge's holding registers and read word,
@@ -215,7 +220,7 @@ after the receiving side has used it.
      - ``rst_core_n`` pin
      - ``u_core_reset_seen`` (``clk_fabric``)
      - reset synchroniser, two stages
-     - 8.0 ns from the reset pins, both grades
+     - 8.0 ns from the reset pin, both grades
    * - core-in-reset flag
      - ``u_core_reset_seen`` output, which falls asynchronously
      - ``u_core_alive_sync`` (``clk_fabric``)
@@ -252,9 +257,11 @@ synchroniser (16.666 ns). Neither handshake signal can therefore outrun the
 data it qualifies by more than a stage. The hold check is not meaningful on
 these paths.
 
-The bound of 8.0 ns from the reset pins does not follow the period and is the
-same in both grades. Every release is resynchronised, or comes straight from
-the pins in test mode, so the bound only keeps the reset trees short.
+The bound of 8.0 ns from ``rst_core_n`` does not follow the period and is the
+same in both grades. Its release is resynchronised, or comes straight from
+the pin in test mode, so the bound only keeps the reset tree short. In test
+mode ``rst_fabric_n``, which the tester holds high through shift and capture,
+has the same bound.
 
 The core-in-reset flag's first pair of flops falls asynchronously with the pin,
 so their output is a crossing even though both ends are clocked by
@@ -387,7 +394,7 @@ section 6, "Practical sign-off guidance").
 Test mode
 ---------
 
-In test mode (``scan_mode`` high, ``scan_en`` high to shift) the three reset
+In test mode (``scan_mode`` high, ``scan_en`` high to shift) the two reset
 synchronisers are bypassed, so every reset, and the core-in-reset flag before
 its resynchronisation, comes straight from its pin. The memory wrappers hold
 their enables off, so capture leaves the memory contents alone. ``scan_en``

@@ -65,11 +65,15 @@ run is in :doc:`verification` and in the README.
      - high
      - The core drops an unacknowledged request when the synchronised request
        falls. The fabric raises a new request only after it has seen the
-       acknowledge low since its own reset. Each reset is held for at least
-       three cycles of the slower clock.
+       acknowledge low since its own reset. The bridge's fabric side leaves
+       reset with ``rst_fabric_n`` itself, which the fabric releases
+       synchronously, so a write in the first cycle is taken. Each reset is
+       held for at least three cycles of the slower clock.
      - ``fabric_reset``: a history read started during a sweep is pending
-       when the fabric reset falls, and the write at the first edge that the
-       bridge takes after the release must end OKAY and take effect. That
+       when the fabric reset falls, and a write presented for the first
+       rising edge of ``clk_fabric`` after the release must end OKAY and take
+       effect, or end with ERROR and leave the register unchanged (the run
+       then writes it again). That
        the read then waits behind the sweep in the core is not seen at the
        ports. A copy of the testbench that printed the bridge's and the
        history's signals (not kept) showed the read reach the core after the

@@ -123,13 +123,16 @@ Clocks and resets
 
 ``clk_core`` runs at the grade's frequency and ``clk_fabric`` at 60 MHz in both
 grades. The two are asynchronous, and the block holds every crossing between
-them. Both resets are asserted asynchronously and released inside the block
-through two-stage synchronisers. Each reset must be held low for at least three
-cycles of ``clk_fabric`` (50 ns). The AHB master must be released from
-``rst_fabric_n`` no earlier than the block, which takes transfers from the
-third rising edge of ``clk_fabric`` after the pin rises. Either reset may be
-asserted alone, and the behaviour of every port during and after each reset is
-given in :doc:`interface`.
+them. Both resets may be asserted asynchronously. ``rst_core_n`` is released
+inside the block through a two-stage synchroniser. ``rst_fabric_n`` must be
+released synchronously to ``clk_fabric``, from a register of that clock, within
+6.7 ns of its edge as the AHB inputs: it releases the bridge's fabric side
+without a synchroniser, so that a transfer at the first rising edge of
+``clk_fabric`` after the release is served, and the block times the release
+with recovery and removal checks. Each reset must be held low for at least
+three cycles of ``clk_fabric`` (50 ns). Either reset may be asserted alone,
+and the behaviour of every port during and after each reset is given in
+:doc:`interface`.
 
 Software start
 --------------

@@ -318,6 +318,13 @@ ignore writes, with an OKAY response.
      -
      - bits 63:32 of history slot s
 
+A setting takes effect at its next use: ``DETECT.threshold`` for each pixel,
+``CTRL.learn_frames`` at each start of frame, ``WINDOW.row_lo`` and
+``row_hi`` as each row ends, ``WINDOW.ref_row``, ``ref_col`` and ``RANGE`` at
+the end of each frame, ``DETECT.gate`` and ``min_area`` for each blob of the
+association, and ``CTRL.max_misses`` for each slot of the sweep. A write while
+a frame is in flight can therefore apply to part of it.
+
 The oldest record is in slot (next - count) mod 256. A slot that has not been
 written since the core reset returns undefined data. Writes to the history
 window are ignored.
@@ -425,9 +432,10 @@ Where requests meet
      - outcome
    * - history port
      - a sweep record write and a bus record read
-     - each is two words, indivisible. The one that starts first completes
-       first; when both start in one cycle the sweep goes first. A record is
-       never torn.
+     - each is two words, indivisible, and a record is never torn. The
+       sweep's record writes go ahead of a waiting read, so a read waits while
+       the sweep writes records back to back, at most ``NUM_SLOTS`` + 1
+       records.
    * - history high word
      - a low-word read of slot s, then a high-word read of slot s
      - the low-word read fetches both words and keeps the high word. The next
@@ -452,10 +460,12 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchroniser of its own clock. Each must be held low for at least three cycles
-of ``clk_fabric``, the slower clock. In test mode (``scan_mode`` high) the
-synchronisers are bypassed.
+Each reset is asserted asynchronously. ``rst_core_n`` is released through a
+two-stage synchroniser of ``clk_core``, which test mode (``scan_mode`` high)
+bypasses. ``rst_fabric_n`` must be released synchronously to ``clk_fabric``,
+within 6.7 ns of the clock edge as the AHB inputs, and releases the bridge's
+fabric side straight from the pin. Each must be held low for at least three
+cycles of ``clk_fabric``, the slower clock.
 
 .. list-table::
    :header-rows: 1
@@ -481,18 +491,19 @@ synchronisers are bypassed.
        ``clk_fabric`` cycles), then OKAY with registers at reset values
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low; a pending transfer is
        dropped, and a write completes in full or not at all
-     - transfers are taken from the third rising edge of ``clk_fabric`` after
+     - transfers are taken from the first rising edge of ``clk_fabric`` after
        ``rst_fabric_n`` rises, and complete
    * - history
-     - contents kept, count and next slot 0
+     - count and next slot 0; a slot reads undefined data until it is
+       written again
      -
      - unchanged
      -
 
-The bridge leaves reset through its own two-stage synchroniser, so it takes
-transfers from the third rising edge of ``clk_fabric`` after ``rst_fabric_n``
-rises. A master that is released from the same reset pin through a two-stage
-synchroniser of its own cannot start a transfer earlier, and the integration
-notes require this. The first transfer that the bridge takes after the reset
-waits until the acknowledge of any dropped transfer has fallen, then
-completes.
+The bridge's fabric side leaves reset with ``rst_fabric_n`` itself, so a
+master may present a transfer for the first rising edge of ``clk_fabric``
+after the release. Every transfer from that edge on is executed and ends with
+OKAY, or ends with ERROR and changes nothing while the core is in reset or
+not yet seen out of it; none ends with OKAY without being executed. The first
+transfer that the bridge takes after the reset waits until the acknowledge of
+any dropped transfer has fallen, then completes.

@@ -12,9 +12,9 @@ unit are in its own page under ``units/``.
    * - instance
      - module
      - storage
-   * - ``u_reset_core``, ``u_reset_fabric``
+   * - ``u_reset_core``
      - ``ptk_reset_sync``
-     - two flops each
+     - two flops
    * - ``u_bridge``
      - ``ptk_ahb_bridge``
      - holding registers in ``clk_fabric``, handshake synchronisers

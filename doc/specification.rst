@@ -160,7 +160,8 @@ the labeler's run queue is too full to take the runs of the pixels in flight,
 and at a start of frame for which no blob list is free (see `Output and
 back-pressure`_). The ready register is computed one cycle ahead, and a
 two-entry skid buffer takes the beat that can arrive in the cycle after it
-falls. No accepted beat is ever dropped. When no blob list is free at a start
+falls. No accepted beat is ever dropped, except by a restart, which empties
+the skid buffer with the frame in progress. When no blob list is free at a start
 of frame, the start-of-frame beat and at most one more are taken into the skid
 buffer, and the port then stays not ready until a list is freed.
 
@@ -169,12 +170,14 @@ Enable and restart
 
 ``CTRL.enable`` is 0 after a core reset. Writing 1 to it while it is 0 starts
 the datapath afresh: the frame counter, the track counter, every slot, the
-offset (0, 0), the learning-frame count and the output buffer are cleared, and
-the four background banks are cleared to level 0 in 512 cycles while
-``s_axis_tready`` stays low. Writing 0 stops the pixel port at once and holds
-the datapath. Records already in the output buffer are still offered. A frame
-that was in progress when enable was cleared is lost, and its records are not
-emitted. The history and the error flags keep their contents.
+offset (0, 0), the learning-frame count and the output buffer are cleared,
+except a record on offer at ``m_axis``, which stays offered until it is
+transferred, and the four background banks are cleared to level 0 in 512
+cycles while ``s_axis_tready`` stays low. Writing 0 stops the pixel port at
+once. A frame whose pixels, fillers included, had not all been taken is lost
+and emits nothing. Every earlier frame is still labeled, associated and
+swept, and its records are offered. The history and the error flags keep
+their contents.
 
 Registration
 ------------
@@ -366,7 +369,8 @@ Cycle budget
 
 The summary of frame k is transferred within 600 cycles of the frame's last
 accepted pixel when ``m_axis_tready`` is high, which is 5.1 us at 117.6 MHz and
-4.5 us at 133.3 MHz.
+4.5 us at 133.3 MHz. For an aborted frame the cycles count from its last
+filler beat.
 
 .. list-table::
    :header-rows: 1

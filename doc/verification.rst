@@ -216,15 +216,21 @@ Runs
        follow. The case is then played until frame 2 is 6,000 beats in,
        ``CTRL.enable`` is cleared (no pixel may be taken and no record offered
        for 400 cycles, ``STATUS.enabled`` 0), and a restart plays it in full.
+       Last, with ``m_axis_tready`` held low, a frame is streamed until a
+       record is offered, enable is cleared and, 100 cycles later, written 1
+       again: the record on offer must stay offered through the restart and
+       be the next one transferred once ``m_axis_tready`` rises, and the case
+       then plays in full.
      - R6, S3
    * - ``fabric_reset``
      - short
      - During the sweep of the frame with the most records, a read of a
        history slot being written is pending when ``rst_fabric_n`` falls for
        four ``clk_fabric`` cycles. Pixels must be taken during the reset. A
-       write to DETECT (the gate field changed) is taken at the third rising
-       edge of ``clk_fabric`` after the release, the first at which the bridge
-       takes transfers, and must end with OKAY. Reads of
+       write to DETECT (the gate field changed) is presented for the first
+       rising edge of ``clk_fabric`` after the release and must end with OKAY
+       and DETECT the new value, or with ERROR and DETECT unchanged, after
+       which it is written again and must end with OKAY. Reads of
        DETECT, CTRL, WINDOW and of the first history records follow, each of
        which must return its own word and DETECT the new value. DETECT is then
        restored; the gate is used only in association, which for that frame
@@ -430,11 +436,13 @@ grade and 23.4 s for its revision.
      - 33
      - limit 40
 
-A write presented so that it is sampled at the first or second rising edge of
-``clk_fabric`` after ``rst_fabric_n`` rises is answered OKAY and not executed,
-with or without a read pending at the reset. The interface gives no outcome
-for such a transfer, because a master on the same reset cannot start it, so
-the run does not judge it.
+The testbench now holds two further cases, which failed on the RTL before
+commit d1902e0 and pass on it in ``make bench`` (11 of 11 runs, ``core_reset``
+in 6.0 s and ``fabric_reset`` in 2.2 s, four runs side by side): at the end
+of ``core_reset`` a restart while record ``8000000000000000`` is offered with
+``m_axis_tready`` low, after which that record must be the next one
+transferred; and in ``fabric_reset`` the write presented for the first rising
+edge of ``clk_fabric`` after the release, which ended OKAY and took effect.
 
 Both resets are first driven high for 1 ns and then lowered, so that the
 asynchronous resets see a falling edge whatever the start state, and no output
@@ -588,7 +596,7 @@ Lockstep comparison with release 1.3
 ------------------------------------
 
 Changes made after release 1.3 for power must leave every output as release
-1.3 gives it, cycle for cycle, for any input. ``make lockstep`` checks this
+1.3 with the two port repairs gives it, cycle for cycle, for any input. ``make lockstep`` checks this
 by simulation. Its testbench, ``tests/lockstep/ptk_lockstep_tb.sv`` (module
 ``ptk_lockstep_tb``), instantiates release 1.3's top as ``ref13`` and the
 working RTL's ``ptk`` as ``dut``, drives both from the same inputs and
@@ -602,7 +610,10 @@ and otherwise with ``BENCH PASS``. The testbench judges only equality with
 release 1.3, not the function, which the self-checking testbench covers.
 
 Release 1.3's RTL is ``rtl/*.sv`` of commit 324a172 with every module name
-prefixed ``ref13_``. ``scripts/lockstep_reference.py`` writes it from the
+prefixed ``ref13_``, and with the two port repairs applied from
+``tests/lockstep/port_repairs.patch``: a record on offer at ``m_axis`` stays
+offered across a restart, and the bridge's fabric side is released straight
+from ``rst_fabric_n``. ``scripts/lockstep_reference.py`` writes it from the
 repository's history into ``tests/lockstep/reference/``, where it is
 committed, so that a checkout builds it without the history. Both tops share
 the kit's SRAM models and the clock-gate model. At time 0 the testbench
@@ -661,7 +672,8 @@ held low for up to 20,000 cycles.
    * - ``fabric_reset``
      - As ``random``, with ``rst_fabric_n`` alone asserted twice for three to
        eight ``clk_fabric`` cycles. A transfer in flight is dropped, and a new
-       one is presented for the third rising edge after the release.
+       one is presented for the first rising edge after the release that a
+       falling edge of ``clk_fabric`` precedes.
    * - ``case``
      - A case of ``tests/cases`` (``+case=NAME``) with its register writes,
        its own idle cycles or random ones, random ``m_axis_tready`` and
@@ -820,12 +832,17 @@ taken, and the table gives the longest.
      - 6,293, 0
      -
 
+On the files of commit d1902e0, with the port repairs in both tops and the
+first transfer after a fabric reset presented for the first rising edge, the
+14 runs passed again in 162.2 s together, 43.6 s with four jobs, and each
+``fabric_reset`` run made one access at the first edge after a fabric reset.
+The table keeps the figures of b900d05.
+
 Apart from the memories at time 0, the testbench uses only the ports, so it
 cannot show which internal states the runs reach, such as the depth of the labeler's run queue
 or how often ``throttle`` is raised. It does not reach: test mode
 (``scan_en`` and ``scan_mode`` stay 0), resets shorter than three
-``clk_fabric`` cycles, a transfer presented before the third rising edge
-after a fabric reset, both resets together after the first, a core period
+``clk_fabric`` cycles, both resets together after the first, a core period
 other than 8.5 and 7.5 ns, ``NUM_SLOTS`` other than 24, and a value of
 ``DETECT``, ``WINDOW`` or ``RANGE`` written while a case plays. Like every
 simulation here it runs without delays and in two states, so glitches on
@@ -1312,7 +1329,7 @@ simulator, from ``tests/simulation_checks.mk``.
    * - ``xcheck``
      - ``tb/ptk_xcheck_tb.sv`` holds every input at a known value, applies
        both resets and releases them apart, and for 64 ``clk_core`` cycles
-       after both reset synchronisers requires ``s_axis_tready``,
+       from four ``clk_fabric`` cycles after the releases requires ``s_axis_tready``,
        ``m_axis_tvalid``, ``m_axis_tlast``, ``ahb_hreadyout``, ``ahb_hresp``
        and ``scan_out`` to be known, and the ports idle. RTL with the kit's
        SRAM models.

@@ -23,7 +23,8 @@ Ports
    * - ``clk_fabric``, ``rst_fabric_n``
      - 1, 1
      -
-     - fabric clock and the synchronised fabric reset
+     - fabric clock and the fabric reset pin, released synchronously to
+       ``clk_fabric``
    * - ``rst_core_pin_n``
      - 1
      - async
@@ -88,9 +89,10 @@ low. The acknowledge synchroniser resets to 1, so after a fabric reset the
 fabric side waits until it has seen the acknowledge low, and an acknowledge of
 a transfer that the reset dropped is never taken for a new one.
 
-With the core idle and the acknowledge low, a register read has five or six
-wait states: the request crosses in two or three ``clk_fabric`` cycles and
-the acknowledge comes back in about two more.
+With the core idle and the acknowledge low, a register read has three to five
+wait states at a core period of 7.5 ns and four to five at 8.5 ns: the request
+crosses into the faster ``clk_core`` in two or three core cycles, and the
+acknowledge comes back through two ``clk_fabric`` stages.
 
 Core-in-reset flag
 ------------------
@@ -151,21 +153,22 @@ Fabric reset
 ``rst_fabric_n`` clears the request, the state and the response flops, so
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the reset. A pending
 transfer is dropped. The holding registers keep their contents, and their
-clock gates stay closed while the synchronised fabric reset is low, because
+clock gates stay closed while the fabric reset is low, because
 the core may execute the request that the reset dropped. That can only happen
 within three core cycles of the request falling, and the reset lasts at least
 three ``clk_fabric`` cycles, so the held address and data are stable while the
 core may still use them. A write in flight therefore takes effect in full, in
 one core cycle, or not at all.
 
-The synchronised fabric reset is released at the second ``clk_fabric`` edge
-after ``rst_fabric_n`` rises, so the first address phase that the bridge can
-take is sampled at the third edge. A master reset from the same pin through
-its own two-stage synchroniser cannot present one earlier. A transfer whose
-address phase comes at the first or second edge sees ``ahb_hreadyout`` high
-and OKAY and has no effect. The first transfer that is taken waits in the
-wait state until the acknowledge of any dropped transfer has fallen, then
-completes.
+``rst_fabric_n`` reaches the fabric side straight from the pin, with no
+synchroniser, because the integration releases it synchronously to
+``clk_fabric`` (:doc:`../integration`); its release is timed as a bus input,
+with recovery and removal at every register that it resets. The fabric side
+therefore takes an address phase at the first rising edge after the release.
+The acknowledge and core-in-reset synchronisers start from 1 at that edge, so
+a transfer taken there waits until the acknowledge of any dropped transfer has
+fallen and ends with ERROR if the core is in reset; otherwise it completes
+with OKAY. No transfer ends with OKAY without being executed.
 
 Verification
 ------------

@@ -140,7 +140,7 @@ Counters
 ``history_count`` counts records up to 256 and stays there. Both are reset by
 the core reset only. ``restart`` does not touch the unit, so the contents,
 the count and the next slot survive a restart. A slot that has not been
-written since power-up reads undefined data.
+written since the core reset reads undefined data.
 
 Verification
 ------------

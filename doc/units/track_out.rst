@@ -71,10 +71,13 @@ on ``m_axis`` in the cycle after its push and the buffer never fills. When
 ``m_axis_tready`` is low, one more record can be pushed before
 ``record_ready`` falls.
 
-``rst_n`` and ``restart`` both empty the buffer (``m_axis_tvalid`` and
-``skid_valid`` low). Records that were waiting are lost. Disabling the
-datapath does not reach this unit, so records already in the buffer are still
-offered.
+``rst_n`` empties the buffer (``m_axis_tvalid`` and ``skid_valid`` low).
+``restart`` empties it too, except a record on offer at ``m_axis``, which
+stays offered until it is transferred: ``m_axis_tvalid`` keeps its value while
+``m_axis_tready`` is low, and the output register holds its data while the
+output is stalled. Records that were waiting in the skid entry are lost.
+Disabling the datapath does not reach this unit, so records already in the
+buffer are still offered.
 
 Checks
 ------
