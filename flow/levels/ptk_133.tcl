@@ -16,6 +16,12 @@ set planned_trees {u_reset_core scan_en}
 # repair aims 0.15 ns past zero, so that the revision's patch finds room on the labeler-to-tracker paths and the loop
 set setup_margin 0.15
 
+# clock tree: on the netlist with the port repairs the builder kept to the families of sg13g2_buf_1, which by its own
+# count adds 20% to the latency, and the routed registers arrived at 1.839 to 2.064 ns against a spread of 0.20 and an
+# insertion of 2.0 ns; the buffer and inverter families of the released grade's tree (flow/levels/ptk.tcl)
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_inv_8 sg13g2_inv_16}
+
 # the memory reads set the floor at 7.5 ns: each memory's clock pin goes about 0.15 ns up its branch, paid from the paths into it
 set memory_clock_advance 0.15
 
