@@ -655,9 +655,13 @@ held low for up to 20,000 cycles.
        pattern that stresses the labeler (a grid of single pixels that uses
        up the labels, random speckle, rows of one-pixel runs that join
        labels above, or a few dense random blobs with many unions each).
-       Beats come with random gaps, bus transfers include rare
-       writes of DETECT, WINDOW, RANGE and CTRL, and in half of the runs
-       ``CTRL.enable`` is cleared and set again inside a frame.
+       Beats come with random gaps, and bus transfers include rare
+       writes of DETECT, WINDOW, RANGE and CTRL. In each run
+       ``m_axis_tready`` is held low from the end of the fifth
+       frame for 600 cycles, ``CTRL.enable`` is cleared while the next
+       frame's pixels are taken and set again, and ``m_axis_tready`` rises 0
+       to 15 cycles after that write, so that records are being transferred
+       when the restart comes.
    * - ``faults``
      - As ``random``, and each frame may start early (abort), carry
        misplaced ``s_axis_tlast``, follow stray beats or lack its start of
@@ -996,7 +1000,8 @@ Its prover replaced four mutants as proved to change no output, among them
 stopped before its revision, had five survivors, and there the prover could
 not model the design's memories, because the queue's entries were still
 arrays written on 32 gated clocks. Each survivor of both draws is put back by
-hand into a copy of the RTL by ``make survivor-mutants``
+hand into a copy of the RTL by ``make survivor-mutants``, as is the one
+survivor of the draw on the port repairs (commit d1902e0, mutant 8),
 (``tests/mutants/survivors.tsv``, ``scripts/apply_mutant.py``), which runs the
 lockstep bench on those expected to be caught and proves the synthesized copy
 equal to the RTL for the one expected to change nothing.
@@ -1012,14 +1017,14 @@ equal to the RTL for the one expected to change nothing.
        at 1 in an entry's carry conversion
      - a carry conversion at the head also turns into carries the ops of
        the entries whose gates open in that cycle on a push or a union
-     - the locked testbench misses it. The lockstep bench fails it in 5 of
+     - the locked testbench misses it. The lockstep bench fails it in 6 of
        its 14 runs. Listed in ``tb/pending``.
    * - 103 (7ee8510), ``ptk_labeler.sv:625``: ``convert_carry`` stuck at 1
        at the queue head
      - a union converts the op at the head to a carry, although the head was
        not issued
      - the locked testbench misses it, since the workload holds six unions.
-       The lockstep bench fails it in 6 of its 14 runs. Listed in
+       The lockstep bench fails it in 7 of its 14 runs. Listed in
        ``tb/pending``.
    * - 17 (7ee8510), ``ptk_labeler.sv:608``: ``union_now`` stuck at 1 in the
        run queue state gate's enable
@@ -1037,6 +1042,13 @@ equal to the RTL for the one expected to change nothing.
      - a restart no longer clears the input registers' valid and frame
        flags, which then load the inputs as in any other cycle
      - missed by both benches; the sign-off's prover replaces both at 156de1c
+   * - 8 (d1902e0), ``ptk_track_out.sv:32``: ``~m_axis_tready`` stuck at 1
+       in the restart branch of ``m_axis_tvalid``
+     - a record transferred in the cycle of a restart is offered again
+     - the locked testbench misses it, since its restart comes with
+       ``m_axis_tready`` low. The lockstep bench fails it in 1 of its 14
+       runs (``random_3``), whose restart comes while records are
+       transferred. Listed in ``tb/pending``.
    * - 900, not drawn: the payload gate's enable of the queue held at 1
      - every queue entry loads in every cycle
      - the equivalence checker refutes the copy; the target requires that, so

@@ -997,13 +997,22 @@ module ptk_lockstep_tb;
     if (stall_run < 300) stimulus_fail("the pixel port did not stop while m_axis_tready was held low");
   endtask
 
-  // a restart: enable cleared for a while, then set again
+  // a restart: m_axis_tready is held low from the end of a frame until its records wait in the output buffer, enable is
+  // cleared while the next frame's pixels are taken, and set again; m_axis_tready rises a random 0 to 15 cycles after
+  // that write, so that records are being transferred when the restart comes
   task automatic restart_datapath();
+    longint frame_end;
+    frame_end = (pixels_taken / FRAME_PIXELS + 1) * FRAME_PIXELS;
+    while (pixels_taken < frame_end && !source_done) @(negedge clk_core);
+    sink_held = 1'b1;
+    repeat (600) @(negedge clk_core);
     bus_push(1'b1, ADDRESS_CTRL, config_ctrl & ~32'h1);
     wait_bus_idle();
     note("enable cleared");
-    repeat ($urandom_range(10, 3000)) @(negedge clk_core);
+    repeat ($urandom_range(10, 100)) @(negedge clk_core);
     bus_push(1'b1, ADDRESS_CTRL, config_ctrl);
+    repeat ($urandom_range(0, 15)) @(negedge clk_core);
+    sink_held = 1'b0;
     wait_bus_idle();
     note("enable set again");
   endtask
@@ -1149,7 +1158,7 @@ module ptk_lockstep_tb;
       while (pixels_taken < 2 * FRAME_PIXELS + $urandom_range(0, FRAME_PIXELS - 1) && !source_done) @(negedge clk_core);
       long_hold();
     end
-    if (events == 0 && !with_faults && $urandom_range(0, 99) < 50) begin
+    if (events == 0 && !with_faults) begin
       restart_pixel = longint'(FRAME_PIXELS) * (frame_limit / 2) + $urandom_range(2000, FRAME_PIXELS - 2000);
       while (pixels_taken < restart_pixel && !source_done) @(negedge clk_core);
       restart_datapath();
