@@ -72,3 +72,5 @@ compact-eco-4,sign-off partial,0.538,0.00,0.061,,,,one buffer beside each A2 reg
 compact-record-5d1d24a,layout checks,,,,,,,clean-clone record run of ptk_compact stopped at check-layout: routed clk_core registers spread 0.201 ns against 0.20; fixed by routed_leaf_spread 0.18 (0388003)
 record-compact-0388003,sign-off,0.631,0.00,0.065,,0,1137460,clean-clone record runs of ptk_compact (SIGNOFF PASS 29; 21.009 mW; IR 0.052%; peak 16.8 GB) and ptk_compact_eco (SIGNOFF PASS 30; setup +0.492; 184 spares and 8 base cells rewired; peak 17.1 GB) with --record; hand-off views read back
 release-1.5,sign-off,0.631,0.00,0.065,,0,1137460,make release of ef9c4a7 from a new clone under the usual parent folder: all six levels SIGNOFF PASS under --release with lock and record compared; ptk_compact figures shown (die 2962843 um2); routed DEFs equal to release 1.4 (released levels) and the record runs (compact); 133.6 minutes in two waves of three sign-off runs (SIGNOFF_JOBS=5); peaks 11.9-14.4 GB a run and 33.6 GB on the machine; no swap
+record-ports-b78a11f-133-fail,layout checks,,,,,,,"clean-clone record run of the port repairs (b78a11f): ptk_133 stopped at check-layout, routed clk_core registers 1.839 to 2.064 ns (spread 0.225 against 0.20, insertion over 2.0); tree builder kept to the sg13g2_buf_1 families; fixed by the released grade's cts_buffers (97c8979)"
+record-ports-b78a11f,sign-off,0.779,0.00,0.081,,0,1132158,clean-clone record runs of the port repairs (b78a11f; ptk_133 chain again at 97c8979): all six levels SIGNOFF PASS with --record; ptk shown (21.03 mW; IR 0.062%; 1172 spares); ptk_eco +0.780 (177 spares and 7 base cells rewired); ptk_133 +0.213 / +0.027 (24.92 mW); ptk_compact +0.420 (21.49 mW); floorplans equal to release 1.5; peak 46.0 GB on the machine with builds beside three sign-off runs; no swap

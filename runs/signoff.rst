@@ -732,3 +732,162 @@ falls to +0.492 ns with the wall-margin term, and the path from the labeler's
 0.286 ns in the released grade's revision. Hold into the memories keeps
 +0.089 ns and the worst hold is a scan path into a spare flop (+0.065 ns).
 
+
+Record runs of the port repairs
+-------------------------------
+
+The RTL of commit d1902e0 keeps a record on offer at ``m_axis`` across a
+restart and releases the bridge's fabric side straight from ``rst_fabric_n``.
+All six levels were laid out again from it, within their frozen outlines and
+pins, and signed off with ``--record``: ``make signoff SIGNOFF_JOBS=5`` in a
+new clone of commit b78a11f under the project's usual parent folder, with
+``build/`` empty (01:28 to 03:19 UTC on 2026-12-24). Its ``ptk_133`` chain
+stopped at ``check-layout``:
+
+.. code-block:: text
+
+   FAIL clock_skew_clk_core: slow corner: 10430 registers from 1.839 to 2.064 ns, spread 0.225 ns, at most 0.20
+   FAIL clock_insertion_clk_core: slow corner: latest register arrival 2.064 ns, at most 2.00
+
+The tree builder had kept to the families of ``sg13g2_buf_1``, which by its
+own count add 20% to the latency. Commit 97c8979 gives the grade the buffer
+and inverter families of the released grade's tree, and the chain of
+``ptk_133`` was run again in the same clone at that commit (``make
+signoff-chain-ptk_133 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5``, 01:47 to 03:30
+UTC); the other levels' inputs are the same at both commits. ``make LEVEL=ptk
+handoff-grade`` and ``make LEVEL=ptk_133 handoff-grade`` followed. Every own
+check passed, and each seen-to-fail case failed as expected. The floorplans
+(die, memories and pins) of ``ptk``, ``ptk_133`` and ``ptk_compact`` equal
+release 1.5's, compared from the floorplan databases of both commits.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_133_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ptk_compact_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+   ptk: peak 16.1 GB of its own processes (PSS), machine in use 46.0 GB, swap in use 0.0 GB; ran 53.7 min (01:32 to 02:26 UTC)
+   ptk_133_eco: peak 18.9 GB of its own processes (PSS), machine in use 43.1 GB, swap in use 0.0 GB; ran 53.2 min (02:31 to 03:24 UTC)
+
+``record`` was not applicable, since these runs wrote the record
+(``runs/signoff.csv``). The machine's 46.0 GB in use of 47 GB came with three
+sign-off runs and, beside them, the grade's trial layout and an equivalence
+proof of ``make survivor-mutants``: a build beside three sign-off runs leaves
+almost no room. Hand-off views of all six levels read back within their
+bounds, ``scan_in[8]`` the worst port on ``clk_fabric`` in each (slow corner
+setup -40.7 ps in the compact derivative and -51.6 ps in the grade, against
+166.7 ps). The loop, labeler-to-tracker and pixel-input figures are from
+``make path-classes`` on each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ptk``
+     - ``ptk_eco``
+     - ``ptk_133``
+     - ``ptk_133_eco``
+     - ``ptk_compact``
+     - ``ptk_compact_eco``
+   * - setup slack, ``func`` slow (ns)
+     - +0.779
+     - +0.780
+     - +0.213
+     - +0.195
+     - +0.420
+     - +0.408
+   * - hold slack, ``func`` fast (ns)
+     - +0.081
+     - +0.081
+     - +0.027
+     - +0.027
+     - +0.059
+     - +0.060
+   * - ``shift`` setup slow / hold fast (ns)
+     - +2.340 / +0.081
+     - +2.335 / +0.081
+     - +2.412 / +0.048
+     - +2.546 / +0.049
+     - +1.283 / +0.059
+     - +1.283 / +0.060
+   * - association loop, bound (ns)
+     - +0.779, 4.25
+     - +0.780, 4.25
+     - +0.218, 3.75
+     - +0.213, 3.75
+     - +0.420, 4.25
+     - +0.416, 4.25
+   * - labeler to tracker, pixel inputs (ns)
+     - +0.950, +1.476
+     - +0.947, +1.475
+     - +0.545, +0.519
+     - +0.517, +0.519
+     - +0.470, +1.436
+     - +0.469, +1.435
+   * - power on the workload (mW), of it the clock
+     - 21.03, 6.67
+     - 21.04
+     - 24.92, 8.94
+     - 24.92
+     - 21.49, 7.04
+     - 21.50
+   * - static IR drop
+     - 0.062%
+     - 0.062%
+     - 0.056%
+     - 0.056%
+     - 0.048%
+     - 0.048%
+   * - cells without buffers and ties (synthesized, all cells)
+     - 41,134 (44,802)
+     - 41,745 (44,878)
+     - 41,940 (45,224)
+     - 42,033 (45,389)
+     - 41,134 (44,802)
+     - 41,745 (44,878)
+   * - placed cells, routed utilization
+     - 60,689, 55.4%
+     - 60,689, 55.4%
+     - 57,513, 55.7%
+     - 57,650, 55.8%
+     - 60,935, 70.0%
+     - 60,935, 70.0%
+   * - spares; revision's spares and base cells rewired, or cells added / moved / removed
+     - 1,172
+     - 177 and 7 (184)
+     -
+     - 160 / 17 / 22
+     - 1,197
+     - 179 and 6 (185)
+   * - least free spare share, overall
+     -
+     - o21ai, 100 of 135
+     -
+     -
+     -
+     - o21ai, 105 of 140
+   * - nets routed again
+     -
+     - 393
+     -
+     - 412
+     -
+     - 383
+
+Every level had 0 DRC markers and passed LVS; both metal-only revisions need
+new masks for Metal1 to Metal5 and Via1 to Via4 alone, and ``[frozen]``
+finds no change in base layers, pins, pin order, outline or clock tree with
+no exception. The released base's worst path is now the association loop
+(+0.779 ns, at least 0.3 ns kept), and its revision loses 0.003 ns on the
+labeler-to-tracker path; the compact revision loses 0.001 ns there. The base's
+spares fell from 1,187 to 1,172: the first placement spread the tracker's
+outer registers, so the tracker region is taken between the 3% quantiles of
+their places (commit b78a11f) and holds 30 groups, against 34 before. The
+grade's routed leaf delay took 487 leaves (2,610 registers) where release
+1.5's took 40, and its workload power rose from 23.58 to 24.92 mW, the clock
+8.94 mW of it; the grade has no power goal. The compact base lost 0.211 ns of
+setup against release 1.5 (+0.631 ns) and kept the 0.3 ns of the loop.
