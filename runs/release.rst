@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 24ccebd. It carries the two port repairs of commit
+d1902e0 in all six levels: a record on offer at ``m_axis`` stays offered
+across a restart, and the bridge's fabric side is released straight from
+``rst_fabric_n``, which the fabric releases synchronously to ``clk_fabric``,
+so a transfer at the first edge after the release is served. The layouts were
+made again within the frozen outlines and pins, and their figures were
+recorded by the record runs of ``runs/signoff.rst`` (Record runs of the port
+repairs).
+
+It was made by one ``make release SIGNOFF_JOBS=5`` in a new clone of that
+commit, under the project's usual parent folder so that the ``lock`` check
+compared the locked files, with ``build/`` empty, in 86.3 minutes (03:48 to
+05:15 UTC on 2026-12-24), with nothing else running on the machine. The
+target ran as for release 1.5: prerequisites, the checks of the RTL beside
+the chains of ``ptk``, ``ptk_133`` and ``ptk_compact``, each building its
+layouts, running its own checks, both sign-off runs under ``--release`` with
+``record`` comparing them with ``runs/signoff.csv``, and the hand-off views,
+then the two abstract comparisons. Every step passed.
+
+Peak memory of each run, from ``build/signoff/NAME.memory.txt`` (its own
+processes by PSS, and the machine's memory in use, sampled every 5 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wave, slot
+     - waited / ran (min)
+     - own peak (GB)
+     - machine in use at the peak (GB)
+   * - ``ptk_133``
+     - 1, 0
+     - 0.0 / 33.2
+     - 9.9
+     - 30.0
+   * - ``ptk_133_eco``
+     - 1, 1
+     - 0.0 / 37.9
+     - 12.5
+     - 30.1
+   * - ``ptk``
+     - 1, 2
+     - 0.0 / 33.8
+     - 10.9
+     - 29.5
+   * - ``ptk_eco``
+     - 2, 0
+     - 28.6 / 40.8
+     - 13.0
+     - 33.4
+   * - ``ptk_compact``
+     - 2, 2
+     - 33.3 / 33.7
+     - 10.4
+     - 33.7
+   * - ``ptk_compact_eco``
+     - 2, 1
+     - 34.3 / 38.3
+     - 13.1
+     - 33.4
+
+No swap was used in any sample.
+
+.. code-block:: text
+
+   prerequisites: all found
+   RTL checks passed
+   PASS  lock         3 of 3 items passed, 0 s           (each of the six runs)
+   PASS  record       17 of 17 items passed, 0 s         (ptk, ptk_133, ptk_compact; 18 of 18 for each revision)
+   SIGNOFF PASS ptk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ptk_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ptk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ptk_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to flow/abstract_released.lef in name, direction, use, layer and rectangle
+   PASS lef_grade_pins: 191 pins with 253 shapes equal to build/ptk/handoff/ptk.lef in name, direction, use, layer and rectangle
+
+The check lines of the six runs are in ``runs/release_1.6_verdicts.txt``;
+each level holds the same checks with the same item counts as in release
+1.5. The routed layouts equal the record runs' byte for byte (SHA-256 of
+``route.def``, first 20 digits: ``ptk`` 29523f1bbf7252c175ec, ``ptk_eco``
+ec7073c209fbf910d987, ``ptk_133`` b823e18690c27ab63586, ``ptk_133_eco``
+3a870916333454b4e3a7, ``ptk_compact`` 4122a0d971d3eee5eece,
+``ptk_compact_eco`` e30a19a952386e4d9493), so their figures are those of the
+record runs. Own checks repeated as there: the trial assignments hold the loop
+at +0.965 ns (``ptk``) and +0.653 ns (``ptk_compact``) against the 0.3 ns
+floor, the routed ``clk_core`` registers of ``ptk``, ``ptk_133`` and
+``ptk_compact`` spread 0.194, 0.198 and 0.179 ns
+against 0.20, the spares count 1,172 and 1,197, and the hand-off views read
+back with ``scan_in[8]`` the worst port at the slow corner (-38.6, -51.6 and
+-40.7 ps against 166.7 ps). The sign-off runs took 33 to 41 minutes, against
+50 to 56 in the record runs, which shared the machine with builds.
+
 Release 1.5
 -----------
 

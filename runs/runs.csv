@@ -74,3 +74,4 @@ record-compact-0388003,sign-off,0.631,0.00,0.065,,0,1137460,clean-clone record r
 release-1.5,sign-off,0.631,0.00,0.065,,0,1137460,make release of ef9c4a7 from a new clone under the usual parent folder: all six levels SIGNOFF PASS under --release with lock and record compared; ptk_compact figures shown (die 2962843 um2); routed DEFs equal to release 1.4 (released levels) and the record runs (compact); 133.6 minutes in two waves of three sign-off runs (SIGNOFF_JOBS=5); peaks 11.9-14.4 GB a run and 33.6 GB on the machine; no swap
 record-ports-b78a11f-133-fail,layout checks,,,,,,,"clean-clone record run of the port repairs (b78a11f): ptk_133 stopped at check-layout, routed clk_core registers 1.839 to 2.064 ns (spread 0.225 against 0.20, insertion over 2.0); tree builder kept to the sg13g2_buf_1 families; fixed by the released grade's cts_buffers (97c8979)"
 record-ports-b78a11f,sign-off,0.779,0.00,0.081,,0,1132158,clean-clone record runs of the port repairs (b78a11f; ptk_133 chain again at 97c8979): all six levels SIGNOFF PASS with --record; ptk shown (21.03 mW; IR 0.062%; 1172 spares); ptk_eco +0.780 (177 spares and 7 base cells rewired); ptk_133 +0.213 / +0.027 (24.92 mW); ptk_compact +0.420 (21.49 mW); floorplans equal to release 1.5; peak 46.0 GB on the machine with builds beside three sign-off runs; no swap
+release-1.6,sign-off,0.779,0.00,0.081,,0,1132158,make release of 24ccebd from a new clone under the usual parent folder: all six levels SIGNOFF PASS under --release with lock and record compared; ptk shown; routed DEFs equal to the record runs of the port repairs; 86.3 minutes in two waves of three sign-off runs (SIGNOFF_JOBS=5); peaks 9.9-13.1 GB a run and 33.7 GB on the machine; no swap
