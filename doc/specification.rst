@@ -173,11 +173,12 @@ the datapath afresh: the frame counter, the track counter, every slot, the
 offset (0, 0), the learning-frame count and the output buffer are cleared,
 except a record on offer at ``m_axis``, which stays offered until it is
 transferred, and the four background banks are cleared to level 0 in 512
-cycles while ``s_axis_tready`` stays low. Writing 0 stops the pixel port at
-once. A frame whose pixels, fillers included, had not all been taken is lost
-and emits nothing. Every earlier frame is still labeled, associated and
-swept, and its records are offered. The history and the error flags keep
-their contents.
+cycles while ``s_axis_tready`` stays low. Writing 0 stops the pixel port and
+the frame stage at once. A frame whose pixels, fillers included, had not all
+left the skid buffer is lost and emits nothing; while the port throttles, the
+last two beats that it took wait there. Every earlier frame is still labeled,
+associated and swept, and its records are offered. The history and the error
+flags keep their contents.
 
 Registration
 ------------
